@@ -1,0 +1,189 @@
+flagtail specification
+======================
+
+flagtail is the lattice-reduction preprocessor of a 4x4 LTE small-cell receiver. For every tone it takes
+the upper-triangular channel factor R from the QR unit, runs complex LLL on it, and hands the reduced R and
+the unimodular transform T to the detector, so that ``R_out = Q^H R_in T`` for some unitary Q. The block is
+built on IHP SG13G2 for 133 MHz as a top level (``flagtail``) holding four copies of one hardened engine
+partition (``lll_engine``). Ports and registers are in ``doc/interface.rst``.
+
+Data flow
+---------
+
+A tone is 16 components of 16 bits: the four real diagonal entries of R and its six complex entries above
+the diagonal. It arrives as four 64-bit beats. Within a slot the dispatcher sends tone ``i`` to engine
+``i mod 4``, counting from 0 at the first tone of each slot. Each engine writes its tones into the fill bank
+of its R ping-pong pair, tone ``t`` of a bank at words ``4t`` to ``4t+3``. A fill bank closes when it holds
+64 tones, at the slot's last tone (``rin_last``), or on a fill timeout. The end of a slot closes the fill
+bank of every engine, so a bank never holds tones of two slots.
+
+An engine reduces the tones of a closed bank one after another. It reads a tone's four R words into its
+register file, reduces it, writes the reduced R back in place and writes T into the T bank of the same
+phase. When the bank is done the engine turns to its other bank, and the collector drains the finished one.
+Output beat ``j`` of a tone is ``{T word j, R word j}``, read from the R and T banks of one phase in the same
+cycle. The collector takes tones from the engines in dispatch order, so tones leave in the order in which
+they came. A bank is filled again only after it has been drained.
+
+Every tone is reduced with the delta and swap cap sampled at the first beat of its slot. Each finished tone
+has two status bits, kept in a small status store beside the banks and sent on ``det_status``.
+
+Data formats
+------------
+
+R components are 16-bit two's complement integers in units of one LSB. The diagonal entries are real and
+must not be negative at the input; entries below the diagonal are zero and are not sent. T entries are
+complex with 8-bit two's complement real and imaginary parts.
+
+=======  ====================================================================
+R word   Components 0 to 3 (component ``c`` in bits ``16c+15:16c``)
+=======  ====================================================================
+0        r11, r22, r33, r44
+1        Re r12, Im r12, Re r13, Im r13
+2        Re r14, Im r14, Re r23, Im r23
+3        Re r24, Im r24, Re r34, Im r34
+=======  ====================================================================
+
+T word ``j`` is row ``j+1`` of T. Entry ``t(j+1, m+1)`` is in bits ``16m+15:16m``, with the real part in the
+low byte and the imaginary part in the high byte.
+
+The Lovasz delta is ``D/256`` with ``D`` the 8-bit ``DELTA`` register (0.75 after reset). The swap cap is the
+6-bit ``SWAP_CAP`` register.
+
+Arithmetic
+----------
+
+The engine and the reference model compute exactly the operations below, so their results agree bit for
+bit. ``>>>`` is an arithmetic shift right (floor), and ``rnd14(P)`` is ``(P + 2^13) >>> 14``. A product of
+two integers is exact.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rsqrt(x)`` takes an unsigned 32-bit ``x`` and returns a 16-bit mantissa ``y`` and a shift ``h`` with
+``1/sqrt(x)`` close to ``y * 2^(h-30)``.
+
+1. If ``x`` is 0, the result is ``y = 0``, ``h = 0``.
+2. ``h`` is the largest integer from 0 to 15 with ``x * 4^h < 2^32``. Let ``f = (x * 4^h) >> 16``, which lies in
+   [2^14, 2^16).
+3. The seed is ``y = SEED[f >> 10]``, where ``SEED[i] = floor(2^14 / sqrt((i + 0.5) / 64) + 0.5)`` for ``i`` from
+   16 to 63.
+4. Two Newton steps follow, each computing ``p = (y * y) >> 14``, ``q = (f * p) >> 16``,
+   ``y = (y * (49152 - q)) >>> 15``, and then limiting ``y`` to at most 32767.
+
+In the engine this is a pipeline of at most eight cycles with its own multipliers.
+
+Reciprocal of a diagonal entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``recip(d) = rsqrt(d * d)``. The engine keeps ``recip`` of r11, r22 and r33 and computes it again whenever
+one of them changes. A zero diagonal entry has the reciprocal ``y = 0``, so every ``mu`` against it is 0.
+
+Size reduction of a pair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Size reduction of the pair ``(i, j)``, with ``i < j``, subtracts ``mu`` times column ``i`` from column ``j``.
+With ``(y, h) = recip(r_ii)`` and ``s = 30 - h``::
+
+    Re mu = (Re r_ij * y + 2^(s-1)) >>> s
+    Im mu = (Im r_ij * y + 2^(s-1)) >>> s
+
+Then for rows ``l = 1 .. i`` of R and rows ``l = 1 .. 4`` of T::
+
+    r_lj = r_lj - mu * r_li        (complex product, exact)
+    t_lj = t_lj - mu * t_li
+
+The update overflows if a part of ``mu`` lies outside [-128, 127], or if any new R part lies outside the
+16-bit range or any new T part outside the 8-bit range. An update that overflows changes nothing, and it
+sets the format status bit. A ``mu`` of 0 changes nothing.
+
+Lovasz test
+~~~~~~~~~~~
+
+The test at index ``k`` uses the stored entries ``d = r(k-1,k-1)``, ``a = r(k-1,k)`` and ``b = r(k,k)``::
+
+    L = D * d^2
+    N = (Re a)^2 + (Im a)^2 + b^2
+
+The pair fails the test when ``L > 256 * N`` and ``N`` is not 0. Both sides are exact integers (``L`` fits
+38 bits, ``256 * N`` fits 40). A pair with ``N = 0`` passes, so a zero column is never swapped forward and a
+rank-deficient tone is never erased by a zero rotation.
+
+Swap and Givens rotation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A failed test at ``k`` swaps columns ``k-1`` and ``k`` of R and T and restores the triangle with a complex
+Givens rotation of rows ``k-1`` and ``k``. With ``(y, h) = rsqrt(N)``, ``f`` from step 2 of ``rsqrt(N)``, and
+``s = 16 - h``, the coefficients in units of 2^-14 are::
+
+    Re c = (Re a * y + 2^(s-1)) >>> s
+    Im c = (Im a * y + 2^(s-1)) >>> s
+    g    = (b * y + 2^(s-1)) >>> s
+
+and the new entries, from the values before the swap::
+
+    r(k-1,k-1) = (f * y + 2^(13+h)) >> (14+h)
+    r(k-1,k)   = rnd14(Re c * d) + i rnd14(-(Im c * d))
+    r(k,k)     = rnd14(g * d)
+
+and for every column ``m`` from ``k+1`` to 4, with ``u = r(k-1,m)`` and ``v = r(k,m)``::
+
+    Re u' = rnd14(Re c * Re u + Im c * Im u + g * Re v)
+    Im u' = rnd14(Re c * Im u - Im c * Re u + g * Im v)
+    Re v' = rnd14(g * Re u - Re c * Re v + Im c * Im v)
+    Im v' = rnd14(g * Im u - Re c * Im v - Im c * Re v)
+
+Rows above ``k-1`` of the two columns are exchanged unchanged, and so are the two columns of T. The
+rotation keeps the diagonal real and positive. If any new R part, the new diagonal included, lies outside
+the 16-bit range, the swap is not made, and it sets the format status bit.
+
+The LLL loop
+~~~~~~~~~~~~
+
+::
+
+    swaps = 0, k = 2
+    while k <= 4:
+        size-reduce the pair (k-1, k); on overflow end with the format status
+        if the pair passes the Lovasz test: k = k + 1
+        else if swaps = cap: end with the cap status
+        else: swap at k; on overflow end with the format status
+              swaps = swaps + 1, k = max(k-1, 2)
+
+The final pass then size-reduces the pairs ``(i, j)`` for ``j`` from 2 to 4 and, within each ``j``, ``i`` from
+``j-1`` down to 1. After a normal exit (``k`` passed 4) it leaves out the pairs ``(j-1, j)``, which the loop
+left reduced; after a cap or format exit it takes every pair. An overflow in the final pass skips that pair's
+update, sets the format status and goes on.
+
+Output conditions
+~~~~~~~~~~~~~~~~~
+
+Every output tone meets the Lovasz condition ``D * r(k-1,k-1)^2 <= 256 * (|r(k-1,k)|^2 + r(k,k)^2)`` for
+``k`` from 2 to 4, unless its cap or format status is set. Every output tone is size-reduced,
+``|Re r_ij|`` and ``|Im r_ij|`` at most ``r_ii/2`` plus the tolerance of the reciprocal given in the model,
+except pairs skipped for the format limit. T is unimodular, and the Gram matrix ``R_out^H R_out`` equals
+``T^H R_in^H R_in T`` within the rounding bound that the model states.
+
+Deviation. The format-limit exit lets a tone leave meeting neither condition without reaching the cap
+(r11 = 100 and r12 = 20,000 LSBs need ``mu = 200``, beyond the 8-bit T). It comes from the 8-bit T format
+of the requirements. The tone leaves with status bit 1, with R and T consistent, and the model reports how
+often this happens on i.i.d. Rayleigh channels.
+
+Test vectors
+------------
+
+The reference model writes the test vectors into ``tests/cases/`` as text files for ``$readmemh``. Each line is
+one tone of 16 words of 64 bits, written as hexadecimal numbers separated by spaces:
+
+======  ===============================================================================
+Word    Contents
+======  ===============================================================================
+0       [7:0] swap cap, [15:8] ``D``, [17:16] expected status, [25:20] swaps made
+1 - 4   input R words 0 to 3
+5 - 8   expected output R words 0 to 3
+9 - 12  expected T words 0 to 3
+13 - 15 0
+======  ===============================================================================
+
+All tones of one file use the same ``D`` and cap. Files are named after their content (``rayleigh.hex``,
+``zero_column.hex``, ``cap0.hex``, ``cap1.hex``, ``format_limit.hex``, ``virus.hex`` and so on); the list with
+the count of tones in each is in ``tests/cases/README.rst``.

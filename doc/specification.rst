@@ -187,3 +187,43 @@ Word    Contents
 All tones of one file use the same ``D`` and cap. Files are named after their content (``rayleigh.hex``,
 ``zero_column.hex``, ``cap0.hex``, ``cap1.hex``, ``format_limit.hex``, ``virus.hex`` and so on); the list with
 the count of tones in each is in ``tests/cases/README.rst``.
+
+Engine structure
+----------------
+
+The partition holds the boundary registers (``eng_boundary``), the bank control with its four SRAM wrappers
+and the status store (``eng_banks``), and the reduction core (``eng_core``), which contains the register file
+(``eng_regfile``), the multiplier array (``eng_mularray``, ``NUM_LANES`` real 16x16 multiply-accumulate lanes,
+4 by default), the reciprocal square root (``eng_rsqrt``), the Lovasz compare (``eng_lovasz``) and the swap
+sequencer (``eng_sequencer``). The schedule of the core is described in ``doc/engine.rst``.
+
+Bank control and core meet at the interface below. All signals are registered at their source.
+
+================  =====  ======  ===============================================================
+Signal            Dir    Bits    Description (direction seen from ``eng_core``)
+================  =====  ======  ===============================================================
+job_valid         in     1       A closed bank with at least one tone waits; held until ``job_done``
+job_tones         in     7       Tones in the bank, 1 to 64, constant while ``job_valid``
+job_delta         in     8       The bank's delta ``D``
+job_cap           in     6       The bank's swap cap
+job_done          out    1       One-cycle pulse: every tone of the job is written back
+r_rd_en           out    1       Read one word of the job's R bank
+r_rd_addr         out    8       Word address (tone ``t``, word ``j`` at ``4t+j``)
+r_rd_data         in     64      The word, held in the third cycle after the ``r_rd_en`` cycle
+r_wr_en           out    1       Write one word of the job's R bank; never in the same cycle as ``r_rd_en``
+r_wr_addr         out    8
+r_wr_data         out    64
+t_wr_en           out    1       Write one word of the job's T bank
+t_wr_addr         out    8
+t_wr_data         out    64
+st_wr_en          out    1       Write a tone's status into the status store
+st_wr_tone        out    6
+st_wr_status      out    2       [0] cap reached, [1] format limit
+stress            in     1       Stress mode: idle multiplier lanes and the reciprocal square root's
+                                 multipliers are fed toggling operands every cycle
+busy              out    1       A tone is in the core
+================  =====  ======  ===============================================================
+
+A write issued in cycle ``n`` reaches the macro before a read issued in cycle ``n+1`` or later, so a read
+after a write to the same address returns the new word. The core writes a tone's status before
+``job_done``.

@@ -188,6 +188,22 @@ All tones of one file use the same ``D`` and cap. Files are named after their co
 ``zero_column.hex``, ``cap0.hex``, ``cap1.hex``, ``format_limit.hex``, ``virus.hex`` and so on); the list with
 the count of tones in each is in ``tests/cases/README.rst``.
 
+Engine
+------
+
+A step of the loop at index ``k`` size-reduces the pair ``(k-1, k)`` and then makes the Lovasz test. A step
+without a swap takes about 11 cycles, and a swap step about 26. The swap-rotate recurrence, from one
+Lovasz decision to the next test on the rotated pair, is the loop that sets the clock. It must take at most
+30 cycles, and pipelining cannot hide it. The rotation first issues the products that the next test needs.
+After a swap at ``k > 2`` the next step works on the pair ``(k-2, k-1)``, whose rows above ``k-1`` the rotation
+does not touch, so its size reduction overlaps the rotation. Its Lovasz test needs only the new stored
+diagonal, which comes first out of the rotation.
+
+Each engine must average at most 168 cycles a tone over i.i.d. Rayleigh channels at the reset delta and
+cap with four lanes, and 210 with three. Four engines then carry one tone every 42 cycles, inside the 44 of
+the requirements, with room for the first fill and the last short banks of a slot. A 1,200-tone slot must
+leave the block within 66,500 cycles, fill and drain included.
+
 Engine structure
 ----------------
 
@@ -227,3 +243,91 @@ busy              out    1       A tone is in the core
 A write issued in cycle ``n`` reaches the macro before a read issued in cycle ``n+1`` or later, so a read
 after a write to the same address returns the new word. The core writes a tone's status before
 ``job_done``.
+
+Memories
+--------
+
+Each engine has four RM_IHPSG13_1P_256x64_c2_bm_bist macros: R bank 0 and 1 and T bank 0 and 1. Every
+macro sits in a wrapper (``sram_256x64``) that ties ``A_DLY`` to 1 and holds the BIST collar. The macro's
+clock-to-output is 5.15 to 5.4 ns at the slow corner, so its read data is captured in a register beside it
+and nothing else runs in the read cycle. Addresses and write data also pass a register beside the macro,
+because the core sits at the far side of the partition. The collar holds both memory enables low in the
+cycle before and the cycle after every change of ``A_BIST_EN``, as the macro's datasheet requires.
+
+Top level
+---------
+
+=================  ==================  ==============================================================
+Unit               Module              Place and job
+=================  ==================  ==============================================================
+Dispatcher         ``top_dispatcher``  West end of the spine. Framing, slot configuration, bank credits
+Collector          ``top_collector``   Merge stage between each vertical pair of engines, output stage
+                                       at the east end. Tone order, ``det_last``, backpressure
+Register bank      ``top_regbank``     North strip, register clock. AXI4-Lite slave and registers
+BIST controller    ``top_bist``        Centre of the spine. March C- on all 16 macros at the core clock
+Test access port   ``top_tap``         North strip. Test mode, scan enable, reset bypass, chain ends
+=================  ==================  ==============================================================
+
+Memory BIST runs March C- (ten operations a word) with a solid and a checkerboard background on all 16
+macros at once, about 5,200 cycles. The controller broadcasts each operation and every collar compares its
+own read data. There is no JTAG controller; the test access port is the scan test controller.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===========  ===================  =============  ===========================================
+Clock          Port         func and mbist       shift          Domain
+=============  ===========  ===================  =============  ===========================================
+Core clock     ``clk``      7.518 ns             40 ns          Everything but the register bank
+Register       ``reg_clk``  15.036 ns            40 ns          AXI4-Lite slave and register bank
+=============  ===========  ===================  =============  ===========================================
+
+``reg_clk`` is an input, edge-aligned with ``clk`` by the clock source, and the two are timed as one
+synchronous system without synchronizers. Both trees are balanced to one insertion delay, at most 5.1 ns
+from the block's clock pin to any flop or macro pin in every mode, with at most 0.7 ns of skew. We budget
+2.4 ns from the block pin to a partition's clock pin, 2.2 ns inside the partition and 0.5 ns of margin. The
+top's own flops are balanced to the partitions' mean arrival.
+
+Each domain's reset is asserted asynchronously and released through a two-flop synchronizer
+(``reset_sync``). Registers that the other domain reads take their reset from a second, fully synchronous
+stage (``reset_sync_full``). The interface gives each reset's minimum length and what it does alone.
+
+=======  ============================  ================================================================
+Mode     Constraints                   Case analysis
+=======  ============================  ================================================================
+func     ``constraints/*_func.sdc``    ``test_mode`` 0, ``scan_en`` 0, every macro's ``A_BIST_EN`` 0
+shift    ``constraints/*_shift.sdc``   ``test_mode`` 1, ``scan_en`` 1
+mbist    ``constraints/*_mbist.sdc``   ``test_mode`` 0, ``scan_en`` 0, every macro's ``A_BIST_EN`` 1
+=======  ============================  ================================================================
+
+Floorplan and power
+-------------------
+
+The block is a 1.5:1 rectangle. The four partitions stand in a 2x2 array, all in orientation R0: engine 0
+north-west, 1 north-east, 2 south-west and 3 south-east. The channel between west and east partitions is at
+most 30 um. Between the rows runs the spine, and along the north edge a strip holds the register bank and
+the test access port under their pins. The R stream enters on the west edge at the spine and the detector
+stream leaves on the east edge at the spine. AXI4-Lite and test sit on the north edge.
+
+Because all partitions stand in one orientation, the upper row meets the spine with its south edge and the
+lower row with its north edge, which is why every partition port exists on both edges at the same x.
+Partition utilization (cells and macros over the partition's core area) is 52%. In a partition the four
+macros form a column on the west side as two facing pairs, {R0, T0} and {R1, T1}, whose pin edges face a
+logic channel that holds the wrappers and collars. The core fills the east part.
+
+Signals use Metal1 to Metal5. A partition's grid has Metal1 rails, horizontal Metal5 straps over the
+macros' vertical Metal4 supply pins, and vertical TopMetal1 straps, which are its supply pins. The top grid
+is TopMetal1 and a TopMetal2 mesh whose north-south straps lie over the partitions' TopMetal1 straps and
+join them along their length. Each rail is fed only from five TopMetal2 taps of the chip ring, at
+x = W/6, W/2 and 5W/6 on the north edge and W/4 and 3W/4 on the south edge. The static IR-drop limit is 2%
+(24 mV) per rail at 1.25 times virus power, which is 1.6% at virus power. The levels' drops add, so it is
+shared as 0.9% for the top and 0.7% inside a partition. Derivations of the outline, grid and margins are in
+``doc/implementation.rst``.
+
+Verification
+------------
+
+The reference model (``model/``) is bit-exact with the Arithmetic section and writes the test vectors. The
+top-level testbench is self-checking and written from this specification and the interface; its runs and
+what each covers are in ``doc/verification.rst``. The partition is tested where it stands, as ``dut.u_eng0``
+of the top-level testbench.

@@ -1,0 +1,450 @@
+"""Write the test vectors in tests/cases/ and their README.
+
+Run from the repository root: python3 -m model.gen_vectors
+"""
+
+import argparse
+import os
+import statistics
+from dataclasses import dataclass
+
+import numpy as np
+
+from model.channels import SCALE, SEED_RAYLEIGH, rayleigh_r, rayleigh_set
+from model.checks import check_tone
+from model.lll_model import (
+    CAP_RESET,
+    DELTA_RESET,
+    R_MAX,
+    R_MIN,
+    STATUS_CAP,
+    STATUS_FORMAT,
+    copy_matrix,
+    identity_t,
+    lovasz_norm,
+    lovasz_passes,
+    r_from_entries,
+    reduce_tone,
+    size_reduce,
+    swap_rotate,
+    vector_line,
+)
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
+
+
+@dataclass
+class CaseFile:
+    name: str
+    delta: int
+    cap: int
+    purpose: str
+    tones: list
+
+
+def format_causes(result):
+    """Where the format status came from: 'loop-mu', 'final-t', 'rotation' and so on."""
+    causes = []
+    for event in result.events:
+        if event[0] == "reduce" and event[3].startswith("overflow"):
+            causes.append(f"{event[4]}-{event[3].split('-')[1]}")
+        if event[0] == "swap" and not event[2]:
+            causes.append("rotation")
+    return causes
+
+
+# Rayleigh stream
+
+def rayleigh_file():
+    return CaseFile(
+        "rayleigh.hex", DELTA_RESET, CAP_RESET,
+        f"Rayleigh channels (i.i.d. CN(0,1), scale {SCALE} LSB, seed {SEED_RAYLEIGH}) at the reset delta "
+        "and cap, enough for a 1,200-tone slot and for a steady stream well beyond tone 256.",
+        rayleigh_set(1600),
+    )
+
+
+# Zero columns and rank deficiency
+
+def fits_r(r):
+    return all(R_MIN <= value <= R_MAX for line in r for entry in line for value in entry)
+
+
+def zero_column_file():
+    rng = np.random.default_rng(SEED_RAYLEIGH + 10)
+    tones = []
+    for position in range(4):
+        for _ in range(3):
+            r = rayleigh_r(rng)
+            for row in range(4):
+                r[row][position] = [0, 0]
+            tones.append(r)
+
+    # column j an exact Gaussian-integer multiple or sum of earlier columns
+    multipliers = [(1, 0), (-1, 0), (0, 1), (1, 1), (2, -1)]
+    for j in range(2, 5):
+        for i in range(1, j):
+            for multiplier in multipliers[: 6 - j]:
+                r = rayleigh_r(rng)
+                m_re, m_im = multiplier
+                for row in range(4):
+                    re, im = r[row][i - 1]
+                    r[row][j - 1] = [m_re * re - m_im * im, m_re * im + m_im * re]
+                if fits_r(r):
+                    tones.append(r)
+    for j in range(3, 5):
+        r = rayleigh_r(rng)
+        for row in range(4):
+            r[row][j - 1] = [r[row][0][0] + r[row][1][0], r[row][0][1] + r[row][1][1]]
+        if fits_r(r):
+            tones.append(r)
+
+    # two zero columns
+    for first in range(4):
+        for second in range(first + 1, 4):
+            r = rayleigh_r(rng)
+            for row in range(4):
+                r[row][first] = [0, 0]
+                r[row][second] = [0, 0]
+            tones.append(r)
+    return CaseFile(
+        "zero_column.hex", DELTA_RESET, CAP_RESET,
+        "Rayleigh tones with a zero column in each position, two zero columns, and columns that are "
+        "Gaussian-integer multiples or sums of earlier ones (a zero diagonal entry).",
+        tones,
+    )
+
+
+# Swap cap
+
+def cap_file(cap):
+    rng = np.random.default_rng(SEED_RAYLEIGH + 20 + cap)
+    tones = []
+    while len(tones) < 128:
+        r = rayleigh_r(rng)
+        if reduce_tone(r, DELTA_RESET, CAP_RESET).swaps > cap:
+            tones.append(r)
+    return CaseFile(
+        f"cap{cap}.hex", DELTA_RESET, cap,
+        f"Rayleigh tones that make {cap + 1} or more swaps at cap {CAP_RESET}, reduced at cap {cap}, so every "
+        "tone leaves with the cap status after a final pass over every pair.",
+        tones,
+    )
+
+
+# Format limit
+
+def random_tone(rng):
+    """A tone with log-uniform diagonal and off-diagonal magnitudes, which often leaves the formats."""
+    diagonal = [int(10 ** rng.uniform(0.5, 4.5)) for _ in range(4)]
+    off_diagonal = {}
+    for j in range(2, 5):
+        for i in range(1, j):
+            magnitude = int(10 ** rng.uniform(1, 4.5))
+            off_diagonal[(i, j)] = tuple(int(value) for value in rng.integers(-magnitude, magnitude + 1, 2))
+    return r_from_entries(diagonal, off_diagonal)
+
+
+FORMAT_CAUSES = ["loop-mu", "loop-r", "loop-t", "rotation", "final-mu", "final-r", "final-t"]
+
+
+def format_limit_file():
+    tones = [
+        # mu = 200 on the first pair
+        r_from_entries([100, 20000, 20000, 20000], {(1, 2): (20000, 0)}),
+        r_from_entries([100, 20000, 20000, 20000], {(1, 2): (0, -20000)}),
+        # rotation at k = 2 with c = 0.8 and g = 0.6 lifts row 1 of column 3 to 42,000
+        r_from_entries([1000, 300, 20000, 20000], {(1, 2): (400, 0), (1, 3): (30000, 0), (2, 3): (30000, 0)}),
+        # row 1 of the update of pair (2, 3) leaves 16 bits: mu = 109 times r12 = 200+200i
+        r_from_entries([420, 230, 20000, 20000],
+                       {(1, 2): (200, 200), (1, 3): (-15000, -15000), (2, 3): (25000, 0)}),
+        # normal loop exit, pair (1, 3) in the final pass needs mu = 150
+        r_from_entries([200, 300, 20000, 20000], {(1, 3): (30000, 0)}),
+    ]
+
+    wanted = {cause: 4 for cause in FORMAT_CAUSES}
+    for tone in tones:
+        for cause in set(format_causes(reduce_tone(tone))):
+            wanted[cause] = wanted.get(cause, 4) - 1
+    rng = np.random.default_rng(SEED_RAYLEIGH + 30)
+    while any(count > 0 for count in wanted.values()):
+        tone = random_tone(rng)
+        causes = set(format_causes(reduce_tone(tone)))
+        if any(wanted.get(cause, 0) > 0 for cause in causes):
+            tones.append(tone)
+            for cause in causes:
+                wanted[cause] -= 1
+    return CaseFile(
+        "format_limit.hex", DELTA_RESET, CAP_RESET,
+        "Directed and searched tones that set the format status. They cover mu out of range and R or T out "
+        "of range in an update, each in the loop and in the final pass, and R out of range in a rotation. "
+        "The first is r11 = 100 with r12 = 20,000 (mu = 200).",
+        tones,
+    )
+
+
+def cap_format_file():
+    rng = np.random.default_rng(SEED_RAYLEIGH + 35)
+    tones = []
+    while len(tones) < 16:
+        tone = random_tone(rng)
+        result = reduce_tone(tone, DELTA_RESET, 0)
+        if result.exit == "cap" and result.status == STATUS_CAP | STATUS_FORMAT:
+            tones.append(tone)
+    return CaseFile(
+        "cap_format.hex", DELTA_RESET, 0,
+        "Tones that take the cap exit at cap 0 and then overflow in the final pass, so both status bits "
+        "are set.",
+        tones,
+    )
+
+
+# Lovasz test on stored entries
+
+def rounding_decides(r_in, delta, cap):
+    """True if some test right after a swap at k > 2 would decide otherwise on the unrounded norm."""
+    r = copy_matrix(r_in)
+    t = identity_t()
+    swaps, k = 0, 2
+    pending_norm = None
+    differs = False
+    while k <= 4:
+        if size_reduce(r, t, k - 1, k).startswith("overflow"):
+            break
+        passed = lovasz_passes(r, k, delta)
+        if pending_norm is not None:
+            d = r[k - 2][k - 2][0]
+            a_re, a_im = r[k - 2][k - 1]
+            exact = a_re * a_re + a_im * a_im + pending_norm
+            differs |= (exact == 0 or delta * d * d <= 256 * exact) != passed
+            pending_norm = None
+        if passed:
+            k += 1
+            continue
+        if swaps == cap:
+            break
+        norm = lovasz_norm(r, k)
+        if not swap_rotate(r, t, k):
+            break
+        swaps += 1
+        if k > 2:
+            pending_norm = norm
+        k = max(k - 1, 2)
+    return differs
+
+
+def lovasz_round_file():
+    tones = []
+    for r11 in (19, 20, 21):
+        for r22 in (24, 25, 26):
+            for r23 in ((3, 2), (2, 3), (-3, 2), (3, -2)):
+                for r33 in (16, 17, 18):
+                    tones.append(r_from_entries([r11, r22, r33, 100], {(2, 3): r23}))
+    decided = sum(rounding_decides(tone, DELTA_RESET, CAP_RESET) for tone in tones)
+    return CaseFile(
+        "lovasz_round.hex", DELTA_RESET, CAP_RESET,
+        "Small tones around r11 = 20, r22 = 25, r23 = 3+2i, r33 = 17, r44 = 100. In that case the swap at "
+        "k = 3 leaves r22 = 17, whose square (289) is below the unrounded norm (302), and the test at k = 2 "
+        f"fails on the stored entries where it would pass on the norm. In {decided} of the {len(tones)} tones "
+        "a test right after a swap is decided this way.",
+        tones,
+    )
+
+
+# Power workload
+
+def virus_tone(rng):
+    """A 2x2 block on columns 1 and 2 whose Lovasz test at D = 255 fails again after every swap because
+    of the rounding of the small entries, with large columns 3 and 4 that each swap rotates."""
+    while True:
+        d = int(rng.integers(64, 128))
+        b = int(rng.integers(d // 2, d))
+        a = tuple(int(value) for value in rng.integers(-(d // 2), d // 2 + 1, 2))
+        core = r_from_entries([d, b, 20000, 20000], {(1, 2): a})
+        if reduce_tone(core, 255, 63).swaps < 63:
+            continue
+        reach = 90 * min(d, b)
+        off_diagonal = {(1, 2): a}
+        for column in (3, 4):
+            for row in (1, 2):
+                off_diagonal[(row, column)] = tuple(int(value) for value in rng.integers(-reach, reach + 1, 2))
+        off_diagonal[(3, 4)] = tuple(int(value) for value in rng.integers(-12000, 12001, 2))
+        diagonal = [d, b, int(rng.integers(24000, 32768)), int(rng.integers(24000, 32768))]
+        tone = r_from_entries(diagonal, off_diagonal)
+        result = reduce_tone(tone, 255, 63)
+        if result.swaps == 63 and result.status == STATUS_CAP:
+            return tone
+
+
+def rotation_toggles(tones, delta, cap):
+    """Mean number of bits, of 16, that a rotation operand of columns k+1 to 4 changes from one swap to
+    the next swap of the same tone."""
+    changes = []
+    for tone in tones:
+        r = copy_matrix(tone)
+        t = identity_t()
+        swaps, k = 0, 2
+        previous = None
+        while k <= 4:
+            if size_reduce(r, t, k - 1, k).startswith("overflow"):
+                break
+            if lovasz_passes(r, k, delta):
+                k += 1
+                continue
+            if swaps == cap:
+                break
+            operands = [r[row][col][part] & 0xFFFF
+                        for row in (k - 2, k - 1) for col in range(k, 4) for part in (0, 1)]
+            if previous is not None and len(previous) == len(operands):
+                changes += [bin(old ^ new).count("1") for old, new in zip(previous, operands)]
+            previous = operands
+            if not swap_rotate(r, t, k):
+                break
+            swaps += 1
+            k = max(k - 1, 2)
+    return statistics.fmean(changes)
+
+
+def virus_file():
+    rng = np.random.default_rng(SEED_RAYLEIGH + 40)
+    tones = [virus_tone(rng) for _ in range(256)]
+    toggles = rotation_toggles(tones, 255, 63)
+    return CaseFile(
+        "virus.hex", 255, 63,
+        "Power workload: every tone swaps at k = 2 until the cap of 63 and leaves without the format "
+        "status, while each swap rotates two large columns. Between swaps a rotation operand changes "
+        f"{toggles:.1f} of its 16 bits on average.",
+        tones,
+    )
+
+
+# Corner cases
+
+def corner_tones():
+    full = {(i, j): (R_MAX, R_MAX) for j in range(2, 5) for i in range(1, j)}
+    negative = {(i, j): (R_MIN, R_MIN) for j in range(2, 5) for i in range(1, j)}
+    return [
+        r_from_entries([1, 1, 1, 1]),
+        r_from_entries([R_MAX] * 4),
+        r_from_entries([0, 0, 0, 0]),
+        r_from_entries([R_MAX] * 4, full),
+        r_from_entries([R_MAX] * 4, negative),
+        r_from_entries([R_MAX, 1, R_MAX, 1], negative),
+        r_from_entries([1, 1, 1, 1], negative),
+        r_from_entries([1, 2, 3, 4], {(1, 2): (-1, -1), (2, 3): (1, -1), (3, 4): (-2, 2)}),
+        r_from_entries([R_MAX, R_MAX // 2, R_MAX // 4, R_MAX // 8]),
+        r_from_entries([1, R_MAX, 1, R_MAX], {(1, 2): (R_MIN, R_MAX), (3, 4): (R_MAX, R_MIN)}),
+        r_from_entries([R_MAX, 0, R_MAX, 0], {(1, 2): (R_MIN, 0), (2, 3): (0, R_MIN)}),
+        r_from_entries([2, 2, 2, 2], {(1, 2): (1, 1), (2, 3): (1, 1), (3, 4): (1, 1)}),
+    ]
+
+
+def corner_files():
+    purpose = ("Corner cases: identity, all-zero R, full-scale positive and negative entries, tiny diagonals "
+               "and alternating magnitudes")
+    return [
+        CaseFile("corner.hex", DELTA_RESET, CAP_RESET, purpose + f" at D = {DELTA_RESET}.", corner_tones()),
+        CaseFile("corner_delta0.hex", 0, CAP_RESET, purpose + " at D = 0, where no pair fails the test.",
+                 corner_tones()),
+        CaseFile("corner_delta255.hex", 255, 63, purpose + " at D = 255 and cap 63.", corner_tones()),
+    ]
+
+
+def all_files():
+    return [
+        rayleigh_file(),
+        zero_column_file(),
+        cap_file(0),
+        cap_file(1),
+        format_limit_file(),
+        cap_format_file(),
+        lovasz_round_file(),
+        virus_file(),
+        *corner_files(),
+    ]
+
+
+def file_text(case):
+    lines = []
+    for tone in case.tones:
+        result = reduce_tone(tone, case.delta, case.cap)
+        lines.append(vector_line(tone, case.delta, case.cap, result) + "\n")
+    return "".join(lines)
+
+
+def summary(case):
+    results = [reduce_tone(tone, case.delta, case.cap) for tone in case.tones]
+    swaps = [result.swaps for result in results]
+    return {
+        "tones": len(results),
+        "cap": sum(1 for result in results if result.status & STATUS_CAP),
+        "format": sum(1 for result in results if result.status & STATUS_FORMAT),
+        "mean_swaps": statistics.fmean(swaps),
+        "max_swaps": max(swaps),
+    }
+
+
+def readme_text(cases):
+    lines = [
+        "Test vectors",
+        "============",
+        "",
+        "These files are generated by ``model/gen_vectors.py`` (``python3 -m model.gen_vectors`` from the",
+        "repository root) and must not be edited by hand. Each line is one tone in the format of the",
+        "specification's Test vectors section. Every tone of a file uses the D and cap given below.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - File",
+        "     - Tones",
+        "     - D",
+        "     - Cap",
+        "     - Cap status",
+        "     - Format status",
+        "     - Mean swaps",
+        "     - Purpose",
+    ]
+    for case in cases:
+        figures = summary(case)
+        lines += [
+            f"   * - ``{case.name}``",
+            f"     - {figures['tones']}",
+            f"     - {case.delta}",
+            f"     - {case.cap}",
+            f"     - {figures['cap']}",
+            f"     - {figures['format']}",
+            f"     - {figures['mean_swaps']:.2f}",
+            f"     - {case.purpose}",
+        ]
+    return "\n".join(lines) + "\n"
+
+
+def generate(out_dir=CASES_DIR, verify=True):
+    cases = all_files()
+    os.makedirs(out_dir, exist_ok=True)
+    for case in cases:
+        if verify:
+            for index, tone in enumerate(case.tones):
+                failures = check_tone(tone, case.delta, case.cap)
+                if failures:
+                    raise AssertionError(f"{case.name} tone {index}: {failures}")
+        with open(os.path.join(out_dir, case.name), "w") as handle:
+            handle.write(file_text(case))
+    with open(os.path.join(out_dir, "README.rst"), "w") as handle:
+        handle.write(readme_text(cases))
+    return cases
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=CASES_DIR)
+    parser.add_argument("--no-check", action="store_true", help="skip the output checks")
+    arguments = parser.parse_args()
+    for case in generate(arguments.out, verify=not arguments.no_check):
+        print(f"{case.name}: {len(case.tones)} tones")
+
+
+if __name__ == "__main__":
+    main()

@@ -74,6 +74,18 @@ The model states both as **7e-5** (``RSQRT_REL_ERROR`` and ``RECIP_REL_ERROR``),
 Note that the Newton step limits ``y`` to 32,767, so ``rsqrt(4^n)`` comes out just below the true value. For
 example ``recip(64)`` is ``32767 * 2^-21``, and 160/64 rounds to ``mu = 2``, not 3.
 
+Reciprocal held after a swap
+----------------------------
+
+After a swap the engine keeps ``rsqrt(N)`` as the reciprocal of the new ``r(k-1,k-1)``, which is ``sqrt(N)``
+rounded to an integer ``n``. A quotient against it is off by up to ``0.5/n`` of its size, and the size is at
+most 128.5 while ``mu`` is in range, so a pair reduced with such a reciprocal may be left up to 64.25 LSB
+beyond ``r_ii/2``, plus the 2.29 LSB of the reciprocal itself. The model records which pairs were last
+reduced with a held norm reciprocal (``norm_reciprocal_pairs``), and the size-reduction check allows
+67 LSB for those and 2 LSB for every other pair. On Rayleigh channels ``n`` is thousands of LSB and the
+difference is below one LSB. One tone of the 1,600 in ``rayleigh.hex`` comes out differently from a
+``recip`` of the rounded diagonal.
+
 Output checks
 -------------
 
@@ -211,46 +223,44 @@ When ``mu`` is 0 the update is not issued, since it would change nothing. The to
      - 5 lanes
      - 6 lanes
    * - none
-     - 169.7
-     - 165.7
-     - 165.0
-     - 163.7
+     - 160.4
+     - 156.4
+     - 155.6
+     - 154.3
    * - ``--root-cycles 2``
-     - 175.6
-     - 169.4
-     - 168.7
-     - 167.4
+     - 164.8
+     - 157.8
+     - 157.1
+     - 155.8
    * - ``--no-skip``
-     - 185.2
-     - 179.8
-     - 178.8
-     - 176.8
+     - 173.9
+     - 168.4
+     - 167.4
+     - 165.4
    * - ``--no-skip --root-cycles 2``
-     - 191.0
-     - 183.5
-     - 182.5
-     - 180.5
+     - 178.5
+     - 169.9
+     - 168.9
+     - 166.9
    * - Budget
      - 210
      - 168
      -
      -
 
-Three lanes meet their budget of 210 cycles in every variant. Four lanes meet 168 only with the update
-skipped at ``mu = 0`` and the new diagonal one cycle after the norm reciprocal, and then with 2.3 cycles
-to spare. With a two-cycle root, which the reciprocal square root unit may well need for the product and
-its rounding, four lanes take 169.4 cycles and miss the budget. The budget's own sum without any overlap
-(10 for the reciprocals, 11 a step, 15 more a swap and 14 for the final pass) gives 180.9 cycles, so the
-engine reaches 168 only if the test after a swap overlaps the rotation, as the specification's Engine
-section describes, and if it skips empty updates. More lanes help little, because the critical path rarely
-issues more than three products in a cycle.
+Three lanes meet their budget of 210 cycles in every variant. Four lanes meet 168 with about 10 cycles to
+spare when the update is skipped at ``mu = 0``, and miss it by a cycle or two when every update is issued.
+The budget's own sum without any overlap (10 for the reciprocals, 11 a step, 15 more a swap and 14 for the
+final pass) gives 180.9 cycles, so the engine reaches 168 only if the work after a swap overlaps the
+rotation, as the specification's Engine section describes, and if it skips empty updates. More lanes help
+little, because the critical path rarely issues more than three products in a cycle.
 
 The longest swap-rotate recurrence, from a failed test to the next decision, is 15 cycles after a swap at
-``k > 2`` (16 at three lanes) and **33 cycles after a swap at k = 2**, against the specification's limit of
-30. After a swap at ``k = 2`` the next step reduces the pair (1, 2) against the new r11, whose reciprocal is
-not known until the new diagonal has been squared and passed through ``rsqrt`` a second time. That is
-2 + 8 + 1 + 3 + 8 cycles before ``mu`` can start, and 11 more to the decision. This is listed as an open
-point below.
+``k > 2`` and 28 cycles after a swap at ``k = 2`` (29 at three lanes with a two-cycle root), against the
+specification's limit of 30. After a swap at ``k = 2`` the next step reduces the pair (1, 2) against the new
+r11, whose held reciprocal is ``rsqrt(N)`` of the swap, so ``mu`` can start as soon as the new ``r(1,2)`` is
+rotated. An earlier version of the arithmetic took ``recip`` of the rounded new diagonal there, which put a
+square and a second ``rsqrt`` into the loop and gave 33 cycles.
 
 Test vectors
 ------------
@@ -277,10 +287,6 @@ Open points
 * **Size reduction against a zero diagonal.** A pair ``(i, j)`` with ``r_ii = 0`` has ``mu = 0`` and is never
   reduced, so the specification's size-reduction condition cannot hold for it. The checks leave such pairs
   out.
-* **Recurrence after a swap at k = 2.** With the budgeted latencies the recurrence is 33 cycles, above the
-  limit of 30, because the reciprocal of the new r11 lies in the loop (see Cycle model). A one-cycle square
-  inside the reciprocal square root unit would still leave 31 cycles whenever ``mu`` is not 0. The engine
-  budget does not count this path, and the engine's schedule or the specification has to settle it.
 * **Test after a swap uses the stored diagonal.** The test at ``k-1`` after a swap at ``k`` must square the
   stored new diagonal, not reuse the norm ``N``. In 24 of the 108 tones of ``lovasz_round.hex`` the two give
   different decisions.

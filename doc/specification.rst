@@ -75,8 +75,16 @@ In the engine this is a pipeline of at most eight cycles with its own multiplier
 Reciprocal of a diagonal entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``recip(d) = rsqrt(d * d)``. The engine keeps ``recip`` of r11, r22 and r33 and computes it again whenever
-one of them changes. A zero diagonal entry has the reciprocal ``y = 0``, so every ``mu`` against it is 0.
+``recip(d) = rsqrt(d * d)``. The engine holds a reciprocal for each of r11, r22 and r33, and every size
+reduction against ``r_ii`` uses the one held for it. When a tone is loaded, each is ``recip`` of its entry.
+After a swap at ``k`` the reciprocal held for the new ``r(k-1,k-1)`` is ``rsqrt(N)`` of the swap itself, so the
+next size reduction need not wait for a second reciprocal square root, and the one held for the new
+``r(k,k)`` (for ``k`` up to 3) is ``recip`` of its new value. A zero diagonal entry has the reciprocal ``y = 0``,
+so every ``mu`` against it is 0.
+
+Note that ``rsqrt(N)`` stands for ``1/sqrt(N)``, while the stored diagonal is ``sqrt(N)`` rounded to an integer
+``n``. A quotient against it is therefore off by up to ``0.5/n`` of its value, which is at most 64 LSB while
+``mu`` is in range and far less on real channels. The model states the resulting size-reduction tolerance.
 
 Size reduction of a pair
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -158,7 +166,8 @@ Output conditions
 ~~~~~~~~~~~~~~~~~
 
 Every output tone meets the Lovasz condition ``D * r(k-1,k-1)^2 <= 256 * (|r(k-1,k)|^2 + r(k,k)^2)`` for
-``k`` from 2 to 4, unless its cap or format status is set. Every output tone is size-reduced,
+``k`` from 2 to 4, unless its cap or format status is set or the right side is 0 (a zero column, which the
+loop lets pass). Pairs against a zero diagonal entry have ``mu = 0`` and are left as they are. Every output tone is size-reduced,
 ``|Re r_ij|`` and ``|Im r_ij|`` at most ``r_ii/2`` plus the tolerance of the reciprocal given in the model,
 except pairs skipped for the format limit. T is unimodular, and the Gram matrix ``R_out^H R_out`` equals
 ``T^H R_in^H R_in T`` within the rounding bound that the model states.

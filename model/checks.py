@@ -17,6 +17,11 @@ from model.lll_model import (
 SIZE_TOLERANCE_LSB = 2
 assert (R_MAX + 1) * RECIP_REL_ERROR < SIZE_TOLERANCE_LSB + 0.5
 
+# A pair last reduced with the reciprocal of a swap's norm N, held for the rounded diagonal n, has a
+# further relative error of at most 0.5/n in its quotient, whose size is at most 128.5 while mu is in
+# range. That adds 64.25 LSB, so 2 |x| <= r_ii + 2 * 67 there.
+NORM_RECIPROCAL_TOLERANCE_LSB = 67
+
 
 def check_lovasz(r, delta, status):
     if status & (STATUS_CAP | STATUS_FORMAT):
@@ -33,7 +38,7 @@ def check_lovasz(r, delta, status):
     return failures
 
 
-def check_size_reduced(r, skipped=()):
+def check_size_reduced(r, skipped=(), norm_pairs=()):
     failures = []
     for j in range(2, 5):
         for i in range(1, j):
@@ -43,9 +48,10 @@ def check_size_reduced(r, skipped=()):
             # a zero diagonal has reciprocal 0, so its pairs are never reduced
             if diagonal == 0:
                 continue
+            tolerance = NORM_RECIPROCAL_TOLERANCE_LSB if (i, j) in norm_pairs else SIZE_TOLERANCE_LSB
             for part, name in ((0, "Re"), (1, "Im")):
                 value = r[i - 1][j - 1][part]
-                if 2 * abs(value) > diagonal + 2 * SIZE_TOLERANCE_LSB:
+                if 2 * abs(value) > diagonal + 2 * tolerance:
                     failures.append(f"{name} r{i}{j} = {value} is not size-reduced against r{i}{i} = {diagonal}")
     return failures
 
@@ -121,7 +127,8 @@ def check_tone(r_in, delta, cap, r_out=None, t_out=None, status=None, swaps=None
     if status & STATUS_CAP and swaps is not None and swaps != cap:
         failures.append(f"cap status with {swaps} swaps at cap {cap}")
     failures += check_lovasz(r_out, delta, status)
-    failures += check_size_reduced(r_out, result.skipped if status & STATUS_FORMAT else ())
+    failures += check_size_reduced(
+        r_out, result.skipped if status & STATUS_FORMAT else (), result.norm_reciprocal_pairs)
     failures += check_unimodular(t_out)
     failures += check_gram(r_in, r_out, t_out, result.error_bound)
     return failures

@@ -171,6 +171,8 @@ def tone_timing(events, swaps, lanes, skip_zero_mu=True, root_cycles=ROOT_CYCLES
             t_column[top], t_column[bottom] = t_column[bottom], t_column[top]
             entry[(top, bottom)] = corner
             new_diagonal(top, norm_root + root_cycles)
+            # the new r(k-1,k-1) keeps rsqrt(N) of the swap as its reciprocal
+            recip[top] = norm_root
             new_diagonal(bottom, corner)
             finish = max(finish, corner)
             if not made:

@@ -96,13 +96,13 @@ def t_fits(value):
     return T_MIN <= value <= T_MAX
 
 
-def size_reduce(r, t, i, j):
-    """Size-reduce the pair (i, j), 1-based.
+def size_reduce(r, t, i, j, held=None):
+    """Size-reduce the pair (i, j), 1-based, with the reciprocal held for r_ii (recip(r_ii) if none).
 
     Return 'done', 'zero', or on overflow 'overflow-mu', 'overflow-r' or 'overflow-t' by its cause.
     """
     ci, cj = i - 1, j - 1
-    y, h = recip(r[ci][ci][0])
+    y, h = recip(r[ci][ci][0]) if held is None else held
     s = 30 - h
     mu_re = round_shift(r[ci][cj][0] * y, s)
     mu_im = round_shift(r[ci][cj][1] * y, s)
@@ -149,7 +149,11 @@ def lovasz_passes(r, k, delta):
 
 
 def swap_rotate(r, t, k):
-    """Swap columns k-1 and k and restore the triangle. Return False on overflow (nothing changed)."""
+    """Swap columns k-1 and k and restore the triangle.
+
+    Return the (y, h) of rsqrt(N), which becomes the reciprocal held for the new r(k-1,k-1), or None on
+    overflow (nothing changed).
+    """
     top, bottom = k - 2, k - 1
     d = r[top][top][0]
     a_re, a_im = r[top][bottom]
@@ -177,7 +181,7 @@ def swap_rotate(r, t, k):
     for upper_row, lower_row in rotated.values():
         parts.extend(upper_row + lower_row)
     if not all(r_fits(part) for part in parts):
-        return False
+        return None
 
     for row in range(top):
         r[row][top], r[row][bottom] = r[row][bottom], r[row][top]
@@ -190,7 +194,7 @@ def swap_rotate(r, t, k):
     for col, (upper_row, lower_row) in rotated.items():
         r[top][col] = list(upper_row)
         r[bottom][col] = list(lower_row)
-    return True
+    return (y, h)
 
 
 # The LLL loop and the final pass
@@ -205,6 +209,7 @@ class ToneResult:
     skipped: list = field(default_factory=list)
     events: list = field(default_factory=list)
     error_bound: float = 0.0
+    norm_reciprocal_pairs: set = field(default_factory=set)
 
 
 def reduce_tone(r_in, delta=DELTA_RESET, cap=CAP_RESET, track_error=False):
@@ -223,9 +228,15 @@ def reduce_tone(r_in, delta=DELTA_RESET, cap=CAP_RESET, track_error=False):
     exit_kind = "normal"
     error_bound = 0.0
 
+    # reciprocals held for r11..r33; after a swap the new r(k-1,k-1) keeps rsqrt(N) of the swap
+    held = {i: recip(r[i - 1][i - 1][0]) for i in range(1, 4)}
+    from_norm = set()
+    pair_source = {}
+
     k = 2
     while k <= 4:
-        outcome = size_reduce(r, t, k - 1, k)
+        outcome = size_reduce(r, t, k - 1, k, held[k - 1])
+        pair_source[(k - 1, k)] = (k - 1) in from_norm
         events.append(("reduce", k - 1, k, outcome, "loop"))
         if outcome.startswith("overflow"):
             exit_kind = "format"
@@ -242,11 +253,17 @@ def reduce_tone(r_in, delta=DELTA_RESET, cap=CAP_RESET, track_error=False):
 
         if track_error:
             local_error = rotation_error_bound(r, k)
-        made = swap_rotate(r, t, k)
+        norm_reciprocal = swap_rotate(r, t, k)
+        made = norm_reciprocal is not None
         events.append(("swap", k, made))
         if not made:
             exit_kind = "format"
             break
+        held[k - 1] = norm_reciprocal
+        from_norm.add(k - 1)
+        if k <= 3:
+            held[k] = recip(r[k - 1][k - 1][0])
+            from_norm.discard(k)
         if track_error:
             error_bound += local_error * inverse_norm(t)
         swaps += 1
@@ -262,13 +279,15 @@ def reduce_tone(r_in, delta=DELTA_RESET, cap=CAP_RESET, track_error=False):
         for i in range(j - 1, 0, -1):
             if exit_kind == "normal" and i == j - 1:
                 continue
-            outcome = size_reduce(r, t, i, j)
+            outcome = size_reduce(r, t, i, j, held[i])
+            pair_source[(i, j)] = i in from_norm
             events.append(("reduce", i, j, outcome, "final"))
             if outcome.startswith("overflow"):
                 status |= STATUS_FORMAT
                 skipped.append((i, j))
 
-    return ToneResult(r, t, status, swaps, exit_kind, skipped, events, error_bound)
+    norm_pairs = {pair for pair, source in pair_source.items() if source}
+    return ToneResult(r, t, status, swaps, exit_kind, skipped, events, error_bound, norm_pairs)
 
 
 def check_input(r):

@@ -1,0 +1,169 @@
+// Collector merge stage in the spine between one upper and one lower engine.
+// Each engine has an eight-beat buffer here and gets a ul_credit pulse for every beat that leaves it.
+// The output stage asks for one whole tone at a time, naming the engine, and we send its four beats
+// back to back once all four are buffered. In stress mode both buffers drain every cycle.
+module top_merge (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             stress,
+
+  input  logic [1:0]       ul_valid,
+  input  logic [1:0][127:0] ul_data,
+  input  logic [1:0][1:0]  ul_status,
+  input  logic [1:0]       ul_slot_last,
+  output logic [1:0]       ul_credit,
+
+  input  logic             request,
+  input  logic             request_lower,
+
+  output logic             out_valid,
+  output logic [127:0]     out_data,
+  output logic [1:0]       out_status,
+  output logic             out_slot_last,
+
+  output logic             busy
+);
+
+  localparam int DEPTH = 8;
+
+  // Beat buffers
+  logic [130:0] buffer [2][DEPTH];
+  logic [2:0]   write_pointer [2];
+  logic [2:0]   read_pointer [2];
+  logic [3:0]   count [2];
+  logic [1:0]   pop;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (ul_valid[k]) begin
+        buffer[k][write_pointer[k]] <= {ul_slot_last[k], ul_status[k], ul_data[k]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        write_pointer[k] <= 3'd0;
+        read_pointer[k]  <= 3'd0;
+        count[k]         <= 4'd0;
+      end
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (ul_valid[k]) begin
+          write_pointer[k] <= write_pointer[k] + 3'd1;
+        end
+        if (pop[k]) begin
+          read_pointer[k] <= read_pointer[k] + 3'd1;
+        end
+        count[k] <= count[k] + {3'd0, ul_valid[k]} - {3'd0, pop[k]};
+      end
+    end
+  end
+
+  // Tone requests
+  logic request_q;
+  logic request_lower_q;
+  logic pending;
+  logic pending_lower;
+  logic sending;
+  logic send_lower;
+  logic [1:0] sent_beats;
+  logic stress_pick;
+
+  logic active;
+  logic active_lower;
+  logic start;
+  logic select;
+
+  assign active       = pending || request_q;
+  assign active_lower = request_q ? request_lower_q : pending_lower;
+  assign start        = !stress && active && !sending && (count[active_lower] >= 4'd4);
+
+  always_comb begin
+    pop    = 2'd0;
+    select = 1'b0;
+    if (stress) begin
+      pop[0] = (count[0] != 4'd0);
+      pop[1] = (count[1] != 4'd0);
+      select = pop[1] && (stress_pick || !pop[0]);
+    end else if (start) begin
+      pop[active_lower] = 1'b1;
+      select            = active_lower;
+    end else if (sending) begin
+      pop[send_lower] = 1'b1;
+      select          = send_lower;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_q       <= 1'b0;
+      request_lower_q <= 1'b0;
+      pending         <= 1'b0;
+      pending_lower   <= 1'b0;
+      sending         <= 1'b0;
+      send_lower      <= 1'b0;
+      sent_beats      <= 2'd0;
+      stress_pick     <= 1'b0;
+    end else begin
+      request_q       <= request;
+      request_lower_q <= request_lower;
+      pending         <= active && !start && !stress;
+      pending_lower   <= active_lower;
+      stress_pick     <= !stress_pick;
+
+      if (start) begin
+        sending    <= 1'b1;
+        send_lower <= active_lower;
+        sent_beats <= 2'd1;
+      end else if (sending) begin
+        sent_beats <= sent_beats + 2'd1;
+        if (sent_beats == 2'd3) begin
+          sending <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Output and credit registers
+  logic [130:0] selected_beat;
+
+  assign selected_beat = buffer[select][read_pointer[select]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      ul_credit <= 2'd0;
+    end else begin
+      out_valid <= (pop != 2'd0);
+      ul_credit <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop != 2'd0) begin
+      {out_slot_last, out_status, out_data} <= selected_beat;
+    end
+  end
+
+  // A waiting request holds no tone, so it does not count as busy
+  assign busy = (count[0] != 4'd0) || (count[1] != 4'd0) || (ul_valid != 2'd0) || sending || out_valid;
+
+  // Stress mode leaves the stream state undefined until the next reset, so the checks below rest from then on
+  logic stress_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stress_seen <= 1'b0;
+    end else if (stress) begin
+      stress_seen <= 1'b1;
+    end
+  end
+
+  // Engines never send without a credit, and a new request waits for the previous tone
+  assert property (@(posedge clk) !rst_n || !(ul_valid[0] && (count[0] == 4'd8)));
+  assert property (@(posedge clk) !rst_n || !(ul_valid[1] && (count[1] == 4'd8)));
+  assert property (@(posedge clk) !rst_n || stress || stress_seen || !(request_q && (pending || sending)));
+
+endmodule

@@ -1,0 +1,85 @@
+// Lovasz compare on the lane squares, and the rounding and range check of mu.
+// The squares arrive together with start. The norm N is registered one cycle later and the decision
+// one cycle after that. The mu rounding is combinational and is registered by the sequencer.
+module eng_lovasz (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               start,
+  input  logic [7:0]         delta,
+  input  logic [31:0]        d_square,
+  input  logic [31:0]        a_re_square,
+  input  logic [31:0]        a_im_square,
+  input  logic [31:0]        b_square,
+  output logic               norm_valid,
+  output logic [31:0]        norm,
+  output logic               decide_valid,
+  output logic               fail,
+
+  input  logic signed [31:0] mu_re_product,
+  input  logic signed [31:0] mu_im_product,
+  input  logic [3:0]         recip_shift,
+  output logic signed [7:0]  mu_re,
+  output logic signed [7:0]  mu_im,
+  output logic               mu_overflow,
+  output logic               mu_zero
+);
+
+  // Norm and left side; D * d^2 is formed from two half products to keep each stage short
+  logic [23:0] left_low;
+  logic [23:0] left_high;
+  logic [39:0] left_side;
+
+  assign left_side = {left_high, 16'd0} + 40'(left_low);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      norm_valid <= 1'b0;
+      decide_valid <= 1'b0;
+      fail <= 1'b0;
+    end else begin
+      norm_valid <= start;
+      decide_valid <= norm_valid;
+      if (norm_valid) begin
+        fail <= (left_side > {norm, 8'd0}) && (norm != 32'd0);
+      end
+    end
+  end
+
+  // N stays below 3 * 2^30, so 32 bits hold it.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      norm <= a_re_square + a_im_square + b_square;
+      left_low <= 24'(delta) * 24'(d_square[15:0]);
+      left_high <= 24'(delta) * 24'(d_square[31:16]);
+    end
+  end
+
+  // mu = (p + 2^(s-1)) >>> s with s = 30 - h. The range and zero checks look at the bits of the biased
+  // product above s and above s+7 through masks, so that they do not wait for the shifter.
+  logic [4:0]         amount;
+  logic [32:0]        below_mu;
+  logic [32:0]        below_limit;
+  logic signed [32:0] re_biased;
+  logic signed [32:0] im_biased;
+  logic signed [32:0] re_shifted;
+  logic signed [32:0] im_shifted;
+
+  assign amount = 5'd30 - 5'(recip_shift);
+  assign below_mu = (33'd1 << amount) - 33'd1;
+  assign below_limit = (33'd1 << (6'(amount) + 6'd7)) - 33'd1;
+  assign re_biased = 33'(mu_re_product) + (33'sd1 <<< (amount - 5'd1));
+  assign im_biased = 33'(mu_im_product) + (33'sd1 <<< (amount - 5'd1));
+  assign re_shifted = re_biased >>> amount;
+  assign im_shifted = im_biased >>> amount;
+  assign mu_re = 8'(re_shifted);
+  assign mu_im = 8'(im_shifted);
+
+  function automatic logic outside(input logic [32:0] biased, input logic [32:0] below);
+    return ((biased & ~below) != 33'd0) && ((biased | below) != '1);
+  endfunction
+
+  assign mu_overflow = outside(re_biased, below_limit) || outside(im_biased, below_limit);
+  assign mu_zero = ((re_biased & ~below_mu) == 33'd0) && ((im_biased & ~below_mu) == 33'd0);
+
+endmodule

@@ -1,0 +1,13 @@
+# lll_engine constraints for the implementation flow
+# Scan enable is left free, so placement and repair time the shift paths as well.
+
+source constraints/lll_engine_clocks.sdc
+
+source constraints/lll_engine_ports.sdc
+
+# Test mode
+# It is static in every mode and held by case analysis at sign-off. Here it is left free, so that
+# repair buffers its net, and its paths into the reset bypass and the clock gates get two cycles.
+set_max_delay 15.0 -ignore_clock_latency -from [get_ports {north_test_mode south_test_mode}]
+# Static input: no hold check.
+set_false_path -hold -from [get_ports {north_test_mode south_test_mode}]

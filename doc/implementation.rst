@@ -1,0 +1,338 @@
+Implementation
+==============
+
+flagtail is built in two levels. The engine partition ``lll_engine`` is synthesized, floorplanned and
+placed on its own, and its abstract (a LEF and one Liberty view per corner, written from the placed
+partition) is then used four times at the top level ``flagtail``. Both levels run through the same
+Yosys and OpenROAD scripts in ``flow/``, one script per stage, each leaving a checkpoint database in
+``build/<level>/``. This note explains how the outlines, the macro and pin placement, the clocks and
+the power grids were derived, so that a new colleague can follow or change them.
+
+Partition floorplan
+-------------------
+
+Measured area
+~~~~~~~~~~~~~
+
+The outline comes from the first synthesis of the engine RTL with ``NUM_LANES`` at 4. Yosys keeps
+every unit in its own module, so the cells can be counted by unit. ABC adds buffers for its own load
+model, which the floorplan stage removes again, so they are left out of the area below.
+
+==================  =======  =========  =====  ===========
+Unit                Cells    Buffers    Flops  Area (um2)
+==================  =======  =========  =====  ===========
+eng_boundary            366          0    241      13,000
+eng_banks             1,287         92    119      16,200
+eng_status_store      1,484        112    256      22,900
+sram_256x64 (x4)      1,372          0    712      40,600
+eng_regfile           2,384        142    828      55,000
+eng_mularray          9,241        445    589     110,800
+eng_rsqrt             7,900        438    496      94,800
+eng_lovasz            2,619        105     83      27,800
+eng_sequencer        13,117      1,894    966     152,900
+reset_sync                7          0      2         100
+**Total**            39,777      3,228  4,292     534,200
+==================  =======  =========  =====  ===========
+
+The four wrapper rows count the collar and capture registers only. The macros add 4 x 93,180 um2
+(784.48 x 118.78 um each), which is 372,700 um2. The count is more than twice the planned 17,000
+cells per partition, mostly in the sequencer, the multiplier array and the reciprocal square root,
+so the outline below is set from this measurement and not from the plan's first guess.
+
+Outline
+~~~~~~~
+
+Utilization is standard cells plus macros over the core area, and the target is 52% in the final
+layout. From synthesis to the final layout the cell area grows, so the outline is sized from the
+placed area with an allowance for what comes later:
+
+=======================================  ===========  ===================================
+Step                                     Cells (um2)  Reason
+=======================================  ===========  ===================================
+Synthesis, without ABC buffers              534,200
+Floorplan                                   628,000   scan twins (+10 um2 a flop), 4,357
+                                                      tie cells on reset pins and SRAM
+                                                      mask inputs
+Placement                                   676,300   buffering and sizing (+8%)
+Final (estimate)                            716,800   clock tree and hold repair (+6%)
+=======================================  ===========  ===================================
+
+With the macros the final estimate is 1,089,500 um2, which needs a core of 2.10 mm2 at 52%.
+
+The partition must also fit the top. The top is a 1.5:1 rectangle of two partition columns with a
+29.76 um channel and two 30.24 um edge margins across, and of two partition rows, the 151.2 um
+spine, the 60.48 um north strip and a 30.24 um south margin up. Its ratio gives the partition's width
+from its height:
+
+.. math::
+
+   2W + 90.24 = 1.5\,(2H + 241.92) \quad\Rightarrow\quad W = 1.5\,H + 136.3
+
+The height is rounded to whole rows (3.78 um) and the width to whole sites (0.48 um). The present
+outline is 1,834.08 x 1,130.22 um (core 2.05 mm2), set from an earlier synthesis of 512,400 um2. The
+placed design fills 51.1% of it, and the estimate above puts the final layout at 53%, so the next
+outline is 1,851.36 x 1,141.56 um (core 2.09 mm2). The 30.24 um margins are the smallest that lie
+on both the site and the row grid.
+
+Macro column
+~~~~~~~~~~~~
+
+The four SRAMs stand in one column on the west edge of the core, as two facing pairs: {R bank 0,
+T bank 0} to the north and {R bank 1, T bank 1} to the south. The macro's pins all lie on one long
+edge. The upper macro of each pair stands in R0 with its pins down, and the lower one in MX with its
+pins up, so both pin edges face a 70 um logic channel between them. The channel holds the wrapper
+registers, the BIST collars and the bank multiplexers, whose read data must be captured right beside
+the macro (its clock-to-output is 5.15 to 5.4 ns at the slow corner). The two pairs are 60 um apart,
+and the column is centred in the core height.
+
+The macros are found by their master and told apart by the end of their instance path
+(``g_phase[0].u_r_bank`` and so on), which is set in ``flow/lll_engine.tcl``. ``place_macro`` moves
+each one by up to 0.42 um in x to put its pins on the Metal2 tracks. Rows are cut 6 um around every
+macro, which keeps standard cells off the macro edges.
+
+The engine core fills the east part of the core. The boundary registers sit in the strips along the
+north and south edges, next to their pins, and the placer puts them there without a fence.
+
+Pins
+~~~~
+
+Every port but ``clk`` and ``rst_n`` exists twice, ``north_X`` on the north edge and ``south_X`` on
+the south edge, at exactly the same x. The pins are Metal2, 2.88 um apart (six tracks), in groups
+that follow the data flow from west to east, with 14.4 um between groups:
+
+==========  ===============================================================  ============
+Group       Ports                                                            Placed over
+==========  ===============================================================  ============
+load        ld_valid, ld_close, ld_close_last, ld_data, ld_bank_free         SRAM column
+unload      ul_credit, ul_valid, ul_slot_last, ul_status, ul_data            SRAM column
+bist        bist_en, bist_op, bist_addr, bist_pattern, bist_clear,           SRAM column
+            st_bist_fail
+config      cfg_delta, cfg_cap, cfg_stress                                   core
+status      st_busy, st_cap_event, st_format_event                           core
+test        test_mode, scan_en, scan_in, scan_out                            core
+==========  ===============================================================  ============
+
+The load, unload and BIST groups serve the banks, so they lie over the macro column. At the top, the
+dispatcher at the west end of the spine and the collector's merge stage between each vertical pair
+of partitions then reach them without crossing a partition. ``clk`` and ``rst_n`` sit at the middle
+of the north edge, where the upper row is clocked from the north strip and the lower row from the
+spine.
+
+Top floorplan
+-------------
+
+The outline follows from the partition's size in its abstract, as derived above:
+
+* width: 30.24 + W + 29.76 + W + 30.24 um
+* height: 30.24 + H + 151.2 + H + 60.48 um
+
+The core starts at the partitions' outer edges, so no thin band of rows is left outside them. With
+the present partition the top is 3,758.40 x 2,502.36 um, a ratio of 1.502.
+
+The four partitions stand in R0: ``u_eng0`` north-west, ``u_eng1`` north-east, ``u_eng2`` south-west
+and ``u_eng3`` south-east. The channel between the columns is 29.76 um (62 sites), inside the
+specification's 30 um. The spine between
+the rows holds the dispatcher at its west end, the collector's merge stages under each column, the
+output stage at its east end and the BIST controller at its centre. The north strip holds the
+register bank and the test access port.
+
+The R stream pins are Metal3 on the west edge and the detector pins Metal3 on the east edge, both
+centred on the spine, 0.84 um apart. On the north edge the clocks and resets sit at the centre, the
+AXI4-Lite pins to the west of them and the test pins to the east, all Metal2 at 2.88 um.
+
+Clocking
+--------
+
+=======  =========  ===========  ======  ==============================================
+Clock    Port       func, mbist  shift   Domain
+=======  =========  ===========  ======  ==============================================
+clk      clk        7.518 ns     40 ns   everything but the register bank
+reg_clk  reg_clk    15.036 ns    40 ns   AXI4-Lite slave and register bank (top only)
+=======  =========  ===========  ======  ==============================================
+
+``reg_clk`` comes from the same source as ``clk``, so the two clocks are defined on their own ports
+and timed together, with no clock groups. Uncertainty is 225 ps for setup and 50 ps for hold, and
+every mode derates cells and nets by 5% early and late. The insertion delay budget is 2.4 ns from the
+block pin to a partition's clock pin, 2.2 ns inside the partition and 0.5 ns of margin against the
+5.1 ns limit. Placement uses ideal clocks, so these budgets are not yet measured.
+
+Clock gates are inferred by Yosys (``clockgate``) on ``sg13g2_slgcp_1``, which has a test enable
+(SCE). Synthesis ties SCE low, and the floorplan stage connects it to the level's test mode: at the
+top the ``test_mode`` port, and in a partition the output of the OR of ``north_test_mode`` and
+``south_test_mode`` in ``eng_boundary``. The script finds that OR by query and stops if it finds
+anything but one OR gate. In scan test every gate is then open. A register set is gated only when it
+has four flops or more.
+
+Constraints
+-----------
+
+The constraints are in ``constraints/``, one file per level and mode, built from shared parts:
+
+=============================  ================================================================
+File                           Contents
+=============================  ================================================================
+``<level>_clocks.sdc``         Clocks at the functional periods, uncertainty
+``<level>_ports.sdc``          Derates, drivers and loads, port budgets, the reset bounds
+``<level>_func.sdc``           Clocks, functional case analysis, ports
+``<level>_shift.sdc``          Clocks at 40 ns, shift case analysis, ports
+``<level>_mbist.sdc``          Clocks, BIST case analysis, ports
+``<level>_flow.sdc``           What the flow reads: clocks, test mode at 0, ports
+``lll_engine_abstract.sdc``    Clocks and derates without port drivers, for the abstract
+=============================  ================================================================
+
+Case analysis by mode:
+
+======  =================  ===========  ======================================================
+Mode    test_mode          scan_en      BIST enable
+======  =================  ===========  ======================================================
+func    0                  0            every macro's ``A_BIST_EN`` 0; at the top, every
+                                        partition's ``*_bist_en`` input 0
+shift   1                  1            free
+mbist   0                  0            every macro's ``A_BIST_EN`` 1 in the partition; free at
+                                        the top, so that its change at the start and end of a
+                                        march is timed
+======  =================  ===========  ======================================================
+
+The flow's SDC leaves ``scan_en`` free, so that placement and repair time the shift paths at the
+functional period too. ``test_mode`` is held at 0 there, because it is static in every mode and its
+paths into the reset bypass and the clock gates would otherwise be timed against a 3.5 ns input
+delay that never applies.
+
+Port budgets are counted from the mean clock arrival at the registers (``at_mean_arrival``):
+
+=======================  ==========  ===========  ====================================
+Ports                    Clock       In / out     Set by
+=======================  ==========  ===========  ====================================
+rin_*                    clk         3.4 / 3.4    specification
+det_*                    clk         3.0 / 3.0    specification
+s_axil_*                 reg_clk     7.5 / 7.5    specification
+test_mode, scan_*        clk         3.5 / 3.5    project (top)
+north_*, south_*         clk         3.5 / 3.5    project (partition)
+rst_n, reg_rst_n         none        5.0 bound    project
+=======================  ==========  ===========  ====================================
+
+A partition input is registered once behind the OR of its two copies, so a copy can have to cross the
+whole partition height (about 1.1 mm) before its register. The same holds for an output register
+driving both copies. We therefore keep 4.0 ns of the cycle inside the partition and give 3.5 ns to
+the top, where the longest link is the dispatcher at the west end of the spine feeding the east
+partitions (about 1.9 mm). The minimum delays are 0 on every port. The resets are asserted
+asynchronously and released through synchronizers, so they carry a 5.0 ns
+``set_max_delay -ignore_clock_latency`` bound and no hold check. Every input is driven by
+``sg13g2_buf_4`` and every output loads 10 fF.
+
+Power grid
+----------
+
+The partition's grid has three layers:
+
+===========  ===========  ======  =======  ==========  ============================================
+Layer        Direction    Width   Pitch    Where       Joins
+===========  ===========  ======  =======  ==========  ============================================
+Metal1       horizontal   0.44    3.78     every row   TopMetal1 by via stacks
+Metal5       horizontal   2.0     12.0     over SRAMs  SRAM Metal4 supply pins and TopMetal1
+TopMetal1    vertical     4.0     75.6     everywhere  the partition's supply pins
+===========  ===========  ======  =======  ==========  ============================================
+
+The SRAM's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run upright on Metal4 over the macro, so the
+Metal5 straps cross every one of them. ``VDD!`` only covers the lower third of the macro and
+``VDDARRAY!`` the upper two thirds, which is why the Metal5 pitch is as fine as 12 um: each of them is
+crossed by at least one VDD strap. Both join VDD.
+
+The top's grid has Metal1 rails and TopMetal1 straps for its own cells, and a TopMetal2 mesh
+(5 um wide, 75.6 um pitch) that crosses the partitions and joins their TopMetal1 straps at every
+crossing. Along the north and south edges run 8 um TopMetal2 edge straps, VDD nearest the edge and
+VSS beside it, 5 um apart, which is the space that the kit's TM2.bR rule asks of TopMetal2 lines wider
+than 5 um that run side by side for more than 50 um. Each rail is fed only at five taps on these edge
+straps, at x = W/6, W/2 and 5W/6 on the north edge and W/4 and 3W/4 on the south edge, which are the
+``power.sources`` of ``signoff/flagtail.toml``.
+
+Flow
+----
+
+``make`` drives every stage. A stage is redone when the content of one of its inputs changes: each
+stage depends on a signature file (``build/<level>/<stage>.inputs``) holding the MD5 sums of its
+scripts, settings, constraints and the previous stage's output, which is rewritten only when one of
+them differs. OpenROAD and Yosys use 8 threads (``make THREADS=n`` changes it).
+
+============  ===========================  ==============================  ==========================
+Stage         Script                       Checkpoint                      Target
+============  ===========================  ==============================  ==========================
+synth         ``flow/synth.tcl``           ``synth.v``                     ``<level>-synth``
+floorplan     ``flow/floorplan.tcl``       ``floorplan.odb``               ``<level>-floorplan``
+pdn           ``flow/pdn.tcl``             ``pdn.odb``                     ``<level>-pdn``
+global place  ``flow/global_place.tcl``    ``global_place.odb``            ``<level>-global_place``
+place         ``flow/place.tcl``           ``place.odb``                   ``<level>-place``
+abstract      ``flow/abstract.tcl``        ``lll_engine.lef``, ``_*.lib``  ``abstract``
+picture       ``flow/image.tcl``           ``place.png``                   ``<level>-image``
+============  ===========================  ==============================  ==========================
+
+The settings of each level are in ``flow/lll_engine.tcl`` and ``flow/flagtail.tcl``, arranged by
+stage, and its outline, macros and pins in ``flow/<level>_floorplan.tcl`` and its grid in
+``flow/<level>_pdn.tcl``. The clock tree, routing and finishing stages answer ``not yet`` and fail.
+
+Synthesis reads the RTL with ``read_slang`` and keeps every module. The top reads only the
+partition's port list (``read_verilog -lib``). ABC maps for delay (``flow/abc.script``: ``dch`` and
+``map -B 0.9``, then buffering and sizing), because the kit's default script leaves the logic slow at
+the slow corner.
+
+Global placement is timing-driven at the real clock. A first legalization follows, and the stage
+stops on an unplaced cell, a cell off the grid's rails (``check_power_grid``) or an unconstrained
+endpoint. Scan inputs of flops are not counted as unconstrained until the chains are stitched. Every
+SDC is read through ``read_constraints``, which stops on a name that matches nothing. The place stage
+repairs slew, capacitance and fanout, then setup with a 50 ps margin at the slow corner. It then
+removes every ``rebuffer`` cell that drives another one, because repair can string dozens of them on a
+side path, which then becomes the worst path, and sizes again without buffering.
+
+Each Liberty view of the partition is written in a session that loads only its own corner, because
+with several corners loaded every view gets the slow corner's clock-to-output. The abstract SDC
+sets no port drivers, which the timing model would otherwise count into every arc.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds a placed database and the flow's settings to the floorplan and
+scan targets. It fails on:
+
+* a macro that is unplaced, outside the core, off the manufacturing grid or overlapping another;
+* a standard cell inside a macro's keep-out;
+* partition utilization above 52%;
+* a pin on the wrong edge or above Metal5, a ``north_X`` without its ``south_X`` at the same x, or a
+  clock or reset pin more than 20 um from the middle of its edge;
+* SRAM pairs that do not face each other across their channel, or an SRAM off the west edge;
+* a partition that is not in R0 or not in its array position, a channel between partitions wider
+  than 30 um, or a top outline more than 2% off 1.5:1;
+* a flop without its scan twin;
+* signal or clock routing layers outside Metal2 to Metal5.
+
+Scan chains are not stitched yet, so the check does not trace them. ``make ci-flow`` synthesizes both
+levels, runs the partition through global placement and runs this check on the result.
+
+Status at placement
+-------------------
+
+The figures below are from the first full run on the RTL as it stood then, at the slow corner with scan
+flops, clock gates, 5% OCV and 225 ps of uncertainty, with ideal clocks and parasitics estimated from
+placement, and the top reads the partition through its abstract. They are estimates until the tree
+is built and the design routed.
+
+=========================  ======================  ======================
+Figure                     lll_engine              flagtail
+=========================  ======================  ======================
+Cells after synthesis      39,777                  19,134
+ABC buffers (removed)      3,228                   1,233
+Outline (um)               1,834.08 x 1,130.22     3,758.40 x 2,502.36
+Utilization                51.1%                   91% (partitions)
+WNS (ns)                   -0.29                   -0.60
+TNS (ns)                   -0.83                   -38.6
+=========================  ======================  ======================
+
+The partition's worst path is the first Newton step of the reciprocal square root, a 16 x 16
+product and a subtraction in one cycle (``seed1`` times ``deviation1`` into ``y2``), which arrives
+7.3 ns after the clock. Hold is not repaired before the tree, so the SRAM inputs still show up to
+0.31 ns of hold violation at the fast corner. The top's worst paths run from the east merge stage's
+count (``u_collector/u_merge_east/count``) into the detector skid buffer (``u_det_skid/held_first``),
+and from the dispatcher's idle count (``u_dispatcher/idle_count``) to ``rin_ready``.
+
+Not yet built: scan chains, the clock tree, routing, the final views and the top's TopMetal2
+north-south straps over the partitions, which the partitions now join only where a horizontal
+TopMetal2 strap crosses them. No IR analysis has been run.

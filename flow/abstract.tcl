@@ -1,0 +1,22 @@
+# Abstract of the placed partition: its LEF, or the Liberty of one corner (VIEW is lef, slow, typ or fast)
+# Only one corner is loaded, because a session with several writes the slow corner's delays into every view.
+
+set view $::env(VIEW)
+if {$view ne "lef"} {
+  set ::env(CORNERS) $view
+} else {
+  set ::env(CORNERS) slow
+}
+source flow/open.tcl
+
+read_db $build_dir/place.odb
+
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  read_constraints $abstract_sdc
+  estimate_parasitics -placement
+  write_timing_model -library_name ${top}_$view -cell_name $top $build_dir/${top}_$view.lib
+}

@@ -1,0 +1,43 @@
+# Kit views and tool settings shared by both levels
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir $kit/sg13g2_stdcell
+set sram_dir $kit/sg13g2_sram
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+
+set tech_lef $cell_dir/lef/sg13g2_tech.lef
+set cell_lef $cell_dir/lef/sg13g2_stdcell.lef
+set sram_lef $sram_dir/lef/$sram_master.lef
+
+# Corners
+# The SRAM has no -40 C view, so its -55 C view stands in at the fast corner.
+set corner_names {slow fast}
+if {[info exists ::env(CORNERS)]} {
+  set corner_names $::env(CORNERS)
+}
+set cell_lib(slow) $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typ) $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(fast) $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_lib(slow) $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
+set sram_lib(typ) $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib
+set sram_lib(fast) $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib
+
+# Cells that mapping and repair must not pick
+# Clock gates come only from clockgate, and the bus holder serves no logic.
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+set clock_gate_cell sg13g2_slgcp_1
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set port_driver sg13g2_buf_4
+set site CoreSite
+
+# Routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# Threads
+set threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}

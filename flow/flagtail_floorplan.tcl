@@ -1,0 +1,107 @@
+# flagtail outline, partitions and pins
+
+# Outline
+# It follows from the partition's size: two columns and the channel across, two rows, the spine
+# and the north strip up.
+set master [[ord::get_db] findMaster lll_engine]
+set partition_width [ord::dbu_to_microns [$master getWidth]]
+set partition_height [ord::dbu_to_microns [$master getHeight]]
+set die_width [expr {2 * $edge_margin + 2 * $partition_width + $channel_width}]
+set die_height [expr {$edge_margin + 2 * $partition_height + $spine_height + $north_strip_height}]
+# The core starts at the partitions' outer edges, so that no thin row band is left outside them.
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $edge_margin $edge_margin \
+                [expr {$die_width - $edge_margin}] [expr {$die_height - $north_inset}]]
+source flow/tracks.tcl
+
+set block [ord::get_db_block]
+
+# Partition array
+# All four stand in R0. The upper row meets the spine with its south edge and the lower row with
+# its north edge, and the west and east columns are one channel apart.
+set west_x $edge_margin
+set east_x [expr {$edge_margin + $partition_width + $channel_width}]
+set south_y $edge_margin
+set north_y [expr {$edge_margin + $partition_height + $spine_height}]
+set position(north_west) [list $west_x $north_y]
+set position(north_east) [list $east_x $north_y]
+set position(south_west) [list $west_x $south_y]
+set position(south_east) [list $east_x $south_y]
+
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lll_engine"} {
+    lappend engines [$inst getName]
+  }
+}
+if {[llength $engines] != 4} {
+  error "expected 4 lll_engine, found [llength $engines]"
+}
+foreach {name slot} $engine_slots {
+  set matches [lsearch -all -inline -glob $engines "*$name"]
+  if {[llength $matches] != 1} {
+    error "$name: [llength $matches] partitions match"
+  }
+  place_macro -macro_name [lindex $matches 0] -location $position($slot) -orientation R0
+  [$block findInst [lindex $matches 0]] setPlacementStatus FIRM
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# Lists the bits of each port name in order
+proc port_bits {block names} {
+  set bits {}
+  foreach name $names {
+    set found {}
+    foreach term [$block getBTerms] {
+      if {[regexp "^${name}(\\\[\[0-9\]+\\\])?\$" [$term getName]]} {
+        lappend found [$term getName]
+      }
+    }
+    if {![llength $found]} {
+      error "no port $name"
+    }
+    lappend bits {*}[lsort -dictionary $found]
+  }
+  return $bits
+}
+
+# Streams at the spine
+# The R stream enters on the west edge and the detector stream leaves on the east edge, both
+# centred on the spine.
+set spine_middle [expr {$edge_margin + $partition_height + $spine_height / 2}]
+foreach {side names x} [list west $west_pins 0.5 east $east_pins [expr {$die_width - 0.5}]] {
+  set bits [port_bits $block $names]
+  set y [expr {$spine_middle - $stream_pin_pitch * ([llength $bits] - 1) / 2.0}]
+  foreach bit $bits {
+    place_pin -pin_name $bit -layer Metal3 -location [list $x [snap $y $pin_track]] -pin_size {1.00 0.20} -force_to_die_boundary
+    set y [expr {$y + $stream_pin_pitch}]
+  }
+}
+
+# North edge
+# Clocks and resets sit at the centre, AXI4-Lite to the west of them and test to the east, above
+# the register bank and the test access port in the north strip.
+set track 0.48
+set middle [expr {$die_width / 2}]
+set top_y [expr {$die_height - 0.5}]
+set bits [port_bits $block $center_pins]
+set x [expr {$middle - $north_pin_pitch * ([llength $bits] - 1) / 2.0}]
+foreach bit $bits {
+  place_pin -pin_name $bit -layer Metal2 -location [list [snap $x $track] $top_y] -pin_size {0.20 1.00} -force_to_die_boundary
+  set x [expr {$x + $north_pin_pitch}]
+}
+set axi_bits [port_bits $block [concat [dict get $north_groups axi_write] [dict get $north_groups axi_read]]]
+set x [expr {$middle - $north_pin_pitch * ([llength $center_pins] + 4) - $north_pin_pitch * [llength $axi_bits]}]
+foreach bit $axi_bits {
+  place_pin -pin_name $bit -layer Metal2 -location [list [snap $x $track] $top_y] -pin_size {0.20 1.00} -force_to_die_boundary
+  set x [expr {$x + $north_pin_pitch}]
+}
+set x [expr {$middle + $north_pin_pitch * ([llength $center_pins] + 4)}]
+foreach bit [port_bits $block [dict get $north_groups test]] {
+  place_pin -pin_name $bit -layer Metal2 -location [list [snap $x $track] $top_y] -pin_size {0.20 1.00} -force_to_die_boundary
+  set x [expr {$x + $north_pin_pitch}]
+}

@@ -1,0 +1,69 @@
+# lll_engine settings, by stage of the flow
+
+set top lll_engine
+
+# Synthesis
+set rtl_files [concat [lsort [glob rtl/common/*.sv]] [lsort [glob rtl/engine/*.sv]]]
+set blackbox_files {}
+set abc_load_ff 6.0
+set clock_gate_min_flops 4
+
+# Views
+set macro_lefs [list $sram_lef]
+foreach corner {slow typ fast} {
+  set macro_libs($corner) [list $sram_lib($corner)]
+}
+set flow_sdc constraints/lll_engine_flow.sdc
+
+# Floorplan
+# The outline and the macro column are derived in the implementation notes.
+set die_width 1834.08
+set die_height 1130.22
+set core_inset_x 2.40
+set core_inset_y 3.78
+set macro_halo 6.0
+set pair_channel 70.0
+set pair_gap 60.0
+
+# Macro of each bank, by the end of its instance path
+set bank_macros {
+  r0 {*g_phase\[0\].u_r_bank/*}
+  t0 {*g_phase\[0\].u_t_bank/*}
+  r1 {*g_phase\[1\].u_r_bank/*}
+  t1 {*g_phase\[1\].u_t_bank/*}
+}
+
+# Pin groups along the north and south edges, west to east
+set pin_layer Metal2
+set pin_pitch 2.88
+set pin_group_gap 14.4
+set pin_groups {
+  load   {ld_valid ld_close ld_close_last ld_data ld_bank_free}
+  unload {ul_credit ul_valid ul_slot_last ul_status ul_data}
+  bist   {bist_en bist_op bist_addr bist_pattern bist_clear st_bist_fail}
+  config {cfg_delta cfg_cap cfg_stress}
+  status {st_busy st_cap_event st_format_event}
+  test   {test_mode scan_en scan_in scan_out}
+}
+set pin_start_x 24.0
+set center_pins {clk rst_n}
+set test_mode_ports {north_test_mode south_test_mode}
+
+# Power grid
+# The TopMetal1 straps are the partition's supply pins.
+set grid_check_args {}
+set tm1_width 4.0
+set tm1_spacing 4.0
+set tm1_pitch 75.6
+set tm1_offset 20.0
+set m5_width 2.0
+set m5_spacing 2.0
+set m5_pitch 12.0
+set m5_offset 4.0
+
+# Placement
+set place_density 0.62
+set max_utilization 70
+
+# Abstract
+set abstract_sdc constraints/lll_engine_abstract.sdc

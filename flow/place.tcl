@@ -1,0 +1,63 @@
+# Placement repair: electrical rules, then setup at the slow corner, then final legalization
+
+source flow/open.tcl
+
+read_db $build_dir/global_place.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_constraints $flow_sdc
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# Electrical repair
+repair_design -slew_margin 20 -cap_margin 20
+repair_tie_fanout -separation 5.0 [lindex [get_lib_pins */[join $tie_low /]] 0]
+repair_tie_fanout -separation 5.0 [lindex [get_lib_pins */[join $tie_high /]] 0]
+detailed_placement
+estimate_parasitics -placement
+
+# Timing repair
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $max_utilization
+
+# Buffer strings from repair
+# repair_timing can leave dozens of rebuffer cells in series on a side path, which then becomes the
+# worst path. Every rebuffer driven by another one goes, and a pass without buffering follows.
+set block [ord::get_db_block]
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match *rebuffer* [$inst getName]]} continue
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+    foreach driver [[$term getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match *rebuffer* [[$driver getInst] getName]]} {
+        lappend chained [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
+      }
+    }
+  }
+}
+puts "Removing [llength $chained] chained rebuffer cells"
+if {[llength $chained]} {
+  remove_buffers {*}[get_cells $chained]
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -max_utilization $max_utilization
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net {*}$grid_check_args -error_file $build_dir/place_$net.rpt
+}
+
+# Reports
+estimate_parasitics -placement
+set report $build_dir/place_timing.rpt
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout slew cap} -digits 3 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+
+write_db $build_dir/place.odb

@@ -1,0 +1,57 @@
+# Synthesis of one level, run as: yosys -c flow/synth.tcl (LEVEL and BUILD_DIR in the environment)
+
+yosys -import
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source flow/config.tcl
+source flow/$level.tcl
+
+# Cell and macro views
+read_liberty -lib $cell_lib(slow)
+read_liberty -lib $sram_lib(slow)
+
+# Elaboration
+foreach file $blackbox_files {
+  read_verilog -sv -lib $file
+}
+read_slang -D SYNTHESIS --top $top --keep-hierarchy --ignore-assertions {*}$rtl_files
+hierarchy -check -top $top
+
+# Generic synthesis
+# Every unit keeps its own module, so cells can be counted by unit and ABC works on one unit at a time.
+synth -top $top -run :check
+opt -purge
+
+# Clock gates
+# SCE is tied low here and moved to the level's test enable at the floorplan.
+clockgate -pos $clock_gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
+yosys rename -wire t:*DFF*
+
+# Registers
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $cell_lib(slow) {*}$dont_use_args
+opt
+
+# Logic
+setundef -zero
+set constraint_file $build_dir/abc.constr
+set handle [open $constraint_file w]
+puts $handle "set_driving_cell $port_driver"
+puts $handle "set_load $abc_load_ff"
+close $handle
+abc -script flow/abc.script -constr $constraint_file \
+  -liberty $cell_lib(slow) {*}$dont_use_args
+splitnets
+opt_clean -purge
+
+# Ties
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+
+# Reports and netlist
+tee -o $build_dir/synth_check.txt check -assert
+tee -o $build_dir/synth_stat.txt stat -liberty $cell_lib(slow) -liberty $sram_lib(slow)
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v

@@ -110,5 +110,24 @@ $(foreach level,$(LEVELS),$(level)-cts $(level)-route $(level)-finish) cts route
 ci-flow: lll_engine-synth flagtail-synth lll_engine-global_place
 	LEVEL=lll_engine ODB=$(BUILD)/lll_engine/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# Test command of the README, run by CI: model tests, sign-off of the sources, flow to global placement,
+# early sign-off of both levels and the floorplan check
+SIGNOFF_CORES ?= 8
+
+test: model-test bench-signoff ci-flow early-signoff
+
+model-test:
+	python3 -m pytest -q tests/model
+
+bench-signoff:
+	signoff run signoff/lll_engine.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/lll_engine.bench
+	signoff run signoff/flagtail.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/flagtail.bench
+
+early-signoff: lll_engine-global_place flagtail-synth
+	signoff run signoff/lll_engine.toml -j $(SIGNOFF_CORES) --early $(BUILD)/lll_engine/global_place.odb --out $(BUILD)/signoff/lll_engine.early
+	signoff run signoff/flagtail.toml -j $(SIGNOFF_CORES) --early $(BUILD)/flagtail/synth.v --out $(BUILD)/signoff/flagtail.early
+
+.PHONY: test model-test bench-signoff early-signoff
+
 clean:
 	rm -rf $(BUILD)/lll_engine $(BUILD)/flagtail

@@ -1,0 +1,44 @@
+Runs
+====
+
+One line per implementation run that decided something. Figures are at the slow corner
+(slow_1p08V_125C) with 5% OCV and 225 ps setup uncertainty unless a column says otherwise. A record of each
+run, with the tool's lines, the diagnosis and the fix that followed, is in the file named in the first
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+   * - `place-1 <placement_1.rst>`_
+     - fe9f64d
+     - lll_engine
+     - placement (ideal clocks)
+     - -0.29
+     - -0.83
+     - not judged
+     - not routed
+     - not run
+     - 534,200 (synthesis, without ABC buffers)
+     - 51.1%
+   * - `place-1 <placement_1.rst>`_
+     - fe9f64d
+     - flagtail
+     - placement (ideal clocks), on the partition's abstract
+     - -0.60
+     - -38.6
+     - not judged
+     - not routed
+     - not run
+     - 428,500 (top cells only)
+     - partitions fill 91% of the core

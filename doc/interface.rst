@@ -162,7 +162,7 @@ Commands. Each command bit toggles a flop in the register domain, and the core a
 Two writes of one command bit in consecutive register cycles issue it twice.
 
 * ``BIST_START`` starts memory BIST if the block is idle in the cycle in which the core acts on it, and no
-  R beat is accepted in that cycle. BIST then clears ``BIST_DONE``, ``BIST_FAIL``, ``BIST_REFUSED`` and
+  R beat is accepted in that cycle or the next. BIST then clears ``BIST_DONE``, ``BIST_FAIL``, ``BIST_REFUSED`` and
   ``BIST_FAIL_MAP``, sets ``BIST_BUSY``, holds ``rin_ready`` and ``det_valid`` low, runs, and ends with
   ``BIST_DONE`` set and ``BIST_FAIL`` showing whether any macro failed. A start that finds a tone
   anywhere in the block, or BIST already running, is refused: it sets ``BIST_REFUSED`` and changes
@@ -170,7 +170,7 @@ Two writes of one command bit in consecutive register cycles issue it twice.
 * ``CLEAR_COUNTS`` sets the five counters to 0. An event in the same cycle is lost.
 
 Register writes during a slot. ``DELTA`` and ``SWAP_CAP`` take effect with the next slot. ``FILL_TIMEOUT``
-takes effect in the next core cycle and restarts the idle count. ``CTRL.STRESS`` takes effect in the next
+takes effect in the next core cycle and restarts the idle count, so no timeout fires in that cycle. ``CTRL.STRESS`` takes effect in the next
 core cycle.
 
 Stress mode
@@ -195,7 +195,8 @@ Load and drain of one bank                      Cannot meet: a bank is loaded ag
 AXI read and write of one register, one cycle   The read returns the old value
 Register write during a slot                    ``DELTA`` and ``SWAP_CAP``: next slot. Others: next core cycle
 ``BIST_START`` against R traffic                Refused if a tone is held or a beat is accepted in the cycle the
-                                                core acts; otherwise the streams stop until BIST is done
+                                                core acts or the next; otherwise the streams stop until BIST
+                                                is done
 ``BIST_START`` while BIST runs                  Refused
 ``STRESS`` changed during traffic               Tones in flight are not meaningful; ``rst_n`` is needed after
                                                 clearing it

@@ -1,7 +1,8 @@
 // Memory BIST controller in the middle of the spine.
-// A start is taken only when the block is idle and no R beat is accepted in the cycle we act on it. We then
-// broadcast March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) to all sixteen macros, once
-// with a solid and once with a checkerboard background, and read the partitions' sticky fail flags at the end.
+// A start is taken only when the block is idle and no R beat is accepted in the two cycles that our registered
+// hold needs to stop the R stream. We then broadcast March C- (up w0, up r0 w1, up r1 w0, down r0 w1,
+// down r1 w0, up r0) to all sixteen macros, once with a solid and once with a checkerboard background, and
+// read the partitions' sticky fail flags at the end.
 module top_bist (
   input  logic            clk,
   input  logic            srst_n,
@@ -60,14 +61,17 @@ module top_bist (
   end
 
   // Start and refusal
+  // hold is a register because it runs to both ends of the spine. A beat can then still be accepted in
+  // the two cycles after the start is taken (candidate and confirm), and either one refuses the start.
   phase_t phase;
   logic   candidate;
+  logic   confirm;
   logic   idle;
   logic   accept;
 
-  assign idle   = !dispatcher_busy && !collector_busy && (engine_busy_q == 4'd0) && (phase == IDLE) && !candidate;
+  assign idle   = !dispatcher_busy && !collector_busy && (engine_busy_q == 4'd0) && (phase == IDLE)
+                  && !candidate && !confirm;
   assign accept = start && idle;
-  assign hold   = accept || candidate || (phase != IDLE);
 
   // March position
   logic       background;
@@ -103,6 +107,8 @@ module top_bist (
     if (!srst_n) begin
       phase          <= IDLE;
       candidate      <= 1'b0;
+      confirm        <= 1'b0;
+      hold           <= 1'b0;
       background     <= 1'b0;
       element        <= 3'd0;
       second_op      <= 1'b0;
@@ -121,6 +127,8 @@ module top_bist (
     end else begin
       status_idle <= idle;
       candidate   <= accept;
+      confirm     <= candidate && !beat_taken;
+      hold        <= accept || candidate || confirm || (phase != IDLE);
       bist_op     <= OP_NONE;
       bist_clear  <= 1'b0;
 
@@ -130,8 +138,11 @@ module top_bist (
 
       case (phase)
         IDLE: begin
-          // The beat check is on the cycle in which the start was acted on
-          if (candidate) begin
+          if (candidate && beat_taken) begin
+            status_refused <= 1'b1;
+          end
+
+          if (confirm) begin
             if (beat_taken) begin
               status_refused <= 1'b1;
             end else begin

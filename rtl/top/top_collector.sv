@@ -27,13 +27,20 @@ module top_collector (
   output logic              format_tone_event
 );
 
+  // Mode inputs
+  // hold comes from the BIST controller in the middle of the spine and is registered here before it reaches
+  // the output stage. Functional traffic has left the collector by the time a start is accepted, so the
+  // extra cycle only delays the stop of stress beats.
   logic stress_q;
+  logic hold_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stress_q <= 1'b0;
+      hold_q   <= 1'b0;
     end else begin
       stress_q <= stress;
+      hold_q   <= hold;
     end
   end
 
@@ -124,7 +131,7 @@ module top_collector (
   assign arrived_beat      = west_arrived ? west_beat : east_beat;
   assign arrived_slot_last = arrived_beat[130];
 
-  assign ask = !stress_q && !hold && (pending_beats == 3'd0) && (fifo_count == 3'd0);
+  assign ask = !stress_q && !hold_q && (pending_beats == 3'd0) && (fifo_count == 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,7 +175,7 @@ module top_collector (
 
   assign arrived_entry = {arrival_index == 2'd3, arrived_slot_last && (arrival_index == 2'd3), arrived_beat[129:0]};
   assign fifo_push     = arrived && (fifo_count != 3'd4);
-  assign skid_push     = !hold && ((fifo_count != 3'd0) || stress_q);
+  assign skid_push     = !hold_q && ((fifo_count != 3'd0) || stress_q);
   assign fifo_pop      = skid_push && skid_ready && (fifo_count != 3'd0);
   assign skid_beat     = fifo[fifo_read];
 
@@ -228,8 +235,16 @@ module top_collector (
     end
   end
 
-  // The tone behind an outstanding request is still counted where it is held
-  assign busy = west_busy || east_busy || west_arrived || east_arrived || (fifo_count != 3'd0) || skid_busy;
+  // The tone behind an outstanding request is still counted where it is held. The flag is registered for
+  // its route to the BIST controller. The merge stages report one cycle later than the terms of the output
+  // stage, so a tone that moves on from a merge stage is never missed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= west_busy || east_busy || west_arrived || east_arrived || (fifo_count != 3'd0) || skid_busy;
+    end
+  end
 
   // Stress mode leaves the stream state undefined until the next reset, so the checks below rest from then on
   logic stress_seen;

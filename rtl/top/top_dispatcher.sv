@@ -104,6 +104,8 @@ module top_dispatcher (
   logic [3:0]  bank_free_q;
   logic        stress_q;
   logic [15:0] idle_count;
+  logic        timeout_near;
+  logic        timeout_after;
   logic        timeout_written_q;
 
   logic [1:0]  beat_index_next;
@@ -117,9 +119,13 @@ module top_dispatcher (
   logic [6:0]  bank_tones_next [4];
   logic [1:0]  credits_next [4];
   logic [15:0] idle_count_next;
+  logic        timeout_near_next;
+  logic        timeout_after_next;
 
   logic        beat;
   logic        idle_cycle;
+  logic        timeout_rewritten;
+  logic        idle_restart;
   logic        timeout_fire;
   logic [3:0]  bank_take;
   logic [3:0]  send_valid;
@@ -133,9 +139,17 @@ module top_dispatcher (
   logic        room;
   logic        ready_next;
 
-  assign beat         = valid_q && ready_seen_q;
-  assign idle_cycle   = ready_seen_q && !valid_q && (beat_index == 2'd0) && (bank_open != 4'd0) && !resync_q;
-  assign timeout_fire = idle_cycle && (fill_timeout != 16'd0) && ((idle_count + 16'd1) == fill_timeout);
+  assign beat = valid_q && ready_seen_q;
+
+  // Fill timeout
+  // The compares against FILL_TIMEOUT are made a cycle ahead into timeout_near (idle_count + 1 reaches it)
+  // and timeout_after (idle_count + 2 reaches it), because the direct compare in front of rin_ready does
+  // not fit the clock. A FILL_TIMEOUT write restarts the count in the cycle in which it is seen, and no
+  // timeout fires in that cycle.
+  assign idle_cycle        = ready_seen_q && !valid_q && (beat_index == 2'd0) && (bank_open != 4'd0) && !resync_q;
+  assign timeout_rewritten = (fill_timeout_written != timeout_written_q);
+  assign timeout_fire      = idle_cycle && timeout_near && !timeout_rewritten;
+  assign idle_restart      = !idle_cycle || timeout_fire || timeout_rewritten;
 
   always_comb begin
     beat_index_next   = beat_index;
@@ -259,10 +273,14 @@ module top_dispatcher (
     end
 
     // Idle count restarts on any cycle that does not qualify and on a FILL_TIMEOUT write
-    if (!idle_cycle || timeout_fire || (fill_timeout_written != timeout_written_q)) begin
-      idle_count_next = 16'd0;
+    if (idle_restart) begin
+      idle_count_next    = 16'd0;
+      timeout_near_next  = (fill_timeout == 16'd1);
+      timeout_after_next = (fill_timeout == 16'd2);
     end else begin
-      idle_count_next = idle_count + 16'd1;
+      idle_count_next    = idle_count + 16'd1;
+      timeout_near_next  = timeout_after;
+      timeout_after_next = (fill_timeout != 16'd0) && ((idle_count + 16'd3) == fill_timeout);
     end
 
     // Ready for the next cycle
@@ -273,8 +291,7 @@ module top_dispatcher (
     for (int e = 0; e < 4; e++) begin
       can_take[e] = (bank_open_next[e] && !bank_full_next[e]) || (credits_next[e] != 2'd0);
     end
-    slot_end_possible = (beat_index_next == 2'd3)
-                        || ((fill_timeout != 16'd0) && ((idle_count_next + 16'd1) == fill_timeout));
+    slot_end_possible = (beat_index_next == 2'd3) || timeout_near_next;
     case (beat_index_next)
       2'd0:    room = can_take[engine_next];
       2'd3:    room = can_take[engine_next + 2'd1];
@@ -300,6 +317,8 @@ module top_dispatcher (
       bank_free_q       <= 4'd0;
       stress_q          <= 1'b0;
       idle_count        <= 16'd0;
+      timeout_near      <= 1'b0;
+      timeout_after     <= 1'b0;
       timeout_written_q <= 1'b0;
       for (int e = 0; e < 4; e++) begin
         bank_tones[e] <= 7'd0;
@@ -318,6 +337,8 @@ module top_dispatcher (
       bank_free_q       <= ld_bank_free;
       stress_q          <= stress;
       idle_count        <= idle_count_next;
+      timeout_near      <= timeout_near_next;
+      timeout_after     <= timeout_after_next;
       timeout_written_q <= fill_timeout_written;
       for (int e = 0; e < 4; e++) begin
         bank_tones[e] <= bank_tones_next[e];

@@ -62,8 +62,11 @@ module top_merge (
   end
 
   // Tone requests
+  // A start only loads the sending state, and the four beats leave in the next four cycles. The read
+  // select then comes straight from flops, because the read mux spans both buffers along the spine.
   logic request_q;
   logic request_lower_q;
+  logic stress_q;
   logic pending;
   logic pending_lower;
   logic sending;
@@ -78,18 +81,15 @@ module top_merge (
 
   assign active       = pending || request_q;
   assign active_lower = request_q ? request_lower_q : pending_lower;
-  assign start        = !stress && active && !sending && (count[active_lower] >= 4'd4);
+  assign start        = !stress_q && active && !sending && (count[active_lower] >= 4'd4);
 
   always_comb begin
     pop    = 2'd0;
     select = 1'b0;
-    if (stress) begin
+    if (stress_q) begin
       pop[0] = (count[0] != 4'd0);
       pop[1] = (count[1] != 4'd0);
       select = pop[1] && (stress_pick || !pop[0]);
-    end else if (start) begin
-      pop[active_lower] = 1'b1;
-      select            = active_lower;
     end else if (sending) begin
       pop[send_lower] = 1'b1;
       select          = send_lower;
@@ -100,6 +100,7 @@ module top_merge (
     if (!rst_n) begin
       request_q       <= 1'b0;
       request_lower_q <= 1'b0;
+      stress_q        <= 1'b0;
       pending         <= 1'b0;
       pending_lower   <= 1'b0;
       sending         <= 1'b0;
@@ -109,14 +110,15 @@ module top_merge (
     end else begin
       request_q       <= request;
       request_lower_q <= request_lower;
-      pending         <= active && !start && !stress;
+      stress_q        <= stress;
+      pending         <= active && !start && !stress_q;
       pending_lower   <= active_lower;
       stress_pick     <= !stress_pick;
 
       if (start) begin
         sending    <= 1'b1;
         send_lower <= active_lower;
-        sent_beats <= 2'd1;
+        sent_beats <= 2'd0;
       end else if (sending) begin
         sent_beats <= sent_beats + 2'd1;
         if (sent_beats == 2'd3) begin
@@ -127,9 +129,12 @@ module top_merge (
   end
 
   // Output and credit registers
+  logic [130:0] head [2];
   logic [130:0] selected_beat;
 
-  assign selected_beat = buffer[select][read_pointer[select]];
+  assign head[0]       = buffer[0][read_pointer[0]];
+  assign head[1]       = buffer[1][read_pointer[1]];
+  assign selected_beat = head[select];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,8 +152,16 @@ module top_merge (
     end
   end
 
-  // A waiting request holds no tone, so it does not count as busy
-  assign busy = (count[0] != 4'd0) || (count[1] != 4'd0) || (ul_valid != 2'd0) || sending || out_valid;
+  // A waiting request holds no tone, so it does not count as busy. The flag is registered here because it
+  // crosses the spine to the output stage. The beats of a tone stay buffered until all four are in, and
+  // the partition reports itself busy until its last beat has left, so the late flag never hides a tone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= (count[0] != 4'd0) || (count[1] != 4'd0) || (ul_valid != 2'd0) || sending || out_valid;
+    end
+  end
 
   // Stress mode leaves the stream state undefined until the next reset, so the checks below rest from then on
   logic stress_seen;
@@ -156,7 +169,7 @@ module top_merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stress_seen <= 1'b0;
-    end else if (stress) begin
+    end else if (stress_q) begin
       stress_seen <= 1'b1;
     end
   end
@@ -164,6 +177,6 @@ module top_merge (
   // Engines never send without a credit, and a new request waits for the previous tone
   assert property (@(posedge clk) !rst_n || !(ul_valid[0] && (count[0] == 4'd8)));
   assert property (@(posedge clk) !rst_n || !(ul_valid[1] && (count[1] == 4'd8)));
-  assert property (@(posedge clk) !rst_n || stress || stress_seen || !(request_q && (pending || sending)));
+  assert property (@(posedge clk) !rst_n || stress_q || stress_seen || !(request_q && (pending || sending)));
 
 endmodule

@@ -52,25 +52,27 @@ module top_skid #(
   end
 
   // Entries behind it
+  // Only the count is reset. The entries are read only when the count covers them, so they are kept off
+  // the reset tree, which would otherwise carry 2 x WIDTH more loads to the detector port.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_count  <= 2'd0;
-      held_first  <= '0;
-      held_second <= '0;
+      held_count <= 2'd0;
     end else begin
       held_count <= held_count - {1'b0, pop_held} + {1'b0, push_held};
+    end
+  end
 
-      if (pop_held) begin
-        held_first <= held_second;
-      end
+  always_ff @(posedge clk) begin
+    if (pop_held) begin
+      held_first <= held_second;
+    end
 
-      if (push_held && (write_index == 2'd0)) begin
-        held_first <= in_data;
-      end
+    if (push_held && (write_index == 2'd0)) begin
+      held_first <= in_data;
+    end
 
-      if (push_held && (write_index == 2'd1)) begin
-        held_second <= in_data;
-      end
+    if (push_held && (write_index == 2'd1)) begin
+      held_second <= in_data;
     end
   end
 

@@ -208,6 +208,23 @@ module bist_tb;
     repeat (3) @(posedge clk);
     if (status_busy || !status_refused) fail("start against an accepted beat not refused");
 
+    // Also refused when the beat comes one cycle later, before the registered hold has stopped the stream
+    run_bist("after a refusal", 1'b0, 16'h0000);
+    @(posedge clk);
+    #1;
+    start = 1'b1;
+    @(posedge clk);
+    #1;
+    start = 1'b0;
+    @(posedge clk);
+    #1;
+    beat_taken = 1'b1;
+    @(posedge clk);
+    #1;
+    beat_taken = 1'b0;
+    repeat (3) @(posedge clk);
+    if (status_busy || !status_refused) fail("start against a beat in the second cycle not refused");
+
     // Refused while running, and a fresh start clears the refusal
     fork
       run_bist("with a second start", 1'b0, 16'h0000);

@@ -106,6 +106,8 @@ module dispatcher_tb;
   int    tones_seen = 0;
   logic  expect_resync = 1'b0;
   logic  reference_on = 1'b1;
+  logic  written_seen = 1'b0;
+  logic  rewritten;
 
   task automatic end_slot();
     slot_last_tone[slot_number] = last_tone_number;
@@ -114,11 +116,16 @@ module dispatcher_tb;
     slot_tone = 0;
   endtask
 
+  // A FILL_TIMEOUT write seen at this edge reaches the dispatcher one cycle after the pins counted at the
+  // previous edge, so that cycle is dropped from the idle run and counting restarts with this one.
   always @(posedge clk) begin
+    rewritten = (fill_timeout_written != written_seen);
+    written_seen = fill_timeout_written;
     if (!rst_n) begin
       beat_index = 0;
       idle_run = 0;
     end else if (reference_on) begin
+      if (rewritten) idle_run = 0;
       if (rin_valid && rin_ready) begin
         idle_run = 0;
         if (expect_resync) begin
@@ -344,6 +351,21 @@ module dispatcher_tb;
     send_slot(256, 1'b0, 0);
     idle(TIMEOUT + 10);
     quiet("timeout after full banks");
+
+    // A FILL_TIMEOUT write restarts the count, also when the count has just reached the new value
+    send_slot(5, 1'b0, 0);
+    idle(TIMEOUT - 10);
+    #1;
+    fill_timeout = 16'(TIMEOUT - 10);
+    fill_timeout_written = !fill_timeout_written;
+    idle(TIMEOUT - 11);
+    send_slot(2, 1'b0, 0);
+    idle(TIMEOUT);
+    #1;
+    fill_timeout = 16'(TIMEOUT);
+    fill_timeout_written = !fill_timeout_written;
+    send_slot(3, 1'b1, 0);
+    quiet("fill timeout written");
 
     // Backpressure never splits a slot: banks stay busy through a long pause
     drain_frozen = 1'b1;

@@ -42,3 +42,14 @@ column.
      - not run
      - 428,500 (top cells only)
      - partitions fill 91% of the core
+   * - `place-2 <placement_2.rst>`_
+     - ab9a49d
+     - flagtail
+     - placement (ideal clocks), on the partition's abstract of place-1
+     - +0.07
+     - 0.00
+     - not judged
+     - not routed
+     - not run
+     - top cells only, 17,897 at synthesis
+     - partitions fill 91% of the core

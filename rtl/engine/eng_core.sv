@@ -71,6 +71,7 @@ module eng_core #(
   logic [NUM_LANES-1:0]       lane_issue;
   logic [NUM_LANES-1:0]       lane_accumulate;
   logic [NUM_LANES-1:0]       lane_negate;
+  logic [NUM_LANES-1:0]       lane_split;
   logic [NUM_LANES-1:0][15:0] lane_a;
   logic [NUM_LANES-1:0][15:0] lane_b;
   logic [NUM_LANES-1:0][33:0] lane_result;
@@ -84,6 +85,7 @@ module eng_core #(
     .issue(lane_issue),
     .accumulate(lane_accumulate),
     .negate(lane_negate),
+    .split(lane_split),
     .operand_a(lane_a),
     .operand_b(lane_b),
     .result(lane_result)
@@ -203,6 +205,7 @@ module eng_core #(
     .lane_issue,
     .lane_accumulate,
     .lane_negate,
+    .lane_split,
     .lane_a,
     .lane_b,
     .lane_result,

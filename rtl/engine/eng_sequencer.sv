@@ -1,7 +1,9 @@
 // Swap sequencer: runs the LLL loop and the final pass on the tone in the register file.
-// Each step is a phase that issues a fixed list of products to the lanes, collects the results a fixed
-// number of cycles later, checks every result for range and only then commits it to the register file.
-// Tones are loaded through a prefetch copy while the previous one is reduced, and written back with status.
+// Lanes 0 and 1 carry the products on the path from one Lovasz decision to the next (mu, the update of
+// row i, the test squares, the Givens coefficients and the first rotated entries), and every other
+// product of an update or a rotation is a background job that fills the free lane slots. Jobs commit in
+// the order in which they were made, each only after all of its results are range-checked, so work that
+// follows an uncommitted swap or update is simply dropped when that swap or update overflows.
 module eng_sequencer #(
   parameter int NUM_LANES = 4
 ) (
@@ -50,6 +52,7 @@ module eng_sequencer #(
   output logic [NUM_LANES-1:0]       lane_issue,
   output logic [NUM_LANES-1:0]       lane_accumulate,
   output logic [NUM_LANES-1:0]       lane_negate,
+  output logic [NUM_LANES-1:0]       lane_split,
   output logic [NUM_LANES-1:0][15:0] lane_a,
   output logic [NUM_LANES-1:0][15:0] lane_b,
   input  logic [NUM_LANES-1:0][33:0] lane_result,
@@ -87,38 +90,50 @@ module eng_sequencer #(
 );
 
   localparam int L = NUM_LANES;
-
-  // Lane results are visible three cycles after issue, and the rounds of a phase use this delay line.
   localparam int LANE_DELAY = 3;
+  localparam int HORIZON = 24;
+  localparam int DRAIN_CYCLES = 14;
 
-  // The Lovasz squares need four lanes at once. With three lanes d^2 follows a cycle later.
-  localparam int SQUARE_STEP = (L >= 4) ? LANE_DELAY : LANE_DELAY + 1;
-
-  // Rounds of the size-reduction update (8 T and 2i R outputs) and of the rotation (3 + 4(4-k) outputs)
-  localparam int UPDATE_ROUNDS_1 = (10 + L - 1) / L;
-  localparam int UPDATE_ROUNDS_2 = (12 + L - 1) / L;
-  localparam int UPDATE_ROUNDS_3 = (14 + L - 1) / L;
-  localparam int ROTATE_ROUNDS_2 = (11 + L - 1) / L;
-  localparam int ROTATE_ROUNDS_3 = (7 + L - 1) / L;
-  localparam int ROTATE_ROUNDS_4 = (3 + L - 1) / L;
-  localparam int MAX_OUTPUTS = 16;
+  // Operations on lanes 0 and 1
+  typedef enum logic [3:0] {
+    OP_NONE,
+    OP_MU,
+    OP_OLD_SQUARE,
+    OP_ROW,
+    OP_SQUARE,
+    OP_COEF,
+    OP_COEF_G,
+    OP_CORNER,
+    OP_CORNER_B,
+    OP_DIAGONAL
+  } operation_t;
 
   typedef enum logic [3:0] {
+    S_IDLE,
+    S_MU,
+    S_ROW_WAIT,
+    S_SQUARE,
+    S_SQUARE_WAIT,
+    S_ZERO,
+    S_DECIDE,
+    S_SWAP,
+    S_LOOP_END,
+    S_MU_BAD,
+    S_ABORT,
+    S_FINAL_END
+  } step_t;
+
+  typedef enum logic [2:0] {
     PHASE_IDLE,
     PHASE_FETCH,
-    PHASE_MU,
-    PHASE_UPDATE,
-    PHASE_TEST,
-    PHASE_SWAP_WAIT,
-    PHASE_COEF,
-    PHASE_ROTATE,
-    PHASE_PAIR,
+    PHASE_RUN,
     PHASE_WRITE,
     PHASE_DONE
   } phase_t;
 
-  phase_t      phase;
-  logic [5:0]  step;
+  phase_t     phase;
+  step_t      state;
+  logic [5:0] step;
 
   // Job and tone state
   logic [6:0]  tones;
@@ -131,13 +146,9 @@ module eng_sequencer #(
   logic        exit_normal;
   logic        final_pass;
   logic [2:0]  final_pair;
+  logic        loop_end_cap;
   logic [2:0]  pair_i;
   logic [2:0]  pair_j;
-  logic [2:0]  recip_mask;
-  logic [2:0]  recip_valid;
-  logic        recip_job;
-  logic        recip_ahead;
-  logic [2:0]  recip_step;
   logic [3:0][1:0] perm;
 
   // Matrix views
@@ -173,95 +184,470 @@ module eng_sequencer #(
     end
   end
 
-  // Pair indices, zero-based
-  logic [1:0] col_i;
-  logic [1:0] col_j;
-  logic [1:0] col_a;
-  logic [1:0] col_b;
+  function automatic logic signed [19:0] round14(input logic signed [33:0] sum);
+    logic signed [20:0] scaled;
+    scaled = 21'(sum >>> 13) + 21'sd1;
+    return 20'(scaled >>> 1);
+  endfunction
 
-  assign col_i = 2'(pair_i - 3'd1);
-  assign col_j = 2'(pair_j - 3'd1);
-  assign col_a = 2'(k - 3'd2);
-  assign col_b = 2'(k - 3'd1);
+  function automatic logic outside16(input logic signed [19:0] value);
+    return (value < -20'sd32768) || (value > 20'sd32767);
+  endfunction
 
-  // Lovasz operands of the pair (k-1, k)
-  logic signed [15:0] lovasz_d;
-  logic signed [15:0] lovasz_a_re;
-  logic signed [15:0] lovasz_a_im;
-  logic signed [15:0] lovasz_b;
+  // ---------------------------------------------------------------------------------------------------
+  // Job bookkeeping. Every update and rotation gets a sequence number when it is made, and commits
+  // only when all older jobs have committed.
+  // ---------------------------------------------------------------------------------------------------
+  logic [1:0]  sequence_next;
+  logic [1:0]  commit_next;
 
-  assign lovasz_d = r_re[col_a][col_a];
-  assign lovasz_a_re = r_re[col_a][col_b];
-  assign lovasz_a_im = r_im[col_a][col_b];
-  assign lovasz_b = r_re[col_b][col_b];
-
-  // Rounds of the current phase
-  logic [2:0] update_rounds;
-  logic [2:0] rotate_rounds;
-  logic [4:0] update_outputs;
-  logic [4:0] rotate_outputs;
-
-  always_comb begin
-    case (pair_i)
-      3'd1: update_rounds = 3'(UPDATE_ROUNDS_1);
-      3'd2: update_rounds = 3'(UPDATE_ROUNDS_2);
-      default: update_rounds = 3'(UPDATE_ROUNDS_3);
-    endcase
-    case (k)
-      3'd2: rotate_rounds = 3'(ROTATE_ROUNDS_2);
-      3'd3: rotate_rounds = 3'(ROTATE_ROUNDS_3);
-      default: rotate_rounds = 3'(ROTATE_ROUNDS_4);
-    endcase
-    update_outputs = 5'd8 + {1'd0, pair_i, 1'b0};
-    rotate_outputs = 5'd3 + {k == 3'd2, k == 3'd3, 2'd0};
-  end
-
-  // Round issue counters and the capture delay line
-  logic       issuing;
-  logic [2:0] issue_round;
-  logic [1:0] issue_sub;
-  logic [1:0] last_sub;
-  logic [2:0] last_round;
-  logic       round_done;
-
-  logic [LANE_DELAY-1:0]      capture_line;
-  logic [LANE_DELAY-1:0][2:0] capture_round_line;
-  logic                       capture;
-  logic [2:0]                 capture_round;
-
-  assign last_sub = (phase == PHASE_ROTATE) ? 2'd2 : 2'd1;
-  assign last_round = ((phase == PHASE_ROTATE) ? rotate_rounds : update_rounds) - 3'd1;
-  assign round_done = issuing && (issue_sub == last_sub);
-  assign capture = capture_line[LANE_DELAY-1];
-  assign capture_round = capture_round_line[LANE_DELAY-1];
-
-  // Size reduction and rotation values
-  logic signed [7:0]  mu_re;
-  logic signed [7:0]  mu_im;
-  logic               mu_bad;
-  logic               mu_none;
+  // Rotation job
+  logic               rot_valid;
+  logic [1:0]         rot_sequence;
+  logic [2:0]         rot_k;
+  logic signed [15:0] rot_a_re;
+  logic signed [15:0] rot_a_im;
+  logic [1:0]         rot_count;
+  logic               exchange_pending;
+  logic [15:0]        rot_y;
+  logic [3:0]         rot_h;
+  logic               rot_y_valid;
+  logic [17:0]        rot_root;
+  logic               rot_root_valid;
   logic signed [15:0] coef_re;
   logic signed [15:0] coef_im;
   logic signed [15:0] coef_g;
-  logic [15:0]        swap_y;
-  logic [3:0]         swap_h;
-  logic               swap_ready;
-  logic [17:0]        swap_root;
-  logic [15:0]        value      [MAX_OUTPUTS];
-  logic               value_overflow;
-  logic               norm_parity;
+  logic               coef_valid;
+  logic               coef_g_valid;
+  logic [1:0]         coef_state;
+  logic [1:0]         corner_state;
+  logic [15:0]        rot_value [11];
+  logic [10:0]        rot_written;
+  logic               rot_bad;
+  logic [3:0]         rot_assigned;
+  logic [3:0]         rot_bulk_count;
+  logic [10:0]        rot_full;
+
+  assign rot_bulk_count = (rot_k == 3'd2) ? 4'd8 : (rot_k == 3'd3) ? 4'd4 : 4'd0;
+  assign rot_full = (rot_k == 3'd2) ? 11'h7FF : (rot_k == 3'd3) ? 11'h07F : 11'h007;
+
+  // Update jobs: the active one and one waiting behind it
+  logic               update_valid;
+  logic [1:0]         update_sequence;
+  logic [2:0]         update_i;
+  logic [2:0]         update_j;
+  logic signed [7:0]  update_mu_re;
+  logic signed [7:0]  update_mu_im;
+  logic               update_wait;
+  logic               update_bad;
+  logic               update_loop;
+  logic [15:0]        update_value [14];
+  logic [13:0]        update_written;
+  logic [3:0]         update_assigned;
+  logic [3:0]         update_bulk_count;
+  logic [13:0]        update_full;
+
+  assign update_bulk_count = 4'd4 + {update_i - 3'd1, 1'b0};
+  assign update_full = (update_i == 3'd1) ? 14'h03FF : (update_i == 3'd2) ? 14'h0FFF : 14'h3FFF;
+
+  logic               queued_valid;
+  logic [1:0]         queued_sequence;
+  logic [2:0]         queued_i;
+  logic [2:0]         queued_j;
+  logic signed [7:0]  queued_mu_re;
+  logic signed [7:0]  queued_mu_im;
+  logic               queued_wait;
+  logic               queued_bad;
+  logic               queued_loop;
+  logic [15:0]        queued_row_re;
+  logic [15:0]        queued_row_im;
+
+  // Background output q of an update: the R rows above i from row i-1 upwards, because the next mu
+  // reads row i-1, then the four T rows, each of which gives its real and imaginary part from one lane
+  // in split mode
+  function automatic logic [3:0] update_output(input logic [3:0] bulk, input logic [2:0] i);
+    logic [3:0] rows;
+    rows = {i - 3'd1, 1'b0};
+    return (bulk < rows) ? rows + 4'd6 - {bulk[3:1], 1'b0} + {3'd0, bulk[0]} : {bulk[2:0] - rows[2:0], 1'b0};
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------
+  // Values on the critical path
+  // ---------------------------------------------------------------------------------------------------
+  // Latest test N: its y and root, before a rotation takes them
+  logic [1:0]         norm_count;
   logic               swap_result;
   logic               swap_root_result;
-  logic               reduce_commit;
-  logic               rotate_commit;
+  logic [15:0]        latest_y;
+  logic [3:0]         latest_h;
+  logic               latest_y_valid;
+  logic [17:0]        latest_root;
+  logic               latest_root_valid;
 
-  // Update sources: outputs 0 to 7 are T rows 1 to 4, then R rows 1 to i, real part first
-  logic signed [15:0] update_source_re [MAX_OUTPUTS];
-  logic signed [15:0] update_source_im [MAX_OUTPUTS];
-  logic signed [15:0] update_old       [MAX_OUTPUTS];
+  assign swap_result = rsqrt_out_valid && (rsqrt_out_tag == {1'b1, norm_count});
+  assign swap_root_result = rsqrt_root_valid && (rsqrt_root_tag == {1'b1, norm_count});
+
+  // mu in flight and its result
+  logic               mu_pending;
+  logic               mu_drop;
+  logic [2:0]         mu_issue_i;
+  logic [2:0]         mu_issue_j;
+  logic signed [15:0] mu_issue_a_re;
+  logic signed [15:0] mu_issue_a_im;
+  logic signed [15:0] mu_issue_diagonal;
+  logic               mu_valid;
+  logic [2:0]         mu_i;
+  logic [2:0]         mu_j;
+  logic signed [7:0]  mu_re;
+  logic signed [7:0]  mu_im;
+  logic               mu_is_zero;
+  logic               mu_is_bad;
+  logic signed [15:0] mu_a_re;
+  logic signed [15:0] mu_a_im;
+  logic signed [15:0] mu_diagonal;
+
+  // Squares of the pair's entry before the update, used when mu is 0
+  logic               old_square_want;
+  logic               old_square_pending;
+  logic               old_square_drop;
+  logic               old_square_valid;
+  logic [2:0]         old_square_j;
+  logic [31:0]        old_square_re;
+  logic [31:0]        old_square_im;
+
+  logic               lookahead_done;
+  logic               recip_ahead;
+  logic               ahead_start;
+  logic               mu_here;
+  logic               pass_row;
+
+  // Update of row i
+  logic               row_pending;
+  logic [2:0]         row_i;
+  logic [2:0]         row_j;
+  logic               row_loop;
+  logic signed [7:0]  row_mu_re;
+  logic signed [7:0]  row_mu_im;
+  logic signed [15:0] row_old_re;
+  logic signed [15:0] row_old_im;
+  logic signed [15:0] test_a_re;
+  logic signed [15:0] test_a_im;
+
+  // Test squares
+  logic               square_held;
+  logic [31:0]        held_re_square;
+  logic [31:0]        held_im_square;
+
+  // Diagonal squares and reciprocals
+  logic [3:0][31:0]   diagonal_square;
+  logic [3:0]         square_valid;
+  logic [3:0]         square_request;
+  logic [2:0]         recip_need;
+  logic [2:0]         recip_request;
+  logic [2:0]         recip_valid;
+  logic [2:0]         recip_flight;
+  logic [2:0]         recip_ignore;
+
+  // Reservations of lanes 0 and 1, bit n for n cycles ahead
+  logic [HORIZON-1:0] reserved;
+  logic [HORIZON-1:0] reserve_set;
+
+  logic [3:0]  abort_count;
+  logic        abort_start;
+
+  // ---------------------------------------------------------------------------------------------------
+  // Readiness of a mu
+  // ---------------------------------------------------------------------------------------------------
+  // The pair (k-1, k) right after a swap at k reads the rotated r(k-1,k), the swap's rsqrt(N) and root
+  // before they are committed. The pair (k-2, k-1) reads its entry from column k, where it stays until
+  // the rows above k-1 are exchanged, and from the update job of column k if that is still open.
+  logic               source_forward;
+  logic               source_exchange;
+  logic               source_ready;
+  logic signed [15:0] source_a_re;
+  logic signed [15:0] source_a_im;
+  logic signed [15:0] source_diagonal;
+  logic [15:0]        source_y;
+  logic [3:0]         source_h;
+  logic [2:0]         source_i;
+  logic [2:0]         source_j;
+  logic               source_loop;
+  logic               mu_target;
+
+  function automatic logic column_open(input logic [2:0] column);
+    return (update_valid && update_j == column) || (queued_valid && queued_j == column) ||
+           (row_pending && row_j == column);
+  endfunction
+
+  // mu of the step's own pair has arrived. After a pass the row update of the next pair can go out in
+  // the decision cycle, because its mu was started during the test.
+  assign mu_here = mu_valid && mu_i == pair_i && mu_j == pair_j;
+  assign pass_row = state == S_DECIDE && lovasz_decide_valid && !lovasz_fail && k != 3'd4 && mu_valid &&
+                    mu_i == k && mu_j == k + 3'd1 && !mu_is_zero && !mu_is_bad;
+
+  // The next mu: the step's own, or in the loop the pair after a pass
+  always_comb begin
+    mu_target = 1'b0;
+    source_i = pair_i;
+    source_j = pair_j;
+    source_loop = !final_pass;
+    if (state == S_MU) begin
+      mu_target = !(mu_valid && mu_i == pair_i && mu_j == pair_j) &&
+                  !(mu_pending && mu_issue_i == pair_i && mu_issue_j == pair_j);
+    end else if (!final_pass && !lookahead_done && k != 3'd4 &&
+                 (state == S_ROW_WAIT || state == S_SQUARE || state == S_SQUARE_WAIT || state == S_ZERO ||
+                  state == S_DECIDE)) begin
+      mu_target = !mu_valid;
+      source_i = k;
+      source_j = k + 3'd1;
+    end
+  end
 
   always_comb begin
-    for (int output_index = 0; output_index < MAX_OUTPUTS; output_index++) begin
+    logic [1:0] col_i;
+    logic [1:0] col_j;
+    logic [1:0] col_k;
+    col_i = 2'(source_i - 3'd1);
+    col_j = 2'(source_j - 3'd1);
+    col_k = 2'(rot_k - 3'd1);
+    source_forward = rot_valid && !final_pass && source_i == rot_k - 3'd1 && source_j == rot_k;
+    source_exchange = rot_valid && !final_pass && exchange_pending && source_j == rot_k - 3'd1;
+    source_a_re = r_re[col_i][col_j];
+    source_a_im = r_im[col_i][col_j];
+    source_diagonal = r_re[col_i][col_i];
+    source_y = recip_y[col_i];
+    source_h = recip_h[col_i];
+    source_ready = recip_valid[col_i] && !column_open(source_j) &&
+                   !(rot_valid && (final_pass || source_i == rot_k - 3'd1 || source_i == rot_k));
+    if (source_forward) begin
+      source_a_re = rot_value[0];
+      source_a_im = rot_value[1];
+      source_diagonal = 16'(rot_root);
+      source_y = rot_y;
+      source_h = rot_h;
+      source_ready = rot_written[1:0] == 2'b11 && rot_y_valid && rot_root_valid;
+    end else if (source_exchange) begin
+      source_a_re = r_re[col_i][col_k];
+      source_a_im = r_im[col_i][col_k];
+      source_ready = recip_valid[col_i] && !(queued_valid && queued_j == rot_k) &&
+                     !(row_pending && row_j == rot_k);
+      if (update_valid && update_j == rot_k) begin
+        source_a_re = update_value[8 + 2 * int'(col_i)];
+        source_a_im = update_value[9 + 2 * int'(col_i)];
+        source_ready = source_ready && update_written[8 + 2 * int'(col_i)] &&
+                       update_written[9 + 2 * int'(col_i)];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------
+  // Lanes 0 and 1
+  // ---------------------------------------------------------------------------------------------------
+  logic [L-1:0]       bulk_active;
+  logic [L-1:0]       bulk_rotation;
+  logic [L-1:0][3:0]  bulk_output;
+  logic [L-1:0][1:0]  bulk_sub;
+
+  logic               lanes_free;
+  logic               lane1_free;
+  operation_t         operation;
+  logic               diagonal_issue;
+  logic [1:0]         diagonal_index;
+  logic signed [15:0] diagonal_source;
+  logic               critical_waiting;
+
+  logic               coef_ready;
+  logic               coef_g_ready;
+  logic               corner_ready;
+  logic               corner_b_ready;
+  logic               square_ready;
+  logic               row_ready;
+  logic               mu_ready;
+  logic               old_square_ready;
+  logic               critical_waiting_held;
+  logic [L-1:0]       bulk_last;
+  logic               rotation_open;
+  logic               update_open;
+  logic               rotation_first;
+
+  // Tags of lanes 0 and 1, shown with the results three cycles later
+  operation_t [LANE_DELAY-1:0] tag_line;
+  logic [LANE_DELAY-1:0]       diagonal_line;
+  logic [LANE_DELAY-1:0][1:0]  diagonal_index_line;
+  operation_t                  result_tag;
+  logic                        diagonal_result;
+  logic [1:0]                  diagonal_result_index;
+
+  assign result_tag = tag_line[LANE_DELAY-1];
+  assign diagonal_result = diagonal_line[LANE_DELAY-1];
+  assign diagonal_result_index = diagonal_index_line[LANE_DELAY-1];
+
+  // New entry of row i and its range
+  logic signed [33:0] row_new_re;
+  logic signed [33:0] row_new_im;
+  logic               row_new_bad;
+
+  assign row_new_re = 34'(row_old_re) - $signed(lane_result[0]);
+  assign row_new_im = 34'(row_old_im) - $signed(lane_result[1]);
+  assign row_new_bad = (row_new_re < -34'sd32768) || (row_new_re > 34'sd32767) ||
+                       (row_new_im < -34'sd32768) || (row_new_im > 34'sd32767);
+
+
+  assign lanes_free = !bulk_active[0] && !bulk_active[1];
+  assign lane1_free = !bulk_active[1];
+
+  assign coef_ready = rot_valid && coef_state == 2'd0 && (rot_y_valid || (swap_result && rot_count == norm_count));
+  assign coef_g_ready = rot_valid && coef_state == 2'd1;
+  assign corner_ready = rot_valid && coef_valid && corner_state == 2'd0;
+  assign corner_b_ready = rot_valid && coef_g_valid && corner_state == 2'd1;
+  // The test squares go out in the cycle in which the updated entry leaves the lanes, or later from
+  // its register.
+  assign square_ready = state == S_SQUARE || (state == S_ROW_WAIT && result_tag == OP_ROW);
+  assign row_ready = ((state == S_MU && mu_here && !mu_is_zero && !mu_is_bad) || pass_row) &&
+                     !queued_valid && !row_pending;
+  assign mu_ready = mu_target && !mu_pending && source_ready;
+  // The squares for a mu started ahead wait while the step's own squares of the old entry are unused.
+  assign old_square_ready = old_square_want && state != S_ZERO;
+
+  always_comb begin
+    operation = OP_NONE;
+    if (lanes_free && abort_count == '0) begin
+      if (coef_ready) begin
+        operation = OP_COEF;
+      end else if (coef_g_ready) begin
+        operation = OP_COEF_G;
+      end else if (corner_ready) begin
+        operation = OP_CORNER;
+      end else if (corner_b_ready) begin
+        operation = OP_CORNER_B;
+      end else if (square_ready) begin
+        operation = OP_SQUARE;
+      end else if (row_ready) begin
+        operation = OP_ROW;
+      end else if (mu_ready) begin
+        operation = OP_MU;
+      end else if (old_square_ready) begin
+        operation = OP_OLD_SQUARE;
+      end
+    end
+    // A mu started ahead of its step and its squares give way to an open rotation.
+    critical_waiting = coef_ready || coef_g_ready || corner_ready || corner_b_ready || square_ready ||
+                       row_ready || (mu_ready && state == S_MU) ||
+                       ((mu_ready || old_square_ready) && !rotation_open);
+  end
+
+  // Diagonal squares go on lane 1 when it is left free
+  always_comb begin
+    diagonal_issue = 1'b0;
+    diagonal_index = '0;
+    diagonal_source = '0;
+    for (int index = 3; index >= 0; index--) begin
+      logic               ready;
+      logic signed [15:0] value;
+      ready = 1'b1;
+      value = r_re[index][index];
+      if (recip_ahead) begin
+        value = prefetch_first[16 * index +: 16];
+      end else if (rot_valid && index == int'(rot_k) - 2) begin
+        ready = rot_root_valid;
+        value = 16'(rot_root);
+      end else if (rot_valid && index == int'(rot_k) - 1) begin
+        ready = rot_written[2];
+        value = rot_value[2];
+      end
+      if (square_request[index] && ready) begin
+        diagonal_issue = 1'b1;
+        diagonal_index = 2'(index);
+        diagonal_source = value;
+      end
+    end
+    if (!lane1_free || operation == OP_MU || operation == OP_OLD_SQUARE || operation == OP_ROW ||
+        operation == OP_SQUARE || operation == OP_COEF || operation == OP_CORNER || abort_count != '0) begin
+      diagonal_issue = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------
+  // Background lanes
+  // ---------------------------------------------------------------------------------------------------
+  logic [L-1:0]       bulk_start;
+  logic [L-1:0]       bulk_start_rotation;
+  logic [L-1:0][3:0]  bulk_start_output;
+  logic [3:0]         rot_assigned_next;
+  logic [3:0]         update_assigned_next;
+
+  // g is used in the third issue only, so a rotation output can start one cycle before g is known.
+  assign rotation_open = rot_valid && coef_valid && rot_assigned < rot_bulk_count && abort_count == '0;
+  assign update_open = update_valid && !update_wait && update_assigned < update_bulk_count &&
+                       abort_count == '0;
+  assign rotation_first = !update_valid || (rot_valid && update_sequence != commit_next);
+
+  // Each free lane takes the next output of the older job, or of the other one when the older job has
+  // none left. A lane's place among the free lanes gives its output, so the lanes are assigned in
+  // parallel. Lanes 0 and 1 decide from registered conditions, to keep the issue logic of the
+  // decision path out of this one.
+  always_comb begin
+    logic [L-1:0] free;
+    logic [3:0]   rot_left;
+    logic [3:0]   update_left;
+    logic [3:0]   first_left;
+    logic [3:0]   slot;
+    logic [3:0]   rot_started;
+    logic [3:0]   update_started;
+    rot_left = rotation_open ? rot_bulk_count - rot_assigned : 4'd0;
+    update_left = update_open ? update_bulk_count - update_assigned : 4'd0;
+    first_left = rotation_first ? rot_left : update_left;
+    bulk_start = '0;
+    bulk_start_rotation = '0;
+    bulk_start_output = '0;
+    slot = '0;
+    rot_started = '0;
+    update_started = '0;
+    for (int lane = 0; lane < L; lane++) begin
+      free[lane] = !bulk_active[lane] || bulk_last[lane];
+      // After a swap at k > 2 the rotation goes ahead of the next step on lanes 0 and 1, because a
+      // swap at k - 1 would have to wait for it and the next step has time to spare.
+      if (lane < 2) begin
+        free[lane] = free[lane] && lanes_free &&
+                     ((reserved[3:1] == 3'b000 && !critical_waiting_held) ||
+                      (rotation_open && rot_k != 3'd2 && !coef_ready && !coef_g_ready && !corner_ready &&
+                       !corner_b_ready));
+      end
+      if (free[lane]) begin
+        logic       take_first;
+        logic       take_second;
+        logic [3:0] second_slot;
+        second_slot = slot - first_left;
+        take_first = slot < first_left;
+        take_second = !take_first && second_slot < (rotation_first ? update_left : rot_left);
+        if ((take_first && rotation_first) || (take_second && !rotation_first)) begin
+          bulk_start[lane] = 1'b1;
+          bulk_start_rotation[lane] = 1'b1;
+          bulk_start_output[lane] = 4'd3 + rot_assigned + (take_first ? slot : second_slot);
+          rot_started = rot_started + 4'd1;
+        end else if (take_first || take_second) begin
+          bulk_start[lane] = 1'b1;
+          bulk_start_output[lane] = update_output(update_assigned + (take_first ? slot : second_slot), update_i);
+          update_started = update_started + 4'd1;
+        end
+        slot = slot + 4'd1;
+      end
+    end
+    rot_assigned_next = rot_assigned + rot_started;
+    update_assigned_next = update_assigned + update_started;
+  end
+
+  // Update sources: outputs 0 to 7 are T rows 1 to 4, then R rows 1 to i, real part first
+  logic signed [15:0] update_source_re [14];
+  logic signed [15:0] update_source_im [14];
+  logic signed [15:0] update_old       [14];
+
+  always_comb begin
+    logic [1:0] col_i;
+    logic [1:0] col_j;
+    col_i = 2'(update_i - 3'd1);
+    col_j = 2'(update_j - 3'd1);
+    for (int output_index = 0; output_index < 14; output_index++) begin
       int row;
       row = (output_index % 8) / 2;
       if (output_index < 8) begin
@@ -281,11 +667,19 @@ module eng_sequencer #(
   logic signed [15:0] rotate_u_im [2];
   logic signed [15:0] rotate_v_re [2];
   logic signed [15:0] rotate_v_im [2];
+  logic signed [15:0] rot_d;
+  logic signed [15:0] rot_b;
 
   always_comb begin
+    logic [1:0] col_a;
+    logic [1:0] col_b;
+    col_a = 2'(rot_k - 3'd2);
+    col_b = 2'(rot_k - 3'd1);
+    rot_d = r_re[col_a][col_a];
+    rot_b = r_re[col_b][col_b];
     for (int offset = 0; offset < 2; offset++) begin
       logic [1:0] col_m;
-      col_m = 2'(k) + 2'(offset);
+      col_m = 2'(rot_k) + 2'(offset);
       rotate_u_re[offset] = r_re[col_a][col_m];
       rotate_u_im[offset] = r_im[col_a][col_m];
       rotate_v_re[offset] = r_re[col_b][col_m];
@@ -293,308 +687,322 @@ module eng_sequencer #(
     end
   end
 
-  // In the loop the squares of the next test are issued during MU, one cycle after the mu products.
-  // If mu turns out to be 0 the test goes on from them, three cycles ahead. They are left out while
-  // the reciprocal job holds the last lane.
-  logic early_squares;
-  logic early_square_d;
-  logic early_issued;
-  logic early_test;
-
-  assign early_squares = (phase == PHASE_MU) && (step == 6'd1) && !final_pass && !recip_job;
-  assign early_square_d = (phase == PHASE_MU) && (step == 6'(SQUARE_STEP - LANE_DELAY + 1)) &&
-                          !final_pass && !recip_job;
-  assign early_test = (phase == PHASE_UPDATE) && (step == 6'd0) && mu_none && !mu_bad && early_issued;
-
+  // ---------------------------------------------------------------------------------------------------
   // Lane issue
+  // ---------------------------------------------------------------------------------------------------
   always_comb begin
     lane_issue = '0;
     lane_accumulate = '0;
     lane_negate = '0;
+    lane_split = '0;
     lane_a = '0;
     lane_b = '0;
 
-    case (phase)
-      PHASE_UPDATE: begin
-        for (int lane = 0; lane < L; lane++) begin
-          int output_index;
-          output_index = int'(issue_round) * L + lane;
-          if (issuing && output_index < int'(update_outputs)) begin
-            lane_issue[lane] = 1'b1;
-            lane_accumulate[lane] = issue_sub[0];
-            lane_a[lane] = issue_sub[0] ? 16'(mu_im) : 16'(mu_re);
-            if (output_index % 2 == 0) begin
-              lane_b[lane] = issue_sub[0] ? update_source_im[output_index] : update_source_re[output_index];
-              lane_negate[lane] = issue_sub[0];
-            end else begin
-              lane_b[lane] = issue_sub[0] ? update_source_re[output_index] : update_source_im[output_index];
-            end
-          end
-        end
-      end
-
-      PHASE_MU, PHASE_TEST: begin
-        if (phase == PHASE_TEST ? step == 6'd0 : early_squares) begin
-          lane_issue[0] = 1'b1;
-          lane_a[0] = lovasz_a_re;
-          lane_b[0] = lovasz_a_re;
-          lane_issue[1] = 1'b1;
-          lane_a[1] = lovasz_a_im;
-          lane_b[1] = lovasz_a_im;
-          lane_issue[2] = 1'b1;
-          lane_a[2] = lovasz_b;
-          lane_b[2] = lovasz_b;
-        end
-        if (phase == PHASE_TEST ? step == 6'(SQUARE_STEP - LANE_DELAY) : early_square_d) begin
-          lane_issue[L-1] = 1'b1;
-          lane_a[L-1] = lovasz_d;
-          lane_b[L-1] = lovasz_d;
-        end
-        if (phase == PHASE_MU && step == 6'd0 && recip_valid[col_i]) begin
-          lane_issue[0] = 1'b1;
-          lane_a[0] = recip_y[col_i];
-          lane_b[0] = r_re[col_i][col_j];
-          lane_issue[1] = 1'b1;
-          lane_a[1] = recip_y[col_i];
-          lane_b[1] = r_im[col_i][col_j];
-        end
-      end
-
-      // The coefficient products are issued in the cycle in which y arrives, straight from eng_rsqrt.
-      PHASE_SWAP_WAIT: begin
-        if (swap_ready || swap_result) begin
-          for (int lane = 0; lane < 3; lane++) begin
-            lane_issue[lane] = 1'b1;
-            lane_a[lane] = swap_ready ? swap_y : rsqrt_y;
-          end
-          lane_b[0] = lovasz_a_re;
-          lane_b[1] = lovasz_a_im;
-          lane_b[2] = lovasz_b;
-        end
-      end
-
-      PHASE_ROTATE: begin
-        for (int lane = 0; lane < L; lane++) begin
-          int output_index;
-          int offset;
-          output_index = int'(issue_round) * L + lane;
+    // Background products
+    for (int lane = 0; lane < L; lane++) begin
+      if (bulk_active[lane]) begin
+        int output_index;
+        int offset;
+        logic [1:0] sub;
+        output_index = int'(bulk_output[lane]);
+        sub = bulk_sub[lane];
+        lane_issue[lane] = 1'b1;
+        lane_accumulate[lane] = sub != 2'd0;
+        if (bulk_rotation[lane]) begin
           offset = (output_index - 3) / 4;
-          if (issuing && output_index < int'(rotate_outputs)) begin
-            lane_issue[lane] = 1'b1;
-            lane_accumulate[lane] = issue_sub != 2'd0;
-            lane_a[lane] = (issue_sub == 2'd0) ? coef_re : (issue_sub == 2'd1) ? coef_im : coef_g;
-            if (output_index < 3) begin
-              lane_b[lane] = (int'(issue_sub) == output_index) ? lovasz_d : 16'sd0;
-              lane_negate[lane] = output_index == 1;
-            end else begin
-              case ({2'((output_index - 3) % 4), issue_sub})
-                4'b00_00: lane_b[lane] = rotate_u_re[offset];
-                4'b00_01: lane_b[lane] = rotate_u_im[offset];
-                4'b00_10: lane_b[lane] = rotate_v_re[offset];
-                4'b01_00: lane_b[lane] = rotate_u_im[offset];
-                4'b01_01: lane_b[lane] = rotate_u_re[offset];
-                4'b01_10: lane_b[lane] = rotate_v_im[offset];
-                4'b10_00: lane_b[lane] = rotate_v_re[offset];
-                4'b10_01: lane_b[lane] = rotate_v_im[offset];
-                4'b10_10: lane_b[lane] = rotate_u_re[offset];
-                4'b11_00: lane_b[lane] = rotate_v_im[offset];
-                4'b11_01: lane_b[lane] = rotate_v_re[offset];
-                default:  lane_b[lane] = rotate_u_im[offset];
-              endcase
-              case ((output_index - 3) % 4)
-                0: lane_negate[lane] = 1'b0;
-                1: lane_negate[lane] = issue_sub == 2'd1;
-                2: lane_negate[lane] = issue_sub == 2'd0;
-                default: lane_negate[lane] = issue_sub != 2'd2;
-              endcase
-            end
+          lane_a[lane] = (sub == 2'd0) ? coef_re : (sub == 2'd1) ? coef_im : coef_g;
+          case ({2'((output_index - 3) % 4), sub})
+            4'b00_00: lane_b[lane] = rotate_u_re[offset];
+            4'b00_01: lane_b[lane] = rotate_u_im[offset];
+            4'b00_10: lane_b[lane] = rotate_v_re[offset];
+            4'b01_00: lane_b[lane] = rotate_u_im[offset];
+            4'b01_01: lane_b[lane] = rotate_u_re[offset];
+            4'b01_10: lane_b[lane] = rotate_v_im[offset];
+            4'b10_00: lane_b[lane] = rotate_v_re[offset];
+            4'b10_01: lane_b[lane] = rotate_v_im[offset];
+            4'b10_10: lane_b[lane] = rotate_u_re[offset];
+            4'b11_00: lane_b[lane] = rotate_v_im[offset];
+            4'b11_01: lane_b[lane] = rotate_v_re[offset];
+            default:  lane_b[lane] = rotate_u_im[offset];
+          endcase
+          case ((output_index - 3) % 4)
+            0: lane_negate[lane] = 1'b0;
+            1: lane_negate[lane] = sub == 2'd1;
+            2: lane_negate[lane] = sub == 2'd0;
+            default: lane_negate[lane] = sub != 2'd2;
+          endcase
+        end else if (output_index < 8) begin
+          // T row: mu_re * (Re x, Im x) into the low and high halves, then mu_im * (Im x, Re x) with
+          // the low half subtracted
+          lane_split[lane] = 1'b1;
+          lane_a[lane] = sub[0] ? 16'(update_mu_im) : 16'(update_mu_re);
+          lane_b[lane] = sub[0] ? {update_source_re[output_index][7:0], update_source_im[output_index][7:0]}
+                                : {update_source_im[output_index][7:0], update_source_re[output_index][7:0]};
+          lane_negate[lane] = sub[0];
+        end else begin
+          lane_a[lane] = sub[0] ? 16'(update_mu_im) : 16'(update_mu_re);
+          if (output_index % 2 == 0) begin
+            lane_b[lane] = sub[0] ? update_source_im[output_index] : update_source_re[output_index];
+            lane_negate[lane] = sub[0];
+          end else begin
+            lane_b[lane] = sub[0] ? update_source_re[output_index] : update_source_im[output_index];
           end
         end
       end
+    end
 
+    // Products on the decision path
+    case (operation)
+      OP_MU: begin
+        lane_issue[1:0] = 2'b11;
+        lane_a[0] = source_y;
+        lane_b[0] = source_a_re;
+        lane_a[1] = source_y;
+        lane_b[1] = source_a_im;
+      end
+      OP_OLD_SQUARE: begin
+        lane_issue[1:0] = 2'b11;
+        lane_a[0] = mu_issue_a_re;
+        lane_b[0] = mu_issue_a_re;
+        lane_a[1] = mu_issue_a_im;
+        lane_b[1] = mu_issue_a_im;
+      end
+      OP_ROW: begin
+        lane_issue[1:0] = 2'b11;
+        lane_a[0] = 16'(mu_re);
+        lane_b[0] = mu_diagonal;
+        lane_a[1] = 16'(mu_im);
+        lane_b[1] = mu_diagonal;
+      end
+      OP_SQUARE: begin
+        lane_issue[1:0] = 2'b11;
+        lane_a[0] = (state == S_SQUARE) ? test_a_re : 16'(row_new_re);
+        lane_b[0] = (state == S_SQUARE) ? test_a_re : 16'(row_new_re);
+        lane_a[1] = (state == S_SQUARE) ? test_a_im : 16'(row_new_im);
+        lane_b[1] = (state == S_SQUARE) ? test_a_im : 16'(row_new_im);
+      end
+      // The coefficient products take y straight from eng_rsqrt in the cycle in which it arrives.
+      OP_COEF: begin
+        lane_issue[1:0] = 2'b11;
+        lane_a[0] = rot_y_valid ? rot_y : rsqrt_y;
+        lane_b[0] = rot_a_re;
+        lane_a[1] = rot_y_valid ? rot_y : rsqrt_y;
+        lane_b[1] = rot_a_im;
+      end
+      OP_COEF_G: begin
+        lane_issue[0] = 1'b1;
+        lane_a[0] = rot_y;
+        lane_b[0] = rot_b;
+      end
+      OP_CORNER: begin
+        lane_issue[1:0] = 2'b11;
+        lane_a[0] = coef_re;
+        lane_b[0] = rot_d;
+        lane_a[1] = coef_im;
+        lane_b[1] = rot_d;
+        lane_negate[1] = 1'b1;
+      end
+      OP_CORNER_B: begin
+        lane_issue[0] = 1'b1;
+        lane_a[0] = coef_g;
+        lane_b[0] = rot_d;
+      end
       default: begin
       end
     endcase
 
-    // Diagonal squares for the reciprocal job, always on the last lane. The loop leaves that lane free
-    // in the first three cycles of the job, which start in a WRITE, a promote or a swap commit.
-    if (recip_job && recip_step < 3'd3 && recip_mask[2'(recip_step)]) begin
-      lane_issue[L-1] = 1'b1;
-      lane_accumulate[L-1] = 1'b0;
-      lane_negate[L-1] = 1'b0;
-      lane_a[L-1] = recip_ahead ? prefetch_first[16 * recip_step +: 16] : r_re[2'(recip_step)][2'(recip_step)];
-      lane_b[L-1] = recip_ahead ? prefetch_first[16 * recip_step +: 16] : r_re[2'(recip_step)][2'(recip_step)];
+    if (diagonal_issue) begin
+      lane_issue[1] = 1'b1;
+      lane_accumulate[1] = 1'b0;
+      lane_negate[1] = 1'b0;
+      lane_a[1] = diagonal_source;
+      lane_b[1] = diagonal_source;
     end
   end
 
-  // Lovasz inputs
-  logic [31:0] held_a_re_square;
-  logic [31:0] held_a_im_square;
-  logic [31:0] held_b_square;
+  // Background captures
+  logic [L-1:0][LANE_DELAY-1:0] capture_line;
+  logic [L-1:0][LANE_DELAY-1:0] capture_rotation_line;
+  logic [L-1:0][LANE_DELAY-1:0][3:0] capture_output_line;
 
-  always_ff @(posedge clk) begin
-    if ((phase == PHASE_TEST && step == 6'(LANE_DELAY)) || early_test) begin
-      held_a_re_square <= lane_result[0][31:0];
-      held_a_im_square <= lane_result[1][31:0];
-      held_b_square <= lane_result[2][31:0];
+  logic [L-1:0]        staged;
+  logic [L-1:0]        staged_rotation;
+  logic [L-1:0][3:0]   staged_output;
+  logic [L-1:0][33:0]  staged_result;
+  logic [L-1:0][15:0]  staged_old;
+  logic [L-1:0][15:0]  checked_first;
+  logic [L-1:0][15:0]  checked_second;
+  logic [L-1:0]        checked_bad;
+
+  // Range checks: a rotation output is rounded, an update output is the old entry minus the lane sum,
+  // and a T row gives both parts from the two halves of the lane
+  always_comb begin
+    for (int lane = 0; lane < L; lane++) begin
+      logic signed [19:0] rounded;
+      logic signed [16:0] difference_re;
+      logic signed [16:0] difference_im;
+      logic signed [33:0] difference;
+      bulk_last[lane] = bulk_sub[lane] == (bulk_rotation[lane] ? 2'd2 : 2'd1);
+      rounded = round14($signed(staged_result[lane]));
+      difference_re = 17'($signed(staged_old[lane][7:0])) - 17'($signed(staged_result[lane][15:0]));
+      difference_im = 17'($signed(staged_old[lane][15:8])) - 17'($signed(staged_result[lane][31:16]));
+      difference = 34'($signed(staged_old[lane])) - $signed(staged_result[lane]);
+      checked_second[lane] = 16'(difference_im);
+      if (staged_rotation[lane]) begin
+        checked_first[lane] = 16'(rounded);
+        checked_bad[lane] = outside16(rounded);
+      end else if (staged_output[lane] < 4'd8) begin
+        checked_first[lane] = 16'(difference_re);
+        checked_bad[lane] = difference_re < -17'sd128 || difference_re > 17'sd127 ||
+                            difference_im < -17'sd128 || difference_im > 17'sd127;
+      end else begin
+        checked_first[lane] = 16'(difference);
+        checked_bad[lane] = (difference < -34'sd32768) || (difference > 34'sd32767);
+      end
     end
   end
 
-  assign lovasz_start = ((phase == PHASE_TEST) && (step == 6'(SQUARE_STEP))) || (early_test && L >= 4);
-  assign lovasz_delta = delta;
-  assign lovasz_d_square = lane_result[L-1][31:0];
-  assign lovasz_a_re_square = (L >= 4) ? lane_result[0][31:0] : held_a_re_square;
-  assign lovasz_a_im_square = (L >= 4) ? lane_result[1][31:0] : held_a_im_square;
-  assign lovasz_b_square = (L >= 4) ? lane_result[2][31:0] : held_b_square;
-
-  // mu rounding inputs
+  // ---------------------------------------------------------------------------------------------------
+  // Results on the decision path
+  // ---------------------------------------------------------------------------------------------------
   assign mu_re_product = lane_result[0][31:0];
   assign mu_im_product = lane_result[1][31:0];
-  // The shift of the held reciprocal is registered in the first MU cycle, two cycles before the
-  // products that it rounds.
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_MU && step == 6'd0) begin
-      mu_shift <= recip_h[col_i];
-    end
-  end
 
-  // Reciprocal square root requests: the tone's reciprocals, and N of every test, which is started
-  // before the decision so that a swap finds its y early.
-  always_comb begin
-    rsqrt_valid = 1'b0;
-    rsqrt_tag = 3'd0;
-    rsqrt_x = '0;
-    if (recip_job && recip_step >= 3'(LANE_DELAY)) begin
-      rsqrt_valid = recip_mask[2'(recip_step - 3'(LANE_DELAY))];
-      rsqrt_tag = 3'(recip_step - 3'(LANE_DELAY - 1));
-      rsqrt_x = lane_result[L-1][31:0];
-    end else if (lovasz_norm_valid) begin
-      rsqrt_valid = 1'b1;
-      rsqrt_tag = {!norm_parity, 2'd0};
-      rsqrt_x = lovasz_norm;
-    end
-  end
-
-  // A committed swap at k holds its own rsqrt(N) as the reciprocal of the new r(k-1,k-1). The job's
-  // results never arrive in a commit cycle, because a job ends long before the next swap is made.
-  always_comb begin
-    recip_write = '0;
-    recip_y_next = rsqrt_y;
-    recip_h_next = rsqrt_h;
-    if (rotate_commit) begin
-      recip_write[col_a] = col_a != 2'd3;
-      recip_y_next = swap_y;
-      recip_h_next = swap_h;
-    end else if (rsqrt_out_valid && rsqrt_out_tag[2] == 1'b0 && rsqrt_out_tag[1:0] != 2'd0) begin
-      recip_write[rsqrt_out_tag[1:0] - 2'd1] = 1'b1;
-    end
-  end
-
-  // Tests can follow each other more closely than the rsqrt latency, so each N carries a parity bit
-  // and only the result of the latest one is taken for a swap.
-  assign swap_result = rsqrt_out_valid && (rsqrt_out_tag == {norm_parity, 2'd0});
-  assign swap_root_result = rsqrt_root_valid && (rsqrt_root_tag == {norm_parity, 2'd0});
-
-  // Result checks of one capture round
-  function automatic logic signed [19:0] round14(input logic signed [33:0] sum);
-    logic signed [33:0] biased;
-    biased = sum + 34'sd8192;
-    return 20'(biased >>> 14);
+  // Coefficients: (P + 2^(s-1)) >>> s with s = 16 - h, as ((P >>> (s-1)) + 1) >>> 1
+  function automatic logic signed [15:0] coefficient(input logic signed [33:0] product, input logic [3:0] h);
+    logic signed [17:0] scaled;
+    logic signed [17:0] rounded;
+    scaled = 18'(product >>> (4'd15 - h));
+    rounded = scaled + 18'sd1;
+    return 16'(rounded >>> 1);
   endfunction
 
-  // Rotation coefficients: the rounding bias is added in one cycle and the shift applied in the next.
-  // The bias 2^(15-h) is decoded when y arrives, so that the adder starts from registers.
-  logic [31:0] swap_bias;
+  // Rounded rotated corner entries
+  logic signed [19:0] corner_re;
+  logic signed [19:0] corner_im;
 
-  always_ff @(posedge clk) begin
-    if (swap_result) begin
-      swap_bias <= 32'd1 << (4'd15 - rsqrt_h);
+  assign corner_re = round14($signed(lane_result[0]));
+  assign corner_im = round14($signed(lane_result[1]));
+
+  // Lovasz start: squares of the updated entry or, with mu 0, of the entry before
+  logic        test_squares_now;
+  logic        test_squares_ready;
+  logic [31:0] test_re_square;
+  logic [31:0] test_im_square;
+  logic [1:0]  col_d;
+  logic [1:0]  col_bk;
+
+  assign col_d = 2'(k - 3'd2);
+  assign col_bk = 2'(k - 3'd1);
+  assign test_squares_now = result_tag == OP_SQUARE;
+
+  always_comb begin
+    test_squares_ready = 1'b0;
+    if (state == S_SQUARE_WAIT) begin
+      test_squares_ready = test_squares_now || square_held;
+    end else if (state == S_ZERO || (state == S_MU && !final_pass && mu_here && mu_is_zero && !mu_is_bad)) begin
+      test_squares_ready = old_square_valid && old_square_j == k;
     end
-  end
-
-  function automatic logic signed [15:0] shift_coef(input logic signed [33:0] biased, input logic [3:0] shift);
-    logic [4:0] amount;
-    amount = 5'd16 - 5'(shift);
-    return 16'(biased >>> amount);
-  endfunction
-
-  logic signed [33:0] coef_biased [3];
-
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_COEF && step == 6'(LANE_DELAY)) begin
-      for (int index = 0; index < 3; index++) begin
-        coef_biased[index] <= 34'($signed(lane_result[index][31:0] + swap_bias));
-      end
-    end
-  end
-
-  // Captured results pass one register before the range checks, so that the selection of the old
-  // value and the subtraction sit in different cycles.
-  logic                             staged;
-  logic [2:0]                       staged_round;
-  logic [L-1:0][33:0]               staged_result;
-  logic [L-1:0][15:0]               staged_old;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      staged <= 1'b0;
-      staged_round <= '0;
+    if (state != S_SQUARE_WAIT) begin
+      test_re_square = old_square_re;
+      test_im_square = old_square_im;
+    end else if (test_squares_now) begin
+      test_re_square = lane_result[0][31:0];
+      test_im_square = lane_result[1][31:0];
     end else begin
-      staged <= capture;
-      staged_round <= capture_round;
+      test_re_square = held_re_square;
+      test_im_square = held_im_square;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < L; lane++) begin
-      if (capture) begin
-        staged_result[lane] <= lane_result[lane];
-        staged_old[lane] <= update_old[(int'(capture_round) * L + lane) % MAX_OUTPUTS];
-      end
-    end
-  end
+  assign lovasz_start = test_squares_ready && square_valid[col_d] && square_valid[col_bk] && abort_count == '0;
+  assign lovasz_delta = delta;
+  assign lovasz_d_square = diagonal_square[col_d];
+  assign lovasz_b_square = diagonal_square[col_bk];
+  assign lovasz_a_re_square = test_re_square;
+  assign lovasz_a_im_square = test_im_square;
 
-  logic [MAX_OUTPUTS-1:0]  capture_write;
-  logic [MAX_OUTPUTS-1:0]  capture_bad;
-  logic [15:0]             capture_value [MAX_OUTPUTS];
+  // ---------------------------------------------------------------------------------------------------
+  // Reciprocal square root requests: N of every test first, then reciprocals of diagonal squares
+  // ---------------------------------------------------------------------------------------------------
+  logic       recip_send;
+  logic [1:0] recip_send_index;
 
   always_comb begin
-    capture_write = '0;
-    capture_bad = '0;
-    for (int output_index = 0; output_index < MAX_OUTPUTS; output_index++) begin
-      capture_value[output_index] = '0;
-    end
-    for (int lane = 0; lane < L; lane++) begin
-      int                 output_index;
-      logic signed [33:0] difference;
-      logic signed [19:0] rounded;
-      output_index = int'(staged_round) * L + lane;
-      difference = 34'($signed(staged_old[lane])) - $signed(staged_result[lane]);
-      rounded = round14($signed(staged_result[lane]));
-      if (staged && output_index < MAX_OUTPUTS) begin
-        if (phase == PHASE_UPDATE && output_index < int'(update_outputs)) begin
-          capture_write[output_index] = 1'b1;
-          capture_value[output_index] = 16'(difference);
-          if (output_index < 8) begin
-            capture_bad[output_index] = (difference < -34'sd128) || (difference > 34'sd127);
-          end else begin
-            capture_bad[output_index] = (difference < -34'sd32768) || (difference > 34'sd32767);
-          end
-        end
-        if (phase == PHASE_ROTATE && output_index < int'(rotate_outputs)) begin
-          capture_write[output_index] = 1'b1;
-          capture_value[output_index] = 16'(rounded);
-          capture_bad[output_index] = (rounded < -20'sd32768) || (rounded > 20'sd32767);
-        end
+    recip_send = 1'b0;
+    recip_send_index = '0;
+    for (int index = 2; index >= 0; index--) begin
+      if (recip_request[index]) begin
+        recip_send = 1'b1;
+        recip_send_index = 2'(index);
       end
     end
+    if (lovasz_norm_valid) begin
+      recip_send = 1'b0;
+    end
+    rsqrt_valid = lovasz_norm_valid || recip_send;
+    rsqrt_tag = lovasz_norm_valid ? {1'b1, norm_count + 2'd1} : {1'b0, recip_send_index + 2'd1};
+    rsqrt_x = lovasz_norm_valid ? lovasz_norm : diagonal_square[recip_send_index];
   end
 
-  // Committed R and T
+  logic       recip_arrival;
+  logic [1:0] recip_arrival_index;
+
+  // A reciprocal of a diagonal entry that a later swap has replaced is dropped when it arrives.
+  logic [2:0] recip_flight_next;
+
+  assign recip_arrival_index = rsqrt_out_tag[1:0] - 2'd1;
+
+  always_comb begin
+    recip_flight_next = recip_flight;
+    if (rsqrt_out_valid && rsqrt_out_tag[2] == 1'b0 && rsqrt_out_tag[1:0] != 2'd0) begin
+      recip_flight_next[recip_arrival_index] = 1'b0;
+    end
+    if (recip_send) begin
+      recip_flight_next[recip_send_index] = 1'b1;
+    end
+  end
+  assign recip_arrival = rsqrt_out_valid && rsqrt_out_tag[2] == 1'b0 && rsqrt_out_tag[1:0] != 2'd0 &&
+                         !recip_ignore[recip_arrival_index];
+
+  // ---------------------------------------------------------------------------------------------------
+  // Commits
+  // ---------------------------------------------------------------------------------------------------
+  logic update_complete;
+  logic rotation_complete;
+  logic update_commit;
+  logic rotation_commit;
+  logic exchange_now;
+  logic undo_now;
+  logic update_drop;
+
+  assign update_complete = update_valid && update_sequence == commit_next && !update_wait &&
+                           (update_written & update_full) == update_full;
+  assign rotation_complete = rot_valid && rot_sequence == commit_next && !exchange_pending &&
+                             (rot_written & rot_full) == rot_full && rot_root_valid;
+  assign update_commit = update_complete && !update_bad && abort_count == '0;
+  assign update_drop = update_complete && update_bad && !update_loop && abort_count == '0;
+  assign rotation_commit = rotation_complete && !rot_bad && rot_root <= 18'd32767 && !recip_arrival &&
+                           abort_count == '0;
+  assign exchange_now = rot_valid && exchange_pending && rot_sequence == commit_next && abort_count == '0;
+  assign undo_now = abort_count == 4'd2 && rot_valid && !exchange_pending;
+
+  assign abort_start = abort_count == '0 && phase == PHASE_RUN &&
+                       ((update_complete && update_bad && update_loop) ||
+                        (rotation_complete && (rot_bad || rot_root > 18'd32767)) ||
+                        (state == S_MU_BAD && !update_valid && !queued_valid && !rot_valid && !row_pending));
+
+  // Register file writes
   logic signed [15:0] new_re [4][4];
   logic signed [15:0] new_im [4][4];
 
   always_comb begin
+    logic [1:0] col_j;
+    logic [1:0] col_a;
+    logic [1:0] col_b;
+    col_j = 2'(update_j - 3'd1);
+    col_a = 2'(rot_k - 3'd2);
+    col_b = 2'(rot_k - 3'd1);
     for (int row = 0; row < 4; row++) begin
       for (int col = 0; col < 4; col++) begin
         new_re[row][col] = r_re[row][col];
@@ -603,15 +1011,15 @@ module eng_sequencer #(
     end
     t_next = t;
 
-    if (phase == PHASE_UPDATE) begin
+    if (update_commit) begin
       for (int row = 0; row < 4; row++) begin
-        t_next[4 * row + int'(perm[col_j])] = {value[2 * row + 1][7:0], value[2 * row][7:0]};
-        if (row < int'(pair_i)) begin
-          new_re[row][col_j] = value[8 + 2 * row];
-          new_im[row][col_j] = value[9 + 2 * row];
+        t_next[4 * row + int'(perm[col_j])] = {update_value[2 * row + 1][7:0], update_value[2 * row][7:0]};
+        if (row < int'(update_i)) begin
+          new_re[row][col_j] = update_value[8 + 2 * row];
+          new_im[row][col_j] = update_value[9 + 2 * row];
         end
       end
-    end else begin
+    end else if (exchange_now || undo_now) begin
       for (int row = 0; row < 4; row++) begin
         if (row < int'(col_a)) begin
           new_re[row][col_a] = r_re[row][col_b];
@@ -620,16 +1028,17 @@ module eng_sequencer #(
           new_im[row][col_b] = r_im[row][col_a];
         end
       end
-      new_re[col_a][col_a] = 16'(swap_root);
-      new_re[col_a][col_b] = value[0];
-      new_im[col_a][col_b] = value[1];
-      new_re[col_b][col_b] = value[2];
+    end else begin
+      new_re[col_a][col_a] = 16'(rot_root);
+      new_re[col_a][col_b] = rot_value[0];
+      new_im[col_a][col_b] = rot_value[1];
+      new_re[col_b][col_b] = rot_value[2];
       for (int col = 2; col < 4; col++) begin
-        if (col >= int'(k)) begin
-          new_re[col_a][col] = value[3 + 4 * (col - int'(k))];
-          new_im[col_a][col] = value[4 + 4 * (col - int'(k))];
-          new_re[col_b][col] = value[5 + 4 * (col - int'(k))];
-          new_im[col_b][col] = value[6 + 4 * (col - int'(k))];
+        if (col >= int'(rot_k)) begin
+          new_re[col_a][col] = rot_value[3 + 4 * (col - int'(rot_k))];
+          new_im[col_a][col] = rot_value[4 + 4 * (col - int'(rot_k))];
+          new_re[col_b][col] = rot_value[5 + 4 * (col - int'(rot_k))];
+          new_im[col_b][col] = rot_value[6 + 4 * (col - int'(rot_k))];
         end
       end
     end
@@ -646,8 +1055,27 @@ module eng_sequencer #(
     end
   end
 
+  assign r_write = update_commit || exchange_now || undo_now || rotation_commit;
+  assign t_write = update_commit;
+
+  // The swap's rsqrt(N) becomes the reciprocal of the new r(k-1,k-1) when the rotation commits.
+  always_comb begin
+    recip_write = '0;
+    recip_y_next = rsqrt_y;
+    recip_h_next = rsqrt_h;
+    if (rotation_commit) begin
+      recip_write[2'(rot_k - 3'd2)] = 1'b1;
+      recip_y_next = rot_y;
+      recip_h_next = rot_h;
+    end else if (recip_arrival) begin
+      recip_write[rsqrt_out_tag[1:0] - 2'd1] = 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------
   // Final pass pairs in order (1,2) (2,3) (1,3) (3,4) (2,4) (1,4). After a normal exit the adjacent
   // pairs are left out, so final_next looks up the first pair at or after an index, or 6 for none.
+  // ---------------------------------------------------------------------------------------------------
   function automatic logic [2:0] final_i(input logic [2:0] index);
     case (index)
       3'd0: return 3'd1;
@@ -680,11 +1108,17 @@ module eng_sequencer #(
     endcase
   endfunction
 
-  logic [2:0] final_candidate;
+  logic [2:0] final_after;
 
-  assign final_candidate = final_next(final_pair, exit_normal);
+  assign final_after = final_next(final_pair + 3'd1, exit_normal);
 
+  logic jobs_idle;
+
+  assign jobs_idle = !update_valid && !queued_valid && !rot_valid && !row_pending;
+
+  // ---------------------------------------------------------------------------------------------------
   // Prefetch of the next tone
+  // ---------------------------------------------------------------------------------------------------
   logic        prefetch_wanted;
   logic [5:0]  prefetch_tone;
   logic [2:0]  prefetch_issued;
@@ -698,15 +1132,17 @@ module eng_sequencer #(
   assign prefetch_write = read_line[LANE_DELAY-1];
   assign prefetch_word = read_word_line[LANE_DELAY-1];
   assign prefetch_data = r_rd_data;
-  assign promote = (phase == PHASE_FETCH) && prefetch_ready;
+  logic [5:0] promote_tone;
 
-  // Writes to the register file
-  assign reduce_commit = (phase == PHASE_UPDATE) && !issuing && (capture_line == '0) && !staged &&
-                         !value_overflow;
-  assign rotate_commit = (phase == PHASE_ROTATE) && !issuing && (capture_line == '0) && !staged &&
-                         !value_overflow && (swap_root <= 18'd32767);
-  assign r_write = reduce_commit || rotate_commit;
-  assign t_write = reduce_commit;
+  assign promote = prefetch_ready && ((phase == PHASE_FETCH) ||
+                                      (phase == PHASE_WRITE && step[1:0] == 2'd3 && 7'(tone) + 7'd1 < tones));
+  assign promote_tone = (phase == PHASE_WRITE) ? tone + 6'd1 : tone;
+
+  // The next tone's reciprocals are computed from the prefetch copy once the final pass has taken
+  // every reciprocal that it needs.
+  assign ahead_start = !recip_ahead && prefetch_ready && 7'(tone) + 7'd1 < tones &&
+                       (state == S_FINAL_END || phase == PHASE_WRITE) && !rot_valid &&
+                       !(update_valid && update_loop) && !(queued_valid && queued_loop);
 
   // Write-back words
   logic [63:0] write_r_word;
@@ -721,23 +1157,168 @@ module eng_sequencer #(
     end
   end
 
-  // Datapath registers
-  always_ff @(posedge clk) begin
-    for (int output_index = 0; output_index < MAX_OUTPUTS; output_index++) begin
-      if (capture_write[output_index]) begin
-        value[output_index] <= capture_value[output_index];
+  // Reservations made by the operations issued now
+  always_comb begin
+    reserve_set = '0;
+    case (operation)
+      OP_MU: begin
+        reserve_set[1] = 1'b1;
+        reserve_set[4] = 1'b1;
+        reserve_set[7] = 1'b1;
+      end
+      OP_ROW: begin
+        reserve_set[3] = 1'b1;
+      end
+      OP_SQUARE: begin
+        reserve_set[5] = 1'b1;
+      end
+      OP_COEF: begin
+        reserve_set[1] = 1'b1;
+        reserve_set[3] = 1'b1;
+        reserve_set[4] = 1'b1;
+        reserve_set[5] = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+    if (lovasz_start) begin
+      reserve_set[2] = 1'b1;
+    end
+    // After a failed test: the coefficients, the corner entries and, at k = 2, the next pair
+    if (state == S_DECIDE && lovasz_decide_valid && lovasz_fail) begin
+      reserve_set[7] = 1'b1;
+      reserve_set[8] = 1'b1;
+      reserve_set[10] = 1'b1;
+      reserve_set[11] = 1'b1;
+      reserve_set[12] = 1'b1;
+      if (k == 3'd2) begin
+        reserve_set[15] = 1'b1;
+        reserve_set[16] = 1'b1;
+        reserve_set[17] = 1'b1;
+        reserve_set[19] = 1'b1;
+        reserve_set[22] = 1'b1;
+      end else begin
+        reserve_set[1] = 1'b1;
+        reserve_set[2] = 1'b1;
+        reserve_set[5] = 1'b1;
+        reserve_set[9] = 1'b1;
       end
     end
+  end
+
+  // A critical product that was ready in the last cycle keeps lanes 0 and 1 from taking background work.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      critical_waiting_held <= 1'b0;
+    end else begin
+      critical_waiting_held <= critical_waiting;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------
+  // Datapath registers
+  // ---------------------------------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
     if (phase == PHASE_WRITE) begin
       r_wr_data <= write_r_word;
       t_wr_data <= write_t_word;
     end
+
+    // Background captures pass one register before the checks
+    for (int lane = 0; lane < L; lane++) begin
+      if (capture_line[lane][LANE_DELAY-1]) begin
+        staged_result[lane] <= lane_result[lane];
+        staged_old[lane] <= (capture_output_line[lane][LANE_DELAY-1] < 4'd8)
+                            ? {update_old[capture_output_line[lane][LANE_DELAY-1] + 4'd1][7:0],
+                               update_old[capture_output_line[lane][LANE_DELAY-1]][7:0]}
+                            : update_old[capture_output_line[lane][LANE_DELAY-1]];
+      end
+    end
+
+    if (operation == OP_MU) begin
+      mu_issue_a_re <= source_a_re;
+      mu_issue_a_im <= source_a_im;
+      mu_issue_diagonal <= source_diagonal;
+      mu_issue_i <= source_i;
+      mu_issue_j <= source_j;
+      mu_shift <= source_h;
+    end
+
+    if (result_tag == OP_MU) begin
+      mu_i <= mu_issue_i;
+      mu_j <= mu_issue_j;
+      mu_re <= mu_re_rounded;
+      mu_im <= mu_im_rounded;
+      mu_is_zero <= mu_zero;
+      mu_is_bad <= mu_overflow;
+      mu_a_re <= mu_issue_a_re;
+      mu_a_im <= mu_issue_a_im;
+      mu_diagonal <= mu_issue_diagonal;
+    end
+
+    if (result_tag == OP_OLD_SQUARE) begin
+      old_square_re <= lane_result[0][31:0];
+      old_square_im <= lane_result[1][31:0];
+    end
+
+    if (operation == OP_ROW) begin
+      row_i <= mu_i;
+      row_j <= mu_j;
+      row_loop <= !final_pass;
+      row_mu_re <= mu_re;
+      row_mu_im <= mu_im;
+      row_old_re <= mu_a_re;
+      row_old_im <= mu_a_im;
+    end
+
+    // The entry that the coefficients of a swap will use: the updated one, or with mu 0 the old one
+    if (state == S_MU && mu_here && mu_is_zero) begin
+      test_a_re <= mu_a_re;
+      test_a_im <= mu_a_im;
+    end
+    if (result_tag == OP_ROW) begin
+      test_a_re <= 16'(row_new_re);
+      test_a_im <= 16'(row_new_im);
+    end
+
+    if (test_squares_now) begin
+      held_re_square <= lane_result[0][31:0];
+      held_im_square <= lane_result[1][31:0];
+    end
+
+    if (result_tag == OP_COEF) begin
+      coef_re <= coefficient($signed(lane_result[0]), rot_h);
+      coef_im <= coefficient($signed(lane_result[1]), rot_h);
+    end
+    if (result_tag == OP_COEF_G) begin
+      coef_g <= coefficient($signed(lane_result[0]), rot_h);
+    end
+
+    if (diagonal_result) begin
+      diagonal_square[diagonal_result_index] <= lane_result[1][31:0];
+    end
+
+    if (state == S_SWAP) begin
+      rot_a_re <= test_a_re;
+      rot_a_im <= test_a_im;
+    end
+
+    if (swap_result) begin
+      latest_y <= rsqrt_y;
+      latest_h <= rsqrt_h;
+    end
+    if (swap_root_result) begin
+      latest_root <= rsqrt_root;
+    end
   end
 
+  // ---------------------------------------------------------------------------------------------------
   // Control
+  // ---------------------------------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
+      state <= S_IDLE;
       step <= '0;
       tones <= '0;
       delta <= '0;
@@ -749,33 +1330,94 @@ module eng_sequencer #(
       exit_normal <= 1'b0;
       final_pass <= 1'b0;
       final_pair <= '0;
+      loop_end_cap <= 1'b0;
       pair_i <= 3'd1;
       pair_j <= 3'd2;
-      recip_mask <= '0;
-      recip_valid <= '0;
-      recip_job <= 1'b0;
-      recip_ahead <= 1'b0;
-      early_issued <= 1'b0;
-      recip_step <= '0;
       perm <= {2'd3, 2'd2, 2'd1, 2'd0};
-      issuing <= 1'b0;
-      issue_round <= '0;
-      issue_sub <= '0;
+      sequence_next <= '0;
+      commit_next <= '0;
+      rot_valid <= 1'b0;
+      rot_sequence <= '0;
+      rot_k <= 3'd2;
+      rot_count <= '0;
+      exchange_pending <= 1'b0;
+      rot_y <= '0;
+      rot_h <= '0;
+      rot_y_valid <= 1'b0;
+      rot_root <= '0;
+      rot_root_valid <= 1'b0;
+      coef_valid <= 1'b0;
+      coef_g_valid <= 1'b0;
+      coef_state <= '0;
+      corner_state <= '0;
+      rot_written <= '0;
+      rot_bad <= 1'b0;
+      rot_assigned <= '0;
+      for (int index = 0; index < 11; index++) begin
+        rot_value[index] <= '0;
+      end
+      update_valid <= 1'b0;
+      update_sequence <= '0;
+      update_i <= 3'd1;
+      update_j <= 3'd2;
+      update_mu_re <= '0;
+      update_mu_im <= '0;
+      update_wait <= 1'b0;
+      update_bad <= 1'b0;
+      update_loop <= 1'b0;
+      update_written <= '0;
+      update_assigned <= '0;
+      for (int index = 0; index < 14; index++) begin
+        update_value[index] <= '0;
+      end
+      queued_valid <= 1'b0;
+      queued_sequence <= '0;
+      queued_i <= 3'd1;
+      queued_j <= 3'd2;
+      queued_mu_re <= '0;
+      queued_mu_im <= '0;
+      queued_wait <= 1'b0;
+      queued_bad <= 1'b0;
+      queued_loop <= 1'b0;
+      queued_row_re <= '0;
+      queued_row_im <= '0;
+      norm_count <= '0;
+      latest_y_valid <= 1'b0;
+      latest_root_valid <= 1'b0;
+      mu_pending <= 1'b0;
+      mu_drop <= 1'b0;
+      mu_valid <= 1'b0;
+      old_square_want <= 1'b0;
+      old_square_pending <= 1'b0;
+      old_square_drop <= 1'b0;
+      old_square_valid <= 1'b0;
+      old_square_j <= '0;
+      lookahead_done <= 1'b0;
+      recip_ahead <= 1'b0;
+      row_pending <= 1'b0;
+      square_held <= 1'b0;
+      square_valid <= '0;
+      square_request <= '0;
+      recip_need <= '0;
+      recip_request <= '0;
+      recip_valid <= '0;
+      recip_flight <= '0;
+      recip_ignore <= '0;
+      reserved <= '0;
+      abort_count <= '0;
+      tag_line <= '{default: OP_NONE};
+      diagonal_line <= '0;
+      diagonal_index_line <= '0;
+      bulk_active <= '0;
+      bulk_rotation <= '0;
+      bulk_output <= '0;
+      bulk_sub <= '0;
       capture_line <= '0;
-      capture_round_line <= '0;
-      mu_re <= '0;
-      mu_im <= '0;
-      mu_bad <= 1'b0;
-      mu_none <= 1'b0;
-      coef_re <= '0;
-      coef_im <= '0;
-      coef_g <= '0;
-      swap_y <= '0;
-      swap_h <= '0;
-      swap_ready <= 1'b0;
-      swap_root <= '0;
-      norm_parity <= 1'b0;
-      value_overflow <= 1'b0;
+      capture_rotation_line <= '0;
+      capture_output_line <= '0;
+      staged <= '0;
+      staged_rotation <= '0;
+      staged_output <= '0;
       prefetch_wanted <= 1'b0;
       prefetch_tone <= '0;
       prefetch_issued <= '0;
@@ -817,46 +1459,285 @@ module eng_sequencer #(
         end
       end
 
-      // Rounds and captures
-      capture_line <= {capture_line[LANE_DELAY-2:0], round_done};
-      capture_round_line <= {capture_round_line[LANE_DELAY-2:0], issue_round};
-      if (issuing) begin
-        if (issue_sub == last_sub) begin
-          issue_sub <= 2'd0;
-          issue_round <= issue_round + 3'd1;
-          if (issue_round == last_round) begin
-            issuing <= 1'b0;
+      // Lane reservations and tags
+      reserved <= (reserved >> 1) | (reserve_set >> 1);
+      // With mu 0 the slots kept for the row update and the squares are given back.
+      if (state == S_MU && mu_here && mu_is_zero && !final_pass && (!rot_valid || corner_state == 2'd2)) begin
+        reserved[3:0] <= '0;
+      end
+      tag_line <= {tag_line[LANE_DELAY-2:0], operation};
+      diagonal_line <= {diagonal_line[LANE_DELAY-2:0], diagonal_issue};
+      diagonal_index_line <= {diagonal_index_line[LANE_DELAY-2:0], diagonal_index};
+
+      // Background lanes
+      for (int lane = 0; lane < L; lane++) begin
+        capture_line[lane] <= {capture_line[lane][LANE_DELAY-2:0], bulk_active[lane] && bulk_last[lane]};
+        capture_rotation_line[lane] <= {capture_rotation_line[lane][LANE_DELAY-2:0], bulk_rotation[lane]};
+        capture_output_line[lane] <= {capture_output_line[lane][LANE_DELAY-2:0], bulk_output[lane]};
+        if (bulk_start[lane]) begin
+          bulk_active[lane] <= 1'b1;
+          bulk_rotation[lane] <= bulk_start_rotation[lane];
+          bulk_output[lane] <= bulk_start_output[lane];
+          bulk_sub[lane] <= '0;
+        end else if (bulk_active[lane]) begin
+          bulk_sub[lane] <= bulk_sub[lane] + 2'd1;
+          if (bulk_last[lane]) begin
+            bulk_active[lane] <= 1'b0;
           end
-        end else begin
-          issue_sub <= issue_sub + 2'd1;
+        end
+        staged[lane] <= capture_line[lane][LANE_DELAY-1];
+        staged_rotation[lane] <= capture_rotation_line[lane][LANE_DELAY-1];
+        staged_output[lane] <= capture_output_line[lane][LANE_DELAY-1];
+      end
+      rot_assigned <= rot_assigned_next;
+      update_assigned <= update_assigned_next;
+
+      // Checks of staged background results
+      for (int lane = 0; lane < L; lane++) begin
+        if (staged[lane]) begin
+          if (staged_rotation[lane]) begin
+            rot_value[staged_output[lane]] <= checked_first[lane];
+            rot_written[staged_output[lane]] <= 1'b1;
+            if (checked_bad[lane]) begin
+              rot_bad <= 1'b1;
+            end
+          end else begin
+            update_value[staged_output[lane]] <= checked_first[lane];
+            update_written[staged_output[lane]] <= 1'b1;
+            if (staged_output[lane] < 4'd8) begin
+              update_value[staged_output[lane] + 4'd1] <= checked_second[lane];
+              update_written[staged_output[lane] + 4'd1] <= 1'b1;
+            end
+            if (checked_bad[lane]) begin
+              update_bad <= 1'b1;
+            end
+          end
         end
       end
-      if (|(capture_write & capture_bad)) begin
-        value_overflow <= 1'b1;
-      end
 
-      // Reciprocal job, squares in its first three cycles and reciprocal square roots in the next three
-      if (recip_job) begin
-        recip_step <= recip_step + 3'd1;
-        if (recip_step == 3'(LANE_DELAY + 2)) begin
-          recip_job <= 1'b0;
-        end
-      end
-      recip_valid <= recip_valid | recip_write;
-
-      // Swap operands from the reciprocal square root
-      if (lovasz_norm_valid) begin
-        norm_parity <= !norm_parity;
-      end
+      // Test N and the swap operands of the latest test
+      // A result that arrives with a new N belongs to the test before it.
       if (swap_result) begin
-        swap_y <= rsqrt_y;
-        swap_h <= rsqrt_h;
-        swap_ready <= 1'b1;
+        latest_y_valid <= 1'b1;
       end
       if (swap_root_result) begin
-        swap_root <= rsqrt_root;
+        latest_root_valid <= 1'b1;
+      end
+      if (lovasz_norm_valid) begin
+        norm_count <= norm_count + 2'd1;
+        latest_y_valid <= 1'b0;
+        latest_root_valid <= 1'b0;
+      end
+      if (rot_valid && rsqrt_out_valid && rsqrt_out_tag == {1'b1, rot_count} && !rot_y_valid) begin
+        rot_y <= rsqrt_y;
+        rot_h <= rsqrt_h;
+        rot_y_valid <= 1'b1;
+      end
+      if (rot_valid && rsqrt_root_valid && rsqrt_root_tag == {1'b1, rot_count} && !rot_root_valid) begin
+        rot_root <= rsqrt_root;
+        rot_root_valid <= 1'b1;
       end
 
+      // Coefficients and corner entries of the rotation
+      case (operation)
+        OP_COEF: coef_state <= 2'd1;
+        OP_COEF_G: coef_state <= 2'd2;
+        OP_CORNER: corner_state <= 2'd1;
+        OP_CORNER_B: corner_state <= 2'd2;
+        default: begin
+        end
+      endcase
+      if (result_tag == OP_COEF) begin
+        coef_valid <= 1'b1;
+      end
+      if (result_tag == OP_COEF_G) begin
+        coef_g_valid <= 1'b1;
+      end
+      if (result_tag == OP_CORNER) begin
+        rot_value[0] <= 16'(corner_re);
+        rot_value[1] <= 16'(corner_im);
+        rot_written[1:0] <= 2'b11;
+        if (outside16(corner_re) || outside16(corner_im)) begin
+          rot_bad <= 1'b1;
+        end
+      end
+      if (result_tag == OP_CORNER_B) begin
+        rot_value[2] <= 16'(corner_re);
+        rot_written[2] <= 1'b1;
+        if (outside16(corner_re)) begin
+          rot_bad <= 1'b1;
+        end
+      end
+
+      // mu in flight
+      if (operation == OP_MU) begin
+        mu_pending <= 1'b1;
+        mu_drop <= 1'b0;
+        old_square_want <= source_loop;
+        if (state != S_MU) begin
+          lookahead_done <= 1'b1;
+        end
+      end
+      if (result_tag == OP_MU) begin
+        mu_pending <= 1'b0;
+        mu_valid <= !mu_drop;
+      end
+      if (operation == OP_OLD_SQUARE) begin
+        old_square_want <= 1'b0;
+        old_square_pending <= 1'b1;
+        old_square_drop <= 1'b0;
+        old_square_j <= mu_issue_j;
+        old_square_valid <= 1'b0;
+      end
+      if (result_tag == OP_OLD_SQUARE) begin
+        old_square_pending <= 1'b0;
+        old_square_valid <= !old_square_drop;
+      end
+
+      // Diagonal squares and their reciprocals
+      if (diagonal_issue) begin
+        square_request[diagonal_index] <= 1'b0;
+      end
+      if (diagonal_result && abort_count == '0) begin
+        square_valid[diagonal_result_index] <= 1'b1;
+        if (diagonal_result_index != 2'd3 && recip_need[diagonal_result_index]) begin
+          recip_need[diagonal_result_index] <= 1'b0;
+          recip_request[diagonal_result_index] <= 1'b1;
+        end
+      end
+      if (recip_send) begin
+        recip_request[recip_send_index] <= 1'b0;
+        recip_flight[recip_send_index] <= 1'b1;
+      end
+      if (rsqrt_out_valid && rsqrt_out_tag[2] == 1'b0 && rsqrt_out_tag[1:0] != 2'd0) begin
+        recip_flight[recip_arrival_index] <= 1'b0;
+        recip_ignore[recip_arrival_index] <= 1'b0;
+      end
+      if (recip_arrival) begin
+        recip_valid[recip_arrival_index] <= 1'b1;
+      end
+
+      // Update of row i makes the update job, or waits behind the active one
+      if (operation == OP_ROW) begin
+        row_pending <= 1'b1;
+      end
+      if (result_tag == OP_ROW && abort_count == '0) begin
+        row_pending <= 1'b0;
+        if (!update_valid || update_commit || update_drop) begin
+          update_valid <= 1'b1;
+          update_sequence <= sequence_next;
+          update_i <= row_i;
+          update_j <= row_j;
+          update_mu_re <= row_mu_re;
+          update_mu_im <= row_mu_im;
+          update_wait <= exchange_pending;
+          update_bad <= row_new_bad;
+          update_loop <= row_loop;
+          update_assigned <= '0;
+          update_written <= '0;
+          update_written[8 + 2 * (int'(row_i) - 1)] <= 1'b1;
+          update_written[9 + 2 * (int'(row_i) - 1)] <= 1'b1;
+          update_value[8 + 2 * (int'(row_i) - 1)] <= 16'(row_new_re);
+          update_value[9 + 2 * (int'(row_i) - 1)] <= 16'(row_new_im);
+        end else begin
+          queued_valid <= 1'b1;
+          queued_sequence <= sequence_next;
+          queued_i <= row_i;
+          queued_j <= row_j;
+          queued_mu_re <= row_mu_re;
+          queued_mu_im <= row_mu_im;
+          queued_wait <= exchange_pending;
+          queued_bad <= row_new_bad;
+          queued_loop <= row_loop;
+          queued_row_re <= 16'(row_new_re);
+          queued_row_im <= 16'(row_new_im);
+        end
+        sequence_next <= sequence_next + 2'd1;
+      end
+
+      // Commits in order
+      if (update_commit || update_drop) begin
+        commit_next <= commit_next + 2'd1;
+        if (update_drop) begin
+          status[1] <= 1'b1;
+        end
+        if (!(result_tag == OP_ROW && abort_count == '0)) begin
+          update_valid <= queued_valid;
+          update_sequence <= queued_sequence;
+          update_i <= queued_i;
+          update_j <= queued_j;
+          update_mu_re <= queued_mu_re;
+          update_mu_im <= queued_mu_im;
+          update_wait <= queued_wait && exchange_pending;
+          update_bad <= queued_bad;
+          update_loop <= queued_loop;
+          update_assigned <= '0;
+          update_written <= '0;
+          update_written[8 + 2 * (int'(queued_i) - 1)] <= 1'b1;
+          update_written[9 + 2 * (int'(queued_i) - 1)] <= 1'b1;
+          update_value[8 + 2 * (int'(queued_i) - 1)] <= queued_row_re;
+          update_value[9 + 2 * (int'(queued_i) - 1)] <= queued_row_im;
+          queued_valid <= 1'b0;
+        end
+      end
+      if (exchange_now) begin
+        exchange_pending <= 1'b0;
+        perm[2'(rot_k - 3'd2)] <= perm[2'(rot_k - 3'd1)];
+        perm[2'(rot_k - 3'd1)] <= perm[2'(rot_k - 3'd2)];
+        update_wait <= 1'b0;
+        queued_wait <= 1'b0;
+      end
+      if (rotation_commit) begin
+        rot_valid <= 1'b0;
+        commit_next <= commit_next + 2'd1;
+        recip_valid[2'(rot_k - 3'd2)] <= 1'b1;
+      end
+
+      if (ahead_start) begin
+        recip_ahead <= 1'b1;
+        square_valid <= '0;
+        square_request <= 4'b1111;
+        recip_need <= 3'b111;
+        recip_valid <= '0;
+        recip_request <= '0;
+        recip_ignore <= recip_flight_next;
+      end
+
+      // A tone is promoted from the prefetch copy in the last write-back cycle of the tone before it,
+      // or as soon as the copy is complete.
+      if (promote) begin
+        prefetch_ready <= 1'b0;
+        if (7'(promote_tone) + 7'd1 < tones) begin
+          prefetch_tone <= promote_tone + 6'd1;
+          prefetch_wanted <= 1'b1;
+          prefetch_issued <= '0;
+          prefetch_arrived <= '0;
+        end
+        k <= 3'd2;
+        swaps <= '0;
+        status <= '0;
+        exit_normal <= 1'b1;
+        final_pass <= 1'b0;
+        pair_i <= 3'd1;
+        pair_j <= 3'd2;
+        perm <= {2'd3, 2'd2, 2'd1, 2'd0};
+        if (!recip_ahead) begin
+          square_valid <= '0;
+          square_request <= 4'b1111;
+          recip_need <= 3'b111;
+          recip_valid <= '0;
+          recip_request <= '0;
+          recip_ignore <= recip_flight_next;
+        end
+        recip_ahead <= 1'b0;
+        lookahead_done <= 1'b0;
+        mu_valid <= 1'b0;
+        old_square_want <= 1'b0;
+        old_square_valid <= 1'b0;
+        state <= S_MU;
+      end
+
+      // Tone phases
       case (phase)
         PHASE_IDLE: begin
           if (job_valid && !job_done) begin
@@ -875,201 +1756,16 @@ module eng_sequencer #(
         end
 
         PHASE_FETCH: begin
-          if (prefetch_ready) begin
-            prefetch_ready <= 1'b0;
-            if (7'(tone) + 7'd1 < tones) begin
-              prefetch_tone <= tone + 6'd1;
-              prefetch_wanted <= 1'b1;
-              prefetch_issued <= '0;
-              prefetch_arrived <= '0;
-            end
-            k <= 3'd2;
-            swaps <= '0;
-            status <= '0;
-            exit_normal <= 1'b1;
-            final_pass <= 1'b0;
-            pair_i <= 3'd1;
-            pair_j <= 3'd2;
-            perm <= {2'd3, 2'd2, 2'd1, 2'd0};
-            recip_ahead <= 1'b0;
-            if (!recip_ahead) begin
-              recip_mask <= 3'b111;
-              recip_valid <= '0;
-              recip_job <= 1'b1;
-              recip_step <= '0;
-            end
-            phase <= PHASE_MU;
-            step <= '0;
+          if (promote) begin
+            phase <= PHASE_RUN;
           end
         end
 
-        // The update starts issuing before the registered mu is checked, and stops in its first cycle
-        // if mu is out of range or zero. Deciding on the unregistered mu would put the rounding shift in
-        // front of every control register.
-        PHASE_MU: begin
-          if (step == 6'd0 && !recip_valid[col_i]) begin
-            step <= '0;
-          end
-          if (step == 6'd1) begin
-            early_issued <= early_squares && (L >= 4 || !recip_job);
-          end
-          if (step == 6'(LANE_DELAY)) begin
-            mu_re <= mu_re_rounded;
-            mu_im <= mu_im_rounded;
-            mu_bad <= mu_overflow;
-            mu_none <= mu_zero;
-            step <= '0;
-            phase <= PHASE_UPDATE;
-            issuing <= 1'b1;
-            issue_round <= '0;
-            issue_sub <= '0;
-            value_overflow <= 1'b0;
-          end
+        PHASE_RUN: begin
         end
 
-        PHASE_UPDATE: begin
-          if (step == 6'd0 && (mu_bad || mu_none)) begin
-            step <= '0;
-            issuing <= 1'b0;
-            issue_sub <= '0;
-            if (mu_bad) begin
-              status[1] <= 1'b1;
-            end
-            if (final_pass) begin
-              final_pair <= final_pair + 3'd1;
-              phase <= PHASE_PAIR;
-            end else if (mu_bad) begin
-              exit_normal <= 1'b0;
-              final_pass <= 1'b1;
-              final_pair <= '0;
-              phase <= PHASE_PAIR;
-            end else begin
-              phase <= PHASE_TEST;
-              if (early_test) begin
-                step <= 6'(LANE_DELAY + 1);
-              end
-            end
-          end else if (!issuing && capture_line == '0 && !staged) begin
-            step <= '0;
-            if (value_overflow) begin
-              status[1] <= 1'b1;
-            end
-            if (final_pass) begin
-              final_pair <= final_pair + 3'd1;
-              phase <= PHASE_PAIR;
-            end else if (value_overflow) begin
-              exit_normal <= 1'b0;
-              final_pass <= 1'b1;
-              final_pair <= '0;
-              phase <= PHASE_PAIR;
-            end else begin
-              phase <= PHASE_TEST;
-            end
-          end
-        end
-
-        PHASE_TEST: begin
-          if (lovasz_norm_valid) begin
-            swap_ready <= 1'b0;
-          end
-          if (lovasz_decide_valid) begin
-            step <= '0;
-            if (!lovasz_fail) begin
-              if (k == 3'd4) begin
-                final_pass <= 1'b1;
-                final_pair <= '0;
-                phase <= PHASE_PAIR;
-              end else begin
-                k <= k + 3'd1;
-                pair_i <= k;
-                pair_j <= k + 3'd1;
-                phase <= PHASE_MU;
-              end
-            end else if (swaps == cap) begin
-              status[0] <= 1'b1;
-              exit_normal <= 1'b0;
-              final_pass <= 1'b1;
-              final_pair <= '0;
-              phase <= PHASE_PAIR;
-            end else begin
-              phase <= PHASE_SWAP_WAIT;
-            end
-          end
-        end
-
-        PHASE_SWAP_WAIT: begin
-          step <= 6'd1;
-          if (swap_ready || swap_result) begin
-            phase <= PHASE_COEF;
-          end
-        end
-
-        PHASE_COEF: begin
-          if (step == 6'(LANE_DELAY + 1)) begin
-            coef_re <= shift_coef(coef_biased[0], swap_h);
-            coef_im <= shift_coef(coef_biased[1], swap_h);
-            coef_g <= shift_coef(coef_biased[2], swap_h);
-            phase <= PHASE_ROTATE;
-            step <= '0;
-            issuing <= 1'b1;
-            issue_round <= '0;
-            issue_sub <= '0;
-            value_overflow <= 1'b0;
-          end
-        end
-
-        PHASE_ROTATE: begin
-          if (!issuing && capture_line == '0 && !staged) begin
-            step <= '0;
-            if (value_overflow || swap_root > 18'd32767) begin
-              status[1] <= 1'b1;
-              exit_normal <= 1'b0;
-              final_pass <= 1'b1;
-              final_pair <= '0;
-              phase <= PHASE_PAIR;
-            end else begin
-              perm[col_a] <= perm[col_b];
-              perm[col_b] <= perm[col_a];
-              swaps <= swaps + 6'd1;
-              for (int index = 0; index < 3; index++) begin
-                recip_mask[index] <= col_b == 2'(index);
-                if (col_b == 2'(index)) begin
-                  recip_valid[index] <= 1'b0;
-                end
-              end
-              recip_job <= col_b != 2'd3;
-              recip_step <= '0;
-              if (k != 3'd2) begin
-                k <= k - 3'd1;
-                pair_i <= k - 3'd2;
-                pair_j <= k - 3'd1;
-              end
-              phase <= PHASE_MU;
-            end
-          end
-        end
-
-        PHASE_PAIR: begin
-          step <= '0;
-          if (final_candidate == 3'd6) begin
-            phase <= PHASE_WRITE;
-          end else begin
-            final_pair <= final_candidate;
-            pair_i <= final_i(final_candidate);
-            pair_j <= final_j(final_candidate);
-            phase <= PHASE_MU;
-          end
-        end
-
-        // The next tone's reciprocals are started from the prefetch copy while this tone is written.
+        // R and T words 0 to 3 together, status with word 3
         PHASE_WRITE: begin
-          if (step == 6'd0 && prefetch_ready && 7'(tone) + 7'd1 < tones) begin
-            recip_mask <= 3'b111;
-            recip_valid <= '0;
-            recip_job <= 1'b1;
-            recip_ahead <= 1'b1;
-            recip_step <= '0;
-          end
           r_wr_en <= 1'b1;
           r_wr_addr <= {tone, step[1:0]};
           t_wr_en <= 1'b1;
@@ -1081,7 +1777,7 @@ module eng_sequencer #(
             step <= '0;
             if (7'(tone) + 7'd1 < tones) begin
               tone <= tone + 6'd1;
-              phase <= PHASE_FETCH;
+              phase <= promote ? PHASE_RUN : PHASE_FETCH;
             end else begin
               phase <= PHASE_DONE;
             end
@@ -1098,6 +1794,230 @@ module eng_sequencer #(
           phase <= PHASE_IDLE;
         end
       endcase
+
+      // Steps of the loop and the final pass
+      case (state)
+        S_MU: begin
+          if (operation == OP_ROW) begin
+            mu_valid <= 1'b0;
+            lookahead_done <= 1'b0;
+            if (final_pass) begin
+              final_pair <= final_after;
+              pair_i <= final_i(final_after);
+              pair_j <= final_j(final_after);
+              state <= (final_after == 3'd6) ? S_FINAL_END : S_MU;
+            end else begin
+              state <= S_ROW_WAIT;
+            end
+          end else if (mu_here && (mu_is_bad || mu_is_zero)) begin
+            mu_valid <= 1'b0;
+            lookahead_done <= 1'b0;
+            if (mu_is_bad) begin
+              if (final_pass) begin
+                status[1] <= 1'b1;
+                final_pair <= final_after;
+                pair_i <= final_i(final_after);
+                pair_j <= final_j(final_after);
+                state <= (final_after == 3'd6) ? S_FINAL_END : S_MU;
+              end else begin
+                state <= S_MU_BAD;
+              end
+            end else if (mu_is_zero) begin
+              if (final_pass) begin
+                final_pair <= final_after;
+                pair_i <= final_i(final_after);
+                pair_j <= final_j(final_after);
+                state <= (final_after == 3'd6) ? S_FINAL_END : S_MU;
+              end else begin
+                state <= lovasz_start ? S_DECIDE : S_ZERO;
+              end
+            end
+          end
+        end
+
+        S_ROW_WAIT: begin
+          if (result_tag == OP_ROW) begin
+            square_held <= 1'b0;
+            state <= (operation == OP_SQUARE) ? S_SQUARE_WAIT : S_SQUARE;
+          end
+        end
+
+        S_SQUARE: begin
+          if (operation == OP_SQUARE) begin
+            square_held <= 1'b0;
+            state <= S_SQUARE_WAIT;
+          end
+        end
+
+        S_SQUARE_WAIT: begin
+          if (test_squares_now) begin
+            square_held <= 1'b1;
+          end
+          if (lovasz_start) begin
+            state <= S_DECIDE;
+          end
+        end
+
+        S_ZERO: begin
+          if (lovasz_start) begin
+            state <= S_DECIDE;
+          end
+        end
+
+        S_DECIDE: begin
+          if (lovasz_decide_valid) begin
+            if (!lovasz_fail) begin
+              if (k == 3'd4) begin
+                loop_end_cap <= 1'b0;
+                state <= S_LOOP_END;
+              end else begin
+                k <= k + 3'd1;
+                pair_i <= k;
+                pair_j <= k + 3'd1;
+                state <= S_MU;
+                if (operation == OP_ROW) begin
+                  mu_valid <= 1'b0;
+                  lookahead_done <= 1'b0;
+                  state <= S_ROW_WAIT;
+                end
+              end
+            end else begin
+              // The mu started for the pair after a pass is of no use now.
+              mu_valid <= 1'b0;
+              mu_drop <= mu_pending || operation == OP_MU;
+              old_square_want <= 1'b0;
+              old_square_valid <= 1'b0;
+              old_square_drop <= old_square_pending || operation == OP_OLD_SQUARE;
+              lookahead_done <= 1'b0;
+              if (swaps == cap) begin
+                loop_end_cap <= 1'b1;
+                state <= S_LOOP_END;
+              end else begin
+                state <= S_SWAP;
+              end
+            end
+          end
+        end
+
+        // A second rotation waits for the first, because it reads rows that the first one writes.
+        S_SWAP: begin
+          if (!rot_valid) begin
+            rot_valid <= 1'b1;
+            rot_sequence <= sequence_next;
+            sequence_next <= sequence_next + 2'd1;
+            rot_k <= k;
+            rot_count <= norm_count;
+            exchange_pending <= 1'b1;
+            rot_y <= swap_result ? rsqrt_y : latest_y;
+            rot_h <= swap_result ? rsqrt_h : latest_h;
+            rot_y_valid <= latest_y_valid || swap_result;
+            rot_root <= swap_root_result ? rsqrt_root : latest_root;
+            rot_root_valid <= latest_root_valid || swap_root_result;
+            coef_valid <= 1'b0;
+            coef_g_valid <= 1'b0;
+            coef_state <= '0;
+            corner_state <= '0;
+            rot_written <= '0;
+            rot_bad <= 1'b0;
+            rot_assigned <= '0;
+            swaps <= swaps + 6'd1;
+            square_valid[2'(k - 3'd2)] <= 1'b0;
+            square_valid[2'(k - 3'd1)] <= 1'b0;
+            square_request[2'(k - 3'd2)] <= 1'b1;
+            square_request[2'(k - 3'd1)] <= 1'b1;
+            if (k != 3'd4) begin
+              recip_valid[2'(k - 3'd1)] <= 1'b0;
+              recip_need[2'(k - 3'd1)] <= 1'b1;
+              recip_request[2'(k - 3'd1)] <= 1'b0;
+              recip_ignore[2'(k - 3'd1)] <= recip_flight_next[2'(k - 3'd1)];
+            end
+            if (k != 3'd2) begin
+              k <= k - 3'd1;
+              pair_i <= k - 3'd2;
+              pair_j <= k - 3'd1;
+            end else begin
+              pair_i <= 3'd1;
+              pair_j <= 3'd2;
+            end
+            state <= S_MU;
+          end
+        end
+
+        // The final pass starts while the last jobs of the loop are open. If one of them overflows,
+        // the abort starts the final pass again from its first pair.
+        S_LOOP_END: begin
+          if (loop_end_cap) begin
+            status[0] <= 1'b1;
+          end
+          exit_normal <= !loop_end_cap;
+          final_pass <= 1'b1;
+          final_pair <= loop_end_cap ? 3'd0 : 3'd2;
+          pair_i <= 3'd1;
+          pair_j <= 3'd3 - {2'd0, loop_end_cap};
+          state <= S_MU;
+        end
+
+        S_MU_BAD: begin
+        end
+
+        // Wait until the lanes and eng_rsqrt are empty, take back an exchange whose rotation failed,
+        // and recompute every reciprocal for the final pass.
+        S_ABORT: begin
+          if (abort_count == 4'd1) begin
+            rot_valid <= 1'b0;
+            update_valid <= 1'b0;
+            queued_valid <= 1'b0;
+            row_pending <= 1'b0;
+            exchange_pending <= 1'b0;
+            mu_valid <= 1'b0;
+            mu_pending <= 1'b0;
+            old_square_want <= 1'b0;
+            old_square_valid <= 1'b0;
+            old_square_pending <= 1'b0;
+            bulk_active <= '0;
+            commit_next <= sequence_next;
+            // A reciprocal taken from a rotated diagonal that was not committed is computed again.
+            if (rot_valid && rot_k != 3'd4) begin
+              recip_valid[2'(rot_k - 3'd1)] <= 1'b0;
+              recip_need[2'(rot_k - 3'd1)] <= 1'b1;
+              recip_request[2'(rot_k - 3'd1)] <= 1'b0;
+              square_request[2'(rot_k - 3'd1)] <= 1'b1;
+            end
+            if (rot_valid && !exchange_pending) begin
+              perm[2'(rot_k - 3'd2)] <= perm[2'(rot_k - 3'd1)];
+              perm[2'(rot_k - 3'd1)] <= perm[2'(rot_k - 3'd2)];
+            end
+            exit_normal <= 1'b0;
+            final_pass <= 1'b1;
+            final_pair <= '0;
+            pair_i <= 3'd1;
+            pair_j <= 3'd2;
+            state <= S_MU;
+          end
+        end
+
+        S_FINAL_END: begin
+          if (jobs_idle) begin
+            state <= S_IDLE;
+            step <= '0;
+            phase <= PHASE_WRITE;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+
+      // An overflow in the loop ends it with the format status once every older job has committed.
+      if (abort_start) begin
+        status <= 2'b10;
+        abort_count <= 4'(DRAIN_CYCLES);
+        state <= S_ABORT;
+        bulk_active <= '0;
+      end else if (abort_count != '0) begin
+        abort_count <= abort_count - 4'd1;
+        bulk_active <= '0;
+      end
     end
   end
 
@@ -1108,9 +2028,9 @@ module eng_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recurrence_cycles <= '0;
-    end else if (phase == PHASE_TEST && lovasz_decide_valid) begin
+    end else if (state == S_DECIDE && lovasz_decide_valid) begin
       recurrence_cycles <= (lovasz_fail && swaps != cap) ? 7'd1 : 7'd0;
-    end else if (final_pass || phase == PHASE_IDLE) begin
+    end else if (final_pass || phase == PHASE_IDLE || abort_count != '0 || state == S_MU_BAD) begin
       recurrence_cycles <= '0;
     end else if (recurrence_cycles != '0 && recurrence_cycles != '1) begin
       recurrence_cycles <= recurrence_cycles + 7'd1;

@@ -88,12 +88,21 @@ The table gives when each product on lanes 0 and 1 can be issued and when its re
      - registered in ``c+4``
    * - diagonal squares
      - on lane 1 when it is free, whenever a diagonal entry changes
-     - held for the test and fed to ``eng_rsqrt`` for a reciprocal
+     - held for the test, with ``D*d^2`` formed as the square arrives, and fed to ``eng_rsqrt`` for a
+       reciprocal
 
 The next pair's mu is issued while the test of the current pair is still running, so after a pass the
 row update can go out in the decision cycle. A step with a nonzero mu then takes 8 cycles from row update
 to row update. With a zero mu the test starts in the cycle in which mu is registered and decides two
 cycles later. If the test fails, the early mu is dropped.
+
+The Lovasz compare gets the squares of ``a`` and ``b`` with its start and registers N one cycle later.
+We form N twice, from the lane results and from the held squares, and choose between the two registers
+afterwards, because the choice of squares is settled too late to go in front of the adder. The left side
+``D*d^2`` is not formed in the test at all. When a diagonal square arrives, the sequencer multiplies it by
+``D`` in two halves (split at bit 15 of ``d^2``) and keeps both products beside the square, so the test
+only adds the halves and compares. ``D`` changes only at the start of a job, when no square is in
+flight.
 
 Reciprocals are computed beside the loop. Every diagonal square that is made is sent to ``eng_rsqrt``
 when no test N is being sent, with tags 1 to 3. Each test sends its N with tags 4 to 7 in turn, because
@@ -124,7 +133,11 @@ Output    Value                      Operand ``b`` of the three issues
 3         ``Im v'``                  ``Im v`` (negated), ``Re v`` (negated), ``Im u``
 ========  =========================  ===============================================================
 
-Here ``u = r(k-1,m)`` and ``v = r(k,m)``. Every rotation output is ``rnd14`` of the lane sum and must fit
+Here ``u = r(k-1,m)`` and ``v = r(k,m)``. A product marked negated is issued with its coefficient negated,
+and the R rows of an update job issue ``Im mu`` negated in the same way. The sequencer takes these
+negated operands from the coefficient and mu registers ahead of the operand choice, so a lane has no
+adder on its inputs. Only the split mode of a T row still subtracts inside the lane, by complementing
+the low half of its partial product. Every rotation output is ``rnd14`` of the lane sum and must fit
 16 bits, and so must the root. After a swap at ``k`` = 3 or 4 the rotation takes lanes 0 and 1 ahead of
 the next step, because a swap at ``k-1`` would have to wait for it and the next step has time to spare.
 A second swap waits until the first rotation has committed, since it reads rows that the first one
@@ -217,6 +230,7 @@ recurrence assertion::
     tests/engine/run_core.sh -l 4 rayleigh
     tests/engine/run_core.sh -l 3 rayleigh
     tests/engine/run_core.sh -s rayleigh        # the same with stress high
+    tests/engine/run_core.sh -l 3 some/file.hex # a vector file given by its path
     tests/engine/run_rsqrt.sh                   # eng_rsqrt against the model, every mantissa
 
 =========================================  ============  ============  ============
@@ -227,9 +241,13 @@ Cycles per tone on ``rayleigh.hex``         169.9         183.3         168 and 
 Longest swap-rotate recurrence             27            29            30
 =========================================  ============  ============  ============
 
-The stress runs give the same words. Four lanes miss the throughput budget by about 2 cycles a tone. The
-rest of that time is spent waiting for the background jobs of the final pass before write-back (about 8
-cycles a tone) and for a rotation before the next swap (about 2 cycles a swap).
+The stress runs give the same words. Because ``D*d^2`` is formed ahead of the test with the job's ``D``, we
+also ran a file made of job-sized pieces with different ``D`` (tones 1 to 64 of ``virus.hex``, 1 to 64 of
+``rayleigh.hex``, 65 to 128 of ``virus.hex`` and all of ``corner_delta0.hex``, so ``D`` goes from 255 to
+192, 255 and 0). All 204 tones match at four and three lanes. The file is not kept in ``tests/cases/``,
+since the model does not write it. Four lanes miss the throughput budget by about 2 cycles a tone. The rest
+of that time is spent waiting for the background jobs of the final pass before write-back (about 8 cycles a
+tone) and for a rotation before the next swap (about 2 cycles a swap).
 
 Standalone synthesis
 --------------------
@@ -240,18 +258,49 @@ structure (``+/choices/sklansky.v``), maps to the slow corner (``slow_1p08V_125C
 and times the flat netlist at 7.518 ns with 225 ps of uncertainty and 5% derating after ``repair_design``
 and ``repair_timing``.
 
-=========================================  ============  ============
-Figure                                     Now           Target
-=========================================  ============  ============
-Cells of the flat core, four lanes         40,815        about 30,700 or fewer
-Worst setup slack                          -0.97 ns      +0.2 ns
-Total negative slack                       -9.22 ns      0
-=========================================  ============  ============
+=========================================  ============  ============  ============
+Figure                                     Before        Now           Target
+=========================================  ============  ============  ============
+Cells of the flat core, four lanes         40,815        41,066        about 30,700 or fewer
+Worst setup slack                          -0.97 ns      -0.25 ns      +0.2 ns
+Total negative slack                       -9.22 ns      -0.72 ns      0
+=========================================  ============  ============  ============
 
-The timing is not closed. The worst endpoints are the operand registers of lanes 0 and 1, whose path
-runs through the priority choice of the decision-path product and then through the negation of operand
-``a`` inside the lane, and the norm and ``D*d^2`` registers of ``eng_lovasz``, which now start from the
-lane result in the cycle in which the squares arrive. The planned fix is to supply operands that are
-negated before the multiplexer, so that the lane holds no adder on its input, and to precompute ``D*d^2``
-when a diagonal square is made. Cells were counted on the flat core only, so there is no count by module
-for this version.
+The timing is still not closed. In the version before, the worst endpoints were the operand registers of
+lanes 0 and 1, whose path ran through the choice of the decision-path product and then through a 16-bit
+negation inside the lane, and the norm and ``D*d^2`` registers of ``eng_lovasz``. We made three changes,
+and the core stayed bit-exact after each of them:
+
+==============================================================  ==========  ==========
+Change                                                          WNS         TNS
+==============================================================  ==========  ==========
+None                                                            -0.97 ns    -9.22 ns
+Negated operands ahead of the choice, ``D*d^2`` in one product  -1.13 ns    -11.65 ns
+Norm and left side without enable, ``D*d^2`` in two halves      -0.26 ns    -0.46 ns
+N from lane squares and from held squares in parallel           -0.25 ns    -0.72 ns
+==============================================================  ==========  ==========
+
+The first change cleared the lane operands, which now meet with about 0.02 ns after ``repair_timing``, but
+it moved the 8x30 product of ``D*d^2`` behind the lane result, where it missed by 0.85 ns, and the norm
+path, a three-input sum behind the choice of squares, missed by 1.13 ns. Splitting the product in two halves
+of 8x15 bits brought the ``D*d^2`` registers to +0.13 ns. In the same run the norm, now loaded in every
+cycle and summed through a carry-save stage and a written-out prefix adder, came to -0.26 ns. The third
+change took the choice of squares off the lane-square path, but it did not improve the worst slack.
+
+The worst paths now are:
+
+==========================  ============  ===========================================================
+Endpoint                    Slack         Path
+==========================  ============  ===========================================================
+``u_rsqrt.y2[15]``          -0.25 ns      Stage 2 of ``eng_rsqrt``, the first Newton step (16x11
+                                          product subtracted from ``seed * 2^15``)
+``u_lovasz.held_norm[31]``  -0.21 ns      Held squares and ``b^2`` chosen by ``k``, three-input sum
+``u_lovasz.lane_norm[31]``  -0.19 ns      Lane squares and ``b^2``, three-input sum
+==========================  ============  ===========================================================
+
+Note that ``abc -D 6000`` builds the carry chain of each of these sums as a ripple of 25 to 30 gates (about
+6 ns), because in its own delay model the path still fits 6 ns. Writing the norm adder out as a
+parallel-prefix tree did not change that. Keeping the held squares as one sum, so that the held norm is a
+two-input sum, gave -0.32 ns (the lane norm) and -0.20 ns (the held norm) in a trial run, so we did not keep
+it. The loop and the cycle counts are the same as before (27 and 29 cycles, 169.9 and 183.3 cycles a tone).
+Cells were counted on the flat core only, so there is no count by module for this version.

@@ -123,10 +123,13 @@ module eng_core #(
 
   // Lovasz compare and mu rounding
   logic               lovasz_start;
-  logic [7:0]         lovasz_delta;
-  logic [31:0]        lovasz_d_square;
+  logic [22:0]        lovasz_left_low;
+  logic [22:0]        lovasz_left_high;
+  logic               lovasz_lane_squares;
   logic [31:0]        lovasz_a_re_square;
   logic [31:0]        lovasz_a_im_square;
+  logic [31:0]        lovasz_lane_re_square;
+  logic [31:0]        lovasz_lane_im_square;
   logic [31:0]        lovasz_b_square;
   logic               lovasz_norm_valid;
   logic [31:0]        lovasz_norm;
@@ -144,10 +147,13 @@ module eng_core #(
     .clk,
     .rst_n,
     .start(lovasz_start),
-    .delta(lovasz_delta),
-    .d_square(lovasz_d_square),
+    .left_low(lovasz_left_low),
+    .left_high(lovasz_left_high),
+    .lane_squares(lovasz_lane_squares),
     .a_re_square(lovasz_a_re_square),
     .a_im_square(lovasz_a_im_square),
+    .lane_re_square(lovasz_lane_re_square),
+    .lane_im_square(lovasz_lane_im_square),
     .b_square(lovasz_b_square),
     .norm_valid(lovasz_norm_valid),
     .norm(lovasz_norm),
@@ -220,10 +226,13 @@ module eng_core #(
     .rsqrt_root_tag,
     .rsqrt_root,
     .lovasz_start,
-    .lovasz_delta,
-    .lovasz_d_square,
+    .lovasz_left_low,
+    .lovasz_left_high,
+    .lovasz_lane_squares,
     .lovasz_a_re_square,
     .lovasz_a_im_square,
+    .lovasz_lane_re_square,
+    .lovasz_lane_im_square,
     .lovasz_b_square,
     .lovasz_norm_valid,
     .lovasz_norm,

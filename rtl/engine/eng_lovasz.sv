@@ -1,15 +1,20 @@
-// Lovasz compare on the lane squares, and the rounding and range check of mu.
-// The squares arrive together with start. The norm N is registered one cycle later and the decision
-// one cycle after that. The mu rounding is combinational and is registered by the sequencer.
+// Lovasz compare on the test squares, and the rounding and range check of mu.
+// The squares and the left side D * d^2 arrive together with start, and lane_squares tells whether the
+// squares of the entry are the lane results or held ones. The norm N is registered one cycle
+// later and the decision one cycle after that. The mu rounding is combinational and is registered by
+// the sequencer.
 module eng_lovasz (
   input  logic               clk,
   input  logic               rst_n,
 
   input  logic               start,
-  input  logic [7:0]         delta,
-  input  logic [31:0]        d_square,
+  input  logic [22:0]        left_low,
+  input  logic [22:0]        left_high,
+  input  logic               lane_squares,
   input  logic [31:0]        a_re_square,
   input  logic [31:0]        a_im_square,
+  input  logic [31:0]        lane_re_square,
+  input  logic [31:0]        lane_im_square,
   input  logic [31:0]        b_square,
   output logic               norm_valid,
   output logic [31:0]        norm,
@@ -25,12 +30,12 @@ module eng_lovasz (
   output logic               mu_zero
 );
 
-  // Norm and left side; D * d^2 is formed from two half products to keep each stage short
-  logic [23:0] left_low;
-  logic [23:0] left_high;
+  // Norm and left side. D * d^2 comes in two halves split at bit 15 of d^2.
+  logic [22:0] left_low_held;
+  logic [22:0] left_high_held;
   logic [39:0] left_side;
 
-  assign left_side = {left_high, 16'd0} + 40'(left_low);
+  assign left_side = {2'd0, left_high_held, 15'd0} + 40'(left_low_held);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,14 +51,23 @@ module eng_lovasz (
     end
   end
 
-  // N stays below 3 * 2^30, so 32 bits hold it.
+  // N stays below 3 * 2^30, so 32 bits hold it. N is formed twice, from the lane squares and from the
+  // held ones, and chosen after the register, because the choice comes too late to go before the adder.
+  // These registers load in every cycle, since start is also too late for an enable, and they are read
+  // only with norm_valid.
+  logic [31:0] lane_norm;
+  logic [31:0] held_norm;
+  logic        lane_norm_chosen;
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      norm <= a_re_square + a_im_square + b_square;
-      left_low <= 24'(delta) * 24'(d_square[15:0]);
-      left_high <= 24'(delta) * 24'(d_square[31:16]);
-    end
+    lane_norm <= lane_re_square + lane_im_square + b_square;
+    held_norm <= a_re_square + a_im_square + b_square;
+    lane_norm_chosen <= lane_squares;
+    left_low_held <= left_low;
+    left_high_held <= left_high;
   end
+
+  assign norm = lane_norm_chosen ? lane_norm : held_norm;
 
   // mu = (p + 2^(s-1)) >>> s with s = 30 - h. The range and zero checks look at the bits of the biased
   // product above s and above s+7 through masks, so that they do not wait for the shifter.

@@ -83,12 +83,12 @@ module eng_mularray #(
       end
     end
 
-    // Operand a is negated on issue when its product is to be subtracted, so that the sum stage holds
-    // a single adder. It is never -32768 then, because mu and the rotation coefficients stay far inside.
+    // A subtracted full product arrives with operand a already negated, and negate only marks the
+    // subtracted low half in split mode.
     // An idle lane in stress mode takes the toggling pattern, and its product is never summed.
     always_ff @(posedge clk) begin
       if (issue[lane]) begin
-        a_in <= (negate[lane] && !split[lane]) ? -operand_a[lane] : operand_a[lane];
+        a_in <= operand_a[lane];
         b_in <= operand_b[lane];
       end else if (stress) begin
         a_in <= pattern;

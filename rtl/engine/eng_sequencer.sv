@@ -71,10 +71,13 @@ module eng_sequencer #(
 
   // Lovasz compare and mu rounding
   output logic                       lovasz_start,
-  output logic [7:0]                 lovasz_delta,
-  output logic [31:0]                lovasz_d_square,
+  output logic [22:0]                lovasz_left_low,
+  output logic [22:0]                lovasz_left_high,
+  output logic                       lovasz_lane_squares,
   output logic [31:0]                lovasz_a_re_square,
   output logic [31:0]                lovasz_a_im_square,
+  output logic [31:0]                lovasz_lane_re_square,
+  output logic [31:0]                lovasz_lane_im_square,
   output logic [31:0]                lovasz_b_square,
   input  logic                       lovasz_norm_valid,
   input  logic [31:0]                lovasz_norm,
@@ -340,6 +343,8 @@ module eng_sequencer #(
 
   // Diagonal squares and reciprocals
   logic [3:0][31:0]   diagonal_square;
+  logic [2:0][22:0]   diagonal_left_low;
+  logic [2:0][22:0]   diagonal_left_high;
   logic [3:0]         square_valid;
   logic [3:0]         square_request;
   logic [2:0]         recip_need;
@@ -690,6 +695,16 @@ module eng_sequencer #(
   // ---------------------------------------------------------------------------------------------------
   // Lane issue
   // ---------------------------------------------------------------------------------------------------
+  // Subtracted products carry a negated operand a. The negation is taken from the registers here,
+  // ahead of the operand choice, because an adder behind the choice does not fit the cycle.
+  logic signed [15:0] coef_re_negated;
+  logic signed [15:0] coef_im_negated;
+  logic signed [15:0] update_mu_im_negated;
+
+  assign coef_re_negated = -coef_re;
+  assign coef_im_negated = -coef_im;
+  assign update_mu_im_negated = -16'(update_mu_im);
+
   always_comb begin
     lane_issue = '0;
     lane_accumulate = '0;
@@ -710,7 +725,13 @@ module eng_sequencer #(
         lane_accumulate[lane] = sub != 2'd0;
         if (bulk_rotation[lane]) begin
           offset = (output_index - 3) / 4;
-          lane_a[lane] = (sub == 2'd0) ? coef_re : (sub == 2'd1) ? coef_im : coef_g;
+          case ((output_index - 3) % 4)
+            0: lane_a[lane] = (sub == 2'd0) ? coef_re : (sub == 2'd1) ? coef_im : coef_g;
+            1: lane_a[lane] = (sub == 2'd0) ? coef_re : (sub == 2'd1) ? coef_im_negated : coef_g;
+            2: lane_a[lane] = (sub == 2'd0) ? coef_re_negated : (sub == 2'd1) ? coef_im : coef_g;
+            default: lane_a[lane] = (sub == 2'd0) ? coef_re_negated :
+                                    (sub == 2'd1) ? coef_im_negated : coef_g;
+          endcase
           case ({2'((output_index - 3) % 4), sub})
             4'b00_00: lane_b[lane] = rotate_u_re[offset];
             4'b00_01: lane_b[lane] = rotate_u_im[offset];
@@ -725,12 +746,6 @@ module eng_sequencer #(
             4'b11_01: lane_b[lane] = rotate_v_re[offset];
             default:  lane_b[lane] = rotate_u_im[offset];
           endcase
-          case ((output_index - 3) % 4)
-            0: lane_negate[lane] = 1'b0;
-            1: lane_negate[lane] = sub == 2'd1;
-            2: lane_negate[lane] = sub == 2'd0;
-            default: lane_negate[lane] = sub != 2'd2;
-          endcase
         end else if (output_index < 8) begin
           // T row: mu_re * (Re x, Im x) into the low and high halves, then mu_im * (Im x, Re x) with
           // the low half subtracted
@@ -740,11 +755,11 @@ module eng_sequencer #(
                                 : {update_source_im[output_index][7:0], update_source_re[output_index][7:0]};
           lane_negate[lane] = sub[0];
         end else begin
-          lane_a[lane] = sub[0] ? 16'(update_mu_im) : 16'(update_mu_re);
           if (output_index % 2 == 0) begin
+            lane_a[lane] = sub[0] ? update_mu_im_negated : 16'(update_mu_re);
             lane_b[lane] = sub[0] ? update_source_im[output_index] : update_source_re[output_index];
-            lane_negate[lane] = sub[0];
           end else begin
+            lane_a[lane] = sub[0] ? 16'(update_mu_im) : 16'(update_mu_re);
             lane_b[lane] = sub[0] ? update_source_re[output_index] : update_source_im[output_index];
           end
         end
@@ -798,9 +813,8 @@ module eng_sequencer #(
         lane_issue[1:0] = 2'b11;
         lane_a[0] = coef_re;
         lane_b[0] = rot_d;
-        lane_a[1] = coef_im;
+        lane_a[1] = coef_im_negated;
         lane_b[1] = rot_d;
-        lane_negate[1] = 1'b1;
       end
       OP_CORNER_B: begin
         lane_issue[0] = 1'b1;
@@ -814,7 +828,6 @@ module eng_sequencer #(
     if (diagonal_issue) begin
       lane_issue[1] = 1'b1;
       lane_accumulate[1] = 1'b0;
-      lane_negate[1] = 1'b0;
       lane_a[1] = diagonal_source;
       lane_b[1] = diagonal_source;
     end
@@ -906,9 +919,6 @@ module eng_sequencer #(
     if (state != S_SQUARE_WAIT) begin
       test_re_square = old_square_re;
       test_im_square = old_square_im;
-    end else if (test_squares_now) begin
-      test_re_square = lane_result[0][31:0];
-      test_im_square = lane_result[1][31:0];
     end else begin
       test_re_square = held_re_square;
       test_im_square = held_im_square;
@@ -916,11 +926,14 @@ module eng_sequencer #(
   end
 
   assign lovasz_start = test_squares_ready && square_valid[col_d] && square_valid[col_bk] && abort_count == '0;
-  assign lovasz_delta = delta;
-  assign lovasz_d_square = diagonal_square[col_d];
+  assign lovasz_left_low = diagonal_left_low[col_d];
+  assign lovasz_left_high = diagonal_left_high[col_d];
   assign lovasz_b_square = diagonal_square[col_bk];
+  assign lovasz_lane_squares = state == S_SQUARE_WAIT && test_squares_now;
   assign lovasz_a_re_square = test_re_square;
   assign lovasz_a_im_square = test_im_square;
+  assign lovasz_lane_re_square = lane_result[0][31:0];
+  assign lovasz_lane_im_square = lane_result[1][31:0];
 
   // ---------------------------------------------------------------------------------------------------
   // Reciprocal square root requests: N of every test first, then reciprocals of diagonal squares
@@ -1294,8 +1307,14 @@ module eng_sequencer #(
       coef_g <= coefficient($signed(lane_result[0]), rot_h);
     end
 
+    // D * d^2 of the Lovasz test is formed in two halves when the square arrives, because the test
+    // itself has no time for it. The delta changes only between jobs, when no square is in flight.
     if (diagonal_result) begin
       diagonal_square[diagonal_result_index] <= lane_result[1][31:0];
+    end
+    if (diagonal_result && diagonal_result_index != 2'd3) begin
+      diagonal_left_low[diagonal_result_index] <= 23'(delta) * 23'(lane_result[1][14:0]);
+      diagonal_left_high[diagonal_result_index] <= 23'(delta) * 23'(lane_result[1][29:15]);
     end
 
     if (state == S_SWAP) begin

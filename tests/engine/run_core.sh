@@ -1,5 +1,5 @@
 #!/bin/sh
-# Runs the eng_core bench on vector files: run_core.sh [-l LANES] [-s for stress] [NAME...]
+# Runs the eng_core bench on vector files: run_core.sh [-l LANES] [-s for stress] [NAME or PATH...]
 set -e
 lanes=4
 stress=0
@@ -31,9 +31,12 @@ fi
 
 failed=0
 for name in $cases; do
-  file=$root/tests/cases/$name.hex
+  case $name in
+    */*) file=$name ;;
+    *) file=$root/tests/cases/$name.hex ;;
+  esac
   tones=$(grep -c . "$file")
-  log=$build/$name.stress$stress.log
+  log=$build/$(basename "$name" .hex).stress$stress.log
   # The run goes on past a failed assertion so that every tone is still checked, and the failures
   # are counted from the log.
   if ! "$build/sim" +cases="$file" +tones="$tones" +stress=$stress +verilator+error+limit+1000000 \

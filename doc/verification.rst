@@ -3,7 +3,9 @@ Verification
 
 The top-level testbench (``tb/flagtail_tb.sv``) checks ``flagtail`` at its ports against the reference model's
 test vectors and against the rules of the interface. It was written from the specification and the interface
-alone, without reading the RTL, and the design stands once in it as instance ``dut``. Each run is selected with
+alone, without reading the RTL, and the design stands once in it as instance ``dut``. The checks added later
+against mutation survivors were designed from the same documents. The RTL line that a survivor names was read
+only to judge whether the ports can show it at all. Each run is selected with
 ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. The engine partition has no bench of its own and
 is tested where it stands, as ``dut.u_eng0``.
 
@@ -97,11 +99,14 @@ The review findings are numbered as in the design review.
      - A start while a slot's tones are still in the block is refused and the tones come out right. A start on
        an idle block runs to ``BIST_DONE`` without ``BIST_FAIL`` and with ``BIST_FAIL_MAP`` at 0, a second start
        during it is refused, and neither stream moves while it runs. A start against a slot about to begin is
-       either refused or holds the streams.
+       either refused or holds the streams. ``rst_n`` alone then clears ``STATUS`` bits 0 to 3, seen in the
+       first read after it, and ``BIST_FAIL_MAP`` reads 0.
      - Memory BIST, finding 14
    * - ``corners``
-     - ``zero_column``, ``format_limit``, ``lovasz_round``, ``corner``, ``cap_format``, ``corner_delta0`` and
-       ``corner_delta255`` as back-to-back slots with random backpressure. Both status bits must occur, and the
+     - ``zero_column``, ``format_limit``, ``lovasz_round``, ``corner``, ``cap_format``, ``corner_delta0``,
+       ``corner_delta255`` and the first eight ``virus`` tones as back-to-back slots with random backpressure.
+       Every file is then sent again behind one, two and three leading tones, so each tone is reduced once by
+       every engine (tone ``i`` of a slot goes to engine ``i mod 4``). Both status bits must occur, and the
        counters must match.
      - Findings 7, 11, 12, R2 and R3
    * - ``timeout``
@@ -142,6 +147,57 @@ cycles                all       Cycles of the run
 
 The bank access fractions of the power workload are inside the design, where a bench may not look, so the
 virus run does not measure them. They come from the switching activity of the virus window.
+
+Mutation testing
+----------------
+
+The sign-off mutation check repeats every run on single-bit mutants of the RTL. The last full run caught 24 of
+the 30 mutants of the general draw (26 are needed) and 17 of the 20 control mutants (14 are needed).
+
+Both checks added for it were seen to fail on a bad design. With a carry of the engine 0 multiplier array
+stuck at 0, a ``corner_delta255`` tone that passes on another engine in the plain slot fails in the slot
+shifted by one, which sends it to engine 0. A copy of the BIST controller whose status flags ignore ``rst_n``
+fails the new read in ``bist`` with ``STATUS`` 0x3A.
+
+The survivors below change nothing that the interface lets a bench see, so we answer them with a reason
+rather than a test. The engine named is the one that carries the mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why the ports cannot show it
+   * - ``eng_lovasz``: bit 17 of the biased imaginary part stuck at 1 in the ``mu`` overflow test (engine 1)
+     - The shift ``s = 30 - h`` is at least 15 because ``h`` is at most 15, so the overflow mask clears every bit
+       below ``s + 7``. Bit 17 is always masked.
+   * - ``eng_sequencer``: ``abort_count`` bit 1 stuck at 0 in the Lovasz start (engine 1)
+     - The count is nonzero only in the abort state, where no Lovasz test can start, so the term is redundant.
+   * - ``eng_sequencer``: reservations after a failed test always set (engine 2)
+     - Only the schedule of engine 2 changes, and every result stays bit-exact. In ``rayleigh`` the figures
+       move from 41.90 to 41.91 cycles a tone and from 54,070 to 54,082 slot cycles, far inside the
+       specification's limits, and a tighter bound would test the schedule rather than the specification.
+   * - ``eng_boundary``: the BIST fail output register without reset (engine 3)
+     - The register is loaded in every cycle from the sticky fail flags, which ``rst_n`` clears, so it is 0
+       long before the reset ends. It would show only after a failing BIST, and no port can make a macro fail.
+   * - ``reset_sync``: first stage without reset (engine 0)
+     - Engine 0 leaves a later ``rst_n`` one ``clk`` cycle before the rest of the core. Nothing reaches an
+       engine in that cycle.
+   * - ``eng_banks``: bit 0 of the tone count of bank 0 stuck at 1 where an empty closed bank is skipped
+       (engine 1)
+     - A bank is closed without a whole tone only in stress mode, which may close it in mid-tone. After stress
+       the interface requires ``rst_n`` and defines no output.
+   * - ``eng_sequencer``: the ``mu_a_im`` load inverted (engine 1, control)
+     - It differs only if a second ``mu`` is issued between one ``mu`` result and its row update. No vector
+       does this on any engine, and we have not proved that none can.
+   * - ``sram_256x64``: BIST memory enable stuck at 0 (engine 1, T bank 1, control)
+     - The macro takes no BIST access and makes no compare. Only a faulty macro would show it.
+   * - ``sram_256x64``: BIST write enable stuck at 1 (engine 3, T bank 1, control)
+     - Every BIST read also writes the pattern that it expects, so a fault-free macro still passes.
+
+Two survivors of the previous run (``coef_state`` bit 1 and a ``source_ready`` term of engine 2) left the
+draw when the sequencer changed, and their replacements are caught, so the rise from 22 to 24 comes from the
+draw and not from the new checks. The shifted slots and the virus tones did not catch any listed survivor.
 
 Decisions taken where the documents are open
 --------------------------------------------

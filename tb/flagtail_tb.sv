@@ -45,6 +45,7 @@ module flagtail_tb;
   localparam int  SLOT_TONES     = 1200;
   localparam int  SLOT_LIMIT     = 66500;
   localparam int  RAYLEIGH_TONES = 2400;
+  localparam int  VIRUS_SLICE    = 8;
   localparam int  AXI_WAIT_LIMIT = 64;
   localparam real SKEW_NS        = 0.2;
 
@@ -1828,19 +1829,33 @@ module flagtail_tb;
       end
       wait_drained(8000);
       check_idle();
+
+      // rst_n alone clears the BIST flags that the runs above left set
+      step = "rst_n alone after BIST";
+      read_status(status);
+      if (status[STATUS_BIST_DONE] !== 1'b1 && status[STATUS_BIST_REFUSED] !== 1'b1)
+        fail($sformatf("STATUS %h before rst_n, expected BIST_DONE or BIST_REFUSED still set", status));
+      reset_core_alone();
+      read_status(status);
+      if (status[3:0] !== 4'b0)
+        fail($sformatf("STATUS %h in the first read after rst_n alone, expected the BIST flags clear", status));
+      check_register(ADDR_BIST_FAIL_MAP, 32'h0, "BIST_FAIL_MAP");
     endtask
 
     // Run: corners
     static task run_corners();
-      vectors_t files[7];
-      string    names[7];
+      vectors_t files[8];
+      string    names[8];
       int       cap_seen;
       int       format_seen;
       names = '{"zero_column.hex", "format_limit.hex", "lovasz_round.hex", "corner.hex", "cap_format.hex",
-                "corner_delta0.hex", "corner_delta255.hex"};
+                "corner_delta0.hex", "corner_delta255.hex", "virus.hex"};
       foreach (names[f]) files[f] = vectors[names[f]];
+
+      // Eight power-workload tones, checked as ordinary traffic: 63 swaps at k = 2 each
+      files[7].count = files[7].count < VIRUS_SLICE ? files[7].count : VIRUS_SLICE;
       if (errors > 0) return;
-      watchdog_cycles = 40000;
+      watchdog_cycles = 100000;
       power_on();
 
       det_mode = READY_RANDOM;
@@ -1851,6 +1866,18 @@ module flagtail_tb;
         wait_sent(20000);
       end
       step = "drain";
+      wait_drained(30000);
+
+      // Tone i of a slot goes to engine i mod 4. Each file is sent again behind one, two and three
+      // leading tones, so that every corner tone is reduced once by every engine.
+      for (int shift = 1; shift < 4; shift++)
+        foreach (files[f]) begin
+          step = $sformatf("%s shifted by %0d", names[f], shift);
+          configure(files[f].delta, files[f].cap);
+          queue_slot(files[f], files[f].count - shift, files[f].count + shift);
+          wait_sent(20000);
+        end
+      step = "drain shifted";
       wait_drained(30000);
       det_mode = READY_HIGH;
 
@@ -2102,7 +2129,7 @@ module flagtail_tb;
       "config":       needed = '{"cap0.hex", "cap1.hex", "rayleigh.hex", "corner_delta255.hex", "corner_delta0.hex"};
       "resets":       needed = '{"rayleigh.hex", "cap1.hex"};
       "corners":      needed = '{"zero_column.hex", "format_limit.hex", "lovasz_round.hex", "corner.hex",
-                              "cap_format.hex", "corner_delta0.hex", "corner_delta255.hex"};
+                              "cap_format.hex", "corner_delta0.hex", "corner_delta255.hex", "virus.hex"};
       "timeout":      needed = '{"rayleigh.hex", "cap0.hex", "cap1.hex"};
       "framing":      needed = '{"cap0.hex"};
       default:        needed = '{};

@@ -68,11 +68,12 @@ from its height:
 
    2W + 90.24 = 1.5\,(2H + 241.92) \quad\Rightarrow\quad W = 1.5\,H + 136.3
 
-The height is rounded to whole rows (3.78 um) and the width to whole sites (0.48 um). The present
-outline is 1,834.08 x 1,130.22 um (core 2.05 mm2), set from an earlier synthesis of 512,400 um2. The
-placed design fills 51.1% of it, and the estimate above puts the final layout at 53%, so the next
-outline is 1,851.36 x 1,141.56 um (core 2.09 mm2). The 30.24 um margins are the smallest that lie
-on both the site and the row grid.
+The height is rounded to whole rows (3.78 um) and the width to whole sites (0.48 um). The first outline,
+1,834.08 x 1,130.22 um, came from the first synthesis. The overlapped engine core then grew the placed cell
+area to 854,700 um2, which filled that outline to 59.8%. With 6% more for the clock tree and hold repair,
+cells and macros come to 1,278,700 um2, which needs a core of 2.46 mm2 at 52%. The outline is now
+2,002.08 x 1,243.62 um (329 rows, core 2.47 mm2). The 30.24 um margins are the smallest that lie on both
+the site and the row grid.
 
 Macro column
 ~~~~~~~~~~~~

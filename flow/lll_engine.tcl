@@ -17,8 +17,8 @@ set flow_sdc constraints/lll_engine_flow.sdc
 
 # Floorplan
 # The outline and the macro column are derived in the implementation notes.
-set die_width 1834.08
-set die_height 1130.22
+set die_width 2002.08
+set die_height 1243.62
 set core_inset_x 2.40
 set core_inset_y 3.78
 set macro_halo 6.0

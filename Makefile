@@ -120,8 +120,8 @@ model-test:
 	python3 -m pytest -q tests/model
 
 bench-signoff:
-	signoff run signoff/lll_engine.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/lll_engine.bench
-	signoff run signoff/flagtail.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/flagtail.bench
+	signoff run signoff/lll_engine.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/lll_engine.bench
+	signoff run signoff/flagtail.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/flagtail.bench
 
 early-signoff: lll_engine-global_place flagtail-synth
 	signoff run signoff/lll_engine.toml -j $(SIGNOFF_CORES) --early $(BUILD)/lll_engine/global_place.odb --out $(BUILD)/signoff/lll_engine.early

@@ -17,9 +17,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.518, "target_ns": 7.518}
+    {
+      "port": "clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "flagtail_tb",
     "files": [
@@ -36,17 +44,46 @@
       "tb/flagtail_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
-    "defines": ["FUNCTIONAL"],
+    "data": [
+      "tests/cases"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_eng0",
-    "plusargs": ["+test=virus"]
+    "plusargs": [
+      "+test=rayleigh",
+      "+test=virus",
+      "+test=backpressure",
+      "+test=config",
+      "+test=axi",
+      "+test=resets",
+      "+test=bist",
+      "+test=corners",
+      "+test=timeout",
+      "+test=stress",
+      "+test=framing"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lll_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/lll_engine.tcl", "sdc": ["constraints/lll_engine_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lll_engine.tcl",
+    "sdc": [
+      "constraints/lll_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -128,7 +128,7 @@ The outline follows from the partition's size in its abstract, as derived above:
 * height: 30.24 + H + 151.2 + H + 60.48 um
 
 The core starts at the partitions' outer edges, so no thin band of rows is left outside them. With
-the present partition the top is 3,758.40 x 2,502.36 um, a ratio of 1.502.
+the present partition the top is 4,094.40 x 2,729.16 um, a ratio of 1.500.
 
 The four partitions stand in R0: ``u_eng0`` north-west, ``u_eng1`` north-east, ``u_eng2`` south-west
 and ``u_eng3`` south-east. The channel between the columns is 29.76 um (62 sites), inside the
@@ -311,28 +311,25 @@ levels, runs the partition through global placement and runs this check on the r
 Status at placement
 -------------------
 
-The figures below are from the first full run on the RTL as it stood then, at the slow corner with scan
-flops, clock gates, 5% OCV and 225 ps of uncertainty, with ideal clocks and parasitics estimated from
-placement, and the top reads the partition through its abstract. They are estimates until the tree
-is built and the design routed.
+The figures below are estimates at the slow corner with scan flops, clock gates, 5% OCV and 225 ps of
+uncertainty, ideal clocks and parasitics estimated from placement, with the top reading the partition
+through its abstract. Each column names its run in ``runs/``.
 
-=========================  ======================  ======================
-Figure                     lll_engine              flagtail
-=========================  ======================  ======================
-Cells after synthesis      39,777                  19,134
-ABC buffers (removed)      3,228                   1,233
-Outline (um)               1,834.08 x 1,130.22     3,758.40 x 2,502.36
-Utilization                51.1%                   91% (partitions)
-WNS (ns)                   -0.29                   -0.60
-TNS (ns)                   -0.83                   -38.6
-=========================  ======================  ======================
+=========================  ======================  ======================  ======================
+Figure                     lll_engine, place-1     lll_engine, place-3     flagtail, place-3
+=========================  ======================  ======================  ======================
+Cells after synthesis      39,777                  51,715                  16,833
+ABC buffers (removed)      3,228                   8,721                   1,064
+Outline (um)               1,834.08 x 1,130.22     2,002.08 x 1,243.62     4,094.40 x 2,729.16
+Utilization                51.1%                   50.9%                   97% (partitions)
+WNS (ns)                   -0.29                   -1.07                   -0.34
+TNS (ns)                   -0.83                   -14.65                  -2.17
+=========================  ======================  ======================  ======================
 
-The partition's worst path is the first Newton step of the reciprocal square root, a 16 x 16
-product and a subtraction in one cycle (``seed1`` times ``deviation1`` into ``y2``), which arrives
-7.3 ns after the clock. Hold is not repaired before the tree, so the SRAM inputs still show up to
-0.31 ns of hold violation at the fast corner. The top's worst paths run from the east merge stage's
-count (``u_collector/u_merge_east/count``) into the detector skid buffer (``u_det_skid/held_first``),
-and from the dispatcher's idle count (``u_dispatcher/idle_count``) to ``rin_ready``.
+place-1 ran the first engine core, whose phases ran one after another. place-3 runs the overlapped core,
+whose worst paths are the first stage of multiplier lane 3 (its split mode computes both parts of a T
+product in one lane) and the held norm sum of the Lovasz compare. Hold is not repaired before the tree,
+so the SRAM inputs still show up to about -0.3 ns at the fast corner.
 
 Not yet built: scan chains, the clock tree, routing, the final views and the top's TopMetal2
 north-south straps over the partitions, which the partitions now join only where a horizontal

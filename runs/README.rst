@@ -53,3 +53,25 @@ column.
      - not run
      - top cells only, 17,897 at synthesis
      - partitions fill 91% of the core
+   * - `place-3 <placement_3.rst>`_
+     - c087ec1
+     - lll_engine
+     - placement (ideal clocks), overlapped core, new outline
+     - -1.07
+     - -14.65
+     - not judged
+     - not routed
+     - not run
+     - 883,900 (placed cells)
+     - 50.9%
+   * - `place-3 <placement_3.rst>`_
+     - c087ec1
+     - flagtail
+     - placement (ideal clocks), on the abstract of place-3
+     - -0.34
+     - -2.17
+     - not judged
+     - not routed
+     - not run
+     - 583,300 (placed top cells)
+     - 97.0% with the partitions counted as macros

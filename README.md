@@ -14,23 +14,25 @@ routing, GDS and the sign-off run are still to come.
 
 ## Targets and measured results
 
-Figures come from commit fe9f64d (RTL and flow) unless a row says otherwise, at the slow corner
-(slow_1p08V_125C) with 5% OCV and 225 ps setup uncertainty. The runs are listed in `runs/README.rst`.
+Figures come from commit c087ec1 (RTL 737398f and the flow) at the slow corner (slow_1p08V_125C) with 5%
+OCV and 225 ps setup uncertainty, unless a row says otherwise. The runs are listed in `runs/README.rst`.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock | 7.518 ns (133 MHz) | partition WNS -0.29 ns, top WNS -0.60 ns at placement, ideal clocks | runs/placement_1.rst | partition within 5%, top not |
-| Register clock | 15.036 ns, edge-aligned | timed with the core clock | constraints/ | not yet judged |
-| Throughput | one tone every 44 cycles | 67.3 cycles a tone (engine about 270 cycles a tone) | testbench `+test=rayleigh` with assertions off | missed |
-| 1,200-tone slot | within 66,500 cycles | 84,082 cycles | same run | missed |
-| Swap-rotate loop | at most 30 cycles | 46 cycles at 4 lanes | engine unit bench `tests/engine/run_core.sh` | missed |
-| Engine budget (cycle model) | 168 cycles a tone at 4 lanes, 210 at 3 | 156.4 and 160.4 | `python3 -m model.cycle_model` | met by the model, not yet by the RTL |
-| Bit-exact against the reference model | every tone | 2,325 of 2,325 vector tones in the core's unit bench | `tests/engine/run_core.sh` | met |
-| Partition size | 17,000 cells planned | 39,777 cells, 534,200 um2 | first synthesis | over, outline set from the measurement |
-| Top size | 11,000 cells planned | 19,134 cells | first synthesis | over |
-| Partition utilization | 52% | 51.1% at placement | runs/placement_1.rst | met at placement |
+| Core clock, partition | 7.518 ns (133 MHz) | WNS -1.07 ns, TNS -14.65 ns at placement, ideal clocks | runs/placement_3.rst | missed (target within 5%, -0.38 ns) |
+| Core clock, top | 7.518 ns | WNS -0.34 ns, TNS -2.17 ns at placement, ideal clocks | runs/placement_3.rst | within 5% |
+| Register clock | 15.036 ns, edge-aligned | more than +3.7 ns at the top's placement (commit ab9a49d) | runs/placement_2.rst | met at placement |
+| Throughput | one tone every 44 cycles | 41.9 cycles a tone after tone 256 | `signoff run signoff/flagtail.toml --only bench`, figure bench_cycles_per_tone | met |
+| 1,200-tone slot | within 66,500 cycles | 54,070 cycles | same run, figure bench_slot_cycles | met |
+| Swap-rotate loop | at most 30 cycles | 27 at 4 lanes, 29 at 3 | `tests/engine/run_core.sh -l 4`, `-l 3` | met |
+| Engine budget | 168 cycles a tone at 4 lanes, 210 at 3 | 169.9 and 183.3 | same runs on `rayleigh.hex` | 4 lanes missed by 1.9 cycles, 3 lanes met |
+| Bit-exact against the reference model | every tone | 2,325 of 2,325 vector tones, all 11 testbench runs pass | `tests/engine/run_core.sh`, bench check | met |
+| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%), 17 of 20 | `signoff run signoff/flagtail.toml --only bench,mutants` | general draw missed, listed |
+| Partition size | 17,000 cells planned, size check 51,000 | 51,715 cells without ABC buffers | first synthesis of 737398f | over |
+| Top size | 11,000 cells planned | 16,833 cells without ABC buffers | same | over |
+| Partition utilization | 52% | 50.9% at placement | runs/placement_3.rst | met at placement |
 | Channel between partitions | at most 30 um | 29.76 um | `scripts/check_floorplan.tcl` | met |
-| Block outline | 1.5:1 | 3,758.40 x 2,502.36 um (1.502:1) | floorplan | met |
+| Block outline | 1.5:1 | 4,094.40 x 2,729.16 um (1.500:1) | floorplan | met |
 | Clock insertion and skew | 5.1 ns, 0.7 ns | no clock tree yet | | open |
 | Static IR drop | 2% per rail at 1.25 x virus power | not run | | open |
 | Format-limit exits on Rayleigh channels | listed deviation | 1 in 100,000 tones | `python3 -m model.stats --tones 100000` | recorded |
@@ -39,18 +41,22 @@ Figures come from commit fe9f64d (RTL and flow) unless a row says otherwise, at 
 
 Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the
 bit-exact reference model with its vectors, the full-size RTL of both levels, the self-checking
-top-level testbench, constraints for the three modes of both levels, the flow through placement with the
-partition's abstract, and CI.
+top-level testbench (all runs pass), constraints for the three modes of both levels, the flow through
+placement with the partition's abstract, and CI.
 
 Open, each listed in `signoff/pending` where the command judges it:
 
-- The engine's swap-rotate loop (46 cycles against 30) and its throughput (about 270 cycles a tone
-  against 168). The core runs its phases one after another; the overlapped schedule that the cycle model
-  describes is not in the RTL yet. Every testbench run that swaps stops on the engine's own assertion.
-- The top's placement timing (-0.60 ns) on the collector's output stage and the dispatcher's timeout
-  compare.
-- Both levels are more than twice their planned size.
-- Scan stitching, clock trees, routing, GDS, power and IR, and the sign-off run itself.
+- The partition misses placement timing by 1.07 ns, on the first stage of multiplier lane 3, the held
+  norm sum of the Lovasz compare and the SRAM data inputs (runs/placement_3.rst).
+- The engine averages 169.9 cycles a tone at four lanes against its budget of 168, although the block
+  meets its 44 cycles a tone.
+- The mutation score of the general draw is 80% against 85%. The six survivors and why the ports cannot
+  show them are in `doc/verification.rst`.
+- The partition has 51,715 cells against the size check's 51,000, and three times the plan.
+  About 4,300 tie cells in each partition and 6,000 at the top drive one reset pin each.
+- Scan stitching, clock trees, routing, GDS, power and IR, coverage, and the sign-off run itself.
+- The structural check that the registers read by the other clock domain have no asynchronous reset
+  (review case R6) is not written yet.
 
 Deviation from the requirements: a tone whose size reduction would need a T entry outside 8 bits leaves
 with the format status bit set, meeting neither condition, as the specification's Arithmetic section
@@ -64,7 +70,7 @@ sign-off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command that CI runs: model tests, `signoff run --only lock,design,bench` on both levels, synthesis of both levels and the partition through global placement with the floorplan check, and `signoff run --early` on both levels |
+| `make test` | The test command that CI runs: model tests, `signoff run --only lock,design,bench,mutants` on both levels, synthesis of both levels and the partition through global placement with the floorplan check, and `signoff run --early` on both levels |
 | `make place` | Both levels through placement, the top on the partition's abstract |
 | `make abstract` | The partition's LEF and one Liberty view per corner |
 | `python3 -m model.gen_vectors` | Writes the test vectors in `tests/cases/` |

@@ -21,7 +21,8 @@ worked through the plan later and is kept in the same form.
      - Serious
      - The stress bit makes the dispatcher take a beat and the collector send a beat every cycle, and every
        idle SRAM performs a read.
-     - ``+test=virus`` prints the stream fractions; bank access fractions from the bank monitor run
+     - ``+test=virus`` prints the stream fractions (1.0 and 1.0); the bank access fractions need a monitor
+       inside the design, which is not written yet
    * - 2
      - A one-cycle core event falls between two register-clock edges and is missed; a one-cycle register
        strobe is seen at two core edges and acts twice. Static timing passes both.
@@ -55,7 +56,7 @@ worked through the plan later and is kept in the same form.
      - ``reg_rst_n`` alone changes delta or cap asynchronously inside the dispatcher's capture window.
      - Serious
      - Registers read by the other domain are reset synchronously after their domain's synchronizer (see R6).
-     - ``+test=resets``; structural check of those registers
+     - ``+test=resets``; structural check of those registers (not written yet, see R6)
    * - 7
      - A zero column: the Lovasz test fails against a zero norm and a rotation with ``c = s = 0`` erases two
        rows, while both conditions and unimodularity still pass.
@@ -76,7 +77,7 @@ worked through the plan later and is kept in the same form.
      - Serious
      - Top TopMetal2 north-south straps over the partitions' TopMetal1 straps, joined along their length;
        a stacked-drop script adds the levels.
-     - Top and partition IR runs; stacked-drop script; IR maps
+     - Top and partition IR runs; stacked-drop script; IR maps (none run yet)
    * - 10
      - SRAM clock-to-output of 5.15 to 5.4 ns at the slow corner leaves about 1.5 ns, too little for a
        compare or the drain route in the read cycle.
@@ -143,7 +144,8 @@ worked through the plan later and is kept in the same form.
      - Serious
      - In stress mode every idle lane and every idle reciprocal-square-root multiplier gets toggling
        operands each cycle, and the results are discarded.
-     - ``+test=virus`` power run; lane activity read from the virus run's switching activity
+     - ``+test=virus`` power run; the check of lane activity from the virus run's switching activity is
+       not written yet
    * - R5
      - After one BIST start the toggle and the core's copy are both 1. ``rst_n`` alone clears the copy, or
        ``reg_rst_n`` alone clears the toggle, and the core sees a change and starts BIST with no command.
@@ -157,4 +159,5 @@ worked through the plan later and is kept in the same form.
      - Serious
      - Registers read by the other domain take their reset from a second stage whose assertion also passes
        two flops; the minimum reset lengths include it.
-     - ``+test=resets``; structural check that those registers have no asynchronous reset
+     - ``+test=resets``; the structural check that those registers have no asynchronous reset is not
+       written yet

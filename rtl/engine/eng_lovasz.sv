@@ -55,13 +55,35 @@ module eng_lovasz (
   // held ones, and chosen after the register, because the choice comes too late to go before the adder.
   // These registers load in every cycle, since start is also too late for an enable, and they are read
   // only with norm_valid.
+  // The sums are written as a carry-save step and a parallel-prefix adder, because the squares
+  // arrive late from the sequencer and a mapped ripple carry missed the period by 1.3 ns.
+  function automatic logic [31:0] sum3(input logic [31:0] first, input logic [31:0] second,
+                                       input logic [31:0] third);
+    logic [31:0] partial;
+    logic [31:0] carries;
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    partial = first ^ second ^ third;
+    carries = {(first[30:0] & second[30:0]) | (first[30:0] & third[30:0]) | (second[30:0] & third[30:0]), 1'b0};
+    generate_bits = partial & carries;
+    propagate_bits = partial ^ carries;
+    for (int level = 0; level < 5; level++) begin
+      for (int position = 31; position >= (1 << level); position--) begin
+        generate_bits[position] = generate_bits[position] |
+                                  (propagate_bits[position] & generate_bits[position - (1 << level)]);
+        propagate_bits[position] = propagate_bits[position] & propagate_bits[position - (1 << level)];
+      end
+    end
+    return partial ^ carries ^ {generate_bits[30:0], 1'b0};
+  endfunction
+
   logic [31:0] lane_norm;
   logic [31:0] held_norm;
   logic        lane_norm_chosen;
 
   always_ff @(posedge clk) begin
-    lane_norm <= lane_re_square + lane_im_square + b_square;
-    held_norm <= a_re_square + a_im_square + b_square;
+    lane_norm <= sum3(lane_re_square, lane_im_square, b_square);
+    held_norm <= sum3(a_re_square, a_im_square, b_square);
     lane_norm_chosen <= lane_squares;
     left_low_held <= left_low;
     left_high_held <= left_high;

@@ -63,7 +63,8 @@
       "+test=corners",
       "+test=timeout",
       "+test=stress",
-      "+test=framing"
+      "+test=framing",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -60,7 +60,7 @@ The review findings are numbered as in the design review.
    * - ``rayleigh``
      - The Rayleigh vectors (1,600 tones) at full input rate with ``det_ready`` high, in slots of 1,200 tones
        and one of 400, every beat compared. Prints the figures below and fails if the first slot takes more than
-       66,500 cycles.
+       66,500 cycles or if ``cycles_per_tone`` is above 42.
      - Throughput goal, finding 3
    * - ``virus``
      - Power workload: ``CTRL.STRESS`` set with D = 255 and cap 63, the virus vectors fed with ``rin_valid`` and
@@ -123,6 +123,12 @@ The review findings are numbered as in the design review.
      - Slots of 1, 2, 3, 5, 64, 65, 256 and 257 tones of the ``cap0`` vectors with random gaps, random
        backpressure and random ``rin_last`` on beats 0 to 2, which must be ignored.
      - Bank closing, tone order
+   * - ``status``
+     - Two slots of 512 tones, which fill both banks of every engine. The first mixes ``rayleigh`` tones (status 0)
+       with ``format_limit`` tones (status 2) at cap 16, the second ``cap0`` tones (status 1) with ``cap_format``
+       tones (status 3) at cap 0, with random backpressure. The file of each tone is chosen by one bit of its
+       place in its bank, and each bank uses another bit.
+     - Status store, tone status
 
 Findings 8, 9 and 10 are covered by synthesis, IR and timing runs, and finding 13 by an assertion in the SRAM
 wrapper, not by this bench.
@@ -134,7 +140,7 @@ Figures
 Figure                Run       Definition
 ====================  ========  ===================================================================================
 cycles_per_tone       rayleigh  Cycles from the last beat of tone 256 to the last beat of the last tone at the
-                                detector port, divided by the number of tones after tone 256 (target at most 44)
+                                detector port, divided by the number of tones after tone 256 (at most 42)
 slot_cycles           rayleigh  Cycles from the first beat of the first 1,200-tone slot taken to its ``det_last``
                                 beat taken, both included (at most 66,500)
 virus_from_ns         virus     Start of the power window, 2,048 cycles after ``CTRL.STRESS`` is written
@@ -145,38 +151,69 @@ bist_cycles           bist      Cycles from the ``BIST_START`` write to the stat
 cycles                all       Cycles of the run
 ====================  ========  ===================================================================================
 
+The limit of 42 cycles a tone is the specification's 168 cycles a tone for each engine over four engines,
+which is tighter than the 44 of the requirements. The measured figure (41.90) is close to it, so any change
+that slows the engines on Rayleigh tones shows here first.
+
 The bank access fractions of the power workload are inside the design, where a bench may not look, so the
 virus run does not measure them. They come from the switching activity of the virus window.
 
 Mutation testing
 ----------------
 
-The sign-off mutation check repeats every run on single-bit mutants of the RTL. The last full run caught 24 of
-the 30 mutants of the general draw (26 are needed) and 17 of the 20 control mutants (14 are needed).
+The sign-off mutation check repeats every run on single-bit mutants of the RTL. At the top level each mutant
+sits in one instance. The partition has its own draw, in which the mutant sits in the module ``lll_engine`` and
+so in all four engines. The last full runs gave:
 
-Both checks added for it were seen to fail on a bad design. With a carry of the engine 0 multiplier array
+==========  ========  ============  ========
+Level       Draw      Caught        Needed
+==========  ========  ============  ========
+flagtail    general   26 of 30      26
+flagtail    control   17 of 20      14
+lll_engine  general   22 of 30      26
+lll_engine  control   14 of 20      14
+==========  ========  ============  ========
+
+The partition's draw left two kinds of survivor that the ports can show, and we added a check for each:
+
+* A status written to one place of the status store also lands in another (tone 3 of a bank ends up with the
+  status of the bank's last tone). Only the short corner files mix status words, so no earlier run filled a
+  bank with a mix. The ``status`` run fills every bank with one, and it fails on this mutant in its first
+  slot. Status bit 0 changes only from one slot to the next, because no file of one D and cap holds tones
+  with and without it.
+* A ``source_ready`` term of the sequencer stuck at 1 slows every engine, and ``rayleigh`` measures 42.73
+  cycles a tone. The run now fails above the specification's 42.
+
+The guards of the ``status`` run were also seen to fail: a mix that takes both halves from ``cap0`` sends no
+tone with status 3, and a mix of ``cap0`` with ``rayleigh`` differs in D and cap.
+
+Both checks added earlier were seen to fail on a bad design. With a carry of the engine 0 multiplier array
 stuck at 0, a ``corner_delta255`` tone that passes on another engine in the plain slot fails in the slot
 shifted by one, which sends it to engine 0. A copy of the BIST controller whose status flags ignore ``rst_n``
-fails the new read in ``bist`` with ``STATUS`` 0x3A.
+fails the read in ``bist`` with ``STATUS`` 0x3A.
+
+The partition's control draw went from 13 to 14 because one survivor, the ``rot_count`` load, was proved
+equivalent in the last run and its replacement is caught. The rise at the top level from 24 to 26 also comes
+from the draw and not from the new checks. The new adders of ``eng_lovasz`` took two places of the draw, and
+the two survivors that they displaced (bit 17 of the ``mu`` overflow test, which is always masked, and a
+redundant ``abort_count`` term) are no longer drawn.
+
+Survivors
+~~~~~~~~~
 
 The survivors below change nothing that the interface lets a bench see, so we answer them with a reason
-rather than a test. The engine named is the one that carries the mutant.
+rather than a test. At the top level the engine named is the one that carries the mutant.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Mutant
+   * - Top-level mutant
      - Why the ports cannot show it
-   * - ``eng_lovasz``: bit 17 of the biased imaginary part stuck at 1 in the ``mu`` overflow test (engine 1)
-     - The shift ``s = 30 - h`` is at least 15 because ``h`` is at most 15, so the overflow mask clears every bit
-       below ``s + 7``. Bit 17 is always masked.
-   * - ``eng_sequencer``: ``abort_count`` bit 1 stuck at 0 in the Lovasz start (engine 1)
-     - The count is nonzero only in the abort state, where no Lovasz test can start, so the term is redundant.
    * - ``eng_sequencer``: reservations after a failed test always set (engine 2)
      - Only the schedule of engine 2 changes, and every result stays bit-exact. In ``rayleigh`` the figures
-       move from 41.90 to 41.91 cycles a tone and from 54,070 to 54,082 slot cycles, far inside the
-       specification's limits, and a tighter bound would test the schedule rather than the specification.
+       move from 41.90 to 41.91 cycles a tone and from 54,070 to 54,082 slot cycles, inside the
+       specification's 42 and 66,500.
    * - ``eng_boundary``: the BIST fail output register without reset (engine 3)
      - The register is loaded in every cycle from the sticky fail flags, which ``rst_n`` clears, so it is 0
        long before the reset ends. It would show only after a failing BIST, and no port can make a macro fail.
@@ -195,9 +232,43 @@ rather than a test. The engine named is the one that carries the mutant.
    * - ``sram_256x64``: BIST write enable stuck at 1 (engine 3, T bank 1, control)
      - Every BIST read also writes the pattern that it expects, so a fault-free macro still passes.
 
-Two survivors of the previous run (``coef_state`` bit 1 and a ``source_ready`` term of engine 2) left the
-draw when the sequencer changed, and their replacements are caught, so the rise from 22 to 24 comes from the
-draw and not from the new checks. The shifted slots and the virus tones did not catch any listed survivor.
+For the partition's survivors we looked further than the runs. We compared every output port of the four
+engines, cycle by cycle, with and without the mutant over the twelve runs, and over about 5,900 more tones
+that the model wrote for this search and that are not kept: log-uniform random entries, Rayleigh channels at
+scales from 40 to 20,000 LSB and with small r22 and r33, D from 0 to 255 and caps from 0 to 63. Each file was
+also sent behind one, two and three leading tones, with random backpressure. For the survivors in
+``eng_sequencer`` we also counted the cycles in which the mutated term differs from the original one. That
+looks inside the design, so it only gives the reason and is not part of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Partition mutant
+     - Why the ports cannot show it
+   * - ``sram_256x64``: bit 2 of the registered BIST address inverted (T bank 1)
+     - March C- then visits the same words in another order. The checkerboard depends only on address bit 0,
+       so a fault-free macro passes and ends holding the same words as without the mutant.
+   * - ``sram_256x64``: BIST memory enable stuck at 0 (T bank 1)
+     - The macro takes no BIST access and makes no compare, so a fault-free macro passes.
+   * - ``eng_banks``: the stress term of the R bank 1 read stuck at 1
+     - The bank also reads at the stress address in idle cycles. Its read register then changes only in
+       cycles in which neither the core nor the drain takes the data. No port changed in any cycle.
+   * - ``reset_sync``: the raw reset inverted where ``test_mode`` selects it (R bank 0)
+     - It acts only with ``test_mode`` high. The interface defines no functional operation in scan test,
+       where the clock gates are open, so the bench keeps ``test_mode`` low.
+   * - ``eng_sequencer``: a row result taken during an abort (``queued_j``), ``OP_NONE`` decoded as
+       ``OP_SQUARE`` for the lane issue, and the control mutants of ``swap_result`` (``latest_y``), the
+       ``cap`` load and ``state == S_SWAP`` (``rot_a_im``)
+     - The mutated term differs from the original in some cycles, but the value that it changes is not used
+       then, and no port changed in any cycle. The extra lane issue of ``OP_NONE``, for example, travels with
+       the tag of no operation, so nothing reads its product.
+   * - ``eng_sequencer``: the ``recip_valid`` set for r11 stuck at 1, bit 0 of ``update_started + 1`` stuck
+       at 1, and the control mutants of ``queued_bad``, ``bulk_active[0]`` in ``lanes_free`` and bit 4 of
+       the ``update_value`` write
+     - The mutated term never differed from the original in any cycle that we ran. In every one of those
+       cycles, for example, lanes 0 and 1 were busy with background work together or not at all, so
+       ``bulk_active[0]`` was never set alone. We have not proved that these terms cannot differ.
 
 Decisions taken where the documents are open
 --------------------------------------------
@@ -210,6 +281,8 @@ Decisions taken where the documents are open
 * ``STATUS`` is first compared with its reset value 20 cycles after reset, once the core is out of reset.
 * Bench inputs are copied to the pins by one module-level process, because a pin written from a class method
   does not wake the design's combinational logic in Verilator.
+* ``test_mode`` and ``scan_en`` stay low in every run. The interface defines functional operation only with
+  them low, and in scan test the clock gates are open.
 
 Running it
 ----------

@@ -44,6 +44,7 @@ module flagtail_tb;
   localparam int  MAX_TONES      = 8192;
   localparam int  SLOT_TONES     = 1200;
   localparam int  SLOT_LIMIT     = 66500;
+  localparam real TONE_LIMIT     = 168.0 / 4.0;
   localparam int  RAYLEIGH_TONES = 2400;
   localparam int  VIRUS_SLICE    = 8;
   localparam int  AXI_WAIT_LIMIT = 64;
@@ -329,6 +330,7 @@ module flagtail_tb;
   int      tones_in_total = 0;
   int      tones_out_total = 0;
   int      mismatches = 0;
+  int      status_sent[4] = '{0, 0, 0, 0};
 
   function automatic void r_beat_taken(beat_t beat, logic last_pin);
     last_beat_cycle = cycle;
@@ -914,6 +916,21 @@ module flagtail_tb;
       end
     endtask
 
+    static task queue_tones(input int indices[$]);
+      beat_t beat;
+      foreach (indices[k])
+        for (int j = 0; j < 4; j++) begin
+          beat.data = tones[indices[k]].r_in[j];
+          beat.beat = 2'(j);
+          beat.tone = indices[k];
+          beat.check = 1'b1;
+          beat.last = k == indices.size() - 1 && j == 3;
+          beat.closes = k == indices.size() - 1;
+          beat.gap = 0;
+          send_queue.push_back(beat);
+        end
+    endtask
+
     // Main-thread waits end just after an edge, once the driver and monitors have handled it
     static task next_cycle();
       @(posedge clk);
@@ -1031,6 +1048,9 @@ module flagtail_tb;
       slot_cycles = slot_end_cycles[0] - slot_start_cycles[0] + 1;
       $display("FIGURE cycles_per_tone %0.2f", rate);
       $display("FIGURE slot_cycles %0d", slot_cycles);
+      // Each engine may take 168 cycles a tone on average, so four of them deliver one every 42
+      if (rate > TONE_LIMIT)
+        fail($sformatf("%0.2f cycles a tone after tone 256, limit %0.2f", rate, TONE_LIMIT));
       if (slot_cycles > SLOT_LIMIT)
         fail($sformatf("the first 1,200-tone slot took %0d cycles from first beat in to det_last, limit %0d",
                        slot_cycles, SLOT_LIMIT));
@@ -2057,6 +2077,72 @@ module flagtail_tb;
       check_idle();
     endtask
 
+    // Run: status
+    // Tone i of a slot goes to engine i mod 4, so a slot of 512 tones fills both banks of every engine.
+    // Each tone comes from one of two files of one D and cap whose status words differ, chosen by one bit
+    // of the tone's place in its bank. Every bank uses another bit, so any two places of a bank hold
+    // different status words in some bank, and a status written to or read from the wrong place shows.
+    static task mixed_slot(input vectors_t plain, input vectors_t marked, input int count, input int offset);
+      int indices[$];
+      int next_plain;
+      int next_marked;
+      if (plain.count == 0 || marked.count == 0) return;
+      if (plain.delta != marked.delta || plain.cap != marked.cap) begin
+        fail("the two files of a mixed slot differ in D or cap");
+        return;
+      end
+      next_plain = 0;
+      next_marked = 0;
+      for (int k = 0; k < count; k++) begin
+        int place;
+        int bank;
+        place = (k / 4) % 64;
+        bank = 4 * (k / 256) + k % 4;
+        if (place[(bank + offset) % 6]) begin
+          indices.push_back(marked.first + next_marked % marked.count);
+          next_marked++;
+        end else begin
+          indices.push_back(plain.first + next_plain % plain.count);
+          next_plain++;
+        end
+        status_sent[tones[indices[k]].status]++;
+      end
+      configure(plain.delta, plain.cap);
+      queue_tones(indices);
+    endtask
+
+    static task run_status();
+      vectors_t rayleigh;
+      vectors_t format_limit;
+      vectors_t cap0;
+      vectors_t cap_format;
+      rayleigh = vectors["rayleigh.hex"];
+      format_limit = vectors["format_limit.hex"];
+      cap0 = vectors["cap0.hex"];
+      cap_format = vectors["cap_format.hex"];
+      if (errors > 0) return;
+      watchdog_cycles = 80000;
+      power_on();
+
+      step = "status 0 and 2";
+      mixed_slot(rayleigh, format_limit, 512, 0);
+      wait_drained(60000);
+
+      step = "status 1 and 3";
+      det_mode = READY_RANDOM;
+      mixed_slot(cap0, cap_format, 512, 3);
+      wait_drained(60000);
+      det_mode = READY_HIGH;
+
+      step = "counters";
+      foreach (status_sent[v])
+        if (status_sent[v] < 64)
+          fail($sformatf("only %0d tones with status %0d were sent, the mix needs 64 of each", status_sent[v],
+                         v));
+      check_counters();
+      check_idle();
+    endtask
+
   endclass
 
   initial begin : axi_server
@@ -2132,6 +2218,7 @@ module flagtail_tb;
                               "cap_format.hex", "corner_delta0.hex", "corner_delta255.hex", "virus.hex"};
       "timeout":      needed = '{"rayleigh.hex", "cap0.hex", "cap1.hex"};
       "framing":      needed = '{"cap0.hex"};
+      "status":       needed = '{"rayleigh.hex", "format_limit.hex", "cap0.hex", "cap_format.hex"};
       default:        needed = '{};
     endcase
     foreach (needed[n]) begin
@@ -2151,6 +2238,7 @@ module flagtail_tb;
       "timeout":      Sequences::run_timeout();
       "stress":       Sequences::run_stress();
       "framing":      Sequences::run_framing();
+      "status":       Sequences::run_status();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -21,8 +21,8 @@ worked through the plan later and is kept in the same form.
      - Serious
      - The stress bit makes the dispatcher take a beat and the collector send a beat every cycle, and every
        idle SRAM performs a read.
-     - ``+test=virus`` prints the stream fractions (1.0 and 1.0); the bank access fractions need a monitor
-       inside the design, which is not written yet
+     - ``+test=virus`` prints the stream fractions (1.0 and 1.0); the virus activity check
+       (``doc/own_checks.rst``) measures every bank busy in 100% of the window
    * - 2
      - A one-cycle core event falls between two register-clock edges and is missed; a one-cycle register
        strobe is seen at two core edges and acts twice. Static timing passes both.
@@ -56,7 +56,7 @@ worked through the plan later and is kept in the same form.
      - ``reg_rst_n`` alone changes delta or cap asynchronously inside the dispatcher's capture window.
      - Serious
      - Registers read by the other domain are reset synchronously after their domain's synchronizer (see R6).
-     - ``+test=resets``; structural check of those registers (not written yet, see R6)
+     - ``+test=resets``; the crossing-register reset check (``doc/own_checks.rst``)
    * - 7
      - A zero column: the Lovasz test fails against a zero norm and a rotation with ``c = s = 0`` erases two
        rows, while both conditions and unimodularity still pass.
@@ -144,8 +144,8 @@ worked through the plan later and is kept in the same form.
      - Serious
      - In stress mode every idle lane and every idle reciprocal-square-root multiplier gets toggling
        operands each cycle, and the results are discarded.
-     - ``+test=virus`` power run; the check of lane activity from the virus run's switching activity is
-       not written yet
+     - ``+test=virus`` power run; the virus activity check (``doc/own_checks.rst``) finds every lane
+       toggling in at least 99.9% of the window
    * - R5
      - After one BIST start the toggle and the core's copy are both 1. ``rst_n`` alone clears the copy, or
        ``reg_rst_n`` alone clears the toggle, and the core sees a change and starts BIST with no command.
@@ -159,5 +159,5 @@ worked through the plan later and is kept in the same form.
      - Serious
      - Registers read by the other domain take their reset from a second stage whose assertion also passes
        two flops; the minimum reset lengths include it.
-     - ``+test=resets``; the structural check that those registers have no asynchronous reset is not
-       written yet
+     - ``+test=resets``; the crossing-register reset check (``doc/own_checks.rst``) finds 217 flops in
+       14 registers, none with an asynchronous reset

@@ -126,8 +126,11 @@ module eng_core #(
   logic [22:0]        lovasz_left_low;
   logic [22:0]        lovasz_left_high;
   logic               lovasz_lane_squares;
-  logic [31:0]        lovasz_a_re_square;
-  logic [31:0]        lovasz_a_im_square;
+  logic               lovasz_held_squares;
+  logic [31:0]        lovasz_old_re_square;
+  logic [31:0]        lovasz_old_im_square;
+  logic [31:0]        lovasz_held_re_square;
+  logic [31:0]        lovasz_held_im_square;
   logic [31:0]        lovasz_lane_re_square;
   logic [31:0]        lovasz_lane_im_square;
   logic [31:0]        lovasz_b_square;
@@ -150,8 +153,11 @@ module eng_core #(
     .left_low(lovasz_left_low),
     .left_high(lovasz_left_high),
     .lane_squares(lovasz_lane_squares),
-    .a_re_square(lovasz_a_re_square),
-    .a_im_square(lovasz_a_im_square),
+    .held_squares(lovasz_held_squares),
+    .old_re_square(lovasz_old_re_square),
+    .old_im_square(lovasz_old_im_square),
+    .held_re_square(lovasz_held_re_square),
+    .held_im_square(lovasz_held_im_square),
     .lane_re_square(lovasz_lane_re_square),
     .lane_im_square(lovasz_lane_im_square),
     .b_square(lovasz_b_square),
@@ -229,8 +235,11 @@ module eng_core #(
     .lovasz_left_low,
     .lovasz_left_high,
     .lovasz_lane_squares,
-    .lovasz_a_re_square,
-    .lovasz_a_im_square,
+    .lovasz_held_squares,
+    .lovasz_old_re_square,
+    .lovasz_old_im_square,
+    .lovasz_held_re_square,
+    .lovasz_held_im_square,
     .lovasz_lane_re_square,
     .lovasz_lane_im_square,
     .lovasz_b_square,

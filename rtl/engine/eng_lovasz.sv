@@ -1,6 +1,7 @@
 // Lovasz compare on the test squares, and the rounding and range check of mu.
-// The squares and the left side D * d^2 arrive together with start, and lane_squares tells whether the
-// squares of the entry are the lane results or held ones. The norm N is registered one cycle
+// The squares and the left side D * d^2 arrive together with start. The squares of the entry are the
+// lane results (lane_squares), held ones (held_squares) or those of the entry before, and the norm N
+// is formed from each of them and chosen after the register. N is registered one cycle
 // later and the decision one cycle after that. The mu rounding is combinational and is registered by
 // the sequencer.
 module eng_lovasz (
@@ -11,8 +12,11 @@ module eng_lovasz (
   input  logic [22:0]        left_low,
   input  logic [22:0]        left_high,
   input  logic               lane_squares,
-  input  logic [31:0]        a_re_square,
-  input  logic [31:0]        a_im_square,
+  input  logic               held_squares,
+  input  logic [31:0]        old_re_square,
+  input  logic [31:0]        old_im_square,
+  input  logic [31:0]        held_re_square,
+  input  logic [31:0]        held_im_square,
   input  logic [31:0]        lane_re_square,
   input  logic [31:0]        lane_im_square,
   input  logic [31:0]        b_square,
@@ -51,12 +55,12 @@ module eng_lovasz (
     end
   end
 
-  // N stays below 3 * 2^30, so 32 bits hold it. N is formed twice, from the lane squares and from the
-  // held ones, and chosen after the register, because the choice comes too late to go before the adder.
-  // These registers load in every cycle, since start is also too late for an enable, and they are read
-  // only with norm_valid.
-  // The sums are written as a carry-save step and a parallel-prefix adder, because the squares
-  // arrive late from the sequencer and a mapped ripple carry missed the period by 1.3 ns.
+  // N stays below 3 * 2^30, so 32 bits hold it. N is formed three times, from the lane squares, the
+  // held ones and those of the entry before, and chosen after the register, because the choice comes
+  // too late to go before the adder. These registers load in every cycle, since start is also too late
+  // for an enable, and they are read only with norm_valid.
+  // The sums are written as a carry-save step and a parallel-prefix adder, because a mapped ripple
+  // carry missed the period by 1.3 ns.
   function automatic logic [31:0] sum3(input logic [31:0] first, input logic [31:0] second,
                                        input logic [31:0] third);
     logic [31:0] partial;
@@ -79,17 +83,24 @@ module eng_lovasz (
 
   logic [31:0] lane_norm;
   logic [31:0] held_norm;
+  logic [31:0] old_norm;
   logic        lane_norm_chosen;
+  logic        held_norm_chosen;
+  logic        old_norm_chosen;
 
   always_ff @(posedge clk) begin
     lane_norm <= sum3(lane_re_square, lane_im_square, b_square);
-    held_norm <= sum3(a_re_square, a_im_square, b_square);
+    held_norm <= sum3(held_re_square, held_im_square, b_square);
+    old_norm <= sum3(old_re_square, old_im_square, b_square);
     lane_norm_chosen <= lane_squares;
+    held_norm_chosen <= held_squares && !lane_squares;
+    old_norm_chosen <= !held_squares;
     left_low_held <= left_low;
     left_high_held <= left_high;
   end
 
-  assign norm = lane_norm_chosen ? lane_norm : held_norm;
+  assign norm = ({32{lane_norm_chosen}} & lane_norm) | ({32{held_norm_chosen}} & held_norm) |
+                ({32{old_norm_chosen}} & old_norm);
 
   // mu = (p + 2^(s-1)) >>> s with s = 30 - h. The range and zero checks look at the bits of the biased
   // product above s and above s+7 through masks, so that they do not wait for the shifter.

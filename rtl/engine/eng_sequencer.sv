@@ -74,8 +74,11 @@ module eng_sequencer #(
   output logic [22:0]                lovasz_left_low,
   output logic [22:0]                lovasz_left_high,
   output logic                       lovasz_lane_squares,
-  output logic [31:0]                lovasz_a_re_square,
-  output logic [31:0]                lovasz_a_im_square,
+  output logic                       lovasz_held_squares,
+  output logic [31:0]                lovasz_old_re_square,
+  output logic [31:0]                lovasz_old_im_square,
+  output logic [31:0]                lovasz_held_re_square,
+  output logic [31:0]                lovasz_held_im_square,
   output logic [31:0]                lovasz_lane_re_square,
   output logic [31:0]                lovasz_lane_im_square,
   output logic [31:0]                lovasz_b_square,
@@ -897,11 +900,11 @@ module eng_sequencer #(
   assign corner_re = round14($signed(lane_result[0]));
   assign corner_im = round14($signed(lane_result[1]));
 
-  // Lovasz start: squares of the updated entry or, with mu 0, of the entry before
+  // Lovasz start: squares of the updated entry or, with mu 0, of the entry before. The squares
+  // come from the lanes, from the held entry or from the entry before, and eng_lovasz chooses
+  // among them after its adders.
   logic        test_squares_now;
   logic        test_squares_ready;
-  logic [31:0] test_re_square;
-  logic [31:0] test_im_square;
   logic [1:0]  col_d;
   logic [1:0]  col_bk;
 
@@ -916,13 +919,6 @@ module eng_sequencer #(
     end else if (state == S_ZERO || (state == S_MU && !final_pass && mu_here && mu_is_zero && !mu_is_bad)) begin
       test_squares_ready = old_square_valid && old_square_j == k;
     end
-    if (state != S_SQUARE_WAIT) begin
-      test_re_square = old_square_re;
-      test_im_square = old_square_im;
-    end else begin
-      test_re_square = held_re_square;
-      test_im_square = held_im_square;
-    end
   end
 
   assign lovasz_start = test_squares_ready && square_valid[col_d] && square_valid[col_bk] && abort_count == '0;
@@ -930,8 +926,11 @@ module eng_sequencer #(
   assign lovasz_left_high = diagonal_left_high[col_d];
   assign lovasz_b_square = diagonal_square[col_bk];
   assign lovasz_lane_squares = state == S_SQUARE_WAIT && test_squares_now;
-  assign lovasz_a_re_square = test_re_square;
-  assign lovasz_a_im_square = test_im_square;
+  assign lovasz_held_squares = state == S_SQUARE_WAIT;
+  assign lovasz_old_re_square = old_square_re;
+  assign lovasz_old_im_square = old_square_im;
+  assign lovasz_held_re_square = held_re_square;
+  assign lovasz_held_im_square = held_im_square;
   assign lovasz_lane_re_square = lane_result[0][31:0];
   assign lovasz_lane_im_square = lane_result[1][31:0];
 

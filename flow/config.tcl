@@ -27,14 +27,34 @@ set sram_lib(fast) $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
 set clock_gate_cell sg13g2_slgcp_1
+
+# Synthesis delay target (ps)
+# ABC maps one unit at a time and takes its inputs as arriving at the clock edge, so a target near
+# the period let it fold adders that start late in the cycle back into ripple carries.
+set abc_target_ps 4500
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set port_driver sg13g2_buf_4
 set site CoreSite
 
+# Clock tree
+# Liberty's fanout limit of 8 also holds the leaf clusters to 8 sinks.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set hold_margin 0.05
+
 # Routing
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
+set diode_cell sg13g2_antennanp
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Global-route capacity kept back on each layer. Metal2 carries the cells' pin access, so the
+# detailed router needs most room there.
+set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Threads
 set threads 8

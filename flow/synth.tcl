@@ -20,7 +20,13 @@ hierarchy -check -top $top
 
 # Generic synthesis
 # Every unit keeps its own module, so cells can be counted by unit and ABC works on one unit at a time.
-synth -top $top -run :check
+# Multiplies and multiply-adds become carry-save trees with one final adder, and every adder a
+# Kogge-Stone carry tree. The default mapping builds array multipliers and Brent-Kung trees, which
+# ABC folded back into ripple carries that missed the period by 1.1 ns in eng_rsqrt.
+synth -top $top -run :fine
+maccmap
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+synth -top $top -run fine:check
 opt -purge
 
 # Clock gates
@@ -43,7 +49,9 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell $port_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
-abc -script flow/abc.script -constr $constraint_file \
+# ABC maps for delay against a target a little inside the clock period. Its area-led script left
+# the multiplier and adder carry chains as ripples (1.07 ns short at placement) and gave 15% more cells.
+abc -D $abc_target_ps -constr $constraint_file \
   -liberty $cell_lib(slow) {*}$dont_use_args
 splitnets
 opt_clean -purge

@@ -15,7 +15,7 @@ YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 LEVELS := lll_engine flagtail
-STAGES := synth floorplan pdn global_place place
+STAGES := synth floorplan pdn global_place scan place cts route finish
 
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_ENGINE := $(sort $(wildcard rtl/engine/*.sv))
@@ -35,25 +35,35 @@ $(BUILD)/%.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Inputs of each stage
-$(BUILD)/lll_engine/synth.inputs: $(RTL_COMMON) $(RTL_ENGINE) flow/synth.tcl flow/abc.script flow/config.tcl flow/lll_engine.tcl
-$(BUILD)/flagtail/synth.inputs: $(RTL_COMMON) rtl/engine/lll_engine.sv $(RTL_TOP) flow/synth.tcl flow/abc.script flow/config.tcl flow/flagtail.tcl
+$(BUILD)/lll_engine/synth.inputs: $(RTL_COMMON) $(RTL_ENGINE) flow/synth.tcl flow/config.tcl flow/lll_engine.tcl
+$(BUILD)/flagtail/synth.inputs: $(RTL_COMMON) rtl/engine/lll_engine.sv $(RTL_TOP) flow/synth.tcl flow/config.tcl flow/flagtail.tcl
 
 define level_inputs
 $(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth.v flow/floorplan.tcl flow/$(1)_floorplan.tcl flow/tracks.tcl $(FLOW_COMMON) flow/$(1).tcl
 $(BUILD)/$(1)/pdn.inputs: $(BUILD)/$(1)/floorplan.odb flow/pdn.tcl flow/$(1)_pdn.tcl $(FLOW_COMMON) flow/$(1).tcl
 $(BUILD)/$(1)/global_place.inputs: $(BUILD)/$(1)/pdn.odb flow/global_place.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
-$(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/global_place.odb flow/place.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
+$(BUILD)/$(1)/scan.inputs: $(BUILD)/$(1)/global_place.odb flow/scan.tcl scripts/scan/scan_procs.tcl scripts/scan/check_chains.tcl $(FLOW_COMMON) flow/$(1).tcl
+$(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/scan.odb flow/place.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
+$(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb flow/cts.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
+$(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb flow/route.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
+$(BUILD)/$(1)/finish.inputs: $(BUILD)/$(1)/route.odb flow/finish.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
+$(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/final.odb flow/stream.py flow/config.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_inputs,$(level))))
 
-$(BUILD)/lll_engine/abstract.inputs: $(BUILD)/lll_engine/place.odb flow/abstract.tcl $(FLOW_COMMON) flow/lll_engine.tcl $(wildcard constraints/lll_engine_*.sdc)
+$(BUILD)/lll_engine/abstract.inputs: $(BUILD)/lll_engine/final.odb flow/abstract.tcl $(FLOW_COMMON) flow/lll_engine.tcl $(wildcard constraints/lll_engine_*.sdc)
 
 # The top reads the partition's abstract from the floorplan on
 ENGINE_VIEWS := $(BUILD)/lll_engine/lll_engine.lef $(BUILD)/lll_engine/lll_engine_slow.lib $(BUILD)/lll_engine/lll_engine_fast.lib $(BUILD)/lll_engine/lll_engine_typ.lib
 $(BUILD)/flagtail/floorplan.inputs: $(ENGINE_VIEWS)
 $(BUILD)/flagtail/pdn.inputs: $(ENGINE_VIEWS)
 $(BUILD)/flagtail/global_place.inputs: $(ENGINE_VIEWS)
+$(BUILD)/flagtail/scan.inputs: $(ENGINE_VIEWS) $(BUILD)/lll_engine/scan_chains.txt
 $(BUILD)/flagtail/place.inputs: $(ENGINE_VIEWS)
+$(BUILD)/flagtail/cts.inputs: $(ENGINE_VIEWS)
+$(BUILD)/flagtail/route.inputs: $(ENGINE_VIEWS)
+$(BUILD)/flagtail/finish.inputs: $(ENGINE_VIEWS)
+$(BUILD)/flagtail/gds.inputs: $(BUILD)/lll_engine/final.gds
 
 # Stages
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
@@ -68,8 +78,37 @@ $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.inputs
 $(BUILD)/%/global_place.odb: $(BUILD)/%/global_place.inputs
 	LEVEL=$* BUILD_DIR=$(@D) $(OPENROAD) flow/global_place.tcl > $(@D)/global_place.log 2>&1 || { tail -20 $(@D)/global_place.log; exit 1; }
 
+$(BUILD)/%/scan.odb: $(BUILD)/%/scan.inputs
+	LEVEL=$* BUILD_DIR=$(@D) $(OPENROAD) flow/scan.tcl > $(@D)/scan.log 2>&1 || { tail -20 $(@D)/scan.log; exit 1; }
+
+$(BUILD)/lll_engine/scan_chains.txt: $(BUILD)/lll_engine/scan.odb
+
 $(BUILD)/%/place.odb: $(BUILD)/%/place.inputs
 	LEVEL=$* BUILD_DIR=$(@D) $(OPENROAD) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs
+	LEVEL=$* BUILD_DIR=$(@D) $(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.inputs
+	LEVEL=$* BUILD_DIR=$(@D) $(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+
+$(BUILD)/%/final.odb: $(BUILD)/%/finish.inputs
+	LEVEL=$* BUILD_DIR=$(@D) $(OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
+
+# GDS of a routed level
+KIT := $(PDK_ROOT)/ihp-sg13g2
+KIT_LEFS := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+            $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+KIT_GDS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+LEVEL_LEFS_lll_engine := $(KIT_LEFS)
+LEVEL_LEFS_flagtail := $(KIT_LEFS) $(abspath $(BUILD)/lll_engine/lll_engine.lef)
+LEVEL_GDS_lll_engine := $(KIT_GDS)
+LEVEL_GDS_flagtail := $(KIT_GDS) $(abspath $(BUILD)/lll_engine/final.gds)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.inputs
+	klayout -zz -rd def_file=$(@D)/final.def -rd lefs="$(LEVEL_LEFS_$*)" -rd gds="$(LEVEL_GDS_$*)" \
+	  -rd layer_map=$(KIT)/libs.tech/klayout/tech/sg13g2.map -rd top=$* -rd out=$@ -r flow/stream.py \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 # Picture of a placed level
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.tcl
@@ -89,6 +128,7 @@ $(foreach level,$(LEVELS),$(level)-synth): %-synth: $(BUILD)/%/synth.v
 $(foreach level,$(LEVELS),$(level)-floorplan): %-floorplan: $(BUILD)/%/floorplan.odb
 $(foreach level,$(LEVELS),$(level)-pdn): %-pdn: $(BUILD)/%/pdn.odb
 $(foreach level,$(LEVELS),$(level)-global_place): %-global_place: $(BUILD)/%/global_place.odb
+$(foreach level,$(LEVELS),$(level)-scan): %-scan: $(BUILD)/%/scan.odb
 $(foreach level,$(LEVELS),$(level)-place): %-place: $(BUILD)/%/place.odb
 	LEVEL=$* ODB=$(BUILD)/$*/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -101,33 +141,53 @@ global_place: $(addsuffix -global_place,$(LEVELS))
 place: $(addsuffix -place,$(LEVELS))
 abstract: $(ENGINE_VIEWS)
 
-# Later stages
-$(foreach level,$(LEVELS),$(level)-cts $(level)-route $(level)-finish) cts route finish:
-	@echo "$@: not yet"
-	@exit 1
+$(foreach level,$(LEVELS),$(level)-cts): %-cts: $(BUILD)/%/cts.odb
+$(foreach level,$(LEVELS),$(level)-route): %-route: $(BUILD)/%/route.odb
+$(foreach level,$(LEVELS),$(level)-finish): %-finish: $(BUILD)/%/final.odb $(BUILD)/%/final.gds
 
-# Continuous integration: both syntheses and the partition through global placement
-ci-flow: lll_engine-synth flagtail-synth lll_engine-global_place
-	LEVEL=lll_engine ODB=$(BUILD)/lll_engine/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+cts: $(addsuffix -cts,$(LEVELS))
+route: $(addsuffix -route,$(LEVELS))
+finish: $(addsuffix -finish,$(LEVELS))
+
+# Continuous integration: both syntheses and the partition through scan stitching
+ci-flow: lll_engine-synth flagtail-synth lll_engine-scan
+	LEVEL=lll_engine ODB=$(BUILD)/lll_engine/scan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Test command of the README, run by CI: model tests, sign-off of the sources, flow to global placement,
 # early sign-off of both levels and the floorplan check
 SIGNOFF_CORES ?= 8
 
-test: model-test bench-signoff ci-flow early-signoff
+test: model-test bench-signoff own-checks ci-flow early-signoff
+
+# Own function checks: four-state reset, crossing-register resets, virus activity, three-lane throughput
+own-checks: lll_engine-synth flagtail-synth
+	python3 scripts/checks/reset_x.py
+	python3 scripts/checks/crossing_resets.py
+	python3 scripts/checks/crossing_resets.py --level lll_engine
+	python3 scripts/checks/virus_activity.py
+	python3 scripts/checks/three_lanes.py
+
+# Scan-shift simulation of a level's netlist (NETLIST, default the final one)
+scan-sim-lll_engine: $(BUILD)/lll_engine/scan.odb
+	THREADS=$(THREADS) SCAN_WORK=$(BUILD)/lll_engine/scan_sim scripts/scan/run.sh lll_engine \
+	  $(or $(NETLIST),$(BUILD)/lll_engine/final.v) $(BUILD)/lll_engine/scan_chains.txt
+
+scan-sim-flagtail: $(BUILD)/flagtail/scan.odb
+	THREADS=$(THREADS) SCAN_WORK=$(BUILD)/flagtail/scan_sim scripts/scan/run.sh flagtail \
+	  $(or $(NETLIST),$(BUILD)/flagtail/final.v) $(BUILD)/flagtail/scan_chains.txt $(BUILD)/lll_engine/final.v
 
 model-test:
 	python3 -m pytest -q tests/model
 
 bench-signoff:
-	signoff run signoff/lll_engine.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/lll_engine.bench
-	signoff run signoff/flagtail.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/flagtail.bench
+	signoff run signoff/lll_engine.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/lll_engine.bench
+	signoff run signoff/flagtail.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/flagtail.bench
 
 early-signoff: lll_engine-global_place flagtail-synth
 	signoff run signoff/lll_engine.toml -j $(SIGNOFF_CORES) --early $(BUILD)/lll_engine/global_place.odb --out $(BUILD)/signoff/lll_engine.early
 	signoff run signoff/flagtail.toml -j $(SIGNOFF_CORES) --early $(BUILD)/flagtail/synth.v --out $(BUILD)/signoff/flagtail.early
 
-.PHONY: test model-test bench-signoff early-signoff
+.PHONY: test model-test bench-signoff early-signoff own-checks scan-sim-lll_engine scan-sim-flagtail
 
 clean:
 	rm -rf $(BUILD)/lll_engine $(BUILD)/flagtail

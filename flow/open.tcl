@@ -36,3 +36,27 @@ proc read_constraints {file} {
     error "$file: $unmatched names match nothing"
   }
 }
+
+# Removes every rebuffer cell that another one drives, and returns how many went.
+# repair_timing can string dozens of them in series on a side path, which then becomes the worst path.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+      foreach driver [[$term getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match *rebuffer* [[$driver getInst] getName]]} {
+          lappend chained [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
+        }
+      }
+    }
+  }
+  puts "Removing [llength $chained] chained rebuffer cells"
+  # remove_buffers with no argument would strip every buffer, the clock tree too
+  if {[llength $chained]} {
+    remove_buffers {*}[get_cells $chained]
+  }
+  return [llength $chained]
+}

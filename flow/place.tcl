@@ -2,7 +2,7 @@
 
 source flow/open.tcl
 
-read_db $build_dir/global_place.odb
+read_db $build_dir/scan.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_constraints $flow_sdc
@@ -20,24 +20,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $max_utilization
 
 # Buffer strings from repair
-# repair_timing can leave dozens of rebuffer cells in series on a side path, which then becomes the
-# worst path. Every rebuffer driven by another one goes, and a pass without buffering follows.
-set block [ord::get_db_block]
-set chained {}
-foreach inst [$block getInsts] {
-  if {![string match *rebuffer* [$inst getName]]} continue
-  foreach term [$inst getITerms] {
-    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
-    foreach driver [[$term getNet] getITerms] {
-      if {[$driver isOutputSignal] && [string match *rebuffer* [[$driver getInst] getName]]} {
-        lappend chained [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
-      }
-    }
-  }
-}
-puts "Removing [llength $chained] chained rebuffer cells"
-if {[llength $chained]} {
-  remove_buffers {*}[get_cells $chained]
+if {[remove_rebuffer_chains]} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -max_utilization $max_utilization
 }

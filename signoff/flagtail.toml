@@ -74,11 +74,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched at placement, and the clock gates' test enables join test mode at the floorplan"
 
+# Scan lockups
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "where a scan chain changes clock, a lockup latch holds the launching flop's value for half a cycle"
+
 # Supply taps
 # Five a rail on the TopMetal2 edge straps, north at W/6, W/2 and 5W/6 and south at W/4 and 3W/4,
 # with VDD and VSS side by side.
 [power]
-sources.VDD = [["TopMetal2", 626.40, 2489.58], ["TopMetal2", 1879.20, 2489.58], ["TopMetal2", 3132.00, 2489.58],
-               ["TopMetal2", 939.60, 31.24], ["TopMetal2", 2818.80, 31.24]]
-sources.VSS = [["TopMetal2", 626.40, 2476.58], ["TopMetal2", 1879.20, 2476.58], ["TopMetal2", 3132.00, 2476.58],
-               ["TopMetal2", 939.60, 44.24], ["TopMetal2", 2818.80, 44.24]]
+sources.VDD = [["TopMetal2", 682.40, 2716.38], ["TopMetal2", 2047.20, 2716.38], ["TopMetal2", 3412.00, 2716.38],
+               ["TopMetal2", 1023.60, 32.63], ["TopMetal2", 3070.80, 32.63]]
+sources.VSS = [["TopMetal2", 682.40, 2703.38], ["TopMetal2", 2047.20, 2703.38], ["TopMetal2", 3412.00, 2703.38],
+               ["TopMetal2", 1023.60, 44.24], ["TopMetal2", 3070.80, 44.24]]

@@ -99,23 +99,28 @@ Pins
 
 Every port but ``clk`` and ``rst_n`` exists twice, ``north_X`` on the north edge and ``south_X`` on
 the south edge, at exactly the same x. The pins are Metal2, 2.88 um apart (six tracks), in groups
-that follow the data flow from west to east, with 14.4 um between groups:
+that follow the data flow from west to east, with 14.4 um between groups. The first group starts
+20 um east of the SRAM column:
 
-==========  ===============================================================  ============
-Group       Ports                                                            Placed over
-==========  ===============================================================  ============
-load        ld_valid, ld_close, ld_close_last, ld_data, ld_bank_free         SRAM column
-unload      ul_credit, ul_valid, ul_slot_last, ul_status, ul_data            SRAM column
-bist        bist_en, bist_op, bist_addr, bist_pattern, bist_clear,           SRAM column
+==========  ===============================================================
+Group       Ports
+==========  ===============================================================
+load        ld_valid, ld_close, ld_close_last, ld_data, ld_bank_free
+unload      ul_credit, ul_valid, ul_slot_last, ul_status, ul_data
+bist        bist_en, bist_op, bist_addr, bist_pattern, bist_clear,
             st_bist_fail
-config      cfg_delta, cfg_cap, cfg_stress                                   core
-status      st_busy, st_cap_event, st_format_event                           core
-test        test_mode, scan_en, scan_in, scan_out                            core
-==========  ===============================================================  ============
+config      cfg_delta, cfg_cap, cfg_stress
+status      st_busy, st_cap_event, st_format_event
+test        test_mode, scan_en, scan_in, scan_out
+==========  ===============================================================
 
-The load, unload and BIST groups serve the banks, so they lie over the macro column. At the top, the
-dispatcher at the west end of the spine and the collector's merge stage between each vertical pair
-of partitions then reach them without crossing a partition. ``clk`` and ``rst_n`` sit at the middle
+The SRAM blocks Metal3 completely and leaves no vertical track free on Metal2 and Metal4 across it,
+so no wire crosses the macro column from north to south. The first layout put the load, unload and
+BIST groups over the column, and global routing then overflowed by about 13,000 track crossings, all
+over the macros (run route-1 in ``runs/``). With the pins east of the column, the wires from the
+edges run down beside the column and turn west into the channels on Metal3 and Metal5. At the top,
+the dispatcher at the west end of the spine and the collector's merge stage between each vertical
+pair of partitions reach them without crossing a partition. ``clk`` and ``rst_n`` sit at the middle
 of the north edge, where the upper row is clocked from the north strip and the lower row from the
 spine.
 
@@ -272,9 +277,13 @@ stage, and its outline, macros and pins in ``flow/<level>_floorplan.tcl`` and it
 ``flow/<level>_pdn.tcl``. The clock tree, routing and finishing stages answer ``not yet`` and fail.
 
 Synthesis reads the RTL with ``read_slang`` and keeps every module. The top reads only the
-partition's port list (``read_verilog -lib``). ABC maps for delay (``flow/abc.script``: ``dch`` and
-``map -B 0.9``, then buffering and sizing), because the kit's default script leaves the logic slow at
-the slow corner.
+partition's port list (``read_verilog -lib``). Every multiply and multiply-add becomes a carry-save
+tree with one final adder (``maccmap``), and every adder a Kogge-Stone carry tree. ABC then maps each
+module for delay against a 4.5 ns target. The target lies well inside the 7.518 ns period, because
+ABC maps one module at a time and takes its inputs as arriving at the clock edge. With Yosys's array
+multipliers and Brent-Kung trees and a target near the period, ABC turned the final adders of
+``eng_rsqrt`` and the norm sums of ``eng_lovasz`` into ripple carries, which missed the period by
+1.1 to 1.3 ns after placement. The Kogge-Stone trees cost about 400 cells in the partition.
 
 Global placement is timing-driven at the real clock. A first legalization follows, and the stage
 stops on an unplaced cell, a cell off the grid's rails (``check_power_grid``) or an unconstrained

@@ -45,7 +45,8 @@ set pin_groups {
   status {st_busy st_cap_event st_format_event}
   test   {test_mode scan_en scan_in scan_out}
 }
-set pin_start_x 24.0
+# The pins start east of the SRAM column, because nothing routes vertically across the macros.
+set pin_column_clearance 20.0
 set center_pins {clk rst_n}
 set test_mode_ports {north_test_mode south_test_mode}
 

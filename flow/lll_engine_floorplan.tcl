@@ -68,7 +68,7 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-set x $pin_start_x
+set x [expr {$core_x0 + [ord::dbu_to_microns [$master getWidth]] + $pin_column_clearance}]
 foreach {group names} $pin_groups {
   foreach name $names {
     set bits {}

@@ -50,8 +50,6 @@ check_placement -verbose
 # Detailed routing
 detailed_route \
   -output_drc $build_dir/route_drc.rpt \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 \
   -droute_end_iter 64 \
   -verbose 1
 check_antennas -report_file $build_dir/route_antenna.rpt

@@ -30,8 +30,13 @@ def test_expected_files_exist():
         assert name in case_files()
 
 
+def plain_files(folder):
+    # Other checks keep their own inputs in subfolders of tests/cases/.
+    return {name for name in os.listdir(folder) if os.path.isfile(os.path.join(folder, name))}
+
+
 def differing_files(fresh_dir, stored_dir):
-    names = sorted(set(os.listdir(fresh_dir)) | set(os.listdir(stored_dir)))
+    names = sorted(plain_files(fresh_dir) | plain_files(stored_dir))
     differing = []
     for name in names:
         fresh_path = os.path.join(fresh_dir, name)

@@ -3,6 +3,11 @@
 
 source constraints/flagtail_clocks.sdc
 
+# Clock tree slew
+# Sign-off holds clock pins to 150 ps at the typical corner. The flow times the slow corner, where
+# 200 ps leaves about that.
+set_max_transition 0.200 -clock_path [all_clocks]
+
 source constraints/flagtail_ports.sdc
 
 # Test mode

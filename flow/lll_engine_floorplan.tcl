@@ -45,16 +45,26 @@ set column_height [expr {4 * $macro_height + 2 * $pair_channel + $pair_gap}]
 set rows_below [expr {round(($core_y1 - $core_y0 - $column_height) / 2 / $row_height)}]
 set base [expr {$core_y0 + $rows_below * $row_height}]
 
+# The two T banks face each other across the lower channel and the two R banks across the upper one,
+# so that each bank multiplexer has both its macros in one channel. Nothing routes across a macro.
 set slots [list \
   t1 MX $base \
-  r1 R0 [expr {$base + $macro_height + $pair_channel}] \
-  t0 MX [expr {$base + 2 * $macro_height + $pair_channel + $pair_gap}] \
+  t0 R0 [expr {$base + $macro_height + $pair_channel}] \
+  r1 MX [expr {$base + 2 * $macro_height + $pair_channel + $pair_gap}] \
   r0 R0 [expr {$base + 3 * $macro_height + 2 * $pair_channel + $pair_gap}]]
 foreach {bank orientation y} $slots {
   set y [expr {round($y * 200) / 200.0}]
   place_macro -macro_name [$bank_inst($bank) getName] -location [list $core_x0 $y] -orientation $orientation
   $bank_inst($bank) setPlacementStatus FIRM
 }
+
+# Gap between the pairs
+# Cells there could be reached only from the east, between two macros, so none are placed there.
+set gap_x1 [expr {$core_x0 + [ord::dbu_to_microns [$master getWidth]] + $macro_halo}]
+set gap_y0 [expr {$base + 2 * $macro_height + $pair_channel}]
+set gap_y1 [expr {$gap_y0 + $pair_gap}]
+odb::dbBlockage_create $block [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $gap_y0] \
+  [ord::microns_to_dbu $gap_x1] [ord::microns_to_dbu $gap_y1]
 
 # Pins
 # Every port but the clock and reset comes twice, north_X on the north edge and south_X on the

@@ -191,3 +191,52 @@ early-signoff: lll_engine-global_place flagtail-synth
 
 clean:
 	rm -rf $(BUILD)/lll_engine $(BUILD)/flagtail
+
+# Sign-off
+# Both levels from their sources to GDS, the sign-off command on each, then the project's own
+# measurements on sign-off's final netlists and parasitics. Every step runs, and the target fails
+# at the end if any of them failed.
+SIGNOFF_OUT := $(BUILD)/signoff
+CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+MODES := func shift mbist
+
+signoff: lll_engine-finish abstract flagtail-finish
+	@failed=0; \
+	signoff run signoff/lll_engine.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/lll_engine || failed=1; \
+	signoff run signoff/flagtail.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/flagtail || failed=1; \
+	$(MAKE) --no-print-directory measurements || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	$(MAKE) --no-print-directory scan-sim-lll_engine NETLIST=$(SIGNOFF_OUT)/lll_engine/layout/final.v || failed=1; \
+	$(MAKE) --no-print-directory scan-sim-flagtail NETLIST=$(SIGNOFF_OUT)/flagtail/layout/final.v || failed=1; \
+	exit $$failed
+
+# Own measurements: clock insertion, skew and slew at each level, flat timing across the hierarchy,
+# the stacked IR drop and the TopMetal2 spacing rule
+measurements:
+	@failed=0; \
+	for pair in $(CORNER_NAMES); do corner=$${pair%%:*}; name=$${pair#*:}; \
+	  for mode in $(MODES); do \
+	    LEVEL=lll_engine MODE=$$mode CORNER=$$corner NETLIST=$(SIGNOFF_OUT)/lll_engine/layout/final.v \
+	      PARASITICS=$(SIGNOFF_OUT)/lll_engine/parasitics/$$name.spef \
+	      sta -threads 3 -exit -no_init -no_splash scripts/clock_tree.tcl || failed=1; \
+	    LEVEL=flagtail MODE=$$mode CORNER=$$corner NETLIST=$(SIGNOFF_OUT)/flagtail/layout/final.v \
+	      PARASITICS=$(SIGNOFF_OUT)/flagtail/parasitics/$$name.spef \
+	      PARTITION_NETLIST=$(SIGNOFF_OUT)/lll_engine/layout/final.v \
+	      PARTITION_SPEF=$(SIGNOFF_OUT)/lll_engine/parasitics/$$name.spef \
+	      sta -threads 3 -exit -no_init -no_splash scripts/clock_tree.tcl || failed=1; \
+	  done; \
+	done; \
+	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do corner=$${pair%%:*}; name=$${pair#*:}; \
+	  for mode in $(MODES); do \
+	    MODE=$$mode CORNER=$$corner TOP_NETLIST=$(SIGNOFF_OUT)/flagtail/layout/final.v \
+	      PARASITICS=$(SIGNOFF_OUT)/flagtail/parasitics/$$name.spef \
+	      PARTITION_NETLIST=$(SIGNOFF_OUT)/lll_engine/layout/final.v \
+	      PARTITION_SPEF=$(SIGNOFF_OUT)/lll_engine/parasitics/$$name.spef \
+	      sta -threads 3 -exit -no_init -no_splash scripts/flat_timing.tcl || failed=1; \
+	  done; \
+	done; \
+	python3 scripts/ir_stack.py $(SIGNOFF_OUT)/flagtail/ir $(SIGNOFF_OUT)/lll_engine/ir || failed=1; \
+	python3 scripts/check_tm2_spacing.py $(BUILD)/flagtail/final.gds || failed=1; \
+	exit $$failed
+
+.PHONY: signoff measurements

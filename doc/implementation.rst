@@ -158,9 +158,10 @@ reg_clk  reg_clk    15.036 ns    40 ns   AXI4-Lite slave and register bank (top 
 
 ``reg_clk`` comes from the same source as ``clk``, so the two clocks are defined on their own ports
 and timed together, with no clock groups. Uncertainty is 225 ps for setup and 50 ps for hold, and
-every mode derates cells and nets by 5% early and late. The insertion delay budget is 2.4 ns from the
-block pin to a partition's clock pin, 2.2 ns inside the partition and 0.5 ns of margin against the
-5.1 ns limit. Placement uses ideal clocks, so these budgets are not yet measured.
+every mode derates cells and nets by 5% early and late. The specification allows 5.1 ns of insertion
+delay from the block pin to any register. The partition's own tree takes 2.5 to 2.9 ns at the slow
+corner (run cts-2), more than the 2.2 ns first set aside for it, which leaves the top about 2.2 ns
+from its clock pins to the partitions' clock pins.
 
 Clock gates are inferred by Yosys (``clockgate``) on ``sg13g2_slgcp_1``, which has a test enable
 (SCE). Synthesis ties SCE low, and the floorplan stage connects it to the level's test mode: at the
@@ -267,14 +268,22 @@ synth         ``flow/synth.tcl``           ``synth.v``                     ``<le
 floorplan     ``flow/floorplan.tcl``       ``floorplan.odb``               ``<level>-floorplan``
 pdn           ``flow/pdn.tcl``             ``pdn.odb``                     ``<level>-pdn``
 global place  ``flow/global_place.tcl``    ``global_place.odb``            ``<level>-global_place``
+scan          ``flow/scan.tcl``            ``scan.odb``, chain report      ``<level>-scan``
 place         ``flow/place.tcl``           ``place.odb``                   ``<level>-place``
+clock tree    ``flow/cts.tcl``             ``cts.odb``                     ``<level>-cts``
+route         ``flow/route.tcl``           ``global_route.odb``,           ``<level>-route``
+                                           ``route.odb``
+finish        ``flow/finish.tcl``          ``final.odb``, ``.def``, ``.v``,  ``<level>-finish``
+                                           ``.spef``
+GDS           ``flow/stream.py``           ``final.gds``                   ``<level>-finish``
 abstract      ``flow/abstract.tcl``        ``lll_engine.lef``, ``_*.lib``  ``abstract``
 picture       ``flow/image.tcl``           ``place.png``                   ``<level>-image``
 ============  ===========================  ==============================  ==========================
 
 The settings of each level are in ``flow/lll_engine.tcl`` and ``flow/flagtail.tcl``, arranged by
 stage, and its outline, macros and pins in ``flow/<level>_floorplan.tcl`` and its grid in
-``flow/<level>_pdn.tcl``. The clock tree, routing and finishing stages answer ``not yet`` and fail.
+``flow/<level>_pdn.tcl``. Settings that both levels share, such as the clock-tree buffers and the
+global-route adjustments, are in ``flow/config.tcl``.
 
 Synthesis reads the RTL with ``read_slang`` and keeps every module. The top reads only the
 partition's port list (``read_verilog -lib``). Every multiply and multiply-add becomes a carry-save
@@ -293,9 +302,33 @@ repairs slew, capacitance and fanout, then setup with a 50 ps margin at the slow
 removes every ``rebuffer`` cell that drives another one, because repair can string dozens of them on a
 side path, which then becomes the worst path, and sizes again without buffering.
 
-Each Liberty view of the partition is written in a session that loads only its own corner, because
-with several corners loaded every view gets the slow corner's clock-to-output. The abstract SDC
-sets no port drivers, which the timing model would otherwise count into every arc.
+The scan stage stitches the chains after global placement (``doc/dft.rst``). The place stage
+repairs slew, capacitance and fanout, then setup with a 50 ps margin at the slow corner. It then
+removes every ``rebuffer`` cell that drives another one, because repair can string dozens of them on
+a side path, which then becomes the worst path, and sizes again without buffering.
+
+The clock-tree stage builds the tree with leaf clusters of at most eight sinks (the kit's fanout
+limit), reads the SDC again so that the port budgets count from the built tree, and repairs setup,
+then hold at the fast corner with a 50 ps margin, then setup again by sizing alone, since hold
+buffers on shared nets can slow long paths. The flow's SDC limits clock-path slew to 200 ps at the
+slow corner, which leaves sign-off's 150 ps at the typical corner.
+
+The route stage routes globally with capacity held back on each layer (65% on Metal2, which carries
+the pin access, 50% on Metal3 and 15% above), repairs slew, setup and hold on global-route
+parasitics, places antenna diodes (``sg13g2_antennanp``), fills the rows and routes in detail.
+Overflow that global routing cannot remove is left to the detailed router, and the congestion
+report (``route_congestion.rpt``) lists every cell that overflowed, so that every level reaches a GDS
+and sign-off counts what is left. The finish stage writes the final database,
+DEF and netlist before extraction, which drops the router's patches, then extracts parasitics with
+the platform's OpenRCX rules and reports timing on them. ``flow/stream.py`` writes the GDS from the
+DEF with KLayout, reading each master's layout from the kit's GDS, and at the top the partition's
+GDS. It stops when a placed master has no layout.
+
+The partition's abstract is written from its routed database with its extracted parasitics, so the
+top sees the partition's real clock latency (the timing model's clock-tree path), which the top's
+tree then balances against. Each Liberty view is written in a session that loads only its own
+corner, because with several corners loaded every view gets the slow corner's clock-to-output. The
+abstract SDC sets no port drivers, which the timing model would otherwise count into every arc.
 
 Checks
 ------
@@ -314,8 +347,9 @@ scan targets. It fails on:
 * a flop without its scan twin;
 * signal or clock routing layers outside Metal2 to Metal5.
 
-Scan chains are not stitched yet, so the check does not trace them. ``make ci-flow`` synthesizes both
-levels, runs the partition through global placement and runs this check on the result.
+The scan stage traces every chain itself and fails on an unbalanced chain, a clock change without a
+lockup latch or a chain that ends on a synchronizer's first stage. ``make ci-flow`` synthesizes both
+levels, runs the partition through scan stitching and runs the floorplan check on the result.
 
 Status at placement
 -------------------

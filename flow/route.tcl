@@ -14,7 +14,10 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/route_congestion.rpt -verbose
+# Overflow that global routing cannot remove is left to detailed routing, whose violations sign-off
+# then counts, so that every level reaches a GDS. The report lists each overflowing cell.
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/route_congestion.rpt \
+  -allow_congestion -verbose
 
 # Repair on global-route parasitics
 # The router follows the repair incrementally.
@@ -25,7 +28,8 @@ repair_timing -setup -setup_margin 0.0 -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt \
+  -allow_congestion
 
 estimate_parasitics -global_routing
 set report $build_dir/route_global_timing.rpt

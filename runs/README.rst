@@ -75,3 +75,47 @@ column.
      - not run
      - 583,300 (placed top cells)
      - 97.0% with the partitions counted as macros
+   * - `place-4 <placement_4.rst>`_
+     - 1942e93
+     - lll_engine
+     - placement (ideal clocks), new synthesis, scan stitched
+     - -0.35
+     - -4.91
+     - -0.70 (before hold repair)
+     - not routed
+     - not run
+     - 45,913 cells at synthesis
+     - not measured
+   * - `route-1 <route_1.rst>`_
+     - 1942e93
+     - lll_engine
+     - global routing only (scratch), pins over the SRAM column
+     - not judged
+     - not judged
+     - not judged
+     - 13,035 to 14,417
+     - not run
+     - not judged
+     - not judged
+   * - `place-5 <placement_5.rst>`_
+     - 8643427
+     - lll_engine
+     - placement, pins east of the SRAM column
+     - -0.13
+     - -0.89
+     - -0.71 (before hold repair)
+     - not routed
+     - not run
+     - not kept
+     - not kept
+   * - `cts-2 <placement_5.rst>`_
+     - 8643427
+     - lll_engine
+     - clock tree with setup and hold repair
+     - -0.31
+     - -6.98
+     - +0.04
+     - route-2 stopped with overflow
+     - not run
+     - 1,318,200 (with SRAMs)
+     - 53.4%

@@ -314,8 +314,10 @@ buffers on shared nets can slow long paths. The flow's SDC limits clock-path sle
 slow corner, which leaves sign-off's 150 ps at the typical corner.
 
 The route stage routes globally with capacity held back on each layer (65% on Metal2, which carries
-the pin access, 50% on Metal3 and 15% above), repairs slew, setup and hold on global-route
-parasitics, places antenna diodes (``sg13g2_antennanp``), fills the rows and routes in detail.
+the pin access, 50% on Metal3 and 15% above), reports timing on global-route parasitics, places
+antenna diodes (``sg13g2_antennanp``), fills the rows and routes in detail. It does not repair on
+global-route parasitics yet, because ``repair_design`` alone ran for over ten minutes on the
+partition without finishing.
 Overflow that global routing cannot remove is left to the detailed router, and the congestion
 report (``route_congestion.rpt``) lists every cell that overflowed, so that every level reaches a GDS
 and sign-off counts what is left. The finish stage writes the final database,
@@ -351,29 +353,29 @@ The scan stage traces every chain itself and fails on an unbalanced chain, a clo
 lockup latch or a chain that ends on a synchronizer's first stage. ``make ci-flow`` synthesizes both
 levels, runs the partition through scan stitching and runs the floorplan check on the result.
 
-Status at placement
--------------------
+Status
+------
 
-The figures below are estimates at the slow corner with scan flops, clock gates, 5% OCV and 225 ps of
-uncertainty, ideal clocks and parasitics estimated from placement, with the top reading the partition
-through its abstract. Each column names its run in ``runs/``.
+The figures below are at the slow corner with scan flops, clock gates, 5% OCV and 225 ps of
+uncertainty, with parasitics estimated from placement unless a row says otherwise. Each column names
+its run in ``runs/``.
 
 =========================  ======================  ======================  ======================
-Figure                     lll_engine, place-1     lll_engine, place-3     flagtail, place-3
+Figure                     lll_engine, place-5     lll_engine, cts-3       flagtail, place-3
 =========================  ======================  ======================  ======================
-Cells after synthesis      39,777                  51,715                  16,833
-ABC buffers (removed)      3,228                   8,721                   1,064
-Outline (um)               1,834.08 x 1,130.22     2,002.08 x 1,243.62     4,094.40 x 2,729.16
-Utilization                51.1%                   50.9%                   97% (partitions)
-WNS (ns)                   -0.29                   -1.07                   -0.34
-TNS (ns)                   -0.83                   -14.65                  -2.17
+Cells after synthesis      45,913                  45,913                  16,833 (older RTL)
+Outline (um)               2,002.08 x 1,243.62     2,002.08 x 1,243.62     4,094.40 x 2,729.16
+Utilization                not kept                54%                     97% (partitions)
+WNS (ns)                   -0.13                   -0.81                   -0.34
+TNS (ns)                   -0.89                   -19.29                  -2.17
 =========================  ======================  ======================  ======================
 
-place-1 ran the first engine core, whose phases ran one after another. place-3 runs the overlapped core,
-whose worst paths are the first stage of multiplier lane 3 (its split mode computes both parts of a T
-product in one lane) and the held norm sum of the Lovasz compare. Hold is not repaired before the tree,
-so the SRAM inputs still show up to about -0.3 ns at the fast corner.
+place-5 met the 5% target with the SRAM pairs {R0, T0} and {R1, T1}, but global routing overflowed
+over the macros. With the pairs by bank type (place-6, cts-3) less overflow remains, but the column
+still splits the west part of the partition, and the norm sums of the Lovasz compare start behind a
+binary column index (route-3). The top was last placed on the abstract of place-3, before the
+synthesis and floorplan changes of this round.
 
-Not yet built: scan chains, the clock tree, routing, the final views and the top's TopMetal2
-north-south straps over the partitions, which the partitions now join only where a horizontal
-TopMetal2 strap crosses them. No IR analysis has been run.
+Not yet built or run: a routed and finished partition, the top on its abstract, the top's TopMetal2
+north-south straps over the partitions (which the partitions now join only where a horizontal
+TopMetal2 strap crosses them), IR analysis and the sign-off runs.

@@ -1,4 +1,4 @@
-# Global routing with repair, antenna diodes, fill, then detailed routing
+# Global routing, antenna diodes, fill, then detailed routing
 
 source flow/open.tcl
 
@@ -16,21 +16,12 @@ foreach {layer adjustment} $route_adjustment {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # Overflow that global routing cannot remove is left to detailed routing, whose violations sign-off
 # then counts, so that every level reaches a GDS. The report lists each overflowing cell.
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/route_congestion.rpt \
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion.rpt \
   -allow_congestion -verbose
 
-# Repair on global-route parasitics
-# The router follows the repair incrementally.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt \
-  -allow_congestion
-
+# No repair on global-route parasitics
+# repair_design alone ran for over ten minutes on the partition's 63,000 nets without finishing, so
+# the clock-tree stage's repair stands, and the timing below is reported only.
 estimate_parasitics -global_routing
 set report $build_dir/route_global_timing.rpt
 report_worst_slack -max > $report

@@ -119,3 +119,36 @@ column.
      - not run
      - 1,318,200 (with SRAMs)
      - 53.4%
+   * - `place-6 <route_3.rst>`_
+     - 97ec213
+     - lll_engine
+     - placement, SRAM pairs by bank type
+     - -0.65
+     - -46.12
+     - -0.69 (before hold repair)
+     - not routed
+     - not run
+     - 1,240,800 (with SRAMs)
+     - 50%
+   * - `cts-3 <route_3.rst>`_
+     - 97ec213
+     - lll_engine
+     - clock tree with setup and hold repair
+     - -0.81
+     - -19.29
+     - +0.04
+     - not routed
+     - not run
+     - 1,321,300 (with SRAMs)
+     - 54%
+   * - `route-3 <route_3.rst>`_
+     - 6bbf8f3 and after
+     - lll_engine
+     - global routing, antenna repair, detailed routing
+     - -2.67 (global route)
+     - -209.39
+     - -1.02
+     - 3,970
+     - see record
+     - not measured
+     - not measured

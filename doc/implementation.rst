@@ -314,10 +314,11 @@ buffers on shared nets can slow long paths. The flow's SDC limits clock-path sle
 slow corner, which leaves sign-off's 150 ps at the typical corner.
 
 The route stage routes globally with capacity held back on each layer (65% on Metal2, which carries
-the pin access, 50% on Metal3 and 15% above), reports timing on global-route parasitics, places
-antenna diodes (``sg13g2_antennanp``), fills the rows and routes in detail. It does not repair on
-global-route parasitics yet, because ``repair_design`` alone ran for over ten minutes on the
-partition without finishing.
+the pin access, 50% on Metal3 and 15% above), reports timing on global-route parasitics, fills the rows and routes in detail. It does not repair
+on global-route parasitics or place antenna diodes yet: ``repair_design`` alone ran for over ten
+minutes on the partition without finishing, and the incremental global routing that follows diode
+insertion had not ended after 20 minutes, twice, with the partition's overflow. The antenna
+violations left are reported by ``check_antennas`` after detailed routing.
 Overflow that global routing cannot remove is left to the detailed router, and the congestion
 report (``route_congestion.rpt``) lists every cell that overflowed, so that every level reaches a GDS
 and sign-off counts what is left. The finish stage writes the final database,

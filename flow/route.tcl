@@ -34,8 +34,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 write_db $build_dir/global_route.odb
 
 # Antennas
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-check_placement -verbose
+# Not repaired before detailed routing yet. Diode insertion reroutes globally, and with the
+# partition's overflow that incremental routing had not ended after 20 minutes, twice. The
+# violations left show in check_antennas after detailed routing.
 
 # Fill
 filler_placement $filler_cells

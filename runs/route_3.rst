@@ -59,9 +59,10 @@ Smaller clusters or stronger leaf buffers are the next step.
 
 The clock-tree stage removed 272 chained rebuffer cells after its setup repair. Global-route repair
 was left out of this route stage, because ``repair_design`` had run for over ten minutes on 63,000
-nets without finishing. Antenna repair found 284 violations, placed 32 jumpers and 273 diodes in its
-first round, and each further round reruns global routing incrementally, which took several minutes
-a round with this congestion.
+nets without finishing. Antenna repair found 284 violations and placed 32 jumpers and 273 diodes in its first
+round, but the incremental global routing after the diodes had not ended after 20 minutes, in two
+runs (five rounds and one round). The stage now routes in detail without antenna repair, and
+``check_antennas`` reports what is left.
 
 Not reached at the time of this record: detailed routing, the final views, the GDS, the sign-off run
 and the top on the routed partition's abstract.

@@ -192,8 +192,10 @@ stuck at 0, a ``corner_delta255`` tone that passes on another engine in the plai
 shifted by one, which sends it to engine 0. A copy of the BIST controller whose status flags ignore ``rst_n``
 fails the read in ``bist`` with ``STATUS`` 0x3A.
 
-The partition's control draw went from 13 to 14 because one survivor, the ``rot_count`` load, was proved
-equivalent in the last run and its replacement is caught. The rise at the top level from 24 to 26 also comes
+The partition's control draw reached 14 of 20 on the RTL of commit b0bbd03, because one survivor, the
+``rot_count`` load, was proved equivalent there (in 2 s) and its replacement is caught. Since the norm
+change of commit c3c7912 the same proof stays undecided within its time limit, so the load counts as a
+survivor again and the control draw is 13 of 20 (listed in ``signoff/pending``). The rise at the top level from 24 to 26 also comes
 from the draw and not from the new checks. The new adders of ``eng_lovasz`` took two places of the draw, and
 the two survivors that they displaced (bit 17 of the ``mu`` overflow test, which is always masked, and a
 redundant ``abort_count`` term) are no longer drawn.
@@ -257,6 +259,9 @@ looks inside the design, so it only gives the reason and is not part of the benc
    * - ``reset_sync``: the raw reset inverted where ``test_mode`` selects it (R bank 0)
      - It acts only with ``test_mode`` high. The interface defines no functional operation in scan test,
        where the clock gates are open, so the bench keeps ``test_mode`` low.
+   * - ``eng_sequencer``: the ``rot_count`` load taken while no rotation is valid (control)
+     - Proved to change no output on the RTL of b0bbd03. The proof is undecided on the present RTL, and no
+       run of the bench shows a difference at the ports.
    * - ``eng_sequencer``: a row result taken during an abort (``queued_j``), ``OP_NONE`` decoded as
        ``OP_SQUARE`` for the lane issue, and the control mutants of ``swap_result`` (``latest_y``), the
        ``cap`` load and ``state == S_SWAP`` (``rot_a_im``)

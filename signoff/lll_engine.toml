@@ -3,10 +3,6 @@
 include = "signoff/lll_engine.limits.toml"
 design = "designs/lll_engine.json"
 
-# The partition's mutant proofs need more than the default time on a loaded machine. One control
-# mutant that is proved equivalent in 2 s stayed undecided when eight other jobs shared the cores.
-patience = 3
-
 [files]
 synth = "build/lll_engine/synth.v"
 odb = "build/lll_engine/final.odb"

@@ -31,7 +31,7 @@ row names its run and commit. Function figures come from the testbench at commit
 | Bit-exact against the reference model | every tone | every vector file at 4 and 3 lanes, all 12 testbench runs pass | `tests/engine/run_core.sh`, bench check | met |
 | Coverage | 90% of lines and branches | 99.3% and 97.7% (top), 99.5% and 97.6% (partition) | `signoff run --only coverage` | met |
 | Mutants, top | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run signoff/flagtail.toml --only bench,mutants` | met |
-| Mutants, partition | 26 of 30, 14 of 20 in control | 22 of 30; 14 of 20 (13 when the equivalence proof of one mutant times out on a loaded machine) | `signoff run signoff/lll_engine.toml --only bench,mutants` | general draw missed, listed |
+| Mutants, partition | 26 of 30, 14 of 20 in control | 22 of 30, 13 of 20 | `signoff run signoff/lll_engine.toml --only bench,mutants` | both draws missed, listed |
 | Partition size | 17,000 cells planned, size check 51,000 | 46,048 cells in the synthesized netlist (c3c7912) | `signoff run --only size` | size check met, 2.7 times the plan |
 | Top size | 11,000 cells planned, size check 33,000 | 15,180 cells in the synthesized netlist | synthesis of 885cb86 | size check met |
 | Partition utilization | 52% | 50% at placement, 54% after the clock tree (cts-3) | runs/route_3.rst | missed after the tree |
@@ -63,12 +63,15 @@ Open:
   binary column index (a one-hot copy is the fix), and the bank address paths follow the detour around
   the column. Clock-pin slew is 280 ps against 150 ps at the typical corner.
 - Partition utilization 54% after the clock tree, against 52%.
+- The route stage does not yet repair on global-route parasitics or place antenna diodes: with the
+  present overflow both ran past 10 to 20 minutes without ending (runs/route_3.rst).
 - The top on the routed partition's abstract: its clock tree, routing, GDS and sign-off run, and its
   TopMetal2 north-south straps over the partitions (review finding 9).
 - Power, IR drop, flat timing and the stacked-drop script on real layouts; the measurement scripts are
   written and were seen to fail on bad inputs, but have run only on the placed and clock-tree databases.
-- The partition's general mutation draw: 22 of 30 against 26. The eight survivors and why the ports
-  cannot show them are in `doc/verification.rst` (listed in `signoff/pending`).
+- The partition's mutation draws: 22 of 30 against 26, and 13 of 20 control mutants against 14. The
+  survivors and why the ports cannot show them are in `doc/verification.rst` (listed in
+  `signoff/pending`).
 - RTL freeze is not declared, because the partition's timing fix is an RTL change.
 - The engine alone averages 169.9 cycles a tone at four lanes against 168; in the block the four
   engines reach 41.9 cycles a tone, which the testbench holds to 42.

@@ -149,6 +149,6 @@ column.
      - -209.39
      - -1.02
      - 3,970
-     - see record
+     - 5,934 after the third of 64 iterations, still running when recorded
      - not measured
      - not measured

@@ -64,5 +64,12 @@ round, but the incremental global routing after the diodes had not ended after 2
 runs (five rounds and one round). The stage now routes in detail without antenna repair, and
 ``check_antennas`` reports what is left.
 
-Not reached at the time of this record: detailed routing, the final views, the GDS, the sign-off run
-and the top on the routed partition's abstract.
+Detailed routing (no global-route repair, no antenna diodes) was still running at the time of this
+record. Its violation count after each iteration::
+
+    iteration 0   27,256
+    iteration 1    6,901
+    iteration 2    5,934
+
+Not reached: the end of detailed routing, the final views, the GDS, the sign-off run and the top on the
+routed partition's abstract.

@@ -39,7 +39,7 @@ row names its run and commit. Function figures come from the testbench at commit
 | Block outline | 1.5:1 | 4,094.40 x 2,729.16 um (1.500:1) | floorplan | met |
 | Clock insertion and skew, partition | 5.1 ns, 0.7 ns | 2.47 to 2.93 ns, skew 0.47 ns at the slow corner (cts-3, placement parasitics) | `scripts/clock_tree.tcl` | met before routing |
 | Clock-pin slew | 150 ps at the typical corner | 280 ps (cts-3) | same | missed |
-| Global routing, partition | no overflow | 3,970 crossings over the SRAMs (route-3) | runs/route_3.rst | missed |
+| Routing, partition | no global-route overflow, no DRC | 3,970 crossings over the SRAMs; detailed routing at 5,934 violations after its third iteration, still running when recorded (route-3) | runs/route_3.rst | missed |
 | Static IR drop | 2% per rail at 1.25 x virus power | not run | | open |
 | Format-limit exits on Rayleigh channels | listed deviation | 1 in 100,000 tones | `python3 -m model.stats --tones 100000` | recorded |
 

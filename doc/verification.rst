@@ -5,9 +5,9 @@ The top-level testbench (``tb/flagtail_tb.sv``) checks ``flagtail`` at its ports
 test vectors and against the rules of the interface. It was written from the specification and the interface
 alone, without reading the RTL, and the design stands once in it as instance ``dut``. The checks added later
 against mutation survivors were designed from the same documents. The RTL line that a survivor names was read
-only to judge whether the ports can show it at all. Each run is selected with
-``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. The engine partition has no bench of its own and
-is tested where it stands, as ``dut.u_eng0``.
+only to judge whether the ports can show it at all, except for the ``norm_carry`` vectors (see Mutation
+testing). Each run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. The engine
+partition has no bench of its own and is tested where it stands, as ``dut.u_eng0``.
 
 How the bench works
 -------------------
@@ -44,6 +44,14 @@ Checks made in every cycle of every run:
 
 Every run has a watchdog, stops after 200 errors and prints a ``SUMMARY`` line with its cycle count, tones in
 and out, detector beats, register accesses and errors.
+
+The assertions in the RTL also stop a run. Each of them judges nothing until its module has seen its own reset
+asserted, because a gate-level run starts from random flop values and its first clock edges come before the
+reset has acted. The flag that records the reset (``reset_seen``) is set only by the action of an assertion on
+the reset, so synthesis drops it with the assertions and no register changes. After the reset every assertion
+checks what it checked before. To see that a guarded assertion still fails, we tied ``b_room`` of the register
+bank low in a local copy of the RTL. The response-room assertion then stopped ``axi`` at 1,823 ns, at the first
+write after reset, from random starts and from a plain one.
 
 Runs
 ----
@@ -104,11 +112,12 @@ The review findings are numbered as in the design review.
      - Memory BIST, finding 14
    * - ``corners``
      - ``zero_column``, ``format_limit``, ``lovasz_round``, ``corner``, ``cap_format``, ``corner_delta0``,
-       ``corner_delta255`` and the first eight ``virus`` tones as back-to-back slots with random backpressure.
+       ``corner_delta255``, the first eight ``virus`` tones and ``norm_carry`` as back-to-back slots with random
+       backpressure.
        Every file is then sent again behind one, two and three leading tones, so each tone is reduced once by
        every engine (tone ``i`` of a slot goes to engine ``i mod 4``). Both status bits must occur, and the
        counters must match.
-     - Findings 7, 11, 12, R2 and R3
+     - Findings 7, 11, 12, R2 and R3, carry of the norm adder
    * - ``timeout``
      - A slot without ``rin_last`` closes at the reset ``FILL_TIMEOUT`` and the next slot takes new values. A
        ``FILL_TIMEOUT`` written in an idle gap restarts the count. A gap of 90 cycles between tones and one of
@@ -170,7 +179,7 @@ Level       Draw      Caught        Needed
 ==========  ========  ============  ========
 flagtail    general   25 of 30      26
 flagtail    control   17 of 20      14
-lll_engine  general   21 of 30      26
+lll_engine  general   22 of 30      26
 lll_engine  control   13 of 20      14
 ==========  ========  ============  ========
 
@@ -201,14 +210,19 @@ the two survivors that they displaced (bit 17 of the ``mu`` overflow test, which
 redundant ``abort_count`` term) are no longer drawn.
 
 On the RTL of commit c5a30f9, where the levels of the norm sums are kept through ABC, the partition's
-general draw took one of the new adder lines: a carry term of the lane norm's prefix tree stuck at 0
-survives (mutant 18). The norm it changes enters the Lovasz test, so the ports can show it, but no
-vector file drives the carry that the term makes. It is a missing test, listed with the draw in
-``signoff/pending``; the draw is 21 of 30.
+general draw took one of the new adder lines. Mutant 18 drops the term of the lane norm's carry tree that
+carries out of bits 0 to 6 across bits 7 to 22 (level 4, position 22), so bit 23 of N flips whenever the
+sum and carry words of the carry-save step propagate through all of those bits. That happens in about one
+test in 2^17, and no vector made it in a test close enough to its decision for 2^23 to change the
+outcome. The file ``norm_carry.hex`` now holds eight tones whose first test at k = 2, right after a size
+reduction, makes that carry within 2^23 of the decision. Four of them pass the test and four swap. The
+``corners`` run sends them through every engine, and it fails on the mutant from the first of them
+(vector 469) on. Note that these tones were chosen with the structure of the norm adder in mind, which
+the specification does not give. The draw is now 22 of 30.
 
-The same RTL moved the top level's general draw too, to 25 of 30 (listed in ``signoff/pending``): bit 1
-of ``abort_count`` dropped from the test ``abort_count == 0`` of the Lovasz start (engine 1) survives. It
-has not been examined yet. The other four survivors of that draw are the ones answered below.
+The same RTL moved the top level's general draw too, to 25 of 30 (listed in ``signoff/pending``). Its
+new survivor, bit 1 of ``abort_count`` dropped from the test ``abort_count == 0`` of the Lovasz start
+(engine 1), is answered in the table below with the other four.
 
 Survivors
 ~~~~~~~~~
@@ -229,6 +243,13 @@ rather than a test. At the top level the engine named is the one that carries th
    * - ``eng_boundary``: the BIST fail output register without reset (engine 3)
      - The register is loaded in every cycle from the sticky fail flags, which ``rst_n`` clears, so it is 0
        long before the reset ends. It would show only after a failing BIST, and no port can make a macro fail.
+   * - ``eng_sequencer``: bit 1 of ``abort_count`` dropped from ``abort_count == 0`` of the Lovasz start
+       (engine 1)
+     - The term is redundant. A test starts only in ``S_SQUARE_WAIT``, ``S_ZERO`` or ``S_MU``, and a
+       one-step induction on ``eng_sequencer`` alone (Yosys ``sat``, every input free, run by hand and not
+       kept in the repository) shows that
+       ``abort_count`` is nonzero only in ``S_ABORT`` of ``PHASE_RUN``. The sign-off's proof over the whole
+       level stays undecided.
    * - ``reset_sync``: first stage without reset (engine 0)
      - Engine 0 leaves a later ``rst_n`` one ``clk`` cycle before the rest of the core. Nothing reaches an
        engine in that cycle.

@@ -252,6 +252,68 @@ def lovasz_round_file():
     )
 
 
+# Carry chain of the Lovasz norm
+
+NORM_MASK = (1 << 32) - 1
+
+
+def norm_carry_through(x, y, z):
+    """Where the norm adder, a carry-save step and then a carry tree, carries out of bits 0 to 6 through
+    every one of bits 7 to 22 into bit 23. x, y and z are arrays of the three squares."""
+    partial = x ^ y ^ z
+    carries = (((x & y) | (x & z) | (y & z)) << 1) & NORM_MASK
+    carry_in = ((partial & 0x7F) + (carries & 0x7F)) >> 7
+    propagate = ((partial ^ carries) >> 7) & 0xFFFF
+    return (carry_in == 1) & (propagate == 0xFFFF)
+
+
+def norm_carry_tone(rng, mu, passes):
+    """A tone whose first test, at k = 2 after a size reduction by mu, makes that carry and would go the
+    other way if bit 23 of N were flipped."""
+    delta = DELTA_RESET
+    while True:
+        d = int(rng.integers(6000, 14000))
+        a = [int(value) for value in rng.integers(-(d // 2) + 50, d // 2 - 50, 2)]
+        r12 = (a[0] + mu[0] * d, a[1] + mu[1] * d)
+        if not all(R_MIN <= value <= R_MAX for value in r12):
+            continue
+
+        # r22 for which N lies within 2^23 of D * d^2 / 256
+        left = delta * d * d
+        rest = a[0] * a[0] + a[1] * a[1]
+        b_low = int(max(left / 256 - rest - (1 << 23), 0) ** 0.5)
+        b_high = int(max(left / 256 - rest + (1 << 23), 0) ** 0.5) + 1
+        b = np.arange(b_low, min(b_high, R_MAX) + 1, dtype=np.int64)
+        x = np.full_like(b, a[0] * a[0])
+        y = np.full_like(b, a[1] * a[1])
+        n = x + y + b * b
+        flipped = n ^ (1 << 23)
+        chosen = norm_carry_through(x, y, b * b)
+        chosen &= (left <= 256 * n) == passes
+        chosen &= (left <= 256 * flipped) != passes
+        if not chosen.any():
+            continue
+
+        diagonal = [d, int(b[chosen][0]), int(rng.integers(24000, 32768)), int(rng.integers(24000, 32768))]
+        tone = r_from_entries(diagonal, {(1, 2): r12})
+        reduced = copy_matrix(tone)
+        if size_reduce(reduced, identity_t(), 1, 2) == "done" and reduced[0][1] == a:
+            return tone
+
+
+def norm_carry_file():
+    rng = np.random.default_rng(SEED_RAYLEIGH + 50)
+    multipliers = [(1, 0), (-1, 1), (0, 2), (2, -1), (-2, 0), (1, 1), (0, -1), (-1, -2)]
+    tones = [norm_carry_tone(rng, mu, index % 2 == 0) for index, mu in enumerate(multipliers)]
+    return CaseFile(
+        "norm_carry.hex", DELTA_RESET, CAP_RESET,
+        "Tones whose first test, at k = 2 right after a size reduction, is decided within 2^23 of N while "
+        "the norm adder carries from bit 6 through bits 7 to 22 after its carry-save step. Half of them "
+        "pass the test and half swap, and each would be decided the other way without that carry.",
+        tones,
+    )
+
+
 # Power workload
 
 def virus_tone(rng):
@@ -360,6 +422,7 @@ def all_files():
         format_limit_file(),
         cap_format_file(),
         lovasz_round_file(),
+        norm_carry_file(),
         virus_file(),
         *corner_files(),
     ]

@@ -2055,6 +2055,14 @@ module eng_sequencer #(
     end
   end
 
-  recurrence_budget : assert property (@(posedge clk) disable iff (!rst_n) recurrence_cycles <= 7'd30);
+  // A gate-level run starts from random flop values, so the check below waits for the first reset.
+  // Only the action of reset_watch, which fails silently during reset, sets the flag, so synthesis
+  // drops it with the assertions and builds no register for it.
+  logic reset_seen = 1'b0;
+
+  reset_watch : assert property (@(posedge clk) rst_n || reset_seen) else reset_seen = 1'b1;
+
+  recurrence_budget : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    recurrence_cycles <= 7'd30);
 
 endmodule

@@ -192,7 +192,14 @@ module sram_256x64 (
     end
   end
 
-  bist_mode_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+  // A gate-level run starts from random flop values, so the check below waits for the first reset.
+  // Only the action of reset_watch, which fails silently during reset, sets the flag, so synthesis
+  // drops it with the assertions and builds no register for it.
+  logic reset_seen = 1'b0;
+
+  reset_watch : assert property (@(posedge clk) rst_n || reset_seen) else reset_seen = 1'b1;
+
+  bist_mode_quiet: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !((bist_en_q != macro_bist_en || macro_bist_en != macro_bist_en_last) && (macro_men || macro_bist_men)));
 
 endmodule

@@ -257,8 +257,17 @@ module top_collector (
     end
   end
 
+  // A gate-level run starts from random flop values, so the checks below wait for the first reset.
+  // Only the action of reset_watch, which fails silently during reset, sets the flag, so synthesis
+  // drops it with the assertions and builds no register for it.
+  logic reset_seen = 1'b0;
+
+  reset_watch : assert property (@(posedge clk) rst_n || reset_seen) else reset_seen = 1'b1;
+
   // Functional beats come from one merge stage at a time and only when room was reserved
-  assert property (@(posedge clk) !rst_n || stress_q || stress_seen || !(west_arrived && east_arrived));
-  assert property (@(posedge clk) !rst_n || stress_q || stress_seen || !(arrived && (fifo_count == 3'd4)));
+  assert property (@(posedge clk)
+    !reset_seen || !rst_n || stress_q || stress_seen || !(west_arrived && east_arrived));
+  assert property (@(posedge clk)
+    !reset_seen || !rst_n || stress_q || stress_seen || !(arrived && (fifo_count == 3'd4)));
 
 endmodule

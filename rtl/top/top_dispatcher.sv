@@ -404,8 +404,16 @@ module top_dispatcher (
     end
   end
 
+  // A gate-level run starts from random flop values, so the checks below wait for the first reset.
+  // Only the action of reset_watch, which fails silently during reset, sets the flag, so synthesis
+  // drops it with the assertions and builds no register for it.
+  logic reset_seen = 1'b0;
+
+  reset_watch : assert property (@(posedge clk) rst_n || reset_seen) else reset_seen = 1'b1;
+
   // A functional tone never finds its engine without a bank
   assert property (@(posedge clk)
-    !rst_n || stress_q || stress_seen || !(beat && (beat_index == 2'd0) && tone_dropped_next && !resync_q));
+    !reset_seen || !rst_n || stress_q || stress_seen
+    || !(beat && (beat_index == 2'd0) && tone_dropped_next && !resync_q));
 
 endmodule

@@ -174,9 +174,17 @@ module top_merge (
     end
   end
 
+  // A gate-level run starts from random flop values, so the checks below wait for the first reset.
+  // Only the action of reset_watch, which fails silently during reset, sets the flag, so synthesis
+  // drops it with the assertions and builds no register for it.
+  logic reset_seen = 1'b0;
+
+  reset_watch : assert property (@(posedge clk) rst_n || reset_seen) else reset_seen = 1'b1;
+
   // Engines never send without a credit, and a new request waits for the previous tone
-  assert property (@(posedge clk) !rst_n || !(ul_valid[0] && (count[0] == 4'd8)));
-  assert property (@(posedge clk) !rst_n || !(ul_valid[1] && (count[1] == 4'd8)));
-  assert property (@(posedge clk) !rst_n || stress_q || stress_seen || !(request_q && (pending || sending)));
+  assert property (@(posedge clk) !reset_seen || !rst_n || !(ul_valid[0] && (count[0] == 4'd8)));
+  assert property (@(posedge clk) !reset_seen || !rst_n || !(ul_valid[1] && (count[1] == 4'd8)));
+  assert property (@(posedge clk)
+    !reset_seen || !rst_n || stress_q || stress_seen || !(request_q && (pending || sending)));
 
 endmodule

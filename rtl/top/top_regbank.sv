@@ -236,8 +236,15 @@ module top_regbank (
     .busy      ()
   );
 
+  // A gate-level run starts from random flop values, so the checks below wait for the first reset.
+  // Only the action of reset_watch, which fails silently during reset, sets the flag, so synthesis
+  // drops it with the assertions and builds no register for it.
+  logic reset_seen = 1'b0;
+
+  reset_watch : assert property (@(posedge clk) rst_n || reset_seen) else reset_seen = 1'b1;
+
   // The waiting counts keep both response buffers from filling
-  assert property (@(posedge clk) !rst_n || !write_taken || b_room);
-  assert property (@(posedge clk) !rst_n || !read_taken || r_room);
+  assert property (@(posedge clk) !reset_seen || !rst_n || !write_taken || b_room);
+  assert property (@(posedge clk) !reset_seen || !rst_n || !read_taken || r_room);
 
 endmodule

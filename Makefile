@@ -15,7 +15,7 @@ YOSYS := yosys
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 LEVELS := lll_engine flagtail
-STAGES := synth floorplan pdn global_place scan place cts route finish
+STAGES := synth floorplan pdn global_place scan place cts route eco finish
 
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_ENGINE := $(sort $(wildcard rtl/engine/*.sv))
@@ -23,7 +23,7 @@ RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
 FLOW_COMMON := flow/config.tcl flow/open.tcl
 
 .PHONY: all synth floorplan pdn global_place place abstract ci-flow \
-        cts route finish clean FORCE $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) image cts route finish))
+        cts route finish clean FORCE $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) image))
 
 all: place
 
@@ -46,7 +46,8 @@ $(BUILD)/$(1)/scan.inputs: $(BUILD)/$(1)/global_place.odb flow/scan.tcl scripts/
 $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/scan.odb flow/place.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
 $(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb flow/cts.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
 $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb flow/route.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
-$(BUILD)/$(1)/finish.inputs: $(BUILD)/$(1)/route.odb flow/finish.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
+$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/route.odb flow/eco.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
+$(BUILD)/$(1)/finish.inputs: $(BUILD)/$(1)/eco.odb flow/finish.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
 $(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/final.odb flow/stream.py flow/config.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_inputs,$(level))))
@@ -62,6 +63,7 @@ $(BUILD)/flagtail/scan.inputs: $(ENGINE_VIEWS) $(BUILD)/lll_engine/scan_chains.t
 $(BUILD)/flagtail/place.inputs: $(ENGINE_VIEWS)
 $(BUILD)/flagtail/cts.inputs: $(ENGINE_VIEWS)
 $(BUILD)/flagtail/route.inputs: $(ENGINE_VIEWS)
+$(BUILD)/flagtail/eco.inputs: $(ENGINE_VIEWS)
 $(BUILD)/flagtail/finish.inputs: $(ENGINE_VIEWS)
 $(BUILD)/flagtail/gds.inputs: $(BUILD)/lll_engine/final.gds
 
@@ -91,6 +93,9 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.inputs
 	LEVEL=$* BUILD_DIR=$(@D) $(OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs
+	LEVEL=$* BUILD_DIR=$(@D) $(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 
 $(BUILD)/%/final.odb: $(BUILD)/%/finish.inputs
 	LEVEL=$* BUILD_DIR=$(@D) $(OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
@@ -143,6 +148,7 @@ abstract: $(ENGINE_VIEWS)
 
 $(foreach level,$(LEVELS),$(level)-cts): %-cts: $(BUILD)/%/cts.odb
 $(foreach level,$(LEVELS),$(level)-route): %-route: $(BUILD)/%/route.odb
+$(foreach level,$(LEVELS),$(level)-eco): %-eco: $(BUILD)/%/eco.odb
 $(foreach level,$(LEVELS),$(level)-finish): %-finish: $(BUILD)/%/final.odb $(BUILD)/%/final.gds
 
 cts: $(addsuffix -cts,$(LEVELS))

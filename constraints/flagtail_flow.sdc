@@ -16,3 +16,12 @@ source constraints/flagtail_ports.sdc
 set_max_delay 15.0 -ignore_clock_latency -from [get_ports test_mode]
 # Static input: no hold check.
 set_false_path -hold -from [get_ports test_mode]
+
+# Scan enable
+# It changes only between shift and capture, and sign-off's shift mode times it against the 40 ns
+# shift clock. Here its 6,500-flop tree gets a bound of two core cycles from the port, counted
+# without the port budget's reference to the registers' clock arrival (7.5 ns at the top after the
+# tree, which left that bound 4 ns). The hold budget keeps its reference, and test mode is bounded
+# the same way.
+set_input_delay -max 0.0 -clock clk [get_ports {test_mode scan_en}]
+set_max_delay 15.0 -ignore_clock_latency -from [get_ports scan_en]

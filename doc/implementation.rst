@@ -68,6 +68,8 @@ from its height:
 
    2W + 90.24 = 1.5\,(2H + 241.92) \quad\Rightarrow\quad W = 1.5\,H + 136.3
 
+The spine has since grown to 201.6 um, and wider side margins keep the ratio (see Top floorplan).
+
 The height is rounded to whole rows (3.78 um) and the width to whole sites (0.48 um). The first outline,
 1,834.08 x 1,130.22 um, came from the first synthesis. The overlapped engine core then grew the placed cell
 area to 854,700 um2, which filled that outline to 59.8%. With 6% more for the clock tree and hold repair,
@@ -146,13 +148,18 @@ spine.
 Top floorplan
 -------------
 
-The outline follows from the partition's size in its abstract, as derived above:
+The outline follows from the partition's size in its abstract:
 
-* width: 30.24 + W + 29.76 + W + 30.24 um
-* height: 30.24 + H + 151.2 + H + 60.48 um
+* height: 30.24 + H + 201.6 + H + 60.48 um
+* width: 1.5 times the height, which leaves a side margin M on each side of 2M + 2W + 29.76 um
 
-The core starts at the partitions' outer edges, so no thin band of rows is left outside them. With
-the present partition the top is 4,094.40 x 2,729.16 um, a ratio of 1.500.
+The spine was 151.2 um at first. Its rows were then 73% full after placement repair, most of it in
+the collector's 6,455 flops, and the clock tree's buffers found no room near their sinks
+(``runs/top_cts_1.rst``). At 201.6 um (48 rows) the spine, the north strip and the channel hold the
+top's cells at 57% before the tree. The side margins keep the 1.5:1 outline and hold no rows, since
+cells placed there sat up to 1.2 mm from the rest of their logic. The core starts at the partitions'
+outer edges. With the present partition (W = 2,002.08 um, H = 1,243.62 um) the side margin is 67.68 um
+and the top is 4,169.28 x 2,779.56 um, a ratio of 1.49998.
 
 The four partitions stand in R0: ``u_eng0`` north-west, ``u_eng1`` north-east, ``u_eng2`` south-west
 and ``u_eng3`` south-east. The channel between the columns is 29.76 um (62 sites), inside the

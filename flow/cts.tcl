@@ -13,6 +13,13 @@ estimate_parasitics -placement
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks. The tree gets
 # no non-default rule, since repair after the tree can stop on one (ODB-0445).
 set_wire_rc -clock -layer Metal4
+if {[llength [info procs before_clock_tree]]} {
+  before_clock_tree
+  estimate_parasitics -placement
+}
+if {![info exists cts_args]} {
+  set cts_args -repair_clock_nets
+}
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
@@ -21,8 +28,11 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -apply_ndr none \
-  -repair_clock_nets
+  {*}$cts_args
 set_propagated_clock [all_clocks]
+if {[llength [info procs after_clock_tree]]} {
+  after_clock_tree
+}
 detailed_placement
 
 # Port budgets on the built tree

@@ -2,7 +2,7 @@
 
 source flow/open.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 global_connect
 check_placement -verbose
 
@@ -15,6 +15,9 @@ write_verilog $build_dir/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $build_dir/final.spef
+foreach corner $corner_names {
+  read_spef -corner $corner $build_dir/final.spef
+}
 
 # Timing on the extracted layout
 set ::clock_tree_built 1

@@ -22,7 +22,11 @@ set test_mode_ports {test_mode}
 # The outline and the partition array are derived in the implementation notes.
 set edge_margin 30.24
 set channel_width 29.76
-set spine_height 151.20
+# The spine holds 6,500 flops and their clock trees. At 151.2 um its rows were 73% full after
+# placement repair, and the clock tree could not be legalized. The side margins keep the 1.5:1
+# outline and hold no rows.
+set spine_height 201.60
+set side_margin 67.68
 set north_strip_height 60.48
 set north_inset 3.78
 set macro_halo 4.8
@@ -67,3 +71,268 @@ set edge_strap_width 8.0
 set place_density 0.55
 # The partitions fill 95% of the core, so the bound is on the whole core and not on the top's own cells.
 set max_utilization 99
+
+# Clock tree
+# The tree is built without the partitions' internal latency, and one delay chain at the root of
+# the top's own tree then matches it (after_clock_tree). Balanced by the tree builder, every gated
+# branch got its own delay buffers, 660 in all, for which the spine had no room.
+# Each partition's clock pin gets its own leaf, and buffers stand up to 250 um apart on the long
+# branches to the partitions and along the spine.
+set cts_args {-no_insertion_delay -macro_clustering_size 1 -macro_clustering_max_diameter 20}
+set cts_buffer_distance 250
+set clock_gate_max_sinks 32
+# Not a tree buffer: the tree builder skips a net that already holds one of its own buffers.
+set core_clock_root sg13g2_buf_4
+set delay_stage_cell sg13g2_buf_8
+
+# Splits the sinks of a clock gate into groups of at most max_sinks by halving the set along its
+# longer side, and gives each further group a copy of the gate at the group's centre.
+# Placement spreads a merge-buffer entry's 131 flops along the spine by bit, and one tree per
+# gate then ran the length of the collector.
+proc split_sinks {sinks max_sinks} {
+  if {[llength $sinks] <= $max_sinks} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
+                 [split_sinks [lrange $sorted $half end] $max_sinks]]
+}
+
+proc group_centre {group} {
+  set x 0
+  set y 0
+  foreach sink $group {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+proc split_clock_gates {max_sinks} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set box [$term getBBox]
+      lappend sinks [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $sinks] <= $max_sinks} continue
+    set groups [split_sinks $sinks $max_sinks]
+    $gate setLocation {*}[group_centre [lindex $groups 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach pin {CLK GATE SCE} {
+        set source [[$gate findITerm $pin] getNet]
+        if {$source ne "NULL"} {
+          [$copy findITerm $pin] connect $source
+        }
+      }
+      set branch [odb::dbNet_create $block "[$net getName]_copy$index"]
+      [$copy findITerm GCLK] connect $branch
+      foreach sink $group {
+        set term [lindex $sink 0]
+        $term disconnect
+        $term connect $branch
+      }
+      $copy setLocation {*}[group_centre $group]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "Clock gate copies: $copies"
+}
+
+# Input pins on a net, as timing objects, apart from those of the partitions
+proc clock_loads {net_name} {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend loads $pin
+  }
+  return $loads
+}
+
+# Gate copies, and root buffers for the top's own sinks of clk, one in the spine and one in the
+# north strip. The tree builder then gives the partitions' clock pins a branch of their own, and
+# builds each region's tree inside the region. One tree over both spanned the partitions, whose
+# rows it cannot use, and reached 4.5 ns at its leaves.
+proc before_clock_tree {} {
+  split_clock_gates $::clock_gate_max_sinks
+  # The copies spread each enable over its gate's whole group, so its net is buffered again.
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set partition_height [ord::dbu_to_microns [[[ord::get_db] findMaster lll_engine] getHeight]]
+  set middle_x [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+  set spine_y [expr {$::edge_margin + $partition_height + $::spine_height / 2}]
+  set strip_bottom [expr {$::edge_margin + 2 * $partition_height + $::spine_height}]
+  set strip_y [expr {($strip_bottom + [ord::dbu_to_microns [$core yMax]]) / 2}]
+  set spine {}
+  set strip {}
+  foreach pin [clock_loads clk] {
+    set y [ord::dbu_to_microns [[[sta::sta_to_db_pin $pin] getBBox] yMin]]
+    if {abs($y - $strip_y) < abs($y - $spine_y)} {
+      lappend strip $pin
+    } else {
+      lappend spine $pin
+    }
+  }
+  set ::core_clock_roots {}
+  foreach {name loads y} [list spine $spine $spine_y strip $strip $strip_y] {
+    insert_buffer -net clk -load_pins $loads -buffer_cell $::core_clock_root \
+      -buffer_name clk_${name}_root -net_name clk_$name -location [list $middle_x $y]
+    lappend ::core_clock_roots [driver_input [lindex $loads 0]]
+    puts "Core clock root in the $name: [llength $loads] sinks"
+  }
+}
+
+# Input pin of the buffer that now drives a pin (insert_buffer numbers the names it is given)
+proc driver_input {pin} {
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $driver direction] eq "output"} {
+      return [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    }
+  }
+  error "no driver on [get_full_name $pin]"
+}
+
+# Gives each partition's clock pin a chain of its own from the tree's root, along the column
+# channel and then along the spine or the north strip, with a buffer every repeater_distance.
+# The tree builder drove two partitions from one buffer over 2.5 mm of wire (0.9 pF, 3.8 ns of
+# slew at the pin), since it cannot lay buffers over the partitions. From the root at the middle
+# of the channel the four chains are of nearly equal length.
+set repeater_distance 300.0
+proc buffer_partition_clocks {} {
+  set block [ord::get_db_block]
+  set root [$block findInst clkbuf_0_clk]
+  if {$root eq "NULL"} {
+    error "no clock tree root clkbuf_0_clk"
+  }
+  set root_net [[$root findITerm X] getNet]
+  set master [[ord::get_db] findMaster [lindex $::cts_buffers end]]
+  set start [lmap value [$root getLocation] {ord::dbu_to_microns $value}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [ord::dbu_to_microns [$box yMax]]
+    # Path: along the channel from the root to the pin's edge, then along the edge to the pin
+    set edge_y [expr {$pin_y + 5.0}]
+    set corners [list $start [list [lindex $start 0] $edge_y] [list $pin_x $edge_y]]
+    set points {}
+    set travelled 0.0
+    set next $::repeater_distance
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+      set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+      while {$next < $travelled + $length - 20.0} {
+        set fraction [expr {($next - $travelled) / $length}]
+        lappend points [list [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
+                             [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
+        set next [expr {$next + $::repeater_distance}]
+      }
+      set travelled [expr {$travelled + $length}]
+    }
+    lappend points [list $pin_x $edge_y]
+    $pin disconnect
+    set net $root_net
+    set index 0
+    foreach point $points {
+      set buffer [odb::dbInst_create $block $master "[$inst getName]_clock_$index"]
+      $buffer setLocation [ord::microns_to_dbu [lindex $point 0]] [ord::microns_to_dbu [lindex $point 1]]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "[$inst getName]_clock_$index"]
+      $net setSigType CLOCK
+      [$buffer findITerm X] connect $net
+      incr index
+      incr count
+    }
+    $pin connect $net
+  }
+  puts "Partition clock repeaters: $count"
+}
+
+# Worst setup slack at the slow corner from the partitions to the top's registers, and from the
+# top's registers to the partitions
+proc interface_slacks {} {
+  set partitions [get_cells -filter "ref_name == lll_engine" *]
+  set registers [all_registers -edge_triggered]
+  set slacks {}
+  foreach {from to} [list $partitions $registers $registers $partitions] {
+    set path [lindex [find_timing_paths -from $from -to $to -path_delay max -scenes slow -sort_by_slack] 0]
+    lappend slacks [get_property $path slack]
+  }
+  return $slacks
+}
+
+# Adds one delay stage in front of a pin, beside the pin's cell
+proc add_delay_stage {pin name} {
+  set location [lmap value [[[sta::sta_to_db_pin $pin] getInst] getLocation] {ord::dbu_to_microns $value}]
+  insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::delay_stage_cell \
+    -buffer_name $name -net_name $name -location $location
+}
+
+# Delay chain in front of each root of the top's own trees
+# Setup slack out of the partitions gains what the chain adds and slack into them loses it, so
+# the chain takes half their difference. Four stages are measured first and the rest follow from
+# them. reg_clk gets the same stages, since its registers talk to the core clock's.
+proc after_clock_tree {} {
+  buffer_partition_clocks
+  detailed_placement
+  estimate_parasitics -placement
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == lll_engine" *] -filter "name == clk"] {
+    if {![catch {get_property $pin arrival_max_rise} arrival]} {
+      puts "Clock arrival at [get_full_name $pin]: $arrival ns"
+    }
+  }
+  set loads [clock_loads reg_clk]
+  set first [lindex $loads 0]
+  insert_buffer -net reg_clk -load_pins $loads -buffer_cell $::delay_stage_cell \
+    -buffer_name reg_clk_delay_0 -net_name reg_clk_delay_0 \
+    -location [lmap value [[[sta::sta_to_db_pin $first] getInst] getLocation] {ord::dbu_to_microns $value}]
+  set roots [concat $::core_clock_roots [list [driver_input $first]]]
+  set names {clk_spine clk_strip reg_clk}
+  estimate_parasitics -placement
+  lassign [interface_slacks] out_0 in_0
+  puts [format "Interface slack before the chain: out %.3f, in %.3f" $out_0 $in_0]
+
+  set stages 0
+  foreach count {4 0} {
+    if {$count == 0} {
+      set count [expr {int(round(($in_0 - $out_0) / 2.0 / $stage)) - $stages}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      incr stages
+      foreach root $roots name $names {
+        add_delay_stage $root ${name}_delay_$stages
+      }
+    }
+    estimate_parasitics -placement
+    lassign [interface_slacks] out in
+    set stage [expr {max(0.03, (($out - $out_0) + ($in_0 - $in)) / 2.0 / $stages)}]
+  }
+  puts [format "Delay chain: %d stages of %.3f ns; interface slack out %.3f, in %.3f" $stages $stage $out $in]
+}

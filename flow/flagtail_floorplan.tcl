@@ -6,13 +6,13 @@
 set master [[ord::get_db] findMaster lll_engine]
 set partition_width [ord::dbu_to_microns [$master getWidth]]
 set partition_height [ord::dbu_to_microns [$master getHeight]]
-set die_width [expr {2 * $edge_margin + 2 * $partition_width + $channel_width}]
+set die_width [expr {2 * $side_margin + 2 * $partition_width + $channel_width}]
 set die_height [expr {$edge_margin + 2 * $partition_height + $spine_height + $north_strip_height}]
 # The core starts at the partitions' outer edges, so that no thin row band is left outside them.
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $edge_margin $edge_margin \
-                [expr {$die_width - $edge_margin}] [expr {$die_height - $north_inset}]]
+  -core_area [list $side_margin $edge_margin \
+                [expr {$die_width - $side_margin}] [expr {$die_height - $north_inset}]]
 source flow/tracks.tcl
 
 set block [ord::get_db_block]
@@ -20,8 +20,8 @@ set block [ord::get_db_block]
 # Partition array
 # All four stand in R0. The upper row meets the spine with its south edge and the lower row with
 # its north edge, and the west and east columns are one channel apart.
-set west_x $edge_margin
-set east_x [expr {$edge_margin + $partition_width + $channel_width}]
+set west_x $side_margin
+set east_x [expr {$side_margin + $partition_width + $channel_width}]
 set south_y $edge_margin
 set north_y [expr {$edge_margin + $partition_height + $spine_height}]
 set position(north_west) [list $west_x $north_y]
@@ -45,6 +45,16 @@ foreach {name slot} $engine_slots {
   }
   place_macro -macro_name [lindex $matches 0] -location $position($slot) -orientation R0
   [$block findInst [lindex $matches 0]] setPlacementStatus FIRM
+}
+
+# Channel between the columns
+# Global placement keeps logic out of it (soft blockages), so that its rows stay free for the
+# clock tree and for buffers on the nets that cross it.
+set channel_x0 [expr {$west_x + $partition_width}]
+foreach y0 [list $south_y $north_y] {
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $channel_x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $east_x] [ord::microns_to_dbu [expr {$y0 + $partition_height}]]]
+  $blockage setSoft
 }
 
 proc snap {value step} {

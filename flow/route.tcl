@@ -34,8 +34,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 write_db $build_dir/global_route.odb
 
 # Antennas
-# Diodes and jumpers, each round rerouting the nets it touched
-repair_antennas $diode_cell -iterations 3 -ratio_margin 10
+# Diodes and jumpers, each round rerouting the nets it touched. The margin of 30% leaves room for
+# detailed routing, which laid 35 nets over the ratio after a margin of 10%. What remains after
+# detailed routing is repaired in the ECO stage.
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # Fill

@@ -23,7 +23,10 @@ hierarchy -check -top $top
 # Multiplies and multiply-adds become carry-save trees with one final adder, and every adder a
 # Kogge-Stone carry tree. The default mapping builds array multipliers and Brent-Kung trees, which
 # ABC folded back into ripple carries that missed the period by 1.1 ns in eng_rsqrt.
-synth -top $top -run :fine
+# No state machine is re-encoded (-nofsm): a recoded state register has no partner in the RTL, and
+# sign-off's register-by-register comparison with the RTL left 1,373 registers downstream of the
+# sequencer's recoded states unproved.
+synth -top $top -nofsm -run :fine
 maccmap
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $top -run fine:check

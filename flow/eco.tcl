@@ -1,0 +1,94 @@
+# Timing and electrical repair on the routed layout, with its extracted parasitics
+
+source flow/open.tcl
+
+read_db $build_dir/route.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# Parasitics
+# One extraction serves both corners. Sign-off scales its own extraction apart for the slow and
+# fast corners, so the repair margins below keep some room.
+proc read_extracted_parasitics {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::corner_names {
+    read_spef -corner $corner $spef
+  }
+}
+read_extracted_parasitics $build_dir/eco.spef
+
+proc report_eco_timing {report} {
+  report_worst_slack -max > $report
+  report_tns -max >> $report
+  report_worst_slack -min >> $report
+  report_tns -min >> $report
+  report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout slew cap} -digits 3 >> $report
+  report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+report_eco_timing $build_dir/eco_before.rpt
+
+# Placement before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# Diodes go in first, where the routed wiring breaks the antenna ratio.
+remove_fillers
+global_route -start_incremental
+repair_antennas $diode_cell -ratio_margin 10
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap,buffer" -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+# Legalization of new and resized cells only
+# Every cell that the repair left alone is locked, so that the placement stays as routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Detailed routing starts again from the global routes
+# Read back from the database, the router's wiring at off-grid macro and port pins stops a second
+# detailed_route (DRT-1010), and with only the changed nets unrouted its first pass met 175,000
+# violations against 2,500 from scratch. Every signal net is therefore routed again.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr unrouted
+}
+puts "Wiring removed from $unrouted nets"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+
+# Detailed routing and fill
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_antennas -report_file $build_dir/eco_antenna.rpt
+
+# Timing after the repair
+read_extracted_parasitics $build_dir/eco.spef
+report_eco_timing $build_dir/eco_after.rpt
+
+write_db $build_dir/eco.odb

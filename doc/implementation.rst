@@ -68,7 +68,7 @@ from its height:
 
    2W + 90.24 = 1.5\,(2H + 241.92) \quad\Rightarrow\quad W = 1.5\,H + 136.3
 
-The spine has since grown to 201.6 um, and wider side margins keep the ratio (see Top floorplan).
+The spine has since grown to 264.6 um, and wider side margins keep the ratio (see Top floorplan).
 
 The height is rounded to whole rows (3.78 um) and the width to whole sites (0.48 um). The first outline,
 1,834.08 x 1,130.22 um, came from the first synthesis. The overlapped engine core then grew the placed cell
@@ -150,23 +150,34 @@ Top floorplan
 
 The outline follows from the partition's size in its abstract:
 
-* height: 30.24 + H + 201.6 + H + 60.48 um
+* height: 30.24 + H + 264.6 + H + 60.48 um
 * width: 1.5 times the height, which leaves a side margin M on each side of 2M + 2W + 29.76 um
 
 The spine was 151.2 um at first. Its rows were then 73% full after placement repair, most of it in
 the collector's 6,455 flops, and the clock tree's buffers found no room near their sinks
-(``runs/top_cts_1.rst``). At 201.6 um (48 rows) the spine, the north strip and the channel hold the
-top's cells at 57% before the tree. The side margins keep the 1.5:1 outline and hold no rows, since
-cells placed there sat up to 1.2 mm from the rest of their logic. The core starts at the partitions'
-outer edges. With the present partition (W = 2,002.08 um, H = 1,243.62 um) the side margin is 67.68 um
-and the top is 4,169.28 x 2,779.56 um, a ratio of 1.49998.
+(``runs/top_cts_1.rst``). At 264.6 um (70 rows) the spine holds all of the top's cells at about 60%
+before the tree. The side margins keep the 1.5:1 outline and hold no rows, since cells placed there sat up to 1.2 mm
+from the rest of their logic. The core starts at the partitions' outer edges. With the present
+partition (W = 2,002.08 um, H = 1,243.62 um) the side margin is 114.72 um and the top is
+4,263.36 x 2,842.56 um, a ratio of 1.49984 (the margin is rounded to whole sites).
+
+Between the north strip and the spine only the channel and the side margins carry wires, because
+the partitions block every signal layer. Placement does not see that, and it split connected logic
+between the two: 250 nets ran from the strip to the spine, and global routing overflowed by 30,700
+crossings, almost all of them over the north partitions. With placement regions that kept the
+register bank, the command block and the event counters in the strip, the same 250 nets still had
+to pass the channel, which carries about 100 vertical tracks. Now only the test access port stands
+in the strip, and a placement region holds every other cell of the top in the spine. The AXI4-Lite
+and test ports (about 100 nets) then take the channel. The regions guide global placement only and
+are removed once its cells stand legally inside them, so that later buffers may stand anywhere.
 
 The four partitions stand in R0: ``u_eng0`` north-west, ``u_eng1`` north-east, ``u_eng2`` south-west
 and ``u_eng3`` south-east. The channel between the columns is 29.76 um (62 sites), inside the
 specification's 30 um. The spine between
 the rows holds the dispatcher at its west end, the collector's merge stages under each column, the
-output stage at its east end and the BIST controller at its centre. The north strip holds the
-register bank and the test access port.
+output stage at its east end, the BIST controller at its centre, and the register bank and the
+event counters wherever placement puts them. The north strip holds the test access port and the tie
+cells of the partitions' outer port copies.
 
 The R stream pins are Metal3 on the west edge and the detector pins Metal3 on the east edge, both
 centred on the spine, 0.84 um apart. On the north edge the clocks and resets sit at the centre, the

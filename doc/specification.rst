@@ -272,7 +272,7 @@ Unit               Module              Place and job
 Dispatcher         ``top_dispatcher``  West end of the spine. Framing, slot configuration, bank credits
 Collector          ``top_collector``   Merge stage between each vertical pair of engines, output stage
                                        at the east end. Tone order, ``det_last``, backpressure
-Register bank      ``top_regbank``     North strip, register clock. AXI4-Lite slave and registers
+Register bank      ``top_regbank``     Spine, register clock. AXI4-Lite slave and registers
 BIST controller    ``top_bist``        Centre of the spine. March C- on all 16 macros at the core clock
 Test access port   ``top_tap``         North strip. Test mode, scan enable, reset bypass, chain ends
 =================  ==================  ==============================================================
@@ -314,8 +314,9 @@ Floorplan and power
 
 The block is a 1.5:1 rectangle. The four partitions stand in a 2x2 array, all in orientation R0: engine 0
 north-west, 1 north-east, 2 south-west and 3 south-east. The channel between west and east partitions is at
-most 30 um. Between the rows runs the spine, and along the north edge a strip holds the register bank and
-the test access port under their pins. The R stream enters on the west edge at the spine and the detector
+most 30 um. Between the rows runs the spine, which holds all of the top's logic but the test access
+port. The strip along the north edge holds the test access port under its pins, and the AXI4-Lite
+wires reach the register bank in the spine through the channel. The R stream enters on the west edge at the spine and the detector
 stream leaves on the east edge at the spine. AXI4-Lite and test sit on the north edge.
 
 Because all partitions stand in one orientation, the upper row meets the spine with its south edge and the

@@ -39,6 +39,11 @@ set port_driver sg13g2_buf_4
 set channel_buffer sg13g2_buf_2
 set site CoreSite
 
+# Legalization
+# Extra arguments of every detailed_placement after global placement; a level may widen the
+# displacement.
+set legalize_args {}
+
 # Clock tree
 # Liberty's fanout limit of 8 also holds the leaf clusters to 8 sinks. With leaf clusters of 60 um,
 # buffers 100 um apart and sg13g2_buf_4 in the list, clock pins saw 280 ps at the typical corner;

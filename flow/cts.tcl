@@ -33,7 +33,7 @@ set_propagated_clock [all_clocks]
 if {[llength [info procs after_clock_tree]]} {
   after_clock_tree
 }
-detailed_placement
+detailed_placement {*}$legalize_args
 
 # Port budgets on the built tree
 # The SDC is read again so that the port delays count from the tree's mean arrival.
@@ -60,7 +60,7 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -max_utilization $max_utilization
 split_channel_nets $channel_buffer $macro_halo
-detailed_placement
+detailed_placement {*}$legalize_args
 optimize_mirroring
 check_placement -verbose
 

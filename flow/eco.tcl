@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement {*}$legalize_args
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

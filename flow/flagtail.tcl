@@ -25,11 +25,17 @@ set channel_width 29.76
 # The spine holds 6,500 flops and their clock trees. At 151.2 um its rows were 73% full after
 # placement repair, and the clock tree could not be legalized. The side margins keep the 1.5:1
 # outline and hold no rows.
-set spine_height 201.60
-set side_margin 67.68
+set spine_height 264.60
+set side_margin 114.72
 set north_strip_height 60.48
 set north_inset 3.78
 set macro_halo 4.8
+
+# Modules of the north strip, by instance; the rest of the top's cells go to the spine
+# Only the test access port stays under its pins. With the register bank, the counters and the
+# command block in the strip too, 250 nets ran between strip and spine, and the channel, the only
+# way between them, overflowed. Now the AXI4-Lite and test ports take that way instead.
+set strip_modules {u_tap}
 
 # Partition of each array position
 set engine_slots {
@@ -69,8 +75,52 @@ set edge_strap_width 8.0
 
 # Placement
 set place_density 0.55
+
+# Legalization
+# Repair buffers that placement stood over a partition, on the straight line of a long net, move to
+# the nearest rows, which can be 620 um away.
+set legalize_args {-max_displacement {1500 700}}
+
+# Global routing
+# Between the strip and the spine only the 29.76 um channel and the side margins carry wires, so
+# the top keeps more of Metal2 and Metal3 for routing than the partition does.
+set route_adjustment {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 # The partitions fill 95% of the core, so the bound is on the whole core and not on the top's own cells.
 set max_utilization 99
+
+# Placement regions
+# Every cell of no group joins the group of the region it stands in, by its row.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set strip_bottom [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$core yMax]] - $::north_strip_height}]]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    set name [expr {[lindex [$inst getLocation] 1] > $strip_bottom ? "strip" : "spine"}]
+    [$block findGroup $name] addInst $inst
+    incr joined
+  }
+  puts "Cells joined to a region: $joined"
+}
+
+# The regions only guide global placement. Once its buffers have joined them and the cells stand
+# legally inside them, they are removed, so that later buffers may stand anywhere.
+proc after_global_placement {} {
+  join_regions
+  detailed_placement
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  puts "Placement regions removed"
+}
 
 # Clock tree
 # The tree is built without the partitions' internal latency, and one delay chain at the root of
@@ -199,10 +249,13 @@ proc before_clock_tree {} {
     }
   }
   set ::core_clock_roots {}
+  set ::core_clock_root_names {}
   foreach {name loads y} [list spine $spine $spine_y strip $strip $strip_y] {
+    if {![llength $loads]} continue
     insert_buffer -net clk -load_pins $loads -buffer_cell $::core_clock_root \
       -buffer_name clk_${name}_root -net_name clk_$name -location [list $middle_x $y]
     lappend ::core_clock_roots [driver_input [lindex $loads 0]]
+    lappend ::core_clock_root_names clk_$name
     puts "Core clock root in the $name: [llength $loads] sinks"
   }
 }
@@ -314,7 +367,7 @@ proc after_clock_tree {} {
     -buffer_name reg_clk_delay_0 -net_name reg_clk_delay_0 \
     -location [lmap value [[[sta::sta_to_db_pin $first] getInst] getLocation] {ord::dbu_to_microns $value}]
   set roots [concat $::core_clock_roots [list [driver_input $first]]]
-  set names {clk_spine clk_strip reg_clk}
+  set names [concat $::core_clock_root_names reg_clk]
   estimate_parasitics -placement
   lassign [interface_slacks] out_0 in_0
   puts [format "Interface slack before the chain: out %.3f, in %.3f" $out_0 $in_0]

@@ -57,6 +57,36 @@ foreach y0 [list $south_y $north_y] {
   $blockage setSoft
 }
 
+# Regions
+# The strip's modules stay in the north strip and the rest of the top's logic in the spine.
+# Placement otherwise split connected logic between the two, since it does not see that the
+# partitions between them block every signal layer, and 250 nets from the strip to the spine then
+# overflowed the channel at global routing.
+set core_x0 $side_margin
+set core_x1 [expr {$die_width - $side_margin}]
+set strip_y0 [expr {$north_y + $partition_height + $macro_halo}]
+set strip_y1 [expr {$die_height - $north_inset}]
+set spine_y0 [expr {$south_y + $partition_height + $macro_halo}]
+set spine_y1 [expr {$north_y - $macro_halo}]
+# Global placement keeps cells of no group out of both regions, so every cell joins one: the
+# strip's modules the strip, and all others the spine.
+foreach {name y0 y1} [list strip $strip_y0 $strip_y1 spine $spine_y0 $spine_y1] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $core_x1] [ord::microns_to_dbu $y1]
+  set group($name) [odb::dbGroup_create $region $name]
+}
+set members(strip) 0
+set members(spine) 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set name [expr {[lsearch -exact $strip_modules [lindex [split [$inst getName] /] 0]] >= 0 ? "strip" : "spine"}]
+  $group($name) addInst $inst
+  incr members($name)
+}
+puts "Regions: $members(strip) cells in the strip, $members(spine) in the spine"
+
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }

@@ -36,3 +36,8 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 # Their supply pins are vertical TopMetal1 straps, joined here wherever a TopMetal2 strap crosses.
 define_pdn_grid -name engines -macro -cells lll_engine -grid_over_boundary
 add_pdn_connect -grid engines -layers {TopMetal1 TopMetal2}
+
+# Tie cells
+# They are made after the floorplan's regions, beside their loads. Global placement keeps cells of
+# no group out of every region, so they join the group of the region they stand in.
+join_regions

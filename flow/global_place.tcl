@@ -9,6 +9,9 @@ read_constraints $flow_sdc
 set_dont_use $dont_use
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+if {[llength [info procs after_global_placement]]} {
+  after_global_placement
+}
 detailed_placement
 check_placement
 

@@ -162,19 +162,3 @@ proc split_channel_nets {buffer_cell halo} {
   return $inserted
 }
 
-# Antenna repair on a routed layout: diodes where the routed wires break the ratio, then detailed
-# routing again, for at most the given number of rounds. Global routing's repair misses nets that
-# detailed routing later lays out differently (35 nets on the partition after three rounds there).
-proc repair_routed_antennas {diode_cell rounds drc_report} {
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set violations [check_antennas]
-    puts "Antenna round $round: $violations nets"
-    if {!$violations} {
-      return
-    }
-    remove_fillers
-    repair_antennas $diode_cell -ratio_margin 10
-    check_placement -verbose
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  }
-}

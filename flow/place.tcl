@@ -14,7 +14,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout -separation 5.0 [lindex [get_lib_pins */[join $tie_low /]] 0]
 repair_tie_fanout -separation 5.0 [lindex [get_lib_pins */[join $tie_high /]] 0]
 split_channel_nets $channel_buffer $macro_halo
-detailed_placement
+detailed_placement {*}$legalize_args
 estimate_parasitics -placement
 
 # Timing repair
@@ -29,7 +29,7 @@ if {[remove_rebuffer_chains]} {
   repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -max_utilization $max_utilization
 }
 split_channel_nets $channel_buffer $macro_halo
-detailed_placement
+detailed_placement {*}$legalize_args
 optimize_mirroring
 check_placement -verbose
 

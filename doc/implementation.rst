@@ -207,6 +207,17 @@ top the ``test_mode`` port, and in a partition the output of the OR of ``north_t
 anything but one OR gate. In scan test every gate is then open. A register set is gated only when it
 has four flops or more.
 
+The top builds its trees in ``before_clock_tree`` and ``after_clock_tree`` of ``flow/flagtail.tcl``.
+Every clock gate with more than 32 sinks is copied once for each group of nearby sinks, since
+placement spreads a merge-buffer entry's 131 flops along the spine by bit. The top's own sinks of
+``clk`` hang on a root buffer of their own, and the tree builder runs without the partitions'
+internal latency. Each partition's clock pin then gets a chain of buffers 300 um apart from the
+tree's root in the middle of the channel, which put the four pins within 10 ps of each other (1.348
+to 1.357 ns at the slow corner, estimated wires). Last, a delay chain in front of the top's roots
+and of ``reg_clk``'s tree takes half the difference between the setup slack into and out of the
+partitions: four stages are measured, and the rest follow (15 stages of 94 ps in
+``runs/top_cts_2.rst``).
+
 Constraints
 -----------
 
@@ -310,6 +321,7 @@ place         ``flow/place.tcl``           ``place.odb``                        
 clock tree    ``flow/cts.tcl``             ``cts.odb``                          ``<level>-cts``
 route         ``flow/route.tcl``           ``global_route.odb``,                ``<level>-route``
                                            ``route.odb``
+ECO           ``flow/eco.tcl``             ``eco.odb``                          ``<level>-eco``
 finish        ``flow/finish.tcl``          ``final.odb``, ``.def``, ``.v``,     ``<level>-finish``
                                            ``.spef``
 GDS           ``flow/stream.py``           ``final.gds``                        ``<level>-finish``
@@ -356,11 +368,23 @@ The tree builder does not take the SDC's 200 ps clock-path limit into account.
 
 The route stage routes globally with capacity held back on each layer (65% on Metal2, which carries
 the pin access, 50% on Metal3 and 15% above), reports timing on global-route parasitics, repairs
-antennas with diodes and jumpers in up to three rounds (``repair_antennas``, each round rerouting what
-it touched), fills the rows and routes in detail; ``check_antennas`` reports what is left. It does not
-repair on global-route parasitics yet: with the earlier column's overflow, ``repair_design`` alone ran
+antennas with diodes and jumpers in up to five rounds with a 30% margin (``repair_antennas``, each
+round rerouting what it touched), fills the rows and routes in detail; ``check_antennas`` reports what
+is left (28 nets on route-6, 35 on route-5 with a 10% margin). It does not
+repair on global-route parasitics: with the earlier column's overflow, ``repair_design`` alone ran
 for over ten minutes on the partition without finishing. In route-5 the antenna rounds took a few
 minutes and left 6 violations (35 nets at sign-off).
+
+The ECO stage then repairs on the routed layout. It extracts it, places diodes where the routed
+wiring breaks the antenna ratio, repairs slew and capacitance, setup with a 20 ps margin and hold
+with 50 ps on the extracted parasitics (one extraction serves both corners), and legalizes only new
+and resized cells. It then routes every signal net again from the updated global routes: routing
+only the changed nets stopped on DRT-1010 at SRAM and port pins, and with those nets unrouted too the
+router's first pass met 175,000 violations (``runs/route_6.rst``). On route-6 it took setup from -2.04
+to -0.66 ns and hold from -0.24 to 0.00 ns, but the new routing left 40 nets over the antenna ratio
+and 22 clock pins over 150 ps. It writes its database before the final extraction, which drops the
+router's patches.
+
 Overflow that global routing cannot remove is left to the detailed router, and the congestion
 report (``route_congestion.rpt``) lists every cell that overflowed, so that every level reaches a GDS
 and sign-off counts what is left. The finish stage writes the final database,

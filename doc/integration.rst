@@ -18,16 +18,16 @@ cycles for ``rst_n`` and 8 register cycles for ``reg_rst_n``.
 Pins and timing budgets
 -----------------------
 
-=====================  ===========  ================================================================
-Interface              Edge         Budget against the clock at the block pin
-=====================  ===========  ================================================================
-R stream (``rin_*``)   West         3.4 ns in and out, core clock
-Detector (``det_*``)   East         3.0 ns in and out, core clock
-AXI4-Lite              North        7.5 ns in and out, register clock
-Test ports             North        set by the test team; ``test_mode`` and ``scan_en`` are static
-                                    in functional operation
+=====================  =============  ================================================================
+Interface              Edge           Budget against the clock at the block pin
+=====================  =============  ================================================================
+R stream (``rin_*``)   West           3.4 ns in and out, core clock
+Detector (``det_*``)   East           3.0 ns in and out, core clock
+AXI4-Lite              North          7.5 ns in and out, register clock
+Test ports             North          set by the test team; ``test_mode`` and ``scan_en`` are static
+                                      in functional operation
 Clocks and resets      North centre
-=====================  ===========  ================================================================
+=====================  =============  ================================================================
 
 Power
 -----

@@ -183,15 +183,15 @@ Test vectors
 The reference model writes the test vectors into ``tests/cases/`` as text files for ``$readmemh``. Each line is
 one tone of 16 words of 64 bits, written as hexadecimal numbers separated by spaces:
 
-======  ===============================================================================
-Word    Contents
-======  ===============================================================================
-0       [7:0] swap cap, [15:8] ``D``, [17:16] expected status, [25:20] swaps made
-1 - 4   input R words 0 to 3
-5 - 8   expected output R words 0 to 3
-9 - 12  expected T words 0 to 3
-13 - 15 0
-======  ===============================================================================
+=======  ===============================================================================
+Word     Contents
+=======  ===============================================================================
+0        [7:0] swap cap, [15:8] ``D``, [17:16] expected status, [25:20] swaps made
+1 - 4    input R words 0 to 3
+5 - 8    expected output R words 0 to 3
+9 - 12   expected T words 0 to 3
+13 - 15  0
+=======  ===============================================================================
 
 All tones of one file use the same ``D`` and cap. Files are named after their content (``rayleigh.hex``,
 ``zero_column.hex``, ``cap0.hex``, ``cap1.hex``, ``format_limit.hex``, ``virus.hex`` and so on); the list with

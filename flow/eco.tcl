@@ -87,8 +87,9 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $build_dir/eco_antenna.rpt
 
+# Written before extraction, which drops the router's patches
+write_db $build_dir/eco.odb
+
 # Timing after the repair
 read_extracted_parasitics $build_dir/eco.spef
 report_eco_timing $build_dir/eco_after.rpt
-
-write_db $build_dir/eco.odb

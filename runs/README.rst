@@ -251,3 +251,47 @@ column.
      - not run
      - 586,000 (top cells)
      - 58% of the rows with the margins
+   * - `top-7 <top_cts_2.rst>`_
+     - 3134330 (scratch, route-5 abstract)
+     - flagtail
+     - clock tree on a 201.6 um spine, with gate copies, partition clock chains and a root delay chain
+     - -2.36 (one scan path into reg_clk); -0.29 on clk
+     - -15.01
+     - +0.04
+     - not routed
+     - not run
+     - not kept
+     - not kept
+   * - `top-8 <top_route_1.rst>`_
+     - 3134330 (scratch, route-5 abstract)
+     - flagtail
+     - global routing of top-7
+     - not judged
+     - not judged
+     - not judged
+     - 30,694
+     - not run
+     - not kept
+     - not kept
+   * - `place-10, cts-6 <route_6.rst>`_
+     - 3134330 (RTL 40d7b66)
+     - lll_engine
+     - placement; clock tree with setup and hold repair
+     - -1.23; -0.51
+     - -8.49; -2.45
+     - +0.04 (cts-6)
+     - not routed
+     - not run
+     - 1,368,600 (with SRAMs, cts-6)
+     - 50%; 55%
+   * - `route-6, eco-1 <route_6.rst>`_
+     - 3134330 (RTL 40d7b66)
+     - lll_engine
+     - routed; ECO on the extracted layout, routed again; GDS, abstract; whole sign-off run
+     - -2.04 before the ECO, -0.66 after (flow's extraction)
+     - -24.19, -6.10
+     - -0.24, 0.00
+     - 0
+     - 0 (router); 40 antenna nets
+     - not kept
+     - 55%

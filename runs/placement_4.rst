@@ -17,15 +17,15 @@ pairs, that is ripple carries, although Yosys writes its adders as Brent-Kung tr
 
 The fixes, in the order tried (unplaced slack from a quick STA of the synthesized netlist):
 
-==========================================================  ==============  ==========  ========
-Synthesis                                                   Worst path      Unplaced    Cells
-==========================================================  ==============  ==========  ========
-area script (place-3)                                       lane 3 stage 1  (-1.07 placed)  60,436
-``abc -D 7000``                                             held norm       -1.24       44,993
-``abc -D 4500``                                             held norm       -0.34       44,993
-``maccmap`` (carry-save multipliers), ``abc -D 4500``       rsqrt square    -0.01       45,503
-``maccmap``, Kogge-Stone adders, ``abc -D 4500``            held norm       +0.19       45,913
-==========================================================  ==============  ==========  ========
+==========================================================  ==============  ==============  ========
+Synthesis                                                   Worst path      Unplaced        Cells
+==========================================================  ==============  ==============  ========
+area script (place-3)                                       lane 3 stage 1  -1.07 (placed)  60,436
+``abc -D 7000``                                             held norm       -1.24           44,993
+``abc -D 4500``                                             held norm       -0.34           44,993
+``maccmap`` (carry-save multipliers), ``abc -D 4500``       rsqrt square    -0.01           45,503
+``maccmap``, Kogge-Stone adders, ``abc -D 4500``            held norm       +0.19           45,913
+==========================================================  ==============  ==============  ========
 
 A Booth encoding (``synth -booth``) was tried as well and made the reciprocal square root 1.66 ns
 slower. Targets of 1.0, 2.0 and 3.5 ns gave the same netlist as 4.5 ns. In the RTL the norm sums were

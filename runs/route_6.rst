@@ -1,0 +1,110 @@
+Partition with the ECO stage, and its second sign-off run
+=========================================================
+
+Flow of 3134330 (RTL of 40d7b66, synthesized without state re-encoding), ``make THREADS=8
+lll_engine-route``, then the ECO, finish, GDS and abstract stages run one by one with the same
+commands as the Makefile's (ECO on 10 threads), then ``signoff run signoff/lll_engine.toml -j 8
+--record``. The later commits change the partition's stages only by hooks that the partition does
+not use and by the removal of an unused procedure. Figures are the flow's own unless a line says
+sign-off.
+
+Placement and clock tree (place-10, cts-6)
+------------------------------------------
+
+Synthesis gave 47,296 cells. Placement came out at -1.23 ns (TNS -8.49 ns), on the multiplier of lane
+0 (``b_in`` into ``high_term``), with 41 channel-split buffers and 80 chained rebuffer cells removed.
+After the tree, the first setup repair reached -0.52 ns; 454 chained rebuffer cells were then removed,
+followed by the electrical repair of 38aafb1 (four buffers, where cts-5 had left nets of 380 fF), and
+1,121 hold buffers went in. The stage ended at -0.51 ns (TNS -2.45 ns) and hold +0.04 ns on placement
+parasitics, 55% of the core.
+
+Routing (route-6)
+-----------------
+
+==================================  ====================================================
+Step                                Result
+==================================  ====================================================
+Global routing                      no overflow on any layer
+Timing on global-route parasitics   -1.20 ns, TNS -107.6 ns; hold -0.33 ns
+Antenna repair, margin 30%          293 violations, then 76, then 5, then 0: 328 diodes
+                                    and 128 jumpers
+Detailed routing                    20,937 violations after the first pass, 4,553,
+                                    3,909, 42, 2, 2, then 0; 32 minutes on 8 threads
+``check_antennas`` after routing    28 nets
+==================================  ====================================================
+
+ECO stage (eco-1)
+-----------------
+
+The ECO reads the routed layout, extracts it, places diodes where the routed wiring breaks the antenna
+ratio, repairs slew and capacitance, setup and then hold on the extracted parasitics, legalizes only
+new and resized cells, and routes every signal net again from the updated global routes.
+
+Routing only the changed nets did not work. With the router's own wiring read back from the database,
+detailed routing stopped with DRT-1010 ("unsupported non-orthogonal wire") on 29 nets, all of them on
+SRAM or port pins. With those nets unrouted as well, its first pass met 175,000 violations, against
+about 20,000 when routing from scratch, and was stopped. Every signal net is therefore routed again.
+
+===========================  ===================  ===================
+Figure                       route-6 (extracted)  after the ECO
+===========================  ===================  ===================
+Setup WNS / TNS (ns)         -2.04 / -24.19       -0.66 / -6.10
+Hold WNS / TNS (ns)          -0.24 / -26.71       0.00 / 0.00
+Antenna nets                 28                   40
+Detailed routing             0 violations         0 violations
+===========================  ===================  ===================
+
+The ECO found 28 nets over the antenna ratio and added 52 diodes, 19 buffers and 5 resized cells for
+slew and capacitance (36 nets), 160 cells sized up for setup, and 511 hold buffers. Detailed routing took 23 minutes on 10 threads. Two nets of the sequencer (``_19441_``, 4.67
+ns of slew at the slow corner) and one of ``rot_value[153]`` (0.33 pF) were not repaired. The new
+routing breaks the antenna ratio on 40 nets, more than before the ECO, since the diodes were placed
+for the old routing.
+
+A trap met on the way: OpenROAD reads a stage's script while it runs it, so editing the script of a
+running stage broke the first ECO run at its last line, and the stage was run again.
+
+Sign-off run on eco-1
+---------------------
+
+``signoff run signoff/lll_engine.toml -j 8 --record`` on route-6 with eco-1, stopped during its DRC
+decks after 28 minutes, once the routing check had shown the missing patches. It therefore left no
+``report.json`` and no line in ``runs/signoff.csv``; the verdicts below are from its console output.
+
+============  =======  ==================================================================================
+Check         Result   Figures and cause
+============  =======  ==================================================================================
+lock, design  pass
+size          pass     47,296 cells at synthesis
+bench         pass     15 items (the top's bench, the partition tested where it stands)
+gatesim       pass     24 of 24 runs on the synthesized and final netlists, random starts and all ones
+coverage      pass
+structure     pass
+crossings     pass     5 items, the ``rst_n`` reset crossing among them
+equiv         pass
+rtl           pass     every register proved equal to the RTL (1,373 differed on route-5, from
+                       re-encoded state machines)
+placement     pass
+grid, macros  pass
+parasitics    pass
+corners       pass
+sdc           pass
+exceptions    pass
+constrained   pass
+power         pass
+ir            pass     ideal supplies on the 81 TopMetal1 pin shapes of each rail
+lvs           pass
+slack         fail     setup -0.744 ns in func and mbist at the slow corner, lane 0's multiplier
+                       (``b_in[9]`` to ``high_term[30]``), 141 of 11,306 endpoints, TNS -22.49 ns;
+                       every hold item passes
+electrical    fail     slew: 5 pins, worst ``u_core/u_sequencer/_36851_/A1`` 5.207 ns (limit 2.507);
+                       capacitance: 14 pins, worst ``place19987/X`` 681.6 fF (limit 600)
+clocks        fail     clock-pin slew at the typical corner: 22 of 5,316 pins over 150 ps, worst
+                       290.98 ps at ``u_core/u_sequencer/r_wr_data[14]``
+antenna       fail     40 nets, worst ratio 791.6 on ``north_ld_data[42]`` (Metal4)
+routing       fail     9,567 minimum-area violations on Metal2 to Metal4 and 7 Metal2 spacing
+                       violations: the ECO wrote its database after extraction, which drops the
+                       router's patches
+drc           not run  stopped
+============  =======  ==================================================================================
+
+The ECO stage writes its database before the extraction since the commit after 50c6f46.

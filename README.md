@@ -7,27 +7,30 @@ reduced R and the unimodular T (8-bit components) to the detector on a 128-bit s
 SG13G2 for 133 MHz as a top level (`flagtail`) with four copies of one hardened engine partition
 (`lll_engine`), each holding four 256x64 SRAMs. Configuration and memory BIST go over AXI4-Lite.
 
-![flagtail after placement: four engine partitions around the spine, register strip on the north edge](doc/images/flagtail_placed.png)
+![flagtail after placement (scratch run of the flow of 50c6f46 on the partition abstract of route-5): four engine partitions, the top's logic in the spine between them, the test access port in the north strip](doc/images/flagtail_placed.png)
 
 ![lll_engine partition after placement (place-8): the SRAM column on the west edge, as high as the core, with cell bands along the macros](doc/images/lll_engine_placed.png)
 
-The design is **not signed off**. The partition has been taken from its RTL to a routed GDS and through
-its first whole `signoff run` (SIGNOFF FAIL, every miss listed below and in `signoff/pending`). The top has
-been placed, but its clock tree does not yet fit the spine (`runs/top_cts_1.rst`), so it has no routed
-layout and no sign-off run.
+The design is **not signed off**. The partition has been taken from its RTL to a routed GDS twice; the
+second layout (route-6 with its ECO stage) passes sign-off's hold, RTL comparison, gate-level
+simulation and crossings checks, and still misses setup by 0.74 ns (every miss is listed below and in
+`signoff/pending`). The top's clock tree now fits, but the top has no routed layout: global routing
+overflows between the north strip and the spine (`runs/top_route_1.rst`), so it has no GDS and no
+sign-off run.
 
 ## Targets and measured results
 
 Figures are at the slow corner (slow_1p08V_125C) with 5% OCV and 225 ps setup uncertainty, and each
-row names its run and commit. Function figures come from the testbench on the RTL of c5a30f9; the
-partition's layout and sign-off figures from the flow of a742b89 (runs place-9, cts-5, route-5). The
-runs are listed in `runs/README.rst`.
+row names its run and commit. Function figures come from the testbench on the RTL of 40d7b66 (CI run
+of 50c6f46). The partition's layout comes from the flow of 3134330 with the ECO stage of 50c6f46
+(runs place-10, cts-6, route-6, eco-1), and its sign-off figures from `signoff run
+signoff/lll_engine.toml` on that layout. The runs are listed in `runs/README.rst`.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, partition, placement | 7.518 ns (133 MHz), within 5% | WNS -0.30 ns, TNS -1.22 ns (place-8, c5a30f9, 40 um bands); -0.82 ns with the 70 um bands of the routed run (place-9) | runs/placement_7.rst, runs/route_5.rst | met on place-8, missed on place-9 |
-| Core clock, partition, sign-off | setup and hold not negative | setup -2.62 ns (594 endpoints, TNS -189 ns), from nets left unbuffered when chained rebuffer cells were removed (fixed in 38aafb1, not yet run); hold -0.15 ns on scan-input ports (105 endpoints at the fast corner) | route-5, `signoff run signoff/lll_engine.toml` | missed, listed |
-| Core clock, top | 7.518 ns | WNS -0.34 ns at placement on the partition abstract of place-3 (c087ec1); clock tree not through | runs/placement_3.rst, runs/top_cts_1.rst | open |
+| Core clock, partition, placement | 7.518 ns (133 MHz), within 5% | WNS -1.23 ns, TNS -8.49 ns (place-10; lane 0's multiplier); -0.30 ns on place-8 | runs/route_6.rst, runs/placement_7.rst | missed on place-10 |
+| Core clock, partition, sign-off | setup and hold not negative | setup -0.74 ns in func and mbist (141 endpoints, TNS -22.5 ns), the multiplier of lane 0 from `b_in` to `high_term`; hold met in every mode and corner | route-6 with eco-1, `signoff run signoff/lll_engine.toml` | setup missed, listed |
+| Core clock, top | 7.518 ns | after the clock tree on a 201.6 um spine: -0.29 ns on clk (`det_ready` into the output skid), -2.37 ns on one scan path into reg_clk; not routed | runs/top_cts_2.rst | open |
 | Register clock | 15.036 ns, edge-aligned | more than +3.7 ns at the top's placement (ab9a49d) | runs/placement_2.rst | met at placement |
 | Throughput | one tone every 44 cycles | 41.9 cycles a tone after tone 256 | `signoff run signoff/flagtail.toml --only bench`, figure bench_cycles_per_tone | met |
 | 1,200-tone slot | within 66,500 cycles | 54,070 cycles | same run, figure bench_slot_cycles | met |
@@ -35,20 +38,20 @@ runs are listed in `runs/README.rst`.
 | Swap-rotate loop | at most 30 cycles | 27 at 4 lanes, 29 at 3 | `tests/engine/run_core.sh -l 4`, `-l 3` | met |
 | Engine budget | 168 cycles a tone at 4 lanes, 210 at 3 | 169.9 and 183.3 on one engine alone; 167.6 (41.9 x 4) with four engines in the testbench | `tests/engine/run_core.sh` on `rayleigh.hex`; bench | 4 lanes alone missed by 1.9 cycles, met in the block |
 | Bit-exact against the reference model | every tone | every vector file at 4 and 3 lanes, all 12 testbench runs pass (RTL) | `tests/engine/run_core.sh`, bench check | met on the RTL |
-| Gate-level simulation | bench passes on the netlists | every run stops at 4 ns on a top-level RTL assertion of the register bank, from random starts, before the reset has reached it | partition sign-off run, gatesim | missed, listed |
-| Netlist against RTL | proved equal | final netlist equal to the synthesized one (equiv passes); 1,373 of 5,370 registers' next states differ from the RTL in sign-off's comparison, not yet examined | partition sign-off run, equiv and rtl | missed, listed |
+| Gate-level simulation | bench passes on the netlists | 24 of 24 runs pass on the partition's synthesized and final netlists, from random starts and from all ones | partition sign-off run, gatesim | met at the partition |
+| Netlist against RTL | proved equal | partition: final netlist equal to the synthesized one (equiv) and to the RTL register by register (rtl), after synthesis stopped re-encoding state machines | partition sign-off run, equiv and rtl | met at the partition |
 | Coverage | 90% of lines and branches | 99.3% and 97.7% (top), 99.5% and 97.6% (partition) | `signoff run --only coverage` | met |
-| Mutants, top | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | `signoff run signoff/flagtail.toml --only bench,mutants` | general draw missed by one, listed |
-| Mutants, partition | 26 of 30, 14 of 20 in control | 21 of 30, 13 of 20 | `signoff run signoff/lll_engine.toml --only bench,mutants` | both draws missed, listed |
-| Partition size | 17,000 cells planned, size check 51,000 | 47,059 cells in the synthesized netlist (c5a30f9) | sign-off size check | size check met, 2.8 times the plan |
-| Top size | 11,000 cells planned, size check 33,000 | 15,180 cells in the synthesized netlist | synthesis of 885cb86 | size check met |
-| Partition utilization | 52% | 50% at placement, 56% after the clock tree (cts-5) | runs/route_5.rst | missed after the tree |
+| Mutants, top | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | CI run of 50c6f46 | general draw missed by one, listed |
+| Mutants, partition | 26 of 30, 14 of 20 in control | 22 of 30, 13 of 20 | CI run of 50c6f46 | both draws missed, listed |
+| Partition size | 17,000 cells planned, size check 51,000 | 47,296 cells in the synthesized netlist (40d7b66) | sign-off size check | size check met, 2.8 times the plan |
+| Top size | 11,000 cells planned, size check 33,000 | 15,157 cells in the synthesized netlist | synthesis of 50c6f46 | size check met |
+| Partition utilization | 52% | 50% at placement, 55% after the clock tree (cts-6) | runs/route_6.rst | missed after the tree |
 | Channel between partitions | at most 30 um | 29.76 um | `scripts/check_floorplan.tcl` | met |
-| Block outline | 1.5:1 | 4,094.40 x 2,729.16 um (1.500:1) | floorplan | met |
-| Clock insertion and skew, partition | 5.1 ns, 0.7 ns | slow 3.03 to 3.98 ns, skew 0.96 ns; typical 1.89 to 2.55 ns, 0.66 ns; fast 1.25 to 1.76 ns, 0.52 ns (mode func, sign-off's parasitics of route-5) | `scripts/clock_tree.tcl` | skew missed at the slow corner |
-| Clock-pin slew | 150 ps at the typical corner | 94 ps (typical), 130 ps (slow) | same; sign-off's clocks check passes | met |
-| Routing, partition | no global-route overflow, no DRC | no overflow, 0 violations after detailed routing; sign-off routing and LVS pass; 35 nets over the antenna ratio; sign-off DRC 0 violations (density not checked) | route-5 and its sign-off run | antennas missed |
-| Static IR drop, partition | 2% per rail at 1.25 x virus power | sign-off's ir check passes (ideal supplies on the 81 TopMetal1 pin shapes of each rail), worst drop 1.0 mV on VDD (0.08%) and 1.3 mV on VSS (0.11%) | route-5 sign-off run | met at the partition |
+| Block outline | 1.5:1 | 4,263.36 x 2,842.56 um (1.49984:1, spine 264.6 um) | floorplan of 50c6f46 | met |
+| Clock insertion and skew, partition | 5.1 ns, 0.7 ns | typical 1.52 to 1.95 ns, skew 0.43 ns (mode func, sign-off's parasitics of route-6 with eco-1) | `scripts/clock_tree.tcl` | met at the typical corner; slow and fast not measured on this layout |
+| Clock-pin slew | 150 ps at the typical corner | 22 of 5,316 pins over, worst 291 ps, after the ECO routed every net again (94 ps on route-5) | partition sign-off run, clocks | missed, listed |
+| Routing, partition | no global-route overflow, no DRC | no overflow, 0 violations after detailed routing and after the ECO's routing; LVS passes; 40 nets over the antenna ratio | route-6, eco-1 and the sign-off run | antennas missed |
+| Static IR drop, partition | 2% per rail at 1.25 x virus power | sign-off's ir check passes on route-6 with eco-1 (ideal supplies on the 81 TopMetal1 pin shapes of each rail); 1.0 mV (0.08%) and 1.3 mV (0.11%) on route-5 | sign-off runs | met at the partition |
 | Static IR drop, top and stacked | 2% per rail, top fed at its taps | not run (no routed top) | | open |
 | Format-limit exits on Rayleigh channels | listed deviation | 1 in 100,000 tones | `python3 -m model.stats --tones 100000` | recorded |
 
@@ -59,33 +62,31 @@ bit-exact reference model with its vectors, the full-size RTL of both levels, th
 top-level testbench (12 runs, all pass), coverage, the own function checks (four-state reset,
 crossing-register resets, virus activity, three-lane throughput; `doc/own_checks.rst`), constraints
 for the three modes of both levels, scan stitching with its own shift simulation (`doc/dft.rst`), the
-own measurement scripts (`doc/measurements.rst`), the flow stages from synthesis to GDS with the
-partition's abstract taken from its routed layout, the partition's floorplan (a full-height SRAM
-column that routes with no overflow), its clock tree's pin slew, and CI.
+own measurement scripts (`doc/measurements.rst`), the flow stages from synthesis to GDS with an ECO
+stage after routing and the partition's abstract taken from its routed layout, the partition's
+floorplan, its hold timing, gate-level simulation and RTL comparison at sign-off, the top's clock
+tree (gate copies by location, a repeater chain to each partition's clock pin, a measured delay
+chain at the root), and CI.
 
 Open:
 
-- Partition sign-off (route-5, SIGNOFF FAIL): setup -2.62 ns and electrical misses (75 slew and 16
-  capacitance pins at the slow corner), from nets that lost their buffers with the chained rebuffer
-  cells; hold -0.15 ns at the scan-input ports; clock skew 0.96 ns at the slow corner, partly from
-  channel buffers that placement put into clock nets; 35 nets over the antenna ratio; gate-level
-  simulation stopped by a top-level assertion before reset; 1,373 registers that sign-off's RTL
-  comparison finds different; the reset crossing of `rst_n`, now listed in the configuration but not
-  yet run. Flow fixes for the first two causes are in 38aafb1 and not yet run; a hold ECO on the
-  routed database is not written.
-- Partition timing at placement: -0.82 ns on place-9 (`recip_request` into the first stage of
-  `eng_rsqrt`), against -0.30 ns on place-8.
-- The top's clock tree: the spine is over-full (24,700 cells after placement repair, 70% of their area
-  in 6,455 flops, 6,471 tie cells), and legalization after the tree fails or moves the tree far from its
-  sinks (`runs/top_cts_1.rst`). The top's routing, GDS, sign-off run, its TopMetal2 north-south straps
-  over the partitions (review finding 9), IR drop at its taps, the stacked drop and flat timing follow
-  from it.
-- Partition utilization 56% after the clock tree, against 52%.
-- Mutation draws: partition 21 of 30 and 13 of 20, top 25 of 30 (listed in `signoff/pending`); one
-  partition survivor, a carry term of the lane norm's adder, wants a test, and the top's new survivor
-  is not yet examined (`doc/verification.rst`).
-- RTL freeze is not declared: the gate-level assertion and the sign-off RTL comparison may still call
-  for RTL changes.
+- Partition sign-off (route-6 with eco-1): setup -0.74 ns on lane 0's multiplier; 5 slew and 14
+  capacitance pins over their limits; 22 clock pins over 150 ps at the typical corner, since the ECO
+  routes every net again; 40 nets over the antenna ratio, since the ECO's diodes were placed for the
+  routing that it replaced; sign-off's routing check found 9,567 minimum-area and 7 spacing
+  violations on that layout, because the ECO wrote its database after extraction, which drops the
+  router's patches. The ECO stage is fixed, and its layout with the patches has not yet been through
+  sign-off. The DRC check was not completed on the first layout (`runs/route_6.rst`).
+- Partition timing at placement: -1.23 ns on place-10, against -0.30 ns on place-8.
+- The top: its clock tree is legal with all of its logic in the spine, but global routing overflows,
+  since the partitions block every signal layer and only the 29.76 um channel joins the north strip to
+  the spine (`runs/top_route_1.rst`). The top's routing, GDS, sign-off run, its TopMetal2 north-south
+  straps over the partitions (review finding 9), IR drop at its taps, the stacked drop and flat timing
+  follow from it.
+- Partition utilization 55% after the clock tree, against 52%.
+- Mutation draws: partition 22 of 30 and 13 of 20, top 25 of 30 (listed in `signoff/pending`); the
+  survivors are answered in `doc/verification.rst`.
+- RTL freeze is not declared.
 - The engine alone averages 169.9 cycles a tone at four lanes against 168; in the block the four
   engines reach 41.9 cycles a tone, which the testbench holds to 42.
 

@@ -288,10 +288,21 @@ column.
      - 3134330 (RTL 40d7b66)
      - lll_engine
      - routed; ECO on the extracted layout, routed again; GDS, abstract; whole sign-off run
-     - -2.04 before the ECO, -0.66 after (flow's extraction)
-     - -24.19, -6.10
-     - -0.24, 0.00
+     - -2.04 before the ECO, -0.66 after (flow's extraction); -0.744 (sign-off)
+     - -24.19, -6.10; -22.49 (sign-off)
+     - -0.24, 0.00; +0.048 (sign-off)
      - 0
-     - 0 (router); 40 antenna nets
+     - 0 (router and sign-off DRC); 40 antenna nets
      - not kept
      - 55%
+   * - `top-9 <top_route_1.rst>`_
+     - 50c6f46 (scratch, route-5 abstract)
+     - flagtail
+     - placement, clock tree and global routing with all of the top's logic in a 264.6 um spine
+     - -2.73 (placement); -3.20 (clock tree)
+     - -465 (clock tree)
+     - met (clock tree)
+     - 527,814
+     - not run
+     - not kept
+     - not kept

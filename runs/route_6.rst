@@ -108,3 +108,18 @@ drc           not run  stopped
 ============  =======  ==================================================================================
 
 The ECO stage writes its database before the extraction since the commit after 50c6f46.
+
+Sign-off run on eco-1 with the router's patches
+-----------------------------------------------
+
+The ECO stage of 40c6e25 was run again on route-6 (same repair, same 0 routing violations, setup
+-0.66 ns and hold 0.00 ns in the flow's extraction, 40 antenna nets), this time writing its database
+before the extraction, then the finish and GDS stages, then ``signoff run signoff/lll_engine.toml -j 12
+--record``. Every check gave the verdict of the run above, except that routing now passes (6 of 6
+items). Slack, electrical, clocks, antenna and mutants are open, each on its row of
+``signoff/pending``.
+
+The DRC decks passed (3 of 3 items, 57 minutes; density was not checked). The verdict was SIGNOFF
+OPEN: 23 checks passed, and mutants, antenna, slack, clocks and electrical are open. The run took 58
+minutes on 12 threads, and its figures are in ``runs/signoff.csv`` (power 108.8 mW on the virus run,
+setup slack -0.744 ns, hold slack +0.048 ns).

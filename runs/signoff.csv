@@ -7,16 +7,16 @@ lll_engine,bench_virus_det_fraction,1
 lll_engine,bench_virus_from_ns,15851.7
 lll_engine,bench_virus_rin_fraction,1
 lll_engine,bench_virus_to_ns,77431.6
-lll_engine,cell_area_um2,1.01353e+06
+lll_engine,cell_area_um2,1.00717e+06
 lll_engine,core_area_um2,2.46876e+06
 lll_engine,die_area_um2,2.48983e+06
-lll_engine,excepted_endpoints,2184
+lll_engine,excepted_endpoints,2192
 lll_engine,exceptions,10
-lll_engine,hold_slack_ns,-0.15063
+lll_engine,hold_slack_ns,0.047625
 lll_engine,max_delays_ns,5
 lll_engine,period_ns,7.518
-lll_engine,power_mw,113.174
-lll_engine,setup_slack_ns,-2.61743
-lll_engine,synth_cells,47055
-lll_engine,timed_endpoints,38097
-lll_engine,wire_length_um,4.35387e+06
+lll_engine,power_mw,108.839
+lll_engine,setup_slack_ns,-0.744042
+lll_engine,synth_cells,47292
+lll_engine,timed_endpoints,38013
+lll_engine,wire_length_um,4.4217e+06

@@ -38,10 +38,24 @@ channel. The strip now keeps only the test access port, the spine is 264.6 um, a
 global placement only. Placement repair on that floorplan buffered the long port nets along their
 straight lines over the north partitions, and legalization had to move those buffers up to 700 um
 (``legalize_args``). Timing repair then started from -9.57 ns (``rin_ready`` in the dispatcher, 1,159
-endpoints).
+endpoints) and ended at -2.73 ns; after the clock tree (17 delay stages) setup was -3.20 ns (TNS -465
+ns) and hold was met. Global routing of that placement (flow of 50c6f46 with an empty strip group
+skipped) was far worse than the first::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          380592        597178          156.91%             2 /  9 / 373051
+    Metal3          463828        441734           95.24%             9 /  2 / 103252
+    Metal4          457558        222654           48.66%             3 /  8 / 44016
+    Metal5          573595        256479           44.71%             6 /  1 / 7495
+
+The wire demand more than doubled (1.52 million against 0.66 million), so packing all of the top into
+the spine, with the repair buffers that legalization moved hundreds of microns, is not the answer
+either. The congestion map of this run was not examined.
 
 Open
 ----
 
-The top has no routed layout. The next steps are buffers for the port nets placed along their real
-route down the channel, before timing repair, and global routing of that placement.
+The top has no routed layout. Candidates for the next run: the register bank and counters back in
+the strip with their crossings counted and kept under the channel's capacity (about 100 tracks), the
+long port nets buffered along their real route down the channel before timing repair, and the
+congestion map of each attempt read before the next.

@@ -12,9 +12,9 @@ SG13G2 for 133 MHz as a top level (`flagtail`) with four copies of one hardened 
 ![lll_engine partition after placement (place-8): the SRAM column on the west edge, as high as the core, with cell bands along the macros](doc/images/lll_engine_placed.png)
 
 The design is **not signed off**. The partition has been taken from its RTL to a routed GDS twice; the
-second layout (route-6 with its ECO stage) passes sign-off's hold, RTL comparison, gate-level
-simulation and crossings checks, and still misses setup by 0.74 ns (every miss is listed below and in
-`signoff/pending`). The top's clock tree now fits, but the top has no routed layout: global routing
+second layout (route-6 with its ECO stage) gets SIGNOFF OPEN: 23 checks pass, among them hold, DRC,
+LVS, routing, IR, the RTL comparison and gate-level simulation, and setup still misses by 0.74 ns
+(every miss is listed below and in `signoff/pending`). The top's clock tree now fits, but the top has no routed layout: global routing
 overflows between the north strip and the spine (`runs/top_route_1.rst`), so it has no GDS and no
 sign-off run.
 
@@ -50,8 +50,8 @@ signoff/lll_engine.toml` on that layout. The runs are listed in `runs/README.rst
 | Block outline | 1.5:1 | 4,263.36 x 2,842.56 um (1.49984:1, spine 264.6 um) | floorplan of 50c6f46 | met |
 | Clock insertion and skew, partition | 5.1 ns, 0.7 ns | typical 1.52 to 1.95 ns, skew 0.43 ns (mode func, sign-off's parasitics of route-6 with eco-1) | `scripts/clock_tree.tcl` | met at the typical corner; slow and fast not measured on this layout |
 | Clock-pin slew | 150 ps at the typical corner | 22 of 5,316 pins over, worst 291 ps, after the ECO routed every net again (94 ps on route-5) | partition sign-off run, clocks | missed, listed |
-| Routing, partition | no global-route overflow, no DRC | no overflow, 0 violations after detailed routing and after the ECO's routing; LVS passes; 40 nets over the antenna ratio | route-6, eco-1 and the sign-off run | antennas missed |
-| Static IR drop, partition | 2% per rail at 1.25 x virus power | sign-off's ir check passes on route-6 with eco-1 (ideal supplies on the 81 TopMetal1 pin shapes of each rail); 1.0 mV (0.08%) and 1.3 mV (0.11%) on route-5 | sign-off runs | met at the partition |
+| Routing, partition | no global-route overflow, no DRC | no overflow, 0 violations after detailed routing and after the ECO's routing; sign-off's routing and LVS checks pass; 40 nets over the antenna ratio; sign-off DRC 0 violations (density not checked) | route-6, eco-1 and the sign-off run | antennas missed |
+| Static IR drop, partition | 2% per rail at 1.25 x virus power | sign-off's ir check passes on route-6 with eco-1 (power 108.8 mW on the virus run) (ideal supplies on the 81 TopMetal1 pin shapes of each rail); 1.0 mV (0.08%) and 1.3 mV (0.11%) on route-5 | sign-off runs | met at the partition |
 | Static IR drop, top and stacked | 2% per rail, top fed at its taps | not run (no routed top) | | open |
 | Format-limit exits on Rayleigh channels | listed deviation | 1 in 100,000 tones | `python3 -m model.stats --tones 100000` | recorded |
 
@@ -70,17 +70,16 @@ chain at the root), and CI.
 
 Open:
 
-- Partition sign-off (route-6 with eco-1): setup -0.74 ns on lane 0's multiplier; 5 slew and 14
-  capacitance pins over their limits; 22 clock pins over 150 ps at the typical corner, since the ECO
-  routes every net again; 40 nets over the antenna ratio, since the ECO's diodes were placed for the
-  routing that it replaced; sign-off's routing check found 9,567 minimum-area and 7 spacing
-  violations on that layout, because the ECO wrote its database after extraction, which drops the
-  router's patches. The ECO stage is fixed, and its layout with the patches has not yet been through
-  sign-off. The DRC check was not completed on the first layout (`runs/route_6.rst`).
+- Partition sign-off (route-6 with eco-1, ECO of 40c6e25): setup -0.74 ns on lane 0's multiplier;
+  5 slew and 14 capacitance pins over their limits; 22 clock pins over 150 ps at the typical corner,
+  since the ECO routes every net again; 40 nets over the antenna ratio, since the ECO's diodes were
+  placed for the routing that it replaced. Routing, LVS and DRC pass (density not checked). The run's verdict is SIGNOFF OPEN: 23 checks
+  pass and every miss is on a row of `signoff/pending` (`runs/route_6.rst`, `runs/signoff.csv`).
 - Partition timing at placement: -1.23 ns on place-10, against -0.30 ns on place-8.
-- The top: its clock tree is legal with all of its logic in the spine, but global routing overflows,
-  since the partitions block every signal layer and only the 29.76 um channel joins the north strip to
-  the spine (`runs/top_route_1.rst`). The top's routing, GDS, sign-off run, its TopMetal2 north-south
+- The top: its clock tree is legal (on a 201.6 um spine), but global routing overflows, since the
+  partitions block every signal layer and only the 29.76 um channel joins the north strip to the
+  spine: 30,694 crossings with logic on both sides, and 527,814 with all of it packed into a 264.6 um
+  spine, the floorplan that the flow now holds (`runs/top_route_1.rst`). The top's routing, GDS, sign-off run, its TopMetal2 north-south
   straps over the partitions (review finding 9), IR drop at its taps, the stacked drop and flat timing
   follow from it.
 - Partition utilization 55% after the clock tree, against 52%.

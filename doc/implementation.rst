@@ -156,32 +156,46 @@ The outline follows from the partition's size in its abstract:
 The spine was 151.2 um at first. Its rows were then 73% full after placement repair, most of it in
 the collector's 6,455 flops, and the clock tree's buffers found no room near their sinks
 (``runs/top_cts_1.rst``). At 264.6 um (70 rows) the spine holds all of the top's cells at about 60%
-before the tree. The side margins keep the 1.5:1 outline and hold no rows, since cells placed there sat up to 1.2 mm
-from the rest of their logic. The core starts at the partitions' outer edges. With the present
-partition (W = 2,002.08 um, H = 1,243.62 um) the side margin is 114.72 um and the top is
-4,263.36 x 2,842.56 um, a ratio of 1.49984 (the margin is rounded to whole sites).
+before the tree. With the present partition (W = 2,002.08 um, H = 1,243.62 um) the side margin is
+114.72 um and the top is 4,263.36 x 2,842.56 um, a ratio of 1.49984 (the margin is rounded to whole
+sites).
 
-Between the north strip and the spine only the channel and the side margins carry wires, because
-the partitions block every signal layer. Placement does not see that, and it split connected logic
-between the two: 250 nets ran from the strip to the spine, and global routing overflowed by 30,700
-crossings, almost all of them over the north partitions. With placement regions that kept the
-register bank, the command block and the event counters in the strip, the same 250 nets still had
-to pass the channel, which carries about 100 vertical tracks. Now only the test access port stands
-in the strip, and a placement region holds every other cell of the top in the spine. The AXI4-Lite
-and test ports (about 100 nets) then take the channel. The regions guide global placement only and
-are removed once its cells stand legally inside them, so that later buffers may stand anywhere.
+The partitions block every signal layer, so between the north strip and the spine only the channel
+(about 100 vertical tracks) and the side margins (about 470 each) carry wires. Placement does not see
+that. With the register bank, the command block and the event counters in the strip, 250 nets ran
+between strip and spine and global routing overflowed by 30,700 crossings over the north
+partitions. With all of the top's logic in the spine and the AXI4-Lite pins over the channel,
+placement repair laid the port nets' buffers on straight lines over the partitions, legalization
+moved them up to 1.5 mm, and the overflow grew to 527,814 (``runs/top_route_1.rst``). Three changes
+removed it:
+
+* The AXI4-Lite pins stand over the west side margin and the test pins over the east one. Their
+  nets run down the margins to the spine, and the channel keeps only the clock and reset nets of
+  the north partitions.
+* Each partition input that faces away from the spine is tied by a cell beside its pin: in the
+  north strip for the upper row, and in a band of five rows under the lower row. Before, 412 such
+  tie nets ran from the spine around the partitions (213,000 um of wire).
+* The core reaches into the side margins and under the lower row, so that the tie cells and the
+  repair buffers of the port nets find rows on their route. Placement regions (spine, strip and
+  band) hold every cell on its side during global placement, the timing buffers that it stood over a
+  partition are first moved into their region, and the regions are then removed, so that later
+  buffers may stand anywhere.
+
+Global routing of that placement had no overflow (run top-route-2 in ``runs/``).
 
 The four partitions stand in R0: ``u_eng0`` north-west, ``u_eng1`` north-east, ``u_eng2`` south-west
 and ``u_eng3`` south-east. The channel between the columns is 29.76 um (62 sites), inside the
 specification's 30 um. The spine between
 the rows holds the dispatcher at its west end, the collector's merge stages under each column, the
-output stage at its east end, the BIST controller at its centre, and the register bank and the
-event counters wherever placement puts them. The north strip holds the test access port and the tie
-cells of the partitions' outer port copies.
+output stage at its east end, the BIST controller at its centre, the register bank at the west end
+below its pins, and the event counters and the test access port wherever placement puts them. The
+north strip and the band under the lower row hold the tie cells of the partitions' outer port
+copies and the repeaters of the north partitions' clock.
 
 The R stream pins are Metal3 on the west edge and the detector pins Metal3 on the east edge, both
-centred on the spine, 0.84 um apart. On the north edge the clocks and resets sit at the centre, the
-AXI4-Lite pins to the west of them and the test pins to the east, all Metal2 at 2.88 um.
+centred on the spine, 0.84 um apart. On the north edge the clocks and resets sit at the centre over
+the channel, the AXI4-Lite pins over the west side margin at 0.96 um and the test pins over the east
+one at 2.88 um, all Metal2.
 
 Clocking
 --------

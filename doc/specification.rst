@@ -274,7 +274,7 @@ Collector          ``top_collector``   Merge stage between each vertical pair of
                                        at the east end. Tone order, ``det_last``, backpressure
 Register bank      ``top_regbank``     Spine, register clock. AXI4-Lite slave and registers
 BIST controller    ``top_bist``        Centre of the spine. March C- on all 16 macros at the core clock
-Test access port   ``top_tap``         North strip. Test mode, scan enable, reset bypass, chain ends
+Test access port   ``top_tap``         Spine. Test mode, scan enable, reset bypass, chain ends
 =================  ==================  ==============================================================
 
 Memory BIST runs March C- (ten operations a word) with a solid and a checkerboard background on all 16
@@ -314,9 +314,10 @@ Floorplan and power
 
 The block is a 1.5:1 rectangle. The four partitions stand in a 2x2 array, all in orientation R0: engine 0
 north-west, 1 north-east, 2 south-west and 3 south-east. The channel between west and east partitions is at
-most 30 um. Between the rows runs the spine, which holds all of the top's logic but the test access
-port. The strip along the north edge holds the test access port under its pins, and the AXI4-Lite
-wires reach the register bank in the spine through the channel. The R stream enters on the west edge at the spine and the detector
+most 30 um. Between the rows runs the spine, which holds all of the top's logic. The AXI4-Lite pins stand on the
+north edge over the west side margin and the test pins over the east one, and their wires run down
+the margins to the spine. The strip along the north edge and a band under the lower row hold the
+tie cells of the partition ports that face away from the spine. The R stream enters on the west edge at the spine and the detector
 stream leaves on the east edge at the spine. AXI4-Lite and test sit on the north edge.
 
 Because all partitions stand in one orientation, the upper row meets the spine with its south edge and the

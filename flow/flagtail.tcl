@@ -29,13 +29,15 @@ set spine_height 264.60
 set side_margin 114.72
 set north_strip_height 60.48
 set north_inset 3.78
+set south_inset 3.78
+set core_inset 4.80
 set macro_halo 4.8
 
 # Modules of the north strip, by instance; the rest of the top's cells go to the spine
-# Only the test access port stays under its pins. With the register bank, the counters and the
-# command block in the strip too, 250 nets ran between strip and spine, and the channel, the only
-# way between them, overflowed. Now the AXI4-Lite and test ports take that way instead.
-set strip_modules {u_tap}
+# None. With the register bank, the counters and the command block in the strip, 250 nets ran
+# between strip and spine and overflowed the channel, the only way between them. The AXI4-Lite
+# and test nets now run down the side margins instead.
+set strip_modules {}
 
 # Partition of each array position
 set engine_slots {
@@ -49,6 +51,7 @@ set engine_slots {
 set pin_track 0.42
 set stream_pin_pitch 0.84
 set north_pin_pitch 2.88
+set axi_pin_pitch 0.96
 set north_groups {
   axi_write {s_axil_awvalid s_axil_awready s_axil_awaddr s_axil_awprot s_axil_wvalid s_axil_wready
              s_axil_wdata s_axil_wstrb s_axil_bvalid s_axil_bready s_axil_bresp}
@@ -89,15 +92,36 @@ set route_adjustment {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set max_utilization 99
 
 # Placement regions
-# Every cell of no group joins the group of the region it stands in, by its row.
+# A tie cell of no group that drives a partition pin (a far-side input) joins the region it stands
+# in, by its row. Every other cell joins the spine.
+proc ties_partition {inst} {
+  if {[[$inst getMaster] getName] ni [list [lindex $::tie_low 0] [lindex $::tie_high 0]]} {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    foreach load [[$term getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc join_regions {} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set strip_bottom [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$core yMax]] - $::north_strip_height}]]
+  set partition_height [ord::dbu_to_microns [[[ord::get_db] findMaster lll_engine] getHeight]]
+  set strip_bottom [ord::microns_to_dbu [expr {$::edge_margin + 2 * $partition_height + $::spine_height}]]
+  set band_top [ord::microns_to_dbu $::edge_margin]
   set joined 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
-    set name [expr {[lindex [$inst getLocation] 1] > $strip_bottom ? "strip" : "spine"}]
+    set name spine
+    if {[ties_partition $inst]} {
+      set y [lindex [$inst getLocation] 1]
+      set name [expr {$y >= $strip_bottom ? "strip" : ($y < $band_top ? "band" : "spine")}]
+    }
     [$block findGroup $name] addInst $inst
     incr joined
   }
@@ -106,8 +130,29 @@ proc join_regions {} {
 
 # The regions only guide global placement. Once its buffers have joined them and the cells stand
 # legally inside them, they are removed, so that later buffers may stand anywhere.
+# Timing-driven global placement leaves its buffers on the straight line of their nets, often over
+# a partition, so each cell is first moved into its region's box.
+proc move_into_regions {} {
+  set moved 0
+  foreach group [[ord::get_db_block] getGroups] {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    foreach inst [$group getInsts] {
+      lassign [$inst getLocation] x y
+      set master [$inst getMaster]
+      set new_x [expr {max([$box xMin], min($x, [$box xMax] - [$master getWidth]))}]
+      set new_y [expr {max([$box yMin], min($y, [$box yMax] - [$master getHeight]))}]
+      if {$new_x != $x || $new_y != $y} {
+        $inst setLocation $new_x $new_y
+        incr moved
+      }
+    }
+  }
+  puts "Cells moved into their region: $moved"
+}
+
 proc after_global_placement {} {
   join_regions
+  move_into_regions
   detailed_placement
   set block [ord::get_db_block]
   foreach group [$block getGroups] {

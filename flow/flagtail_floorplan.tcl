@@ -8,11 +8,13 @@ set partition_width [ord::dbu_to_microns [$master getWidth]]
 set partition_height [ord::dbu_to_microns [$master getHeight]]
 set die_width [expr {2 * $side_margin + 2 * $partition_width + $channel_width}]
 set die_height [expr {$edge_margin + 2 * $partition_height + $spine_height + $north_strip_height}]
-# The core starts at the partitions' outer edges, so that no thin row band is left outside them.
+# Rows reach into the side margins and under the south row of partitions. The tie cells of the
+# partitions' far-side inputs stand there beside their pins, and so do repair buffers on the port
+# nets that run down the margins. Placement regions keep every other cell out of them.
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $side_margin $edge_margin \
-                [expr {$die_width - $side_margin}] [expr {$die_height - $north_inset}]]
+  -core_area [list $core_inset $south_inset \
+                [expr {$die_width - $core_inset}] [expr {$die_height - $north_inset}]]
 source flow/tracks.tcl
 
 set block [ord::get_db_block]
@@ -58,19 +60,22 @@ foreach y0 [list $south_y $north_y] {
 }
 
 # Regions
-# The strip's modules stay in the north strip and the rest of the top's logic in the spine.
-# Placement otherwise split connected logic between the two, since it does not see that the
-# partitions between them block every signal layer, and 250 nets from the strip to the spine then
-# overflowed the channel at global routing.
+# The rest of the top's logic stays in the spine, the cells at the partitions' north pins in the
+# north strip and those at their south pins in the band under them. Placement otherwise spread
+# connected logic over both sides of the partitions, since it does not see that they block every
+# signal layer, and the nets between the sides overflowed the channel at global routing.
 set core_x0 $side_margin
 set core_x1 [expr {$die_width - $side_margin}]
 set strip_y0 [expr {$north_y + $partition_height + $macro_halo}]
 set strip_y1 [expr {$die_height - $north_inset}]
 set spine_y0 [expr {$south_y + $partition_height + $macro_halo}]
 set spine_y1 [expr {$north_y - $macro_halo}]
-# Global placement keeps cells of no group out of both regions, so every cell joins one: the
-# strip's modules the strip, and all others the spine.
-foreach {name y0 y1} [list strip $strip_y0 $strip_y1 spine $spine_y0 $spine_y1] {
+set band_y0 $south_inset
+set band_y1 [expr {$south_y - $macro_halo}]
+# Global placement keeps cells of no group out of every region, so every cell joins one: the
+# strip's modules the strip, and all others the spine. Tie cells join theirs by position
+# (join_regions).
+foreach {name y0 y1} [list strip $strip_y0 $strip_y1 spine $spine_y0 $spine_y1 band $band_y0 $band_y1] {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $y0] \
@@ -123,25 +128,27 @@ foreach {side names x} [list west $west_pins 0.5 east $east_pins [expr {$die_wid
 }
 
 # North edge
-# Clocks and resets sit at the centre, AXI4-Lite to the west of them and test to the east, above
-# the register bank and the test access port in the north strip.
+# Clocks and resets sit at the centre, over the channel. The AXI4-Lite pins stand over the west side
+# margin and the test pins over the east one, so that their nets run down the margins to the spine,
+# where the register bank and the test access port are placed. The channel, some 100 tracks wide,
+# then carries only the clock and reset nets of the north partitions.
 set track 0.48
-set middle [expr {$die_width / 2}]
 set top_y [expr {$die_height - 0.5}]
 set bits [port_bits $block $center_pins]
-set x [expr {$middle - $north_pin_pitch * ([llength $bits] - 1) / 2.0}]
+set x [expr {$die_width / 2 - $north_pin_pitch * ([llength $bits] - 1) / 2.0}]
 foreach bit $bits {
   place_pin -pin_name $bit -layer Metal2 -location [list [snap $x $track] $top_y] -pin_size {0.20 1.00} -force_to_die_boundary
   set x [expr {$x + $north_pin_pitch}]
 }
 set axi_bits [port_bits $block [concat [dict get $north_groups axi_write] [dict get $north_groups axi_read]]]
-set x [expr {$middle - $north_pin_pitch * ([llength $center_pins] + 4) - $north_pin_pitch * [llength $axi_bits]}]
+set x [expr {($side_margin - $axi_pin_pitch * ([llength $axi_bits] - 1)) / 2}]
 foreach bit $axi_bits {
   place_pin -pin_name $bit -layer Metal2 -location [list [snap $x $track] $top_y] -pin_size {0.20 1.00} -force_to_die_boundary
-  set x [expr {$x + $north_pin_pitch}]
+  set x [expr {$x + $axi_pin_pitch}]
 }
-set x [expr {$middle + $north_pin_pitch * ([llength $center_pins] + 4)}]
-foreach bit [port_bits $block [dict get $north_groups test]] {
+set test_bits [port_bits $block [dict get $north_groups test]]
+set x [expr {$die_width - ($side_margin + $north_pin_pitch * ([llength $test_bits] - 1)) / 2}]
+foreach bit $test_bits {
   place_pin -pin_name $bit -layer Metal2 -location [list [snap $x $track] $top_y] -pin_size {0.20 1.00} -force_to_die_boundary
   set x [expr {$x + $north_pin_pitch}]
 }

@@ -84,7 +84,7 @@ reason = "where a scan chain changes clock, a lockup latch holds the launching f
 # Five a rail on the TopMetal2 edge straps, north at W/6, W/2 and 5W/6 and south at W/4 and 3W/4,
 # with VDD and VSS side by side.
 [power]
-sources.VDD = [["TopMetal2", 682.40, 2716.38], ["TopMetal2", 2047.20, 2716.38], ["TopMetal2", 3412.00, 2716.38],
-               ["TopMetal2", 1023.60, 32.63], ["TopMetal2", 3070.80, 32.63]]
-sources.VSS = [["TopMetal2", 682.40, 2703.38], ["TopMetal2", 2047.20, 2703.38], ["TopMetal2", 3412.00, 2703.38],
-               ["TopMetal2", 1023.60, 44.24], ["TopMetal2", 3070.80, 44.24]]
+sources.VDD = [["TopMetal2", 710.56, 2829.78], ["TopMetal2", 2131.68, 2829.78], ["TopMetal2", 3552.80, 2829.78],
+               ["TopMetal2", 1065.84, 4.78], ["TopMetal2", 3197.52, 4.78]]
+sources.VSS = [["TopMetal2", 710.56, 2816.78], ["TopMetal2", 2131.68, 2816.78], ["TopMetal2", 3552.80, 2816.78],
+               ["TopMetal2", 1065.84, 17.78], ["TopMetal2", 3197.52, 17.78]]

@@ -358,7 +358,7 @@ proc buffer_partition_clocks {} {
     set net $root_net
     set index 0
     foreach point $points {
-      set buffer [odb::dbInst_create $block $master "[$inst getName]_clock_$index"]
+      set buffer [odb::dbInst_create $block $master "[$inst getName]_clock_repeater_$index"]
       $buffer setLocation [ord::microns_to_dbu [lindex $point 0]] [ord::microns_to_dbu [lindex $point 1]]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $net
@@ -433,4 +433,58 @@ proc after_clock_tree {} {
     set stage [expr {max(0.03, (($out - $out_0) + ($in_0 - $in)) / 2.0 / $stages)}]
   }
   puts [format "Delay chain: %d stages of %.3f ns; interface slack out %.3f, in %.3f" $stages $stage $out $in]
+}
+
+# Diodes at the partitions' edges
+# The partition's abstract has no antenna values, so check_antennas sees neither the gates inside it
+# that a top-level wire reaches nor the drivers behind its outputs. A diode stands beside each
+# partition input that the top drives, on the spine side of the halo, and beside each of the top's
+# gates that a partition output drives.
+proc before_global_route {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::diode_cell]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set halo [ord::microns_to_dbu $::macro_halo]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set outline [$inst getBBox]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set places {}
+      if {[$term isInputSignal]} {
+        set tied 0
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in [list [lindex $::tie_low 0] [lindex $::tie_high 0]]} {
+            set tied 1
+          }
+        }
+        if {$tied} continue
+        set box [$term getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[$box yMin] <= [$outline yMin]} {
+          lappend places [list $x [expr {[$outline yMin] - $halo - $row_height}]]
+        } else {
+          lappend places [list $x [expr {[$outline yMax] + $halo}]]
+        }
+      } else {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+          lappend places [[$load getInst] getLocation]
+        }
+      }
+      foreach place $places {
+        set diode [odb::dbInst_create $block $master "partition_diode_$diodes"]
+        $diode setLocation {*}$place
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr diodes
+      }
+    }
+  }
+  puts "Diodes at partition pins: $diodes"
+  global_connect
+  detailed_placement {*}$::legalize_args
+  check_placement -verbose
 }

@@ -162,3 +162,24 @@ proc split_channel_nets {buffer_cell halo} {
   return $inserted
 }
 
+
+# Detailed routing, then rounds of diodes where the routed wiring still breaks an antenna rule
+# Each round routes again only the nets that changed. The rounds run in the routing session itself,
+# since wiring read back from a database stops a later detailed_route at off-grid pins (DRT-1010).
+proc route_in_detail {drc_report antenna_report rounds} {
+  filler_placement $::filler_cells
+  global_connect
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set violations [check_antennas]
+    puts "Antenna round $round: $violations nets over the ratio"
+    if {!$violations} break
+    remove_fillers
+    repair_antennas $::diode_cell -ratio_margin 10
+    filler_placement $::filler_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  }
+  check_antennas -report_file $antenna_report
+}

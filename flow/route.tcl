@@ -9,6 +9,10 @@ read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
+if {[llength [info procs before_global_route]]} {
+  before_global_route
+}
+
 # Global routing
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -35,21 +39,11 @@ write_db $build_dir/global_route.odb
 
 # Antennas
 # Diodes and jumpers, each round rerouting the nets it touched. The margin of 30% leaves room for
-# detailed routing, which laid 35 nets over the ratio after a margin of 10%. What remains after
-# detailed routing is repaired in the ECO stage.
+# detailed routing, which laid 35 nets over the ratio after a margin of 10%.
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
 
-# Fill
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-# Detailed routing
-detailed_route \
-  -output_drc $build_dir/route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-check_antennas -report_file $build_dir/route_antenna.rpt
+# Fill, detailed routing and antenna rounds
+route_in_detail $build_dir/route_drc.rpt $build_dir/route_antenna.rpt 3
 
 write_db $build_dir/route.odb

@@ -68,11 +68,38 @@ output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Clock-domain crossings
+# Each raw reset enters only its two-stage synchronizers (specification, Resets), whose stages it
+# clears asynchronously. The register reset has one synchronizer in reg_clk and one in clk.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "asynchronous assertion, synchronous release through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage1", "u_reg_reset.stage2", "u_reg_reset_in_core.stage1", "u_reg_reset_in_core.stage2"]
+reason = "asynchronous assertion, synchronous release through two stages in each clock"
+
 [[inserted]]
 hold = { test_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched at placement, and the clock gates' test enables join test mode at the floorplan"
+
+# Inputs that no register uses
+# The slave ignores the protection bits and address bits 1:0, and no writable register has a field
+# above bit 15, so data bits 31:16 and their strobes reach nothing (interface, AXI4-Lite slave).
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]",
+         "s_axil_araddr[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+         "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]",
+         "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "AXI4-Lite inputs that the register map does not use"
 
 # Scan lockups
 [[allow]]

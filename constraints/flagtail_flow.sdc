@@ -8,6 +8,11 @@ source constraints/flagtail_clocks.sdc
 # 200 ps leaves about that.
 set_max_transition 0.200 -clock_path [all_clocks]
 
+# Data slew
+# Without a bound below the library's, repair left a sg13g2_buf_1 driving 260 fF of the reset tree
+# along the spine (1.6 ns of slew, 1.3 ns in one stage) in front of the reset ports' 5 ns bound.
+set_max_transition 1.0 [current_design]
+
 source constraints/flagtail_ports.sdc
 
 # Test mode

@@ -56,10 +56,7 @@ set cts_buffer_distance 60
 set hold_margin 0.05
 
 # ECO on the routed layout
-# Clock sinks over 140 ps at the slow corner get a buffer of their own (sign-off's limit is 150 ps
-# at the typical corner).
-set clock_slew_limit 0.14
-set clock_split_buffer sg13g2_buf_8
+set eco_setup_margin 0.02
 
 # Routing
 set signal_layers Metal2-Metal5

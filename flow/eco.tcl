@@ -41,51 +41,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Clock nets with a slow edge at their far sinks
-# Where macros stood in its way, the tree builder left some nets 400 to 700 um long between a
-# buffer and a few of its sinks (290 ps at the typical corner). Those sinks get a buffer of their
-# own at their centre. The limit is at the slow corner on the flow's extraction, which on route-6
-# read about 1.1 times sign-off's typical slew at the same pins.
-proc split_slow_clock_nets {slew_limit buffer_cell} {
-  set nets {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] <= $slew_limit} continue
-    set net [get_nets -of_objects $pin]
-    if {[lsearch -exact $nets [get_full_name $net]] < 0} {
-      lappend nets [get_full_name $net]
-    }
-  }
-  set index 0
-  foreach name $nets {
-    set slow {}
-    set x 0
-    set y 0
-    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
-      if {[get_property $pin slew_max] <= 0.7 * $slew_limit} continue
-      lappend slow $pin
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set location [list [ord::dbu_to_microns [expr {round($x / [llength $slow])}]] \
-                       [ord::dbu_to_microns [expr {round($y / [llength $slow])}]]]
-    insert_buffer -net [get_nets $name] -load_pins $slow -buffer_cell $buffer_cell \
-      -buffer_name clock_split_$index -net_name clock_split_$index -location $location
-    puts "Clock net $name: [llength $slow] far sinks buffered at $location"
-    incr index
-  }
-  return $index
-}
-
 # Repair
 # Diodes go in first, where the routed wiring breaks the antenna ratio. Sign-off's extraction
 # gives the long port nets some 15% more capacitance than the flow's, hence the margins.
 remove_fillers
 global_route -start_incremental
 repair_antennas $diode_cell -ratio_margin 10
-split_slow_clock_nets $clock_slew_limit $clock_split_buffer
 repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap,buffer" -max_utilization $max_utilization
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
 # Legalization of new and resized cells only

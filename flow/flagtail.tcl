@@ -79,10 +79,24 @@ set edge_strap_width 8.0
 # Placement
 set place_density 0.55
 
+# Port buffers
+# Sign-off wants a buffer at every port that switches, and the top's ports meet flops directly.
+set port_buffer_cell sg13g2_buf_4
+
 # Legalization
 # Repair buffers that placement stood over a partition, on the straight line of a long net, move to
 # the nearest rows, which can be 620 um away.
 set legalize_args {-max_displacement {1500 700}}
+
+# Hold
+# Sign-off's fast corner takes the extracted capacitance times 0.88, so the top keeps a wider margin.
+# On route-2 a scan input missed hold by 50 ps after a margin of 50 ps.
+set hold_margin 0.1
+
+# ECO
+# Sign-off's slow corner takes the extracted capacitance times 1.12, which the flow's extraction
+# leaves out: the merge stages' select paths lost 0.3 ns to it on route-2.
+set eco_setup_margin 0.3
 
 # Global routing
 # Between the strip and the spine only the 29.76 um channel and the side margins carry wires, so

@@ -9,6 +9,11 @@ read_constraints $flow_sdc
 set_dont_use $dont_use
 estimate_parasitics -placement
 
+# Port buffers
+if {[info exists port_buffer_cell]} {
+  buffer_ports -buffer_cell $port_buffer_cell
+}
+
 # Electrical repair
 repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout -separation 5.0 [lindex [get_lib_pins */[join $tie_low /]] 0]

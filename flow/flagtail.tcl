@@ -192,6 +192,10 @@ set cts_buffer_distance 250
 set clock_gate_max_sinks 32
 # Not a tree buffer: the tree builder skips a net that already holds one of its own buffers.
 set core_clock_root sg13g2_buf_4
+# The partition's own mean insertion delay at the slow corner, from its clock pin: in the flat top of
+# route-2 (route-6 with eco-1 inside) its registers saw 3.6 to 3.7 ns on average against 1.35 ns at
+# its clock pin (scripts/clock_tree.tcl on sign-off's parasitics).
+set partition_clock_latency 2.3
 set delay_stage_cell sg13g2_buf_8
 
 # Splits the sinks of a clock gate into groups of at most max_sinks by halving the set along its
@@ -387,17 +391,17 @@ proc buffer_partition_clocks {} {
   puts "Partition clock repeaters: $count"
 }
 
-# Worst setup slack at the slow corner from the partitions to the top's registers, and from the
-# top's registers to the partitions
-proc interface_slacks {} {
-  set partitions [get_cells -filter "ref_name == lll_engine" *]
-  set registers [all_registers -edge_triggered]
-  set slacks {}
-  foreach {from to} [list $partitions $registers $registers $partitions] {
-    set path [lindex [find_timing_paths -from $from -to $to -path_delay max -scenes slow -sort_by_slack] 0]
-    lappend slacks [get_property $path slack]
+# Mean clock arrival at the top's own register clock pins, at the slow corner
+proc mean_register_latency {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[catch {get_property $pin arrival_max_rise} arrival] || $arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
   }
-  return $slacks
+  return [expr {$sum / $count}]
 }
 
 # Adds one delay stage in front of a pin, beside the pin's cell
@@ -408,18 +412,21 @@ proc add_delay_stage {pin name} {
 }
 
 # Delay chain in front of each root of the top's own trees
-# Setup slack out of the partitions gains what the chain adds and slack into them loses it, so
-# the chain takes half their difference. Four stages are measured first and the rest follow from
-# them. reg_clk gets the same stages, since its registers talk to the core clock's.
+# The top's registers are balanced to the partitions' registers: the mean arrival at the
+# partitions' clock pins plus the partition's own mean insertion delay. Four stages are measured
+# first and the rest follow from them. reg_clk gets the same stages, since its registers talk to
+# the core clock's. The long wire from each clock port to its first stage is then buffered.
 proc after_clock_tree {} {
   buffer_partition_clocks
   detailed_placement
   estimate_parasitics -placement
+  set pin_arrivals {}
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == lll_engine" *] -filter "name == clk"] {
-    if {![catch {get_property $pin arrival_max_rise} arrival]} {
-      puts "Clock arrival at [get_full_name $pin]: $arrival ns"
-    }
+    set arrival [get_property $pin arrival_max_rise]
+    puts "Clock arrival at [get_full_name $pin]: $arrival ns"
+    lappend pin_arrivals $arrival
   }
+  set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $::partition_clock_latency}]
   set loads [clock_loads reg_clk]
   set first [lindex $loads 0]
   insert_buffer -net reg_clk -load_pins $loads -buffer_cell $::delay_stage_cell \
@@ -428,13 +435,12 @@ proc after_clock_tree {} {
   set roots [concat $::core_clock_roots [list [driver_input $first]]]
   set names [concat $::core_clock_root_names reg_clk]
   estimate_parasitics -placement
-  lassign [interface_slacks] out_0 in_0
-  puts [format "Interface slack before the chain: out %.3f, in %.3f" $out_0 $in_0]
+  set latency_0 [mean_register_latency]
 
   set stages 0
   foreach count {4 0} {
     if {$count == 0} {
-      set count [expr {int(round(($in_0 - $out_0) / 2.0 / $stage)) - $stages}]
+      set count [expr {int(round(($target - $latency_0) / $stage)) - $stages}]
     }
     for {set index 0} {$index < $count} {incr index} {
       incr stages
@@ -443,10 +449,13 @@ proc after_clock_tree {} {
       }
     }
     estimate_parasitics -placement
-    lassign [interface_slacks] out in
-    set stage [expr {max(0.03, (($out - $out_0) + ($in_0 - $in)) / 2.0 / $stages)}]
+    set latency [mean_register_latency]
+    set stage [expr {max(0.03, ($latency - $latency_0) / $stages)}]
   }
-  puts [format "Delay chain: %d stages of %.3f ns; interface slack out %.3f, in %.3f" $stages $stage $out $in]
+  repair_clock_nets
+  estimate_parasitics -placement
+  puts [format "Delay chain: %d stages of %.3f ns; register latency %.3f ns against %.3f ns" \
+    $stages $stage [mean_register_latency] $target]
 }
 
 # Diodes at the partitions' edges

@@ -79,7 +79,9 @@ foreach net [$block getNets] {
   incr unrouted
 }
 puts "Wiring removed from $unrouted nets"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+# The incremental router can stop on congestion left by its own earlier routes (GRT-0232 on the top,
+# whose usage stayed under 36% on every layer), so overflow is reported and left to the detailed router.
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
 
 # Fill, detailed routing and antenna rounds
 route_in_detail $build_dir/eco_drc.rpt $build_dir/eco_antenna.rpt 3

@@ -123,3 +123,22 @@ The DRC decks passed (3 of 3 items, 57 minutes; density was not checked). The ve
 OPEN: 23 checks passed, and mutants, antenna, slack, clocks and electrical are open. The run took 58
 minutes on 12 threads, and its figures are in ``runs/signoff.csv`` (power 108.8 mW on the virus run,
 setup slack -0.744 ns, hold slack +0.048 ns).
+
+ECO runs eco-2 and eco-3 (scratch)
+----------------------------------
+
+Both start from route-6's routed database, on five and six threads, and neither was taken to
+sign-off in this round.
+
+eco-2 added antenna rounds inside the routing session (diodes, then detailed routing of the changed
+nets, three rounds at most), repair margins of 25% on slew and capacitance, and a buffer at the far
+sinks of every clock net over 140 ps at the slow corner (13 nets, among them the sequencer's
+``r_wr_data`` net that sign-off measured at 291 ps). The antenna rounds left 32, 3 and then 1 net over
+the ratio, against 40 nets after eco-1. Hold, however, ended at -0.18 ns (TNS -4.5 ns) on scan paths
+into those far sinks, whose clock now came up to 0.5 ns later. The new clock nets had no wires when
+hold was repaired, so their delay was not seen::
+
+    eco-2 after repair    setup -0.67 ns (TNS -8.42)   hold -0.18 ns (TNS -4.50)
+
+The clock buffers were then taken out of the ECO stage, since they belong before hold repair on a
+tree with parasitics, that is in the clock-tree stage. eco-3 runs the ECO stage without them.

@@ -228,9 +228,13 @@ placement spreads a merge-buffer entry's 131 flops along the spine by bit. The t
 internal latency. Each partition's clock pin then gets a chain of buffers 300 um apart from the
 tree's root in the middle of the channel, which put the four pins within 10 ps of each other (1.348
 to 1.357 ns at the slow corner, estimated wires). Last, a delay chain in front of the top's roots
-and of ``reg_clk``'s tree takes half the difference between the setup slack into and out of the
-partitions: four stages are measured, and the rest follow (15 stages of 94 ps in
-``runs/top_cts_2.rst``).
+and of ``reg_clk``'s tree brings the top's registers to the partitions' registers: the mean arrival
+at the partitions' clock pins plus the partition's own mean insertion delay (2.3 ns at the slow
+corner). Four stages are measured, and the rest follow (9 stages of 99 ps on route-3, registers at
+3.66 ns against 3.65 ns), and ``repair_clock_nets`` then buffers the wire from each clock port to its
+first stage. The chain first took half the difference between the setup slack into and out of the
+partitions, which left the top's registers at 2.6 ns against 3.4 to 4.1 ns inside the partitions, a
+flat skew of 1.48 ns (``runs/top_route_2.rst``).
 
 Constraints
 -----------
@@ -390,14 +394,25 @@ for over ten minutes on the partition without finishing. In route-5 the antenna 
 minutes and left 6 violations (35 nets at sign-off).
 
 The ECO stage then repairs on the routed layout. It extracts it, places diodes where the routed
-wiring breaks the antenna ratio, repairs slew and capacitance, setup with a 20 ps margin and hold
-with 50 ps on the extracted parasitics (one extraction serves both corners), and legalizes only new
-and resized cells. It then routes every signal net again from the updated global routes: routing
-only the changed nets stopped on DRT-1010 at SRAM and port pins, and with those nets unrouted too the
-router's first pass met 175,000 violations (``runs/route_6.rst``). On route-6 it took setup from -2.04
-to -0.66 ns and hold from -0.24 to 0.00 ns, but the new routing left 40 nets over the antenna ratio
-and 22 clock pins over 150 ps. It writes its database before the final extraction, which drops the
-router's patches.
+wiring breaks the antenna ratio, repairs slew and capacitance with 25% margins, setup with a margin
+of 20 ps (300 ps at the top, since sign-off's slow corner scales the extracted capacitance by 1.12)
+and hold with 50 ps (100 ps at the top) on the extracted parasitics (one extraction serves both
+corners), and legalizes only new and resized cells. It then removes the wiring of every signal net
+and routes them all again, globally from scratch and then in detail: routing only the changed nets
+stopped on DRT-1010 at SRAM and port pins, with those nets unrouted too the router's first pass met
+175,000 violations (``runs/route_6.rst``), and incremental global routing overflowed on the top. On
+route-6 it took setup from -2.04 to -0.66 ns and hold from -0.24 to 0.00 ns. It writes its database
+before the final extraction, which drops the router's patches.
+
+Both routing stages end with antenna rounds in the routing session itself: ``check_antennas``, diodes
+where it finds a net over the ratio, and detailed routing of the changed nets, three rounds at most.
+A later session cannot route again on the wiring that it reads back (DRT-1010). On the top's route-2
+the rounds took the ECO from 22 nets to 0, and on the partition (eco-3) from 39 to 7.
+
+The partition's abstract has no antenna values, so ``check_antennas`` at the top sees neither the
+gates inside a partition that a top-level wire reaches nor the drivers behind its outputs. Before
+global routing the top therefore places a diode beside each partition input that it drives and beside
+each of its own gates that a partition output drives (4,665 diodes on route-3).
 
 Overflow that global routing cannot remove is left to the detailed router, and the congestion
 report (``route_congestion.rpt``) lists every cell that overflowed, so that every level reaches a GDS

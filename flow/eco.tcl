@@ -45,7 +45,6 @@ foreach inst [$block getInsts] {
 # Diodes go in first, where the routed wiring breaks the antenna ratio. Sign-off's extraction
 # gives the long port nets some 15% more capacitance than the flow's, hence the margins.
 remove_fillers
-global_route -start_incremental
 repair_antennas $diode_cell -ratio_margin 10
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -max_utilization $max_utilization
@@ -68,10 +67,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Detailed routing starts again from the global routes
+# Every net is routed again
 # Read back from the database, the router's wiring at off-grid macro and port pins stops a second
 # detailed_route (DRT-1010), and with only the changed nets unrouted its first pass met 175,000
-# violations against 2,500 from scratch. Every signal net is therefore routed again.
+# violations against 2,500 from scratch. Incremental global routing of the changed nets, with the
+# old routes of all others still counted, overflowed on the top (GRT-0232), so global routing starts
+# from scratch too, with the route stage's settings.
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -79,9 +80,11 @@ foreach net [$block getNets] {
   incr unrouted
 }
 puts "Wiring removed from $unrouted nets"
-# The incremental router can stop on congestion left by its own earlier routes (GRT-0232 on the top,
-# whose usage stayed under 36% on every layer), so overflow is reported and left to the detailed router.
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/eco_congestion.rpt \
+  -allow_congestion -verbose
 
 # Fill, detailed routing and antenna rounds
 route_in_detail $build_dir/eco_drc.rpt $build_dir/eco_antenna.rpt 3

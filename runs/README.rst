@@ -306,3 +306,36 @@ column.
      - not run
      - not kept
      - not kept
+   * - `eco-2 <route_6.rst>`_
+     - 4818d3f ECO stage (scratch, on route-6)
+     - lll_engine
+     - ECO with antenna rounds and far-sink clock buffers, routed again
+     - -0.67 (flow's extraction)
+     - -8.42
+     - -0.18
+     - 0
+     - 0 (router); 1 antenna net
+     - not kept
+     - not kept
+   * - `eco-3 <route_6.rst>`_
+     - 55e4f0d ECO stage (scratch, on route-6)
+     - lll_engine
+     - ECO with antenna rounds, routed again
+     - -0.72 (flow's extraction)
+     - -5.41
+     - 0.00
+     - 0
+     - 0 (router); 7 antenna nets
+     - not kept
+     - not kept
+   * - `top route-2 <top_route_2.rst>`_
+     - 3b4b370, ECO stage of 4818d3f (scratch, route-6 abstract)
+     - flagtail
+     - placement, tree, routing, ECO, GDS; whole sign-off run (SIGNOFF FAIL, 22 checks pass)
+     - +0.03 (placement); +0.07 (tree); -0.82 (flow's extraction after the ECO); -0.549 (sign-off, func), -1.165 (sign-off, shift recovery)
+     - 0.00 (placement); -32.59 (ECO); see the record
+     - +0.04 (tree); -0.07 (ECO); -0.050 (sign-off)
+     - 0
+     - 0 (router and sign-off DRC, partitions as black boxes); 0 antenna nets
+     - 691,078 (top cells)
+     - 88.3% (with the partitions)

@@ -142,3 +142,12 @@ hold was repaired, so their delay was not seen::
 
 The clock buffers were then taken out of the ECO stage, since they belong before hold repair on a
 tree with parasitics, that is in the clock-tree stage. eco-3 runs the ECO stage without them.
+
+eco-3 ran the ECO stage of 55e4f0d (antenna rounds and 25% repair margins, no clock buffers) on five
+threads in 1 hour 57 minutes. Three rounds left 39, 9 and then 7 nets over the ratio, and the flow's
+extraction gave::
+
+    eco-3 after repair    setup -0.72 ns (TNS -5.41)   hold 0.00 ns
+
+It was not taken through the abstract and sign-off in this round, so route-6 with eco-1 stays the
+partition's signed-off layout.

@@ -51,3 +51,54 @@ Global routing ran without overflow on the first pass::
 Detailed routing went from 14,569 violations to 0 in four passes (17 minutes), with 3.06 million um of
 wire and 212,761 vias. After it, check_antennas found 22 nets over the ratio, and the timing on the
 global routes' parasitics was -0.33 ns setup and -0.49 ns hold, both for the ECO stage that follows.
+
+ECO and sign-off
+----------------
+
+The ECO stage (flow of 4818d3f) ran on route-2: repair on extracted parasitics, every signal net routed
+again, then three antenna rounds (22, 15, 3 and then 0 nets over the ratio), with 0 routing
+violations. The flow's extraction then gave -0.82 ns setup, on the 5 ns bound from ``rst_n`` through
+the reset bypass (a ``sg13g2_buf_1`` drove 260 fF of the reset tree), and -0.07 ns hold. The 24 clock
+repeaters of the partitions had the names of their nets, which Yosys refuses, so the ECO database
+was renamed by hand before the finish stage (the flow now names them ``u_engN_clock_repeater_K``).
+
+``signoff run signoff/flagtail.toml -j 3 --record`` on that layout, with the partition of route-6 and
+eco-1 inside, took 2 hours 14 minutes. Its verdict was SIGNOFF FAIL with 22 checks passing, among
+them DRC (the partitions as black boxes, whose own run passed), LVS, routing, antenna, equiv, rtl,
+gatesim (24 of 24), power (488.9 mW on the virus run, 435.4 mW of it in the partitions) and
+placement:
+
+============  ======  ==========================================================================
+Check         Result  Items
+============  ======  ==========================================================================
+structure     fail    28 unread AXI4-Lite inputs not listed (protection, address bits 1:0, data
+                      bits 31:16 and their strobes): listed since
+crossings     fail    the two reset synchronizers not listed: listed since
+electrical    fail    177 ports on flops with no buffer; ``out_data[18]`` 304 fF against 300
+slack         fail    setup -0.549 ns (merge stage select to ``out_data``, 46 endpoints), hold
+                      -0.050 ns (one scan input), recovery -1.165 ns in shift (``rst_n`` through
+                      the reset bypass, 76 endpoints)
+clocks        fail    port registers 0.706 ns from the mean arrival (limit 0.5)
+ir            fail    19.36% on VDD (232 mV), 11.20% on VSS, against 0.9%
+mutants       open    25 of 30, listed
+levels        open    the partition's own run is OPEN
+============  ======  ==========================================================================
+
+The drop map shows where the supply breaks. The north strip near the taps stays at 1.199 V, while
+every cell in and between the partitions sits near 1.0 V. The top's TopMetal1 stops at the partitions'
+halo, and its TopMetal2 mesh runs east-west over the partitions, where it meets their TopMetal1 straps.
+The edge straps therefore reach the mesh only through the TopMetal1 of the side margins and the
+channel, each 4 um wide and some 1,400 um long. The plan's remedy, north-south TopMetal2 over the
+partitions' TopMetal1 joined along its length, is not built yet.
+
+The flat clock measurement of this layout (``scripts/clock_tree.tcl``, slow corner, func) found the
+top's registers from 2.59 ns and the partitions' from 3.40 to 4.07 ns, a skew of 1.48 ns against
+0.7 ns, and 1.38 ns of slew on the wire from ``reg_clk`` to its first delay stage. Flat timing
+(``scripts/flat_timing.tcl``) gave -0.91 ns setup and -0.064 ns hold, and -0.159 ns on the worst
+boundary path (a partition's ``ul_valid`` into the collector's clock gate).
+
+Fixes for the next run (route-3): a buffer at every port, a 1.0 ns slew bound in the flow's
+constraints, 0.3 ns of setup margin and 0.1 ns of hold margin at the ECO, the delay chain sized to
+bring the top's registers to the partitions' mean arrival, the long clock-port wires buffered, and a
+diode beside each partition pin and each gate that a partition drives (the abstract has no antenna
+values, so the check above did not see those inputs).

@@ -339,3 +339,14 @@ column.
      - 0 (router and sign-off DRC, partitions as black boxes); 0 antenna nets
      - 691,078 (top cells)
      - 88.3% (with the partitions)
+   * - `top route-3 <top_route_2.rst>`_
+     - 15d21dc (scratch, route-6 abstract)
+     - flagtail
+     - placement, tree, routing, ECO, GDS; partial sign-off run (layout, logic and timing checks)
+     - +0.08 (placement); +0.06 (tree); -2.20 (flow's extraction after the ECO); -0.301 (sign-off, func), -2.725 (sign-off, scan_out[5] output)
+     - 0.00 (placement); -5.85 (ECO)
+     - +0.09 (tree); +0.07 (ECO); +0.091 (sign-off)
+     - 0
+     - 0 (router); 0 antenna nets; DRC not run
+     - 746,990 (top cells)
+     - 88.8% (with the partitions)

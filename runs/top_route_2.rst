@@ -102,3 +102,50 @@ constraints, 0.3 ns of setup margin and 0.1 ns of hold margin at the ECO, the de
 bring the top's registers to the partitions' mean arrival, the long clock-port wires buffered, and a
 diode beside each partition pin and each gate that a partition drives (the abstract has no antenna
 values, so the check above did not see those inputs).
+
+Route-3
+-------
+
+Scratch run of the flow of 15d21dc from placement, on the same floorplan and abstract, eight threads.
+Placement buffered 75 inputs and 182 outputs and met setup (+0.08 ns). The tree's delay chain took 9
+stages of 99 ps and brought the top's registers to 3.66 ns against a target of 3.65 ns, and
+``repair_clock_nets`` buffered the wire from ``reg_clk``; setup +0.06 ns and hold +0.09 ns. The
+route stage placed 3,878 diodes at the partitions' pins before global routing, which again had no
+overflow, and its antenna rounds took 10 nets to 0.
+
+The first ECO stopped in global routing (GRT-0232), and the second, with overflow allowed, stopped
+when its first antenna round met congested guides (DRT-0352): the incremental router had counted the
+old routes of every net whose wiring was already removed. Routed from scratch, the third ECO had no
+overflow, 0 violations after detailed routing, and 80, 10 and then 0 nets over the antenna ratio,
+with 3.14 million um of wire. On the flow's extraction::
+
+                     before the ECO    after the ECO
+    setup (ns)       -0.25             -2.20
+    hold (ns)        -0.05             +0.07
+
+The reset bound from ``rst_n`` improved from -0.82 to -0.13 ns, and hold was met. The new worst path
+is ``scan_out[5]`` in func: the ECO's slew repair put a ``sg13g2_buf_1`` on its long net, and
+legalization then moved it far from the line it was placed on, so it drives 670 fF with 4.2 ns of
+slew. The ECO legalizes its buffers with the top's wide displacement bound, which lets a buffer
+placed over a partition land hundreds of microns away. That is the next thing to fix in the ECO.
+
+``signoff run signoff/flagtail.toml -j 10 --only`` with the layout, logic and timing checks (not the
+function checks, power, IR, DRC, LVS or levels) on route-3 gave SIGNOFF PARTIAL with 16 checks
+passing, structure, crossings and antenna among them, and hold met in every mode and corner
+(+0.091 ns):
+
+==========================  ===================================  ===================================
+Item                        route-2 (whole run)                  route-3 (partial run)
+==========================  ===================================  ===================================
+setup, func, slow           -0.549 ns, 46 endpoints              -0.301 ns, 8 endpoints
+output setup, func, slow    met                                  -2.725 ns on ``scan_out[5]``
+recovery, shift, slow       -1.165 ns, 76 endpoints              -0.412 ns, 34 endpoints
+hold, worst corner          -0.050 ns                            +0.091 ns
+port registers from mean    0.706 ns                             0.682 ns (limit 0.5)
+electrical                  177 ports unbuffered, 1 pin          ports buffered; 14 slew and 4
+                                                                 capacitance pins, all on the ECO's
+                                                                 moved buffers
+==========================  ===================================  ===================================
+
+The port registers still spread 0.68 ns: the dispatcher's input registers at 3.0 ns against a mean
+of 3.69 ns, so the top's own tree needs its port registers balanced too, not only its mean.

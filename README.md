@@ -33,7 +33,7 @@ from `signoff run signoff/flagtail.toml` on that layout. The runs are listed in 
 | Core clock, partition, placement | 7.518 ns (133 MHz), within 5% | WNS -1.23 ns, TNS -8.49 ns (place-10; lane 0's multiplier); -0.30 ns on place-8 | runs/route_6.rst, runs/placement_7.rst | missed on place-10 |
 | Core clock, partition, sign-off | setup and hold not negative | setup -0.74 ns in func and mbist (141 endpoints, TNS -22.5 ns), the multiplier of lane 0 from `b_in` to `high_term`; hold met in every mode and corner | route-6 with eco-1, `signoff run signoff/lll_engine.toml` | setup missed, listed |
 | Core clock, top, placement and tree | 7.518 ns | +0.03 ns after placement, +0.07 ns setup and +0.04 ns hold after the tree (route-2) | runs/top_route_2.rst | met |
-| Core clock, top, sign-off | setup and hold not negative | setup -0.549 ns in func and mbist (merge-stage select paths, 46 endpoints), hold -0.050 ns (one scan input), recovery -1.165 ns in shift (`rst_n` through the reset bypass) | route-2, `signoff run signoff/flagtail.toml` | missed, listed |
+| Core clock, top, sign-off | setup and hold not negative | route-2 (whole run): setup -0.549 ns in func and mbist (merge-stage select paths, 46 endpoints), hold -0.050 ns (one scan input), recovery -1.165 ns in shift (`rst_n` through the reset bypass); route-3 (partial run): setup -0.301 ns, -2.725 ns on `scan_out[5]` through a moved ECO buffer, recovery -0.412 ns in shift, hold met (+0.091 ns) | `signoff run signoff/flagtail.toml` on route-2, and with `--only` on route-3 | missed, listed |
 | Flat timing across the hierarchy | setup and hold not negative | setup -0.910 ns, hold -0.064 ns (func, slow; worst boundary path -0.159 ns) | `scripts/flat_timing.tcl` on route-2's sign-off netlists and parasitics | missed; fast corner and other modes not run |
 | Register clock | 15.036 ns, edge-aligned | more than +3.7 ns at the top's placement (ab9a49d) | runs/placement_2.rst | met at placement |
 | Throughput | one tone every 44 cycles | 41.9 cycles a tone after tone 256 | `signoff run signoff/flagtail.toml --only bench`, figure bench_cycles_per_tone | met |
@@ -73,7 +73,8 @@ own measurement scripts (`doc/measurements.rst`), the flow stages from synthesis
 stage after routing and the partition's abstract taken from its routed layout, the partition's
 floorplan, and the top's floorplan, which now routes without overflow (port pins over the side
 margins, tie cells beside the partitions' far-side pins). At sign-off both levels pass DRC, LVS,
-routing, the RTL comparison and gate-level simulation, and CI passes.
+routing, the RTL comparison and gate-level simulation, and CI (`make test` on a clean clone of e5a7979)
+passes.
 
 Open:
 
@@ -82,14 +83,17 @@ Open:
   the antenna ratio. Each is on a row of `signoff/pending` (`runs/route_6.rst`). A scratch ECO with
   antenna rounds (eco-3, ECO stage of 55e4f0d) brought the flow's antenna count from 40 to 7 nets
   with hold met and setup -0.72 ns, but it was not taken to sign-off.
-- Top sign-off (route-2): static IR drop 19.4% on VDD and 11.2% on VSS against 0.9%, since the edge
-  straps reach the TopMetal2 mesh over the partitions only through the TopMetal1 of the side margins
-  and the channel; the north-south TopMetal2 straps over the partitions (review finding 9) are not
-  built. Setup -0.55 ns, hold -0.05 ns and recovery -1.17 ns in shift; port registers 0.71 ns from
-  the mean arrival against 0.5 ns; 177 ports with no buffer. The flow now answers all but the IR
-  drop (port buffers, a data slew bound, ECO margins, the delay chain sized to the partitions'
-  registers, diodes at the partitions' pins), but no top layout with those changes has reached
-  sign-off (`runs/top_route_2.rst`). The top's verdict is also held open by the partition's.
+- Top sign-off (route-2, whole run): static IR drop 19.4% on VDD and 11.2% on VSS against 0.9%,
+  since the edge straps reach the TopMetal2 mesh over the partitions only through the TopMetal1 of
+  the side margins and the channel; the north-south TopMetal2 straps over the partitions (review
+  finding 9) are not built. Setup -0.55 ns, hold -0.05 ns and recovery -1.17 ns in shift; port
+  registers 0.71 ns from the mean arrival against 0.5 ns; 177 ports with no buffer. Route-3, with
+  the flow of 15d21dc (port buffers, a data slew bound, ECO margins, the delay chain sized to the
+  partitions' registers, diodes at the partitions' pins), went through a partial run only (layout,
+  logic and timing checks): hold met, structure, crossings and antenna pass, setup -0.30 ns,
+  recovery -0.41 ns in shift, port registers 0.68 ns from the mean, and an ECO buffer that
+  legalization moved far from its net gives -2.72 ns on `scan_out[5]` and most of the electrical
+  misses (`runs/top_route_2.rst`). The top's verdict is also held open by the partition's.
 - Own measurements on the top: flat timing and flat clock skew were run on route-2 in func at the
   slow corner only; the stacked IR drop, the TopMetal2 spacing check and the scan-shift simulation of
   the top's final netlist were not run. `make signoff` has not been run from a clean checkout.

@@ -149,3 +149,8 @@ electrical                  177 ports unbuffered, 1 pin          ports buffered;
 
 The port registers still spread 0.68 ns: the dispatcher's input registers at 3.0 ns against a mean
 of 3.69 ns, so the top's own tree needs its port registers balanced too, not only its mean.
+
+The flat clock measurement of route-3 (func, slow, on the partial run's parasitics) found clk from
+3.18 to 4.16 ns, a skew of 0.98 ns (1.48 ns on route-2), with the partitions' registers from 3.43 to
+4.06 ns, and reg_clk from 2.56 to 3.13 ns. The top's own registers now sit at the partitions' mean,
+but their own spread and the partitions' (0.63 ns) together still exceed 0.7 ns.

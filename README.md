@@ -58,7 +58,7 @@ from `signoff run signoff/flagtail.toml` on that layout. The runs are listed in 
 | Static IR drop, partition | 2% per rail at 1.25 x virus power | sign-off's ir check passes on route-6 with eco-1 (power 108.8 mW on the virus run) (ideal supplies on the 81 TopMetal1 pin shapes of each rail); 1.0 mV (0.08%) and 1.3 mV (0.11%) on route-5 | sign-off runs | met at the partition |
 | Static IR drop, top | 0.9% per rail at virus power, fed at the five taps | 19.36% on VDD (232 mV), 11.20% on VSS, power 488.9 mW | top sign-off run on route-2 | missed, listed |
 | Static IR drop, stacked | 1.6% at virus power | not run (top far over its share) | | open |
-| Clock insertion and skew, flat top | 5.1 ns, 0.7 ns | 2.59 to 4.07 ns, skew 1.48 ns (func, slow, route-2); the delay chain is now sized to the partitions' registers (tree of route-3: 3.66 ns against 3.65 ns, estimate at the tree) | `scripts/clock_tree.tcl` | insertion met, skew missed on route-2 |
+| Clock insertion and skew, flat top | 5.1 ns, 0.7 ns | route-2: 2.59 to 4.07 ns, skew 1.48 ns; route-3 (delay chain sized to the partitions' registers): 3.18 to 4.16 ns, skew 0.98 ns on clk, reg_clk 2.56 to 3.13 ns (func, slow, sign-off's parasitics) | `scripts/clock_tree.tcl` | insertion met, skew missed |
 | Routing, top | no overflow, no DRC | global routing without overflow, 0 violations after detailed routing and after the ECO; sign-off's routing, antenna, LVS and DRC checks pass (partitions as black boxes, density not checked) | route-2 and its sign-off run | met |
 | Format-limit exits on Rayleigh channels | listed deviation | 1 in 100,000 tones | `python3 -m model.stats --tones 100000` | recorded |
 

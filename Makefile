@@ -40,7 +40,7 @@ $(BUILD)/flagtail/synth.inputs: $(RTL_COMMON) rtl/engine/lll_engine.sv $(RTL_TOP
 
 define level_inputs
 $(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth.v flow/floorplan.tcl flow/$(1)_floorplan.tcl flow/tracks.tcl $(FLOW_COMMON) flow/$(1).tcl
-$(BUILD)/$(1)/pdn.inputs: $(BUILD)/$(1)/floorplan.odb flow/pdn.tcl flow/$(1)_pdn.tcl $(FLOW_COMMON) flow/$(1).tcl
+$(BUILD)/$(1)/pdn.inputs: $(BUILD)/$(1)/floorplan.odb flow/pdn.tcl flow/$(1)_pdn.tcl $(wildcard flow/$(1)_straps.tcl) $(FLOW_COMMON) flow/$(1).tcl
 $(BUILD)/$(1)/global_place.inputs: $(BUILD)/$(1)/pdn.odb flow/global_place.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
 $(BUILD)/$(1)/scan.inputs: $(BUILD)/$(1)/global_place.odb flow/scan.tcl scripts/scan/scan_procs.tcl scripts/scan/check_chains.tcl $(FLOW_COMMON) flow/$(1).tcl
 $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/scan.odb flow/place.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)

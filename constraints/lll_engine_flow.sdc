@@ -8,6 +8,11 @@ source constraints/lll_engine_clocks.sdc
 # 200 ps leaves about that.
 set_max_transition 0.200 -clock_path [all_clocks]
 
+# Data slew
+# Without a bound below the library's, the ECO left a sg13g2_nand4_1 driving 85 fF in lane 0's
+# multiplier at 1.5 ns of slew, 1.28 ns in one stage of the worst path.
+set_max_transition 1.0 [current_design]
+
 source constraints/lll_engine_ports.sdc
 
 # Test mode

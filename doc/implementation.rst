@@ -150,15 +150,19 @@ Top floorplan
 
 The outline follows from the partition's size in its abstract:
 
-* height: 30.24 + H + 264.6 + H + 60.48 um
+* height: 102.06 + H + 264.6 + H + 102.06 um
 * width: 1.5 times the height, which leaves a side margin M on each side of 2M + 2W + 29.76 um
+
+The two edge margins are set by the power grid (see Power grid below). At 30.24 um (south) and
+60.48 um (north) the TopMetal2 edge straps could be at most 3 and 18 um wide a rail, and the top's
+static drop came out at 19.4% on route-2 against 0.9%.
 
 The spine was 151.2 um at first. Its rows were then 73% full after placement repair, most of it in
 the collector's 6,455 flops, and the clock tree's buffers found no room near their sinks
 (``runs/top_cts_1.rst``). At 264.6 um (70 rows) the spine holds all of the top's cells at about 60%
 before the tree. With the present partition (W = 2,002.08 um, H = 1,243.62 um) the side margin is
-114.72 um and the top is 4,263.36 x 2,842.56 um, a ratio of 1.49984 (the margin is rounded to whole
-sites).
+200.16 um and the top is 4,434.24 x 2,955.96 um, a ratio of 1.50010 (the margin is rounded to whole
+sites, and both edge margins are 27 rows).
 
 The partitions block every signal layer, so between the north strip and the spine only the channel
 (about 100 vertical tracks) and the side margins (about 470 each) carry wires. Placement does not see
@@ -311,13 +315,46 @@ Metal5 straps cross every one of them. ``VDD!`` only covers the lower third of t
 ``VDDARRAY!`` the upper two thirds, which is why the Metal5 pitch is as fine as 12 um: each of them is
 crossed by at least one VDD strap. Both join VDD.
 
-The top's grid has Metal1 rails and TopMetal1 straps for its own cells, and a TopMetal2 mesh
-(5 um wide, 75.6 um pitch) that crosses the partitions and joins their TopMetal1 straps at every
-crossing. Along the north and south edges run 8 um TopMetal2 edge straps, VDD nearest the edge and
-VSS beside it, 5 um apart, which is the space that the kit's TM2.bR rule asks of TopMetal2 lines wider
-than 5 um that run side by side for more than 50 um. Each rail is fed only at five taps on these edge
-straps, at x = W/6, W/2 and 5W/6 on the north edge and W/4 and 3W/4 on the south edge, which are the
-``power.sources`` of ``signoff/flagtail.toml``.
+The top's grid has Metal1 rails and TopMetal1 straps (4 um, 75.6 um pitch) for its own cells, in
+line with the straps of the west partitions. Its TopMetal2 is drawn by ``flow/flagtail_straps.tcl``
+after pdngen, since pdngen lays a stripe only in its layer's preferred direction and TopMetal2 runs
+east-west:
+
+* North-south straps, 26 um wide, one over each TopMetal1 strap of every partition and joined to it
+  by TopVia2 along its whole length. Each grows away from its pair partner, so that the pair keeps
+  5 um apart.
+* Edge straps along the north and south edges (39.1 um a rail, laid as two straps) and spine straps
+  (115.8 um a rail, laid as four), none wider than 30 um, 5 um apart.
+* TopMetal1 jumpers. Each rail's north-south straps run straight into the first strap of their own
+  rail. Where the first strap belongs to the other rail, the strap stops 5 um short of it and a
+  TopMetal1 jumper (up to 24 um wide) in the top's own area passes under it to the next strap of its
+  rail. At the north edge VDD is outside and VSS inside, in the spine VDD is north and VSS south, and
+  at the south edge VSS is outside, so every north-south strap jumps once.
+
+The 5 um spaces are what the kit's TM2.bR rule asks of TopMetal2 lines wider than 5 um that run side
+by side for more than 50 um. No line is wider than 30 um, the widest without slits (Slt.c.TM2), and
+the north-south width is kept at 26 um by the 70% bound on global TopMetal2 density (TM2.d).
+
+Each rail is fed only at five taps on its outermost edge strap, at x = W/6, W/2 and 5W/6 on the
+north edge and W/4 and 3W/4 on the south edge, VDD and VSS side by side at the same x. The power grid
+stage prints their positions, which are the ``power.sources`` of ``signoff/flagtail.toml``. The IR
+solver takes a source only at vias inside its 8 um box, and a plain strap has none between its
+crossings, so each tap stands on a TopVia2 array down to a TopMetal1 pad. Without it, the tap at W/6
+counted for nothing and the west half of the VDD grid read 12.6 mV in place of 7.2 mV.
+
+The widths were chosen by OpenROAD's ``analyze_power_grid`` with the partitions drawing 108.8 mW
+each (the route-2 virus figure) and 54 mW spread evenly over the top's cells:
+
+=====================================================  ========  =======
+Top grid, worst VDD drop                               mV        of 1.2 V
+=====================================================  ========  =======
+Route-2 sign-off: mesh across the partitions           232       19.4%
+Route-3 layout redrawn: straps 20 um, edges 18 um      15.3      1.3%
+Route-4 power grid stage: straps 26 um, edges 39 um    7.6       0.63%
+=====================================================  ========  =======
+
+Most of the drop is in the north-south straps between the edges and the spine, which is the
+point farthest from every tap. VSS, whose south taps sit on the outermost strap, reads 4.9 mV.
 
 Flow
 ----

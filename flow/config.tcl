@@ -56,7 +56,9 @@ set cts_buffer_distance 60
 set hold_margin 0.05
 
 # ECO on the routed layout
-set eco_setup_margin 0.02
+# Sign-off's slow corner takes the extracted capacitance times 1.12, which the flow's extraction
+# leaves out: the top's merge-stage select paths lost 0.3 ns to it on route-2.
+set eco_setup_margin 0.3
 
 # Routing
 set signal_layers Metal2-Metal5

@@ -51,6 +51,14 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buff
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
 # Legalization of new and resized cells only
+# New cells over a partition or macro first go to its edge, on the side of their nets.
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+puts "New cells moved off macros: [move_off_macros $added $macro_halo]"
 # Every cell that the repair left alone is locked, so that the placement stays as routed.
 set locked {}
 foreach inst [$block getInsts] {

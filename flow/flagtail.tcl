@@ -20,14 +20,16 @@ set test_mode_ports {test_mode}
 
 # Floorplan
 # The outline and the partition array are derived in the implementation notes.
-set edge_margin 30.24
+# The edge margins hold the TopMetal2 edge straps, whose width sets most of the IR drop (see the
+# implementation notes); 27 rows each.
+set edge_margin 102.06
 set channel_width 29.76
 # The spine holds 6,500 flops and their clock trees. At 151.2 um its rows were 73% full after
 # placement repair, and the clock tree could not be legalized. The side margins keep the 1.5:1
 # outline and hold no rows.
 set spine_height 264.60
-set side_margin 114.72
-set north_strip_height 60.48
+set side_margin 200.16
+set north_strip_height 102.06
 set north_inset 3.78
 set south_inset 3.78
 set core_inset 4.80
@@ -70,11 +72,18 @@ set grid_check_args {-dont_require_terminals}
 set tm1_width 4.0
 set tm1_spacing 4.0
 set tm1_pitch 75.6
-set tm1_offset 20.0
-set tm2_width 5.0
-set tm2_spacing 5.0
-set tm2_pitch 75.6
-set edge_strap_width 8.0
+# TopMetal2: TM2.bR space between wide lines, the widest line without slits (Slt.c.TM2), and the
+# north-south straps over the partitions' TopMetal1, as wide as the 70% density bound allows
+set tm2_space 5.0
+set tm2_max_width 30.0
+set ns_strap_width 26.0
+# Jumpers: gap to the partition's edge and the TopVia2 zone at each end
+set strap_gap 1.0
+set strap_via_zone 8.0
+# Taps of each rail, as fractions of the width, and the TopMetal1 pad under each, as wide as
+# sign-off's source box
+set supply_taps {north {1.0/6 1.0/2 5.0/6} south {1.0/4 3.0/4}}
+set tap_pad 8.0
 
 # Placement
 set place_density 0.55
@@ -93,10 +102,6 @@ set legalize_args {-max_displacement {1500 700}}
 # On route-2 a scan input missed hold by 50 ps after a margin of 50 ps.
 set hold_margin 0.1
 
-# ECO
-# Sign-off's slow corner takes the extracted capacitance times 1.12, which the flow's extraction
-# leaves out: the merge stages' select paths lost 0.3 ns to it on route-2.
-set eco_setup_margin 0.3
 
 # Global routing
 # Between the strip and the spine only the 29.76 um channel and the side margins carry wires, so
@@ -456,6 +461,93 @@ proc after_clock_tree {} {
   estimate_parasitics -placement
   puts [format "Delay chain: %d stages of %.3f ns; register latency %.3f ns against %.3f ns" \
     $stages $stage [mean_register_latency] $target]
+  balance_port_registers
+}
+
+# Clock pins of the top's registers on port paths, resets and test controls aside. The search runs
+# through combinational cells from each port, forward from inputs and back from outputs.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"}]
+}
+
+proc port_register_clock_pins {} {
+  set block [ord::get_db_block]
+  set controls {clk reg_clk rst_n reg_rst_n test_mode scan_en}
+  set registers [dict create]
+  foreach port [$block getBTerms] {
+    if {[$port getName] in $controls || [$port getSigType] ne "SIGNAL"} continue
+    set input [expr {[$port getIoType] eq "INPUT"}]
+    set nets [list [$port getNet]]
+    set seen [dict create]
+    for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+          set inst [$term getInst]
+          if {[[$inst getMaster] isBlock]} continue
+          if {$input && [$term isInputSignal]} {
+            if {[is_register $inst]} {
+              dict set registers [$inst getName] 1
+            } else {
+              foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} { lappend next [$out getNet] }
+              }
+            }
+          } elseif {!$input && [$term isOutputSignal]} {
+            if {[is_register $inst]} {
+              dict set registers [$inst getName] 1
+            } else {
+              foreach in [$inst getITerms] {
+                if {[$in isInputSignal]} { lappend next [$in getNet] }
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[dict exists $registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Port registers
+# Sign-off holds the registers on port paths within 0.5 ns of the mean clock arrival. On route-3
+# the dispatcher's input registers sat 0.68 ns early, at the ends of short branches, so the early
+# ones of each leaf net get delay stages of their own until they come within port_skew_target.
+set port_skew_target 0.2
+proc balance_port_registers {} {
+  set pins [port_register_clock_pins]
+  set stages 0
+  for {set round 0} {$round < 10} {incr round} {
+    set mean [mean_register_latency]
+    set early [dict create]
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival < $mean - $::port_skew_target} {
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    if {![dict size $early]} break
+    dict for {net loads} $early {
+      incr stages
+      set location [lmap value [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getLocation] {ord::dbu_to_microns $value}]
+      insert_buffer -net [get_nets $net] -load_pins $loads -buffer_cell $::delay_stage_cell \
+        -buffer_name port_clock_delay_$stages -net_name port_clock_delay_$stages -location $location
+    }
+    estimate_parasitics -placement
+  }
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  puts [format "Port registers: %d, %d delay stages; arrivals %.3f to %.3f ns against a mean of %.3f ns" \
+    [llength $pins] $stages [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_register_latency]]
 }
 
 # Diodes at the partitions' edges

@@ -183,3 +183,62 @@ proc route_in_detail {drc_report antenna_report rounds} {
   }
   check_antennas -report_file $antenna_report
 }
+
+# Moves each cell of a list that stands over a macro to the edge of the macro's halo, on the side
+# where the pins of its nets are nearest in sum. Legalization would otherwise carry it to the
+# nearest rows, which over a partition can lie 600 um away from both ends of its nets.
+# Returns the number of cells moved.
+proc move_off_macros {insts halo} {
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu $halo]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach box $macros {
+      if {$x + $width <= [$box xMin] - $halo || $x >= [$box xMax] + $halo} continue
+      if {$y + $height <= [$box yMin] - $halo || $y >= [$box yMax] + $halo} continue
+      set pins {}
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $inst} {
+            lappend pins [$other getBBox]
+          }
+        }
+        foreach port [$net getBTerms] {
+          lappend pins [$port getBBox]
+        }
+      }
+      set candidates [list \
+        [list $x [expr {[$box yMin] - $halo - $height}]] \
+        [list $x [expr {[$box yMax] + $halo}]] \
+        [list [expr {[$box xMin] - $halo - $width}] $y] \
+        [list [expr {[$box xMax] + $halo}] $y]]
+      set best {}
+      foreach candidate $candidates {
+        lassign $candidate candidate_x candidate_y
+        set cost 0
+        foreach pin $pins {
+          set cost [expr {$cost + abs(([$pin xMin] + [$pin xMax]) / 2 - $candidate_x)
+                                + abs(([$pin yMin] + [$pin yMax]) / 2 - $candidate_y)}]
+        }
+        if {$best eq {} || $cost < [lindex $best 0]} {
+          set best [list $cost $candidate_x $candidate_y]
+        }
+      }
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      incr moved
+      break
+    }
+  }
+  return $moved
+}

@@ -16,6 +16,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 source flow/${level}_pdn.tcl
 pdngen
+if {[file exists flow/${level}_straps.tcl]} {
+  source flow/${level}_straps.tcl
+}
 
 # Grid continuity
 # Cells are checked after placement, when every one stands on a row.

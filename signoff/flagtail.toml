@@ -108,10 +108,10 @@ names = ["scan_lockup_*"]
 reason = "where a scan chain changes clock, a lockup latch holds the launching flop's value for half a cycle"
 
 # Supply taps
-# Five a rail on the TopMetal2 edge straps, north at W/6, W/2 and 5W/6 and south at W/4 and 3W/4,
-# with VDD and VSS side by side.
+# Five a rail on the outermost TopMetal2 edge straps of each rail, north at W/6, W/2 and 5W/6 and
+# south at W/4 and 3W/4, with VDD and VSS side by side (the power grid stage prints them).
 [power]
-sources.VDD = [["TopMetal2", 710.56, 2829.78], ["TopMetal2", 2131.68, 2829.78], ["TopMetal2", 3552.80, 2829.78],
-               ["TopMetal2", 1065.84, 4.78], ["TopMetal2", 3197.52, 4.78]]
-sources.VSS = [["TopMetal2", 710.56, 2816.78], ["TopMetal2", 2131.68, 2816.78], ["TopMetal2", 3552.80, 2816.78],
-               ["TopMetal2", 1065.84, 17.78], ["TopMetal2", 3197.52, 17.78]]
+sources.VDD = [["TopMetal2", 739.04, 2942.64], ["TopMetal2", 2217.12, 2942.64], ["TopMetal2", 3695.20, 2942.64],
+               ["TopMetal2", 1108.56, 57.45], ["TopMetal2", 3325.68, 57.45]]
+sources.VSS = [["TopMetal2", 739.04, 2898.51], ["TopMetal2", 2217.12, 2898.51], ["TopMetal2", 3695.20, 2898.51],
+               ["TopMetal2", 1108.56, 13.31], ["TopMetal2", 3325.68, 13.31]]

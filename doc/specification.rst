@@ -328,8 +328,8 @@ logic channel that holds the wrappers and collars. The core fills the east part.
 
 Signals use Metal1 to Metal5. A partition's grid has Metal1 rails, horizontal Metal5 straps over the
 macros' vertical Metal4 supply pins, and vertical TopMetal1 straps, which are its supply pins. The top grid
-is TopMetal1 and a TopMetal2 mesh whose north-south straps lie over the partitions' TopMetal1 straps and
-join them along their length. Each rail is fed only from five TopMetal2 taps of the chip ring, at
+is TopMetal1 and a TopMetal2 mesh: straps along the north and south edges and across the spine, and
+north-south straps that lie over the partitions' TopMetal1 straps and join them along their length. Each rail is fed only from five TopMetal2 taps of the chip ring, at
 x = W/6, W/2 and 5W/6 on the north edge and W/4 and 3W/4 on the south edge. The static IR-drop limit is 2%
 (24 mV) per rail at 1.25 times virus power, which is 1.6% at virus power. The levels' drops add, so it is
 shared as 0.9% for the top and 0.7% inside a partition. Derivations of the outline, grid and margins are in

@@ -151,3 +151,25 @@ extraction gave::
 
 It was not taken through the abstract and sign-off in this round, so route-6 with eco-1 stays the
 partition's signed-off layout.
+
+ECO run eco-4 (scratch)
+-----------------------
+
+eco-4 ran the ECO stage of a51f001 on route-6's routed database, six threads, 1 hour 49 minutes,
+then the finish stage. Two changes came in for it: the flow's data slew bound of 1.0 ns, which sign-off's worst
+path called for (a ``sg13g2_nand4_1`` in lane 0's multiplier drove 85 fF at 1.53 ns of slew, 1.28 ns
+in one stage), and a setup margin of 0.3 ns. Before routing, the repair looked good: 1,469 slew
+violations fixed (691 buffers, 1,163 cells resized), setup from -1.58 ns to -0.32 ns in the
+repair's own report, 524 hold buffers and 40 new cells moved off the macros before legalization.
+
+The ECO stage then routes every net again from scratch, clock nets included. On the partition that
+moved the clock tree's arrivals: the worst path after extraction launches at 3.50 ns and captures
+at 2.47 ns, 1 ns of skew that the tree did not have::
+
+    eco-4 final       setup -1.35 ns (TNS -128.7)   hold -0.38 ns (TNS -229.2)
+    antenna rounds    127, 13, then 8 nets over the ratio
+    electrical        one slew pin at 3.05 ns, one capacitance pin at 0.45 pF
+
+eco-4 is therefore not taken to sign-off, and route-6 with eco-1 stays the partition's signed-off
+layout. The ECO stage needs to keep the clock nets' routing (or route them first, as the route stage
+does) before it can serve the partition.

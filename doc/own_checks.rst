@@ -208,3 +208,118 @@ Limits
   ``reset_sync_full`` stage reaches a register's data input, not that the stage really clears it.
 * The virus check counts a cycle as active when any operand bit changes. It does not weigh how many bits
   change, which the power analysis takes from the same run.
+
+Antennas across the partition edge
+----------------------------------
+
+One further check reads the top's layout rather than the RTL. Sign-off's antenna check works on the
+partition's abstract, which carries no antenna gate areas, so it does not see a top-level wire that ends
+on a gate inside a partition, nor the wiring inside a partition behind one of its outputs. The kit's
+KLayout antenna deck reads the whole GDS, but it decides whether a net is protected by looking at the
+finished net. A gate whose wiring reaches a driver or a diode only through a higher metal is then held to
+the protected limit of 20,000, although every lower metal was etched while the gate had no path to
+discharge. On the top this happens at partition outputs. In ``lll_engine`` the driver of
+``north_st_busy`` reaches the two output pins through Metal5 and a Metal4 line the full height of the
+partition, so at the top the gate that the output drives carries that Metal4 line as well as its own.
+
+``strict_antenna.py`` writes a stricter copy of the kit's deck at run time, from the deck installed under
+``$PDK_ROOT``, and no kit file is kept in the repository. The copy differs in three ways:
+
+* the diode flag is cleared, so every net is held to the unprotected limits (Ant.b, a cumulative metal
+  ratio of 200, and Ant.d, a cumulative via ratio of 20),
+* a layer's ratio is set to zero only where the net, as joined by the layers up to that one, reaches more
+  than 0.16 um² of diffusion,
+* the deck looks up its rule values in the kit rather than next to the copy.
+
+The sign-off tool's help gives the same edits as a ``sed`` command (``signoff help closing``, section
+ihp-sg13g2). The script fails when any edit does not find exactly one line of the kit's deck, which keeps
+a new kit release from quietly giving the old deck back.
+
+The check takes the GDS, the top cell and an output folder, and it runs KLayout in batch with one thread
+unless ``--threads`` says otherwise. On the top it runs for about three quarters of an hour, so we start it
+with ``nice``:
+
+.. code-block:: sh
+
+   nice python3 scripts/checks/strict_antenna.py build/flagtail/final.gds flagtail build/antenna_check/top
+
+The output folder receives the deck (``strict_antenna.drc``), KLayout's log (``antenna.log``) and its
+report (``antenna.lyrdb``), which KLayout's marker browser opens. The same run without the script, once
+the deck has been written:
+
+.. code-block:: sh
+
+   klayout -b -r build/antenna_check/top/strict_antenna.drc -rd input=build/flagtail/final.gds \
+     -rd topcell=flagtail -rd report=build/antenna_check/top/antenna.lyrdb -rd threads=1
+
+The report lists a gate shape under every rule and layer at which its net's cumulative ratio is over the
+limit, so one net over the limit at Metal2 appears again at every layer up to TopMetal2. A gate usually
+has two shapes, its n and p fingers. A net that lies wholly inside the partition is reported once, in the
+``lll_engine`` cell, and stands for all four engines. The script prints every rule with its items, its
+worst ratio and the items above the allowance, then a verdict line. A ratio up to 10% over the rule's
+limit may stand (220 against 200, 22 against 20), and the check passes when no item is above that. The
+rules that carry no ratio (Ant.a, Ant.c and the diode rules Ant.g to Ant.i) fail on any item. A time-out
+of three hours, a KLayout error, a deck that stops before its last rule and a report without the
+cumulative rules all end in ``FAIL: cannot run``.
+
+We saw it fail on three small layouts built from the kit's ``sg13g2_inv_1``. The inverter's input carries
+100 um of Metal1 and 300 um of Metal2, both 0.2 um wide, on 0.24 um² of gate, which gives ratios of 83.4
+on Metal1 and 331.8 from Metal2 up. Each run took 5 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Case
+     - This check
+     - Kit's deck
+   * - No driver on the net
+     - FAIL, 331.8 from Metal2 up (12 items on 2 gate shapes)
+     - FAIL
+   * - A second inverter's output joined at the far end through Metal3
+     - FAIL, 331.8 from Metal2 up
+     - PASS
+   * - The same output joined on Metal2
+     - PASS
+     - PASS
+
+On route-3 of the top the check fails. KLayout took 46.2 minutes with one thread and 4.2 GB, and reported
+682 items, 638 of them above the allowance:
+
+.. code-block:: text
+
+   Ant.b_Metal2            48 items, worst 576.1 (limit 200, allowed 220), 42 over
+   Ant.b_Metal3            66 items, worst 584.2 (limit 200, allowed 220), 60 over
+   Ant.b_Metal4           142 items, worst 1459.7 (limit 200, allowed 220), 134 over
+   strict_antenna FAIL: 638 of 682 items on 134 gate shapes, worst 1459.7 on Ant.b_Metal4, 46.2 min
+
+Metal5 to TopMetal2 repeat the Metal4 line, and every other rule is empty. The 142 shapes belong to 71 nets
+with one gate each. Four of them lie between 200 and 220, and the other 67 are over the allowance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 18 26
+
+   * - Nets
+     - Count
+     - Ratios
+     - Layer first over 220
+   * - Partition output into a top wire buffer (``ul_data``, ``st_busy[1]``, ``st_bist_fail[6]``)
+     - 33
+     - 227 to 1,460
+     - Metal4
+   * - Partition input driven from the top (``u_eng0``, ``south_ld_close`` and
+       ``south_bist_pattern[0]``)
+     - 2
+     - 258 and 231
+     - Metal2 and Metal4
+   * - Inside the partition, in all four engines
+     - 32
+     - 220 to 737
+     - Metal2 (20), Metal3 (9), Metal4 (3)
+
+The worst net is ``st_busy[1]``, from ``u_eng1`` to the wire buffer ``wire24196`` at 1,459.7. On each of the
+33 output nets the top's diode is on the wire buffer's output, and the buffer's input, which the partition
+output drives, has none. Of the 32 nets inside the partition, 23 are in ``u_banks``, most of them long Metal2
+runs to hold buffers (``dlygate4sd3``) and to the ``macro_din`` flops. The kit's deck, run unchanged on the
+same GDS in 53 minutes, reports no item at all.

@@ -75,6 +75,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+if {[llength [info procs before_global_route]]} {
+  before_global_route
+}
+
 # Every net is routed again
 # Read back from the database, the router's wiring at off-grid macro and port pins stops a second
 # detailed_route (DRT-1010), and with only the changed nets unrouted its first pass met 175,000

@@ -554,19 +554,38 @@ proc balance_port_registers {} {
 # The partition's abstract has no antenna values, so check_antennas sees neither the gates inside it
 # that a top-level wire reaches nor the drivers behind its outputs. A diode stands beside each
 # partition input that the top drives, on the spine side of the halo, and beside each of the top's
-# gates that a partition output drives.
+# gates that a partition output drives. The ECO stage calls this again, since its repair puts new
+# buffers behind partition outputs: on route-3 the kit's deck, made stricter, found 33 such nets over
+# the ratio, each with its diode on the far side of an ECO buffer. A net that holds a diode already
+# gets none.
+proc has_diode {net} {
+  foreach term [$net getITerms] {
+    if {[[[$term getInst] getMaster] getName] eq $::diode_cell} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc before_global_route {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::diode_cell]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set halo [ord::microns_to_dbu $::macro_halo]
+  # Names go on from the highest number already in the block
+  set next 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^partition_diode_([0-9]+)$} [$inst getName] -> number] && $number >= $next} {
+      set next [expr {$number + 1}]
+    }
+  }
   set diodes 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set outline [$inst getBBox]
     foreach term [$inst getITerms] {
       set net [$term getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [has_diode $net]} continue
       set places {}
       if {[$term isInputSignal]} {
         set tied 0
@@ -590,7 +609,7 @@ proc before_global_route {} {
         }
       }
       foreach place $places {
-        set diode [odb::dbInst_create $block $master "partition_diode_$diodes"]
+        set diode [odb::dbInst_create $block $master "partition_diode_[expr {$next + $diodes}]"]
         $diode setLocation {*}$place
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect $net

@@ -51,28 +51,41 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buff
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
 # Legalization of new and resized cells only
-# New cells over a partition or macro first go to its edge, on the side of their nets.
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend added $inst
+# New cells over a partition or macro first go to its edge, on the side of their nets. Every cell
+# that the repair left alone is locked, so that the placement stays as routed.
+proc legalize_new_cells {before} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  puts "New cells moved off macros: [move_off_macros $added $::macro_halo]"
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement {*}$::legalize_args
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-puts "New cells moved off macros: [move_off_macros $added $macro_halo]"
-# Every cell that the repair left alone is locked, so that the placement stays as routed.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement {*}$legalize_args
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_new_cells $before
+
+# Second electrical pass
+# The nets that the repair made have no extracted parasitics (EST-0027), and a buffer that it stood
+# over a partition drives its whole wire from one side once moved to the partition's edge. On
+# route-4 such sg13g2_buf_1 cells drove up to 0.5 pF (3.2 ns of slew on scan_out[2]). With
+# placement estimates for every net, the electrical repair runs again on the legalized placement.
+estimate_parasitics -placement
+repair_design -slew_margin 25 -cap_margin 25
+legalize_new_cells $before
 check_placement -verbose
 
 if {[llength [info procs before_global_route]]} {

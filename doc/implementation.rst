@@ -351,10 +351,12 @@ Top grid, worst VDD drop                               mV        of 1.2 V
 Route-2 sign-off: mesh across the partitions           232       19.4%
 Route-3 layout redrawn: straps 20 um, edges 18 um      15.3      1.3%
 Route-4 power grid stage: straps 26 um, edges 39 um    7.6       0.63%
+Route-4 sign-off (virus power 494 mW)                  7.50      0.63%
 =====================================================  ========  =======
 
 Most of the drop is in the north-south straps between the edges and the spine, which is the
-point farthest from every tap. VSS, whose south taps sit on the outermost strap, reads 4.9 mV.
+point farthest from every tap. On VSS sign-off read 5.61 mV (0.47%). With each partition's own worst
+drop added, the stack reaches 7.82 mV (0.65%) against 1.6% (``runs/top_route_4.rst``).
 
 Flow
 ----

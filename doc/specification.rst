@@ -342,3 +342,14 @@ The reference model (``model/``) is bit-exact with the Arithmetic section and wr
 top-level testbench is self-checking and written from this specification and the interface; its runs and
 what each covers are in ``doc/verification.rst``. The partition is tested where it stands, as ``dut.u_eng0``
 of the top-level testbench.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 40d7b66, the last change under ``rtl/``. The first complete sign-off runs of
+both levels called for no RTL change: their misses lie in the layout, the clock tree, the ECO stage and the
+test draw (``signoff/pending``). Coverage on the frozen RTL is 99.3% of lines and 97.6% of branches at the
+top and 99.5% and 97.6% in the partition (``signoff run --only coverage`` in CI, commit 56a7e72). A later RTL
+change needs a reason from a sign-off report, a review finding or a failing test, and the commit that makes
+it names that reason.
+

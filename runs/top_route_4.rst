@@ -1,0 +1,94 @@
+Top route-4: north-south TopMetal2 over the partitions
+======================================================
+
+Scratch run of the top on the partition's abstract of route-6 with eco-1, flow of a51f001, eight
+threads, from the floorplan to the finish stage, then ``signoff run signoff/flagtail.toml -j 12
+--record``.
+
+Cause
+-----
+
+Sign-off read 19.4% of static drop on VDD and 11.2% on VSS on route-2, against the top's share of
+0.9%. The top's TopMetal2 was a mesh of 5 um east-west straps that crossed the partitions and joined
+their TopMetal1 only at the crossings, and the taps sat on 8 um edge straps. Current from the taps
+reached that mesh only through the TopMetal1 of the side margins and the channel, so the whole
+partition current ran sideways through 5 um straps up to 2 mm long. The north-south straps over the
+partitions' TopMetal1, which the plan asks for, had not been built, because pdngen lays TopMetal2 only
+east-west and the straps of the two rails cross.
+
+Fix
+---
+
+``flow/flagtail_straps.tcl`` draws the whole TopMetal2 level after pdngen (``doc/implementation.rst``,
+Power grid): a 26 um north-south strap over every TopMetal1 strap of every partition, joined to it by
+TopVia2 along its length, edge straps and spine straps, and a TopMetal1 jumper wherever a strap meets
+the other rail first. The edge margins grew from 30.24 um (south) and 60.48 um (north) to 102.06 um
+each, so that the edge straps are 39 um a rail, and the side margins to 200.16 um to keep the outline
+at 1.5:1. Each tap stands on a TopVia2 array down to a TopMetal1 pad, since the IR solver takes a source
+only at vias inside its box. The widths were chosen with OpenROAD's ``analyze_power_grid`` at the power
+grid stage before the run was started, which estimated 0.63% on VDD.
+
+The same run brought two timing changes: delay stages on the leaf nets of port registers that arrive
+early (``balance_port_registers``), and new ECO cells moved off the partitions before legalization.
+
+Results
+-------
+
+=====================================  ===========================  ===========================
+Figure                                 route-3                      route-4
+=====================================  ===========================  ===========================
+Outline                                4,263.36 x 2,842.56 um        4,434.24 x 2,955.96 um
+Setup after placement                  +0.08 ns                     +0.06 ns
+Setup / hold after the tree            +0.06 / +0.09 ns             +0.06 / +0.09 ns
+Port registers after the tree (flow)   not balanced                 3.25 to 3.86 ns, mean 3.70 ns
+Global routing overflow                0                            0 (4.04 million um)
+Detailed routing (route, ECO)          0 / 0 violations             0 / 0 violations
+Static IR drop, VDD / VSS (sign-off)   not run (19.4% / 11.2%       0.63% / 0.47% (7.50 / 5.61 mV)
+                                       on route-2)
+Stacked IR drop, worst rail            not run                      7.82 mV (0.65%) at ``u_eng2``
+Port registers (sign-off clocks)       0.68 ns from the mean        within the limit
+Setup (sign-off, func, slow)           -0.30 ns                     -0.51 ns (merge-stage select)
+Output setup (sign-off)                -2.72 ns (``scan_out[5]``)   -1.53 ns (``scan_out[2]``)
+Recovery in shift (sign-off)           -0.41 ns                     -0.08 ns
+Hold (sign-off)                        +0.091 ns                    met
+=====================================  ===========================  ===========================
+
+The sign-off IR check reads::
+
+    Net VDD  Total power 4.94e-01 W  Worstcase IR drop 7.50e-03 V  Percentage drop 0.63 %
+    Net VSS  Total power 4.94e-01 W  Worstcase IR drop 5.61e-03 V  Percentage drop 0.47 %
+
+The worst VDD point is a clock buffer of the spine (``clkbuf_5_8_0_clk_spine27065`` at 1,020 um,
+1,572 um), the point farthest from every tap, as the estimate had it. The maps are
+``doc/images/flagtail_ir_vdd.png`` and ``doc/images/flagtail_ir_vss.png``. The picture of the old grid
+(``doc/images/flagtail_ir_vdd_before.png``) is not sign-off's: route-2's voltage file was not kept, so it
+comes from ``analyze_power_grid`` on route-3's layout with the old grid, the partitions at 108.8 mW each
+and 54 mW spread evenly over the top's cells, which reads 24.7%.
+
+``scripts/ir_stack.py`` adds the top's drop at each partition to the partition's own worst drop
+(route-6 with eco-1): VDD 7.82 mV (0.65%) at ``u_eng2`` and VSS 5.10 mV (0.43%) at ``u_eng3``, against
+1.6%. ``scripts/check_tm2_spacing.py`` passes on the GDS: the closest run over 50 um beside a TopMetal2
+line wider than 5 um is 5.000 um. Global TopMetal2 density is 66.2% at the power grid stage, against
+70%.
+
+What is still open
+------------------
+
+* The port-register balance took 392 delay stages of ``sg13g2_buf_8``, one a round and ten rounds,
+  and left the earliest register 0.44 ns before the mean in the flow. Sign-off passes it, but a
+  count from the measured stage delay would need far fewer cells.
+* The ECO's repair stood buffers over the partitions with no extracted wire on their new nets, and
+  moving them to the partition's edge left three ``sg13g2_buf_1`` driving 0.43 to 0.56 pF (3.75 ns of
+  slew, -1.53 ns on ``scan_out[2]``). The ECO stage of 80b387f repairs again on placement estimates
+  after legalization; tried on route-4's routed database up to global routing, it left a worst slew of
+  2.16 ns, at partition output pins.
+* Setup -0.51 ns on the merge stages' select paths at sign-off's slow corner, which the flow's own
+  extraction read at -0.13 ns after the ECO, against +0.07 ns in the repair's report before routing.
+* Recovery -0.08 ns in shift from ``rst_n`` through the reset bypass into 28 registers.
+* Two clock pins of the register clock's reset synchronizer over 150 ps at the typical corner
+  (167 ps).
+* Diodes: the strict antenna check found, on route-3, partition outputs whose diode stood beyond an
+  ECO buffer. The ECO stage of 91e7942 places the partition-pin diodes again after its repair; route-4
+  was run before that change.
+* The route stage took 78 minutes and the ECO stage 85 minutes (eight threads), against 25 to 35 and
+  45 on route-3.

@@ -240,6 +240,14 @@ first stage. The chain first took half the difference between the setup slack in
 partitions, which left the top's registers at 2.6 ns against 3.4 to 4.1 ns inside the partitions, a
 flat skew of 1.48 ns (``runs/top_route_2.rst``).
 
+Sign-off holds the registers on port paths within 0.5 ns of the mean arrival. On route-3 the
+dispatcher's input registers sat 0.68 ns early, at the ends of short branches. ``balance_port_registers``
+finds the top's registers that an input reaches or an output is reached from through logic (544 on
+route-4, resets and test controls aside), and gives the early ones of each leaf net a delay stage of
+their own, one a round, until they are within 0.2 ns of the mean or ten rounds have passed. On route-4
+that took 392 stages and left them at 3.25 to 3.86 ns against a mean of 3.70 ns, and sign-off passes
+them in every mode and corner. A count from the measured stage delay would need far fewer cells.
+
 Constraints
 -----------
 
@@ -451,7 +459,16 @@ the rounds took the ECO from 22 nets to 0, and on the partition (eco-3) from 39 
 The partition's abstract has no antenna values, so ``check_antennas`` at the top sees neither the
 gates inside a partition that a top-level wire reaches nor the drivers behind its outputs. Before
 global routing the top therefore places a diode beside each partition input that it drives and beside
-each of its own gates that a partition output drives (4,665 diodes on route-3).
+each of its own gates that a partition output drives (4,665 diodes on route-3). The ECO stage does the
+same again after its repair, on every partition net that has no diode, since its buffers come between
+a partition output and the diode that stood at the old load (``scripts/checks/strict_antenna.py``
+found 33 such nets on route-3).
+
+The ECO stage repairs on the extracted parasitics, on which the nets that it makes have no wire, and
+moves each new cell that it stood over a partition or macro to the macro's edge, on the side of its
+nets, before legalization. A second electrical repair then runs on placement estimates for every net,
+so that a buffer moved to the edge of a partition is sized for the wire that it now drives (route-4
+had three ``sg13g2_buf_1`` cells driving 0.43 to 0.56 pF).
 
 Overflow that global routing cannot remove is left to the detailed router, and the congestion
 report (``route_congestion.rpt``) lists every cell that overflowed, so that every level reaches a GDS

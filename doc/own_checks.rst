@@ -323,3 +323,8 @@ The worst net is ``st_busy[1]``, from ``u_eng1`` to the wire buffer ``wire24196`
 output drives, has none. Of the 32 nets inside the partition, 23 are in ``u_banks``, most of them long Metal2
 runs to hold buffers (``dlygate4sd3``) and to the ``macro_din`` flops. The kit's deck, run unchanged on the
 same GDS in 53 minutes, reports no item at all.
+
+On route-4 of the top (62 minutes) the check still fails, with 550 of 636 items above the allowance on
+111 gate shapes and a worst ratio of 736.7. The 55 nets are 20 at the top, 19 of them at the inputs of ECO
+buffers that partition outputs drive, 3 partition inputs, and the same 32 nets inside the partition. That
+run's ECO stage came before the one that places the partition-pin diodes again after its repair.

@@ -350,3 +350,25 @@ column.
      - 0 (router); 0 antenna nets; DRC not run
      - 746,990 (top cells)
      - 88.8% (with the partitions)
+   * - `eco-4 <route_6.rst>`_
+     - a51f001 ECO stage (scratch, on route-6)
+     - lll_engine
+     - ECO with a 1.0 ns data slew bound, every net routed again; finish
+     - -1.35 (flow's extraction)
+     - -128.7
+     - -0.38
+     - 0
+     - 0 (router); 8 antenna nets
+     - not kept
+     - not kept
+   * - `top route-4 <top_route_4.rst>`_
+     - a51f001 (scratch, route-6 abstract)
+     - flagtail
+     - new outline and TopMetal2 grid; placement, tree, routing, ECO, GDS; whole sign-off run
+     - +0.06 (placement); +0.06 (tree); -1.18 (flow's extraction after the ECO); -0.515 (sign-off, func), -1.532 (sign-off, scan_out[2] output)
+     - 0.00 (placement); -2.09 (ECO)
+     - +0.09 (tree); +0.06 (ECO); met (sign-off)
+     - 0
+     - 0 (router); sign-off antenna and LVS pass; DRC see the record
+     - not measured
+     - not measured

@@ -71,6 +71,35 @@ and 54 mW spread evenly over the top's cells, which reads 24.7%.
 line wider than 5 um is 5.000 um. Global TopMetal2 density is 66.2% at the power grid stage, against
 70%.
 
+Own measurements
+----------------
+
+On sign-off's netlists and parasitics of route-4 and of the partition's route-6 with eco-1, every mode
+and corner (``scripts/clock_tree.tcl``, ``scripts/flat_timing.tcl``; the partition's parasitics come
+from ``signoff run signoff/lll_engine.toml --only parasitics`` on that layout)::
+
+    clock        corner  min_ns  mean_ns  max_ns  skew_ns
+    clk          slow    3.174   3.707    4.193   1.019   FAIL
+    clk          typ     2.017   2.376    2.691   0.674   pass
+    clk          fast    1.385   1.637    1.892   0.508   pass
+    reg_clk      slow    2.524   3.553    4.059   1.534   FAIL
+    reg_clk      typ     1.677   2.340    2.667   0.990   FAIL
+    reg_clk      fast    1.194   1.658    1.885   0.692   pass
+    lll_engine   slow    2.395   2.588    2.946   0.551   pass   (alone, from its clock pin)
+
+    flat timing  mode    corner  setup WNS  setup TNS   hold WNS
+                 func    slow    -1.893     -242.1      +0.106
+                 mbist   slow    -1.893     -242.1      +0.106
+                 shift   slow    -2.016     -1004.5     +0.106
+                 any     fast    +1.700 (+2.258 shift)  +0.015
+
+The clock figures are the same in func, shift and mbist. In shift the worst flat path runs from
+``rst_n`` through the top's reset bypass and then the partition's into its registers (-2.008 ns
+against the 5.0 ns bound), which neither level's own run sees whole. The worst path across a
+partition edge in func is +0.235 ns (``scan_in[1]`` into ``u_eng0``). ``scripts/scan/run.sh`` shifts
+every chain of the top's final netlist (8 chains, 27,850 bits) and of the partition's (4 chains,
+21,520 bits) without a mismatch.
+
 What is still open
 ------------------
 
@@ -82,13 +111,20 @@ What is still open
   slew, -1.53 ns on ``scan_out[2]``). The ECO stage of 80b387f repairs again on placement estimates
   after legalization; tried on route-4's routed database up to global routing, it left a worst slew of
   2.16 ns, at partition output pins.
+* Flat clock skew at the slow corner (1.02 ns on clk, 1.53 ns on reg_clk) and flat setup at the
+  slow corner, above.
 * Setup -0.51 ns on the merge stages' select paths at sign-off's slow corner, which the flow's own
   extraction read at -0.13 ns after the ECO, against +0.07 ns in the repair's report before routing.
 * Recovery -0.08 ns in shift from ``rst_n`` through the reset bypass into 28 registers.
 * Two clock pins of the register clock's reset synchronizer over 150 ps at the typical corner
   (167 ps).
-* Diodes: the strict antenna check found, on route-3, partition outputs whose diode stood beyond an
-  ECO buffer. The ECO stage of 91e7942 places the partition-pin diodes again after its repair; route-4
-  was run before that change.
+* Diodes: ``scripts/checks/strict_antenna.py`` fails on route-4's GDS (62 minutes, one thread)::
+
+      strict_antenna FAIL: 550 of 636 items on 111 gate shapes, worst 736.7 on Ant.b_Metal4
+
+  That is 55 nets over 220: 20 at the top, 19 of them at the inputs of ECO buffers behind partition
+  outputs (``wire287xx``, up to 684.5), 3 partition inputs and 32 nets inside the partition, the same
+  as on route-3. The ECO stage of 91e7942 places the partition-pin diodes again after its repair;
+  route-4 was run before that change.
 * The route stage took 78 minutes and the ECO stage 85 minutes (eight threads), against 25 to 35 and
   45 on route-3.

@@ -7,34 +7,38 @@ reduced R and the unimodular T (8-bit components) to the detector on a 128-bit s
 SG13G2 for 133 MHz as a top level (`flagtail`) with four copies of one hardened engine partition
 (`lll_engine`), each holding four 256x64 SRAMs. Configuration and memory BIST go over AXI4-Lite.
 
-![flagtail after routing (top route-2, scratch run of the flow of 3b4b370 with the ECO stage of 4818d3f, route-6 partitions): four engine partitions, the top's logic in the spine between them, the AXI4-Lite pins at the north-west corner and the test pins at the north-east corner with their wires down the side margins; picture by flow/image.tcl](doc/images/flagtail_routed.png)
+![flagtail after routing (top route-4, scratch run of the flow of a51f001 on the route-6 partitions with eco-1): four engine partitions under the north-south TopMetal2 straps of the power grid, the edge straps along the north and south edges and the spine straps between the rows; picture by flow/image.tcl](doc/images/flagtail_routed.png)
 
 ![lll_engine partition after placement (place-8): the SRAM column on the west edge, as high as the core, with cell bands along the macros](doc/images/lll_engine_placed.png)
 
 The design is **not signed off**. Both levels have been taken from their RTL to a routed GDS and
 through `signoff run`. The partition (route-6 with its ECO stage) gets SIGNOFF OPEN: 23 checks pass,
 among them hold, DRC, LVS, routing, IR, the RTL comparison and gate-level simulation, and setup still
-misses by 0.74 ns. The top (route-2, on that partition) gets SIGNOFF FAIL: 22 checks pass, among them
-DRC, LVS, routing, antenna, the RTL comparison and gate-level simulation, and IR drop (19.4% against
-0.9%), slack, clock and electrical checks fail. Every miss is listed below and in `signoff/pending`.
+misses by 0.74 ns. The top (route-4, on that partition, with the north-south TopMetal2 power grid)
+now meets its static IR drop at 0.63% on VDD and 0.47% on VSS against 0.9% (19.4% and 11.2% on
+route-2), and passes LVS, routing, antenna, the RTL comparison, gate-level simulation, power and
+crossings; setup (-0.51 ns), three ECO buffers, recovery in shift (-0.08 ns) and two clock pins
+keep slack, electrical and clocks open. Every miss is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
 Figures are at the slow corner (slow_1p08V_125C) with 5% OCV and 225 ps setup uncertainty, and each
-row names its run and commit. Function figures come from the testbench on the RTL of 40d7b66 (CI run
-of 50c6f46). The partition's layout comes from the flow of 3134330 with the ECO stage of 50c6f46
-(runs place-10, cts-6, route-6, eco-1), and its sign-off figures from `signoff run
-signoff/lll_engine.toml` on that layout. The top's layout (route-2) comes from a scratch run of the
-flow of 3b4b370 with the ECO stage of 4818d3f on that partition's abstract, and its sign-off figures
-from `signoff run signoff/flagtail.toml` on that layout. The runs are listed in `runs/README.rst`.
+row names its run and commit. Function figures come from the testbench on the RTL of 40d7b66, frozen
+(CI runs of 50c6f46 and 56a7e72). The partition's layout comes from the flow of 3134330 with the ECO
+stage of 50c6f46 (runs place-10, cts-6, route-6, eco-1), and its sign-off figures from `signoff run
+signoff/lll_engine.toml` on that layout. The top's layout (route-4) comes from a scratch run of the
+flow of a51f001 on that partition's abstract, and its sign-off figures from `signoff run
+signoff/flagtail.toml -j 12 --record` on that layout (`runs/top_route_4.rst`). Own measurements on
+route-4 use sign-off's netlists and parasitics of both levels. The runs are listed in
+`runs/README.rst`.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
 | Core clock, partition, placement | 7.518 ns (133 MHz), within 5% | WNS -1.23 ns, TNS -8.49 ns (place-10; lane 0's multiplier); -0.30 ns on place-8 | runs/route_6.rst, runs/placement_7.rst | missed on place-10 |
 | Core clock, partition, sign-off | setup and hold not negative | setup -0.74 ns in func and mbist (141 endpoints, TNS -22.5 ns), the multiplier of lane 0 from `b_in` to `high_term`; hold met in every mode and corner | route-6 with eco-1, `signoff run signoff/lll_engine.toml` | setup missed, listed |
-| Core clock, top, placement and tree | 7.518 ns | +0.03 ns after placement, +0.07 ns setup and +0.04 ns hold after the tree (route-2) | runs/top_route_2.rst | met |
-| Core clock, top, sign-off | setup and hold not negative | route-2 (whole run): setup -0.549 ns in func and mbist (merge-stage select paths, 46 endpoints), hold -0.050 ns (one scan input), recovery -1.165 ns in shift (`rst_n` through the reset bypass); route-3 (partial run): setup -0.301 ns, -2.725 ns on `scan_out[5]` through a moved ECO buffer, recovery -0.412 ns in shift, hold met (+0.091 ns) | `signoff run signoff/flagtail.toml` on route-2, and with `--only` on route-3 | missed, listed |
-| Flat timing across the hierarchy | setup and hold not negative | setup -0.910 ns, hold -0.064 ns (func, slow; worst boundary path -0.159 ns) | `scripts/flat_timing.tcl` on route-2's sign-off netlists and parasitics | missed; fast corner and other modes not run |
+| Core clock, top, placement and tree | 7.518 ns | +0.06 ns after placement, +0.06 ns setup and +0.09 ns hold after the tree (route-4) | runs/top_route_4.rst | met |
+| Core clock, top, sign-off | setup and hold not negative | route-4: setup -0.515 ns in func and mbist (merge-stage select paths, 29 endpoints, TNS -4.0 ns), -1.53 ns on `scan_out[2]` through an ECO buffer, recovery -0.081 ns in shift (`rst_n` through the reset bypass, 28 endpoints); hold met in every mode and corner | `signoff run signoff/flagtail.toml` on route-4 | missed, listed |
+| Flat timing across the hierarchy | setup and hold not negative | route-4, slow: setup -1.893 ns in func and mbist, -2.016 ns in shift (`rst_n` through both reset bypasses into the partitions, -2.008 ns), hold +0.106 ns; the worst path across a partition edge in func is +0.235 ns; fast corner: setup +1.70 ns (+2.26 in shift), hold +0.015 ns in every mode | `scripts/flat_timing.tcl` on sign-off's netlists and parasitics | missed at the slow corner |
 | Register clock | 15.036 ns, edge-aligned | more than +3.7 ns at the top's placement (ab9a49d) | runs/placement_2.rst | met at placement |
 | Throughput | one tone every 44 cycles | 41.9 cycles a tone after tone 256 | `signoff run signoff/flagtail.toml --only bench`, figure bench_cycles_per_tone | met |
 | 1,200-tone slot | within 66,500 cycles | 54,070 cycles | same run, figure bench_slot_cycles | met |
@@ -51,57 +55,68 @@ from `signoff run signoff/flagtail.toml` on that layout. The runs are listed in 
 | Top size | 11,000 cells planned, size check 33,000 | 15,153 cells in the synthesized netlist; 28,105 placed cells after routing (6,471 of them tie cells) | top sign-off run on route-2 | size check met |
 | Partition utilization | 52% | 50% at placement, 55% after the clock tree (cts-6) | runs/route_6.rst | missed after the tree |
 | Channel between partitions | at most 30 um | 29.76 um | `scripts/check_floorplan.tcl` | met |
-| Block outline | 1.5:1 | 4,263.36 x 2,842.56 um (1.49984:1, spine 264.6 um) | top sign-off run on route-2 | met |
-| Clock insertion and skew, partition | 5.1 ns, 0.7 ns | typical 1.52 to 1.95 ns, skew 0.43 ns (mode func, sign-off's parasitics of route-6 with eco-1) | `scripts/clock_tree.tcl` | met at the typical corner; slow and fast not measured on this layout |
+| Block outline | 1.5:1 | 4,434.24 x 2,955.96 um (1.50010:1), edge margins of 102.06 um for the power grid | `runs/top_route_4.rst` | met |
+| Clock insertion and skew, partition | 5.1 ns, 0.7 ns | slow 2.40 to 2.95 ns (skew 0.55 ns), typical 1.52 to 1.95 ns (0.43), fast 1.04 to 1.38 ns (0.33), the same in func, shift and mbist (route-6 with eco-1) | `scripts/clock_tree.tcl` | met |
 | Clock-pin slew | 150 ps at the typical corner | 22 of 5,316 pins over, worst 291 ps, after the ECO routed every net again (94 ps on route-5) | partition sign-off run, clocks | missed, listed |
 | Routing, partition | no global-route overflow, no DRC | no overflow, 0 violations after detailed routing and after the ECO's routing; sign-off's routing and LVS checks pass; 40 nets over the antenna ratio; sign-off DRC 0 violations (density not checked) | route-6, eco-1 and the sign-off run | antennas missed |
 | Static IR drop, partition | 2% per rail at 1.25 x virus power | sign-off's ir check passes on route-6 with eco-1 (power 108.8 mW on the virus run) (ideal supplies on the 81 TopMetal1 pin shapes of each rail); 1.0 mV (0.08%) and 1.3 mV (0.11%) on route-5 | sign-off runs | met at the partition |
-| Static IR drop, top | 0.9% per rail at virus power, fed at the five taps | 19.36% on VDD (232 mV), 11.20% on VSS, power 488.9 mW | top sign-off run on route-2 | missed, listed |
-| Static IR drop, stacked | 1.6% at virus power | not run (top far over its share) | | open |
-| Clock insertion and skew, flat top | 5.1 ns, 0.7 ns | route-2: 2.59 to 4.07 ns, skew 1.48 ns; route-3 (delay chain sized to the partitions' registers): 3.18 to 4.16 ns, skew 0.98 ns on clk, reg_clk 2.56 to 3.13 ns (func, slow, sign-off's parasitics) | `scripts/clock_tree.tcl` | insertion met, skew missed |
-| Routing, top | no overflow, no DRC | global routing without overflow, 0 violations after detailed routing and after the ECO; sign-off's routing, antenna, LVS and DRC checks pass (partitions as black boxes, density not checked) | route-2 and its sign-off run | met |
+| Static IR drop, top | 0.9% per rail at virus power, fed at the five taps | 0.63% on VDD (7.50 mV), 0.47% on VSS (5.61 mV), power 494 mW (route-4; 19.4% and 11.2% on route-2) | top sign-off run on route-4, ir | met |
+| Static IR drop, stacked | 1.6% at virus power | 7.82 mV (0.65%) on VDD at `u_eng2`, 5.10 mV (0.43%) on VSS at `u_eng3` | `scripts/ir_stack.py` on both levels' sign-off runs | met |
+| Clock insertion and skew, flat top | 5.1 ns, 0.7 ns | route-4, clk: slow 3.17 to 4.19 ns (skew 1.02 ns), typical 2.02 to 2.69 (0.67), fast 1.39 to 1.89 (0.51); reg_clk: slow 2.52 to 4.06 (1.53), typical 0.99, fast 0.69; the same in every mode | `scripts/clock_tree.tcl` | insertion met, skew missed at slow (clk, reg_clk) and typical (reg_clk) |
+| Routing, top | no overflow, no DRC | route-4: global routing without overflow, 0 violations after detailed routing and after the ECO; sign-off's routing, antenna and LVS checks pass | route-4 and its sign-off run | met; sign-off DRC still running at the time of this commit |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line wider than 5 um over 50 um | closest 5.000 um | `scripts/check_tm2_spacing.py` on route-4's GDS | met |
+| Scan shift on the final netlists | every chain shifts | top 8 chains, 27,850 bits; partition 4 chains, 21,520 bits; 0 mismatches | `scripts/scan/run.sh` on sign-off's netlists of route-4 and of route-6 with eco-1 | met |
+| Antennas across the partition edge | ratio at most 220 with the stricter deck | route-3: 67 nets over (worst 1,460), 33 of them partition outputs behind ECO buffers; route-4: 55 nets over (worst 737), 19 of them at ECO buffers behind partition outputs, 32 inside the partition | `scripts/checks/strict_antenna.py` | missed; the ECO stage of 91e7942 places diodes again, not yet run |
 | Format-limit exits on Rayleigh channels | listed deviation | 1 in 100,000 tones | `python3 -m model.stats --tones 100000` | recorded |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the
-bit-exact reference model with its vectors, the full-size RTL of both levels, the self-checking
-top-level testbench (12 runs, all pass), coverage, the own function checks (four-state reset,
-crossing-register resets, virus activity, three-lane throughput; `doc/own_checks.rst`), constraints
-for the three modes of both levels, scan stitching with its own shift simulation (`doc/dft.rst`), the
-own measurement scripts (`doc/measurements.rst`), the flow stages from synthesis to GDS with an ECO
-stage after routing and the partition's abstract taken from its routed layout, the partition's
-floorplan, and the top's floorplan, which now routes without overflow (port pins over the side
-margins, tie cells beside the partitions' far-side pins). At sign-off both levels pass DRC, LVS,
-routing, the RTL comparison and gate-level simulation, and CI (`make test` on a clean clone of e5a7979)
-passes.
+bit-exact reference model with its vectors, the full-size RTL of both levels, frozen at 40d7b66
+(`doc/specification.rst`, RTL freeze), the self-checking top-level testbench (12 runs, all pass),
+coverage, the own function checks (four-state reset, crossing-register resets, virus activity,
+three-lane throughput; `doc/own_checks.rst`), constraints for the three modes of both levels, scan
+stitching with its own shift simulation, which passes on both levels' final netlists
+(`doc/dft.rst`), the own measurement scripts (`doc/measurements.rst`), the flow stages from synthesis
+to GDS with an ECO stage after routing and the partition's abstract taken from its routed layout,
+the partition's floorplan, the top's floorplan, and the top's power grid, whose north-south
+TopMetal2 straps over the partitions bring the top's static IR drop to 0.63% and the stacked drop to
+0.65% against 1.6%. At sign-off both levels pass LVS, routing, the RTL comparison and gate-level
+simulation, the partition passes DRC, and CI (`make test` on a clean clone of 56a7e72) passes.
 
 Open:
 
 - Partition sign-off (route-6 with eco-1): setup -0.74 ns on lane 0's multiplier; 5 slew and 14
   capacitance pins over their limits; 22 clock pins over 150 ps at the typical corner; 40 nets over
-  the antenna ratio. Each is on a row of `signoff/pending` (`runs/route_6.rst`). A scratch ECO with
-  antenna rounds (eco-3, ECO stage of 55e4f0d) brought the flow's antenna count from 40 to 7 nets
-  with hold met and setup -0.72 ns, but it was not taken to sign-off.
-- Top sign-off (route-2, whole run): static IR drop 19.4% on VDD and 11.2% on VSS against 0.9%,
-  since the edge straps reach the TopMetal2 mesh over the partitions only through the TopMetal1 of
-  the side margins and the channel; the north-south TopMetal2 straps over the partitions (review
-  finding 9) are not built. Setup -0.55 ns, hold -0.05 ns and recovery -1.17 ns in shift; port
-  registers 0.71 ns from the mean arrival against 0.5 ns; 177 ports with no buffer. Route-3, with
-  the flow of 15d21dc (port buffers, a data slew bound, ECO margins, the delay chain sized to the
-  partitions' registers, diodes at the partitions' pins), went through a partial run only (layout,
-  logic and timing checks): hold met, structure, crossings and antenna pass, setup -0.30 ns,
-  recovery -0.41 ns in shift, port registers 0.68 ns from the mean, and an ECO buffer that
-  legalization moved far from its net gives -2.72 ns on `scan_out[5]` and most of the electrical
-  misses (`runs/top_route_2.rst`). The top's verdict is also held open by the partition's.
-- Own measurements on the top: flat timing and flat clock skew were run on route-2 in func at the
-  slow corner only; the stacked IR drop, the TopMetal2 spacing check and the scan-shift simulation of
-  the top's final netlist were not run. `make signoff` has not been run from a clean checkout.
+  the antenna ratio. Each is on a row of `signoff/pending` (`runs/route_6.rst`). Two scratch ECOs
+  were not taken to sign-off: eco-3 (antenna 40 to 7 nets, setup -0.72 ns) and eco-4 (flow of
+  a51f001), whose repair fixed lane 0's slew before routing, but whose routing of every net again,
+  clock nets included, moved the tree's arrivals by 1 ns (setup -1.35 ns, hold -0.38 ns). The ECO
+  stage has to keep the clock nets' routing before it can serve the partition.
+- Top sign-off (route-4, `runs/top_route_4.rst`): setup -0.51 ns on the merge stages' select paths;
+  three ECO buffers (`sg13g2_buf_1`) moved off a partition with their whole wire on one side, which
+  give -1.53 ns on `scan_out[2]`, 8 slew pins and 3 capacitance pins; recovery -0.08 ns in shift
+  from `rst_n`; two clock pins of the register clock's reset synchronizer at 167 ps against 150 ps.
+  The ECO stage of 80b387f repairs again on placement estimates after legalization, and that of
+  91e7942 puts the partition-pin diodes back behind new ECO buffers; neither has been through
+  sign-off. The ir check of this run fails only on its stale pending row, removed since. Sign-off
+  DRC was still running when this was written. The top's verdict is also held open by the partition's.
+- Flat timing on route-4 misses: setup -1.89 ns in func and mbist and -2.02 ns in shift at the slow
+  corner, the shift figure from `rst_n` through the top's and the partition's reset bypasses
+  (the 5.0 ns bound spans both levels' reset trees); hold is met (+0.106 ns), and the fast corner
+  passes in every mode. Flat clock skew is
+  1.02 ns on clk and 1.53 ns on reg_clk at the slow corner against 0.7 ns, insertion at most 4.19 ns.
+- The strict antenna check found 67 nets over a ratio of 220 on route-3 (33 partition outputs behind
+  ECO buffers, 32 inside the partition). On route-4 it finds 55 (worst 737): 20 top-level nets, 19
+  of them at the inputs of ECO buffers that the repair put behind partition outputs, 3 partition
+  inputs and the same 32 inside the partition. The ECO stage of 91e7942 answers the first kind and
+  has not been run; the partition's own nets need its ECO.
+- `make signoff` has not been run from a clean checkout (the two levels' flows and sign-off runs
+  together take longer than a working session).
 - Partition timing at placement: -1.23 ns on place-10, against -0.30 ns on place-8.
 - Partition utilization 55% after the clock tree, against 52%.
 - Mutation draws: partition 22 of 30 and 13 of 20, top 25 of 30 (listed in `signoff/pending`); the
   survivors are answered in `doc/verification.rst`.
-- RTL freeze is not declared.
 - The engine alone averages 169.9 cycles a tone at four lanes against 168; in the block the four
   engines reach 41.9 cycles a tone, which the testbench holds to 42.
 

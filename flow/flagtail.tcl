@@ -77,8 +77,9 @@ set tm1_pitch 75.6
 set tm2_space 5.0
 set tm2_max_width 30.0
 set ns_strap_width 26.0
-# Jumpers: gap to the partition's edge and the TopVia2 zone at each end
-set strap_gap 1.0
+# Jumpers: gap to the partition's edge, above TM1.b's 1.64 um to the partition's pins (route-4 had
+# 1.0 um), and the TopVia2 zone at each end
+set strap_gap 2.0
 set strap_via_zone 8.0
 # Taps of each rail, as fractions of the width, and the TopMetal1 pad under each, as wide as
 # sign-off's source box

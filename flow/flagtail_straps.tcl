@@ -211,7 +211,7 @@ foreach {edge fractions} $supply_taps {
   }
 }
 
-# The top's TopMetal1 straps, which pads and jumpers of the other rail keep 2 um from
+# The top's TopMetal1 straps, which pads and jumpers keep 2 um from
 set clearance [dbu 2.0]
 foreach net {VDD VSS} {
   set top_straps($net) {}
@@ -222,10 +222,11 @@ foreach net {VDD VSS} {
     }
   }
 }
-# A TopMetal1 shape gives way to the top's straps of the other rail, on its narrower side.
-# Returns its new x range.
-proc clear_of_other_rail {net x0 y0 x1 y1} {
-  foreach box $::top_straps([expr {$net eq "VDD" ? "VSS" : "VDD"}]) {
+# A TopMetal1 shape gives way to the top's straps, on its narrower side. It keeps clear of the
+# straps of its own rail as well, since a partial overlap leaves notches under TM1.b and a second
+# via array over the first one's cuts (TV2.a, TV2.b on route-4). Returns its new x range.
+proc clear_of_top_straps {net x0 y0 x1 y1} {
+  foreach box [concat $::top_straps(VDD) $::top_straps(VSS)] {
     lassign $box x0_other y0_other x1_other y1_other
     if {$y0_other >= $y1 + $::clearance || $y1_other <= $y0 - $::clearance} continue
     if {$x0_other >= $x1 + $::clearance || $x1_other <= $x0 - $::clearance} continue
@@ -239,13 +240,23 @@ proc clear_of_other_rail {net x0 y0 x1 y1} {
 }
 
 # Tap pads
+# Where a TopMetal1 strap of the tap's own rail crosses the tap's box, its vias to the edge strap
+# serve, and the tap gets no pad.
 set half [dbu [expr {$tap_pad / 2.0}]]
 foreach tap $taps {
   lassign $tap net x y
-  lassign [clear_of_other_rail $net [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] x0 x1
+  set crossed 0
+  foreach box $top_straps($net) {
+    lassign $box x0_strap y0_strap x1_strap y1_strap
+    if {$x0_strap < $x + $half && $x1_strap > $x - $half && $y0_strap < $y + $half && $y1_strap > $y - $half} {
+      set crossed 1
+    }
+  }
+  if {$crossed} continue
+  lassign [clear_of_top_straps $net [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] x0 x1
   odb::dbSBox_create $wire($net) $top_metal1 $x0 [expr {$y - $half}] $x1 [expr {$y + $half}] STRIPE
   add_top_vias $wire($net) $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]
-  # Jumpers of the other rail give way to the pad
+  # Jumpers give way to the pad
   lappend top_straps($net) [list $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]]
 }
 
@@ -320,7 +331,7 @@ foreach inst $partitions {
       set jumper_x1 [expr {$strap_x1 - [dbu 1.0]}]
       set jumper_y0 [expr {min([lindex $stub 0], [lindex $landing 0])}]
       set jumper_y1 [expr {max([lindex $stub 1], [lindex $landing 1])}]
-      lassign [clear_of_other_rail $net $jumper_x0 $jumper_y0 $jumper_x1 $jumper_y1] jumper_x0 jumper_x1
+      lassign [clear_of_top_straps $net $jumper_x0 $jumper_y0 $jumper_x1 $jumper_y1] jumper_x0 jumper_x1
       odb::dbSBox_create $wire($net) $top_metal1 $jumper_x0 $jumper_y0 $jumper_x1 $jumper_y1 STRIPE
       add_top_vias $wire($net) $jumper_x0 [lindex $stub 0] $jumper_x1 [lindex $stub 1]
       add_top_vias $wire($net) $jumper_x0 [lindex $landing 0] $jumper_x1 [lindex $landing 1]

@@ -82,7 +82,7 @@ to GDS with an ECO stage after routing and the partition's abstract taken from i
 the partition's floorplan, the top's floorplan, and the top's power grid, whose north-south
 TopMetal2 straps over the partitions bring the top's static IR drop to 0.63% and the stacked drop to
 0.65% against 1.6%. At sign-off both levels pass LVS, routing, the RTL comparison and gate-level
-simulation, the partition passes DRC, and CI (`make test` on a clean clone of 56a7e72) passes.
+simulation, the partition passes DRC, and CI (`make test` on a clean clone of 2a153fe, 50 minutes) passes.
 
 Open:
 

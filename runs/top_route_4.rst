@@ -100,6 +100,25 @@ partition edge in func is +0.235 ns (``scan_in[1]`` into ``u_eng0``). ``scripts/
 every chain of the top's final netlist (8 chains, 27,850 bits) and of the partition's (4 chains,
 21,520 bits) without a mismatch.
 
+DRC
+---
+
+Sign-off's DRC decks found the new TopMetal2 level's faults (deck ``back``, 11 minutes)::
+
+    TV2.b   1,404   Min. TopVia2 space: 1.06 um
+    TV2.a     872   Min. and max. TopVia2 width: 0.9 um
+    TM1.b     166   Min. TopMetal1 space or notch: 1.64 um
+
+Where a jumper partly overlapped a TopMetal1 strap of its own rail (the east column, whose partitions'
+straps do not line up with the top's), the jumper's via array landed over the strap's own array, and
+the merged cuts broke both TopVia2 rules. The TM1.b items are the jumpers' ends 1.0 um from the
+partitions' pins. Since bbc5def jumpers and tap pads keep 2 um from every top strap and 2.0 um from the
+partition's edge. A region check on the power grid stage (and on route-4's database with its TopMetal2
+level drawn again by the new script) finds no TopMetal1 space under 1.64 um and no TopVia2 cut off
+size or under 1.06 um apart. The estimated drop of that grid is 0.74% on VDD and 0.45% on VSS. The
+front-end and wells decks and four of the five extra decks reported nothing; the fifth was still
+running when this record was written.
+
 What is still open
 ------------------
 
@@ -126,5 +145,6 @@ What is still open
   outputs (``wire287xx``, up to 684.5), 3 partition inputs and 32 nets inside the partition, the same
   as on route-3. The ECO stage of 91e7942 places the partition-pin diodes again after its repair;
   route-4 was run before that change.
+* Sign-off DRC on the new grid, above; the fix has not been through sign-off.
 * The route stage took 78 minutes and the ECO stage 85 minutes (eight threads), against 25 to 35 and
   45 on route-3.

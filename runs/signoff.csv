@@ -7,19 +7,19 @@ flagtail,bench_virus_det_fraction,1
 flagtail,bench_virus_from_ns,15851.7
 flagtail,bench_virus_rin_fraction,1
 flagtail,bench_virus_to_ns,77431.6
-flagtail,cell_area_um2,691078
-flagtail,core_area_um2,1.20594e+07
-flagtail,die_area_um2,1.21189e+07
-flagtail,excepted_endpoints,864
+flagtail,cell_area_um2,759847
+flagtail,core_area_um2,1.30456e+07
+flagtail,die_area_um2,1.31074e+07
+flagtail,excepted_endpoints,878
 flagtail,exceptions,9
-flagtail,hold_slack_ns,-0.050371
+flagtail,hold_slack_ns,0.059649
 flagtail,max_delays_ns,5
 flagtail,period_ns,7.518
-flagtail,power_mw,488.938
-flagtail,setup_slack_ns,-1.16527
+flagtail,power_mw,493.89
+flagtail,setup_slack_ns,-1.53163
 flagtail,synth_cells,15153
-flagtail,timed_endpoints,42621
-flagtail,wire_length_um,3.06576e+06
+flagtail,timed_endpoints,42631
+flagtail,wire_length_um,3.37545e+06
 lll_engine,bench_bist_cycles,5190
 lll_engine,bench_cycles,10304
 lll_engine,bench_cycles_per_tone,41.9

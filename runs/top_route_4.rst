@@ -103,11 +103,11 @@ every chain of the top's final netlist (8 chains, 27,850 bits) and of the partit
 DRC
 ---
 
-Sign-off's DRC decks found the new TopMetal2 level's faults (deck ``back``, 11 minutes)::
+Sign-off's DRC check (2 hours 13 minutes) found the new TopMetal2 level's faults, all in deck ``back``::
 
     TV2.b   1,404   Min. TopVia2 space: 1.06 um
-    TV2.a     872   Min. and max. TopVia2 width: 0.9 um
-    TM1.b     166   Min. TopMetal1 space or notch: 1.64 um
+    TV2.a     440   Min. and max. TopVia2 width: 0.9 um
+    TM1.b     162   Min. TopMetal1 space or notch: 1.64 um
 
 Where a jumper partly overlapped a TopMetal1 strap of its own rail (the east column, whose partitions'
 straps do not line up with the top's), the jumper's via array landed over the strap's own array, and
@@ -116,8 +116,9 @@ partitions' pins. Since bbc5def jumpers and tap pads keep 2 um from every top st
 partition's edge. A region check on the power grid stage (and on route-4's database with its TopMetal2
 level drawn again by the new script) finds no TopMetal1 space under 1.64 um and no TopVia2 cut off
 size or under 1.06 um apart. The estimated drop of that grid is 0.74% on VDD and 0.45% on VSS. The
-front-end and wells decks and four of the five extra decks reported nothing; the fifth was still
-running when this record was written.
+front-end, wells and extra decks reported nothing. The run's verdict is SIGNOFF FAIL: 23 checks pass,
+ir fails only on its stale pending row, drc fails as above, and mutants, slack, clocks, electrical and
+levels are open.
 
 What is still open
 ------------------

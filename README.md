@@ -18,7 +18,7 @@ misses by 0.74 ns. The top (route-4, on that partition, with the north-south Top
 now meets its static IR drop at 0.63% on VDD and 0.47% on VSS against 0.9% (19.4% and 11.2% on
 route-2), and passes LVS, routing, antenna, the RTL comparison, gate-level simulation, power and
 crossings; setup (-0.51 ns), three ECO buffers, recovery in shift (-0.08 ns), two clock pins and
-2,442 DRC items in the new grid (fixed in the flow since) keep it open. Every miss is listed below and in `signoff/pending`.
+2,006 DRC items in the new grid (fixed in the flow since) keep it open. Every miss is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -63,7 +63,7 @@ route-4 use sign-off's netlists and parasitics of both levels. The runs are list
 | Static IR drop, top | 0.9% per rail at virus power, fed at the five taps | 0.63% on VDD (7.50 mV), 0.47% on VSS (5.61 mV), power 494 mW (route-4; 19.4% and 11.2% on route-2) | top sign-off run on route-4, ir | met |
 | Static IR drop, stacked | 1.6% at virus power | 7.82 mV (0.65%) on VDD at `u_eng2`, 5.10 mV (0.43%) on VSS at `u_eng3` | `scripts/ir_stack.py` on both levels' sign-off runs | met |
 | Clock insertion and skew, flat top | 5.1 ns, 0.7 ns | route-4, clk: slow 3.17 to 4.19 ns (skew 1.02 ns), typical 2.02 to 2.69 (0.67), fast 1.39 to 1.89 (0.51); reg_clk: slow 2.52 to 4.06 (1.53), typical 0.99, fast 0.69; the same in every mode | `scripts/clock_tree.tcl` | insertion met, skew missed at slow (clk, reg_clk) and typical (reg_clk) |
-| Routing, top | no overflow, no DRC | route-4: global routing without overflow, 0 violations after detailed routing and after the ECO; sign-off's routing, antenna and LVS checks pass | route-4 and its sign-off run | routing met; sign-off DRC found 2,442 items in the new TopMetal2 level (TV2.a, TV2.b, TM1.b), fixed in the flow since (bbc5def) and not yet through sign-off |
+| Routing, top | no overflow, no DRC | route-4: global routing without overflow, 0 violations after detailed routing and after the ECO; sign-off's routing, antenna and LVS checks pass | route-4 and its sign-off run | routing met; sign-off DRC found 2,006 items in the new TopMetal2 level (TV2.a, TV2.b, TM1.b), fixed in the flow since (bbc5def) and not yet through sign-off |
 | TopMetal2 spacing (TM2.bR) | 5 um beside a line wider than 5 um over 50 um | closest 5.000 um | `scripts/check_tm2_spacing.py` on route-4's GDS | met |
 | Scan shift on the final netlists | every chain shifts | top 8 chains, 27,850 bits; partition 4 chains, 21,520 bits; 0 mismatches | `scripts/scan/run.sh` on sign-off's netlists of route-4 and of route-6 with eco-1 | met |
 | Antennas across the partition edge | ratio at most 220 with the stricter deck | route-3: 67 nets over (worst 1,460), 33 of them partition outputs behind ECO buffers; route-4: 55 nets over (worst 737), 19 of them at ECO buffers behind partition outputs, 32 inside the partition | `scripts/checks/strict_antenna.py` | missed; the ECO stage of 91e7942 places diodes again, not yet run |
@@ -100,11 +100,11 @@ Open:
   The ECO stage of 80b387f repairs again on placement estimates after legalization, and that of
   91e7942 puts the partition-pin diodes back behind new ECO buffers; neither has been through
   sign-off. The ir check of this run fails only on its stale pending row, removed since. Sign-off
-  DRC found 2,442 items in the new TopMetal2 level: second TopVia2 arrays over the top straps'
+  DRC found 2,006 items in the new TopMetal2 level: second TopVia2 arrays over the top straps'
   own where jumpers overlapped them, and jumper ends 1.0 um from the partitions' pins. The grid
   script of bbc5def keeps jumpers and pads 2 um from every strap and from the partitions, which a
   region check at the power grid stage confirms (estimated drop 0.74% on VDD), but it has not been
-  through sign-off; one extra DRC deck was still running when this was written. The top's verdict
+  through sign-off. The run's verdict is SIGNOFF FAIL (23 checks pass). The top's verdict
   is also held open by the partition's.
 - Flat timing on route-4 misses: setup -1.89 ns in func and mbist and -2.02 ns in shift at the slow
   corner, the shift figure from `rst_n` through the top's and the partition's reset bypasses

@@ -120,6 +120,19 @@ front-end, wells and extra decks reported nothing. The run's verdict is SIGNOFF 
 ir fails only on its stale pending row, drc fails as above, and mutants, slack, clocks, electrical and
 levels are open.
 
+ECO of 80b387f on route-4 (scratch)
+-----------------------------------
+
+The ECO stage of 80b387f (second electrical repair after legalization, diodes placed again behind new
+buffers at partition pins) ran on route-4's routed database with four threads in 2 hours 19 minutes,
+then the finish stage. Its antenna rounds left 64, 7 and then 0 nets over the ratio, and the flow's
+extraction reads::
+
+    route-4 ECO     setup -1.18 ns (TNS -2.09)   hold +0.06 ns
+    80b387f ECO     setup +0.06 ns (TNS  0.00)   hold +0.05 ns
+
+It has the route-4 grid (before bbc5def) and has not been through sign-off.
+
 What is still open
 ------------------
 

@@ -98,8 +98,9 @@ Open:
   give -1.53 ns on `scan_out[2]`, 8 slew pins and 3 capacitance pins; recovery -0.08 ns in shift
   from `rst_n`; two clock pins of the register clock's reset synchronizer at 167 ps against 150 ps.
   The ECO stage of 80b387f repairs again on placement estimates after legalization, and that of
-  91e7942 puts the partition-pin diodes back behind new ECO buffers; neither has been through
-  sign-off. The ir check of this run fails only on its stale pending row, removed since. Sign-off
+  91e7942 puts the partition-pin diodes back behind new ECO buffers. Run on route-4's routed
+  database (scratch), they gave +0.06 ns setup and +0.05 ns hold in the flow's extraction and no
+  antenna net after three rounds, against -1.18 ns on route-4; neither has been through sign-off. The ir check of this run fails only on its stale pending row, removed since. Sign-off
   DRC found 2,006 items in the new TopMetal2 level: second TopVia2 arrays over the top straps'
   own where jumpers overlapped them, and jumper ends 1.0 um from the partitions' pins. The grid
   script of bbc5def keeps jumpers and pads 2 um from every strap and from the partitions, which a

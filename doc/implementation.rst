@@ -451,6 +451,16 @@ stopped on DRT-1010 at SRAM and port pins, with those nets unrouted too the rout
 route-6 it took setup from -2.04 to -0.66 ns and hold from -0.24 to 0.00 ns. It writes its database
 before the final extraction, which drops the router's patches.
 
+Routing every net from fresh global routes moved the partition's clock arrivals: eco-4, after a
+repair of 691 buffers and 1,163 resized cells, launched its worst path at 3.50 ns and captured it at
+2.47 ns, a skew of 1 ns that the tree did not have. On the partition (``eco_keep_routes`` in its
+configuration) the ECO stage therefore runs global routing once on the routed netlist before the
+repair, so that the router holds every net's route and its use of the grid, and then routes
+incrementally: only the nets that the repair touched get new global routes, and detailed routing
+starts from scratch along the kept routes of all the others, the clock tree's among them. A new
+session's router counts no use of the grid for the database's own guides, so they alone would not
+serve. The top keeps global routing from scratch.
+
 Both routing stages end with antenna rounds in the routing session itself: ``check_antennas``, diodes
 where it finds a net over the ratio, and detailed routing of the changed nets, three rounds at most.
 A later session cannot route again on the wiring that it reads back (DRT-1010). On the top's route-2

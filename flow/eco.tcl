@@ -41,6 +41,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Global routes of the routed design
+# Where the level keeps them (eco_keep_routes), global routing is run once on the routed netlist, so
+# that the router holds every net's route and its use of the grid, and then follows the repair: only
+# the nets that the repair touches get new routes, and every other net, the clock tree's among them,
+# keeps a route like the route stage's. On the partition, eco-4 routed every net again from scratch
+# after a repair of 691 buffers, and the clock arrivals moved by up to 1 ns (setup -1.35 ns, hold
+# -0.38 ns). The database's own guides alone do not serve, since a new session's router counts no
+# use of the grid for them.
+set keep_routes [expr {[info exists eco_keep_routes] && $eco_keep_routes}]
+if {$keep_routes} {
+  foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 30 -allow_congestion -verbose
+  global_route -start_incremental
+}
+
 # Repair
 # Diodes go in first, where the routed wiring breaks the antenna ratio. Sign-off's extraction
 # gives the long port nets some 15% more capacitance than the flow's, hence the margins.
@@ -93,6 +110,8 @@ if {[llength [info procs before_global_route]]} {
 }
 
 # Every net is routed again
+# With eco_keep_routes, global routing reroutes only the changed nets, and detailed routing starts
+# from scratch along the kept routes. Otherwise:
 # Read back from the database, the router's wiring at off-grid macro and port pins stops a second
 # detailed_route (DRT-1010), and with only the changed nets unrouted its first pass met 175,000
 # violations against 2,500 from scratch. Incremental global routing of the changed nets, with the
@@ -105,11 +124,16 @@ foreach net [$block getNets] {
   incr unrouted
 }
 puts "Wiring removed from $unrouted nets"
-foreach {layer adjustment} $route_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
+if {$keep_routes} {
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt \
+    -allow_congestion -verbose
+} else {
+  foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 30 -congestion_report_file $build_dir/eco_congestion.rpt \
+    -allow_congestion -verbose
 }
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/eco_congestion.rpt \
-  -allow_congestion -verbose
 
 # Fill, detailed routing and antenna rounds
 route_in_detail $build_dir/eco_drc.rpt $build_dir/eco_antenna.rpt 3

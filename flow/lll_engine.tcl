@@ -73,5 +73,8 @@ set m5_offset 4.0
 set place_density 0.62
 set max_utilization 70
 
+# ECO: keep the global routes of the nets that the repair leaves alone, clock nets among them
+set eco_keep_routes 1
+
 # Abstract
 set abstract_sdc constraints/lll_engine_abstract.sdc

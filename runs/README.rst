@@ -277,8 +277,8 @@ column.
      - 3134330 (RTL 40d7b66)
      - lll_engine
      - placement; clock tree with setup and hold repair
-     - -1.23; -0.51
-     - -8.49; -2.45
+     - -0.23 (recorded as -1.23 before, see route_7.rst); -0.51
+     - -0.64; -2.45
      - +0.04 (cts-6)
      - not routed
      - not run
@@ -371,4 +371,15 @@ column.
      - 0
      - 0 (router); sign-off antenna and LVS pass; DRC see the record
      - not measured
+     - not measured
+   * - `place-11 <route_7.rst>`_
+     - cc8144a (RTL 40d7b66)
+     - lll_engine
+     - placement with the 1.0 ns data slew bound
+     - -0.06
+     - -0.06
+     - -0.70 (before hold repair)
+     - not routed
+     - not run
+     - 47,296 cells at synthesis
      - not measured

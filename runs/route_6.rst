@@ -11,7 +11,8 @@ sign-off.
 Placement and clock tree (place-10, cts-6)
 ------------------------------------------
 
-Synthesis gave 47,296 cells. Placement came out at -1.23 ns (TNS -8.49 ns), on the multiplier of lane
+Synthesis gave 47,296 cells. Placement came out at -0.23 ns (TNS -0.64 ns; first recorded here as
+-1.23 ns and -8.49 ns, which no report of the run holds, see ``route_7.rst``), on the multiplier of lane
 0 (``b_in`` into ``high_term``), with 41 channel-split buffers and 80 chained rebuffer cells removed.
 After the tree, the first setup repair reached -0.52 ns; 454 chained rebuffer cells were then removed,
 followed by the electrical repair of 38aafb1 (four buffers, where cts-5 had left nets of 380 fF), and

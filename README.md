@@ -34,9 +34,9 @@ route-4 use sign-off's netlists and parasitics of both levels. The runs are list
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, partition, placement | 7.518 ns (133 MHz), within 5% | WNS -1.23 ns, TNS -8.49 ns (place-10; lane 0's multiplier); -0.30 ns on place-8 | runs/route_6.rst, runs/placement_7.rst | missed on place-10 |
+| Core clock, partition, placement | 7.518 ns (133 MHz), within 5% | WNS -0.06 ns, TNS -0.06 ns (place-11, flow of cc8144a; one sequencer endpoint); place-10 (route-6's placement) -0.23 ns, TNS -0.64 ns | runs/route_7.rst | met |
 | Core clock, partition, sign-off | setup and hold not negative | setup -0.74 ns in func and mbist (141 endpoints, TNS -22.5 ns), the multiplier of lane 0 from `b_in` to `high_term`; hold met in every mode and corner | route-6 with eco-1, `signoff run signoff/lll_engine.toml` | setup missed, listed |
-| Core clock, top, placement and tree | 7.518 ns | +0.06 ns after placement, +0.06 ns setup and +0.09 ns hold after the tree (route-4) | runs/top_route_4.rst | met |
+| Core clock, top, placement and tree | 7.518 ns | +0.06 ns after placement, +0.06 ns setup and +0.09 ns hold after the tree (route-4, and route-5 on the flow of cc8144a) | runs/top_route_4.rst, runs/route_7.rst | met |
 | Core clock, top, sign-off | setup and hold not negative | route-4: setup -0.515 ns in func and mbist (merge-stage select paths, 29 endpoints, TNS -4.0 ns), -1.53 ns on `scan_out[2]` through an ECO buffer, recovery -0.081 ns in shift (`rst_n` through the reset bypass, 28 endpoints); hold met in every mode and corner | `signoff run signoff/flagtail.toml` on route-4 | missed, listed |
 | Flat timing across the hierarchy | setup and hold not negative | route-4, slow: setup -1.893 ns in func and mbist, -2.016 ns in shift (`rst_n` through both reset bypasses into the partitions, -2.008 ns), hold +0.106 ns; the worst path across a partition edge in func is +0.235 ns; fast corner: setup +1.70 ns (+2.26 in shift), hold +0.015 ns in every mode | `scripts/flat_timing.tcl` on sign-off's netlists and parasitics | missed at the slow corner |
 | Register clock | 15.036 ns, edge-aligned | more than +3.7 ns at the top's placement (ab9a49d) | runs/placement_2.rst | met at placement |
@@ -79,7 +79,8 @@ three-lane throughput; `doc/own_checks.rst`), constraints for the three modes of
 stitching with its own shift simulation, which passes on both levels' final netlists
 (`doc/dft.rst`), the own measurement scripts (`doc/measurements.rst`), the flow stages from synthesis
 to GDS with an ECO stage after routing and the partition's abstract taken from its routed layout,
-the partition's floorplan, the top's floorplan, and the top's power grid, whose north-south
+placement within 5% of the period at both levels on the flow of cc8144a (partition -0.06 ns on
+place-11, top +0.06 ns on route-5), the partition's floorplan, the top's floorplan, and the top's power grid, whose north-south
 TopMetal2 straps over the partitions bring the top's static IR drop to 0.63% and the stacked drop to
 0.65% against 1.6%. At sign-off both levels pass LVS, routing, the RTL comparison and gate-level
 simulation, the partition passes DRC, and CI (`make test` on a clean clone of 2a153fe, 50 minutes) passes.
@@ -119,7 +120,6 @@ Open:
   has not been run; the partition's own nets need its ECO.
 - `make signoff` has not been run from a clean checkout (the two levels' flows and sign-off runs
   together take longer than a working session).
-- Partition timing at placement: -1.23 ns on place-10, against -0.30 ns on place-8.
 - Partition utilization 55% after the clock tree, against 52%.
 - Mutation draws: partition 22 of 30 and 13 of 20, top 25 of 30 (listed in `signoff/pending`); the
   survivors are answered in `doc/verification.rst`.

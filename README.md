@@ -9,7 +9,7 @@ SG13G2 for 133 MHz as a top level (`flagtail`) with four copies of one hardened 
 
 ![flagtail after routing (top route-4, scratch run of the flow of a51f001 on the route-6 partitions with eco-1): four engine partitions under the north-south TopMetal2 straps of the power grid, the edge straps along the north and south edges and the spine straps between the rows; picture by flow/image.tcl](doc/images/flagtail_routed.png)
 
-![lll_engine partition after placement (place-8): the SRAM column on the west edge, as high as the core, with cell bands along the macros](doc/images/lll_engine_placed.png)
+![lll_engine partition after placement (place-11, flow of cc8144a): the SRAM column on the west edge, as high as the core, with cell bands along the macros; picture by flow/image.tcl, reduced to 900 pixels and 64 colours](doc/images/lll_engine_placed.png)
 
 The design is **not signed off**. Both levels have been taken from their RTL to a routed GDS and
 through `signoff run`. The partition (route-6 with its ECO stage) gets SIGNOFF OPEN: 23 checks pass,

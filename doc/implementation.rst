@@ -454,12 +454,12 @@ before the final extraction, which drops the router's patches.
 Routing every net from fresh global routes moved the partition's clock arrivals: eco-4, after a
 repair of 691 buffers and 1,163 resized cells, launched its worst path at 3.50 ns and captured it at
 2.47 ns, a skew of 1 ns that the tree did not have. On the partition (``eco_keep_routes`` in its
-configuration) the ECO stage therefore runs global routing once on the routed netlist before the
-repair, so that the router holds every net's route and its use of the grid, and then routes
-incrementally: only the nets that the repair touched get new global routes, and detailed routing
-starts from scratch along the kept routes of all the others, the clock tree's among them. A new
-session's router counts no use of the grid for the database's own guides, so they alone would not
-serve. The top keeps global routing from scratch.
+configuration) the ECO stage therefore sets the global router up on the routed design (where it
+routes no net, since every net has wiring) and lets it follow the repair in incremental mode: only
+the nets that the repair touched get new global routes, and every other net, the clock tree's
+among them, keeps the route stage's guides, which the database holds. Detailed routing then starts
+from scratch along them. The new routes are made without the other nets' use of the grid, which a
+new session's router does not count (on route-7, 1,346 nets were rerouted). The top keeps global routing from scratch.
 
 Both routing stages end with antenna rounds in the routing session itself: ``check_antennas``, diodes
 where it finds a net over the ratio, and detailed routing of the changed nets, three rounds at most.
@@ -478,7 +478,11 @@ The ECO stage repairs on the extracted parasitics, on which the nets that it mak
 moves each new cell that it stood over a partition or macro to the macro's edge, on the side of its
 nets, before legalization. A second electrical repair then runs on placement estimates for every net,
 so that a buffer moved to the edge of a partition is sized for the wire that it now drives (route-4
-had three ``sg13g2_buf_1`` cells driving 0.43 to 0.56 pF).
+had three ``sg13g2_buf_1`` cells driving 0.43 to 0.56 pF). That pass buffers with small cells and
+without regard to timing: on the top's route-5 it put two ``sg13g2_buf_1`` into the select tree of
+a merge stage for fanout (0.96 ns in one stage), and setup went from -0.31 ns before the ECO to -0.84
+ns after it. Setup and hold are now repaired again on the same estimates before the last
+legalization.
 
 Overflow that global routing cannot remove is left to the detailed router, and the congestion
 report (``route_congestion.rpt``) lists every cell that overflowed, so that every level reaches a GDS

@@ -42,13 +42,15 @@ foreach inst [$block getInsts] {
 }
 
 # Global routes of the routed design
-# Where the level keeps them (eco_keep_routes), global routing is run once on the routed netlist, so
-# that the router holds every net's route and its use of the grid, and then follows the repair: only
-# the nets that the repair touches get new routes, and every other net, the clock tree's among them,
-# keeps a route like the route stage's. On the partition, eco-4 routed every net again from scratch
+# Where the level keeps them (eco_keep_routes), the router is set up on the routed design (its
+# global_route routes no net there, since every net has wiring) and then follows the repair in
+# incremental mode: only the nets that the repair touches get new global routes, and every other
+# net, the clock tree's among them, keeps the route stage's guides, which the database holds.
+# Detailed routing then starts from scratch along them. The new routes are made without the other
+# nets' use of the grid, which a new session's router does not count (eco-5: 1,346 nets rerouted,
+# 3% of the grid in use). On the partition, eco-4 routed every net again from fresh global routes
 # after a repair of 691 buffers, and the clock arrivals moved by up to 1 ns (setup -1.35 ns, hold
-# -0.38 ns). The database's own guides alone do not serve, since a new session's router counts no
-# use of the grid for them.
+# -0.38 ns).
 set keep_routes [expr {[info exists eco_keep_routes] && $eco_keep_routes}]
 if {$keep_routes} {
   foreach {layer adjustment} $route_adjustment {
@@ -100,8 +102,14 @@ legalize_new_cells $before
 # over a partition drives its whole wire from one side once moved to the partition's edge. On
 # route-4 such sg13g2_buf_1 cells drove up to 0.5 pF (3.2 ns of slew on scan_out[2]). With
 # placement estimates for every net, the electrical repair runs again on the legalized placement.
+# That pass buffers with small cells and no regard to timing: on the top's route-5 it put two
+# sg13g2_buf_1 for fanout into the select tree of a merge stage (0.96 ns in one stage), and setup
+# went from -0.31 ns before the ECO to -0.84 ns after it. Setup and hold are therefore repaired
+# again on the same estimates before the last legalization.
 estimate_parasitics -placement
 repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 legalize_new_cells $before
 check_placement -verbose
 

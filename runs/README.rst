@@ -383,3 +383,14 @@ column.
      - not run
      - 47,296 cells at synthesis
      - not measured
+   * - `top route-5 <top_route_5.rst>`_
+     - cc8144a (scratch, route-6 abstract)
+     - flagtail
+     - floorplan to GDS with the corrected TopMetal2 grid; sign-off run
+     - +0.06 (placement); +0.06 (tree); -0.82 (global route); -0.84 (flow's extraction after the ECO)
+     - 0.00 (placement); -7.02 (ECO)
+     - +0.09 (tree); +0.07 (ECO)
+     - 0
+     - 0 (router, before and after the ECO); antenna rounds left 1 net
+     - not measured
+     - not measured

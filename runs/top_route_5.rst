@@ -1,0 +1,36 @@
+Top route-5: the committed flow with the corrected grid, and its ECO
+====================================================================
+
+Flow of cc8144a in a scratch checkout, on the partition's abstract of route-6 with eco-1: every
+stage from the floorplan to the finish stage with the Makefile's commands on eight threads
+(``STAGES="floorplan pdn global_place scan place cts route eco finish"``), then the GDS stage's
+KLayout command. Figures are the flow's own unless a line says sign-off.
+
+===========================  =====================================================================
+Stage                        Result
+===========================  =====================================================================
+Floorplan, grid              outline 4,434.24 x 2,955.96 um; the grid script of bbc5def (jumpers
+                             and tap pads 2 um from every strap and from the partitions); taps as
+                             in the sign-off configuration
+Placement                    +0.06 ns, TNS 0.00 ns (slow corner, ideal clocks)
+Clock tree                   setup +0.06 ns, hold +0.09 ns; 544 port registers, 392 delay stages,
+                             arrivals 3.253 to 3.864 ns against a mean of 3.695 ns
+Global routing               no overflow (17.2% of the grid in use; Metal3 25.1%); 3,201 diodes at
+                             partition pins; -0.82 ns setup on global-route parasitics
+Detailed routing             0 violations; antenna rounds 22 nets, then 0 (49 diodes); 49 minutes
+ECO                          before: setup -0.31 ns, hold -0.15 ns (flow's extraction);
+                             repair: 146 buffers and 203 resized cells for slew (763 pins), 34
+                             sized up for setup, 307 hold buffers; second electrical pass on
+                             placement estimates: 128 buffers in 552 nets (523 slew, 50 fanout);
+                             50 new diodes at partition pins; antenna rounds 74, 6, 1 nets;
+                             0 routing violations; 73 minutes
+After the ECO                setup -0.84 ns (TNS -7.02 ns), hold +0.07 ns; worst data slew 2.41 ns
+                             (a partition output, ``u_eng0/south_ul_data[25]``, driving its wire to
+                             a repair buffer), 33 pins over 2.0 ns, against the library's 2.51
+===========================  =====================================================================
+
+The ECO made setup worse. Its worst path (-0.838 ns) runs from ``u_merge_west/read_pointer[0]``
+through its select tree, where the second electrical pass had put two ``sg13g2_buf_1`` for fanout
+(``fanout28745``, ``fanout28744``: 122 and 140 fF, 0.63 and 0.96 ns), and no setup repair followed
+that pass. The ECO stage now repairs setup and hold again after it (the commit after 066f6e8); that
+stage is being run again on route-5's routed database as a scratch run (``topm``).

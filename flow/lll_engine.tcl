@@ -73,6 +73,12 @@ set m5_offset 4.0
 set place_density 0.62
 set max_utilization 70
 
+# Port buffers
+# Sign-off wants a buffer at every port that switches. Without them the partition's sign-off found
+# 178 ports (route-6) and 237 ports (route-7) that meet logic directly, and at the top a partition
+# output drove its whole wire to the top's first buffer (2.41 ns of slew on top route-5).
+set port_buffer_cell sg13g2_buf_4
+
 # ECO: keep the global routes of the nets that the repair leaves alone, clock nets among them
 set eco_keep_routes 1
 

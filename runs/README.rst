@@ -386,11 +386,22 @@ column.
    * - `top route-5 <top_route_5.rst>`_
      - cc8144a (scratch, route-6 abstract)
      - flagtail
-     - floorplan to GDS with the corrected TopMetal2 grid; sign-off run
-     - +0.06 (placement); +0.06 (tree); -0.82 (global route); -0.84 (flow's extraction after the ECO)
-     - 0.00 (placement); -7.02 (ECO)
-     - +0.09 (tree); +0.07 (ECO)
+     - floorplan to GDS with the corrected TopMetal2 grid; whole sign-off run (SIGNOFF FAIL on two stale pending rows; 23 checks pass)
+     - +0.06 (placement); +0.06 (tree); -0.82 (global route); -0.84 (flow's extraction after the ECO); -1.257 (sign-off, func), -0.087 (sign-off, shift recovery)
+     - 0.00 (placement); -7.02 (ECO); -14.5 (sign-off)
+     - +0.09 (tree); +0.07 (ECO); +0.092 (sign-off)
      - 0
-     - 0 (router, before and after the ECO); antenna rounds left 1 net
+     - 0 (router, before and after the ECO; sign-off DRC clean); antenna rounds left 1 net, sign-off antenna passes
      - not measured
+     - not measured
+   * - `cts-7, route-7, eco-5 <route_7.rst>`_
+     - cc8144a; ECO stage with kept global routes (d08e64d)
+     - lll_engine
+     - clock tree, routing, ECO, GDS, abstract; whole sign-off run (SIGNOFF FAIL on a stale pending row; 22 checks pass)
+     - -0.34 (tree); -1.06 (global route); -1.49 before the ECO, -0.49 after (flow's extraction); -0.477 (sign-off)
+     - -1.00; -92.98; -12.27, -7.17; -2.72 (sign-off)
+     - +0.04 (tree); -0.12, +0.03 (ECO); +0.051 (sign-off)
+     - 0
+     - 0 (router and sign-off DRC); 0 antenna nets
+     - 1,008,600 (sign-off)
      - not measured

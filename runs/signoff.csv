@@ -7,19 +7,19 @@ flagtail,bench_virus_det_fraction,1
 flagtail,bench_virus_from_ns,15851.7
 flagtail,bench_virus_rin_fraction,1
 flagtail,bench_virus_to_ns,77431.6
-flagtail,cell_area_um2,759847
+flagtail,cell_area_um2,760237
 flagtail,core_area_um2,1.30456e+07
 flagtail,die_area_um2,1.31074e+07
-flagtail,excepted_endpoints,878
+flagtail,excepted_endpoints,880
 flagtail,exceptions,9
-flagtail,hold_slack_ns,0.059649
+flagtail,hold_slack_ns,0.092252
 flagtail,max_delays_ns,5
 flagtail,period_ns,7.518
-flagtail,power_mw,493.89
-flagtail,setup_slack_ns,-1.53163
+flagtail,power_mw,493.911
+flagtail,setup_slack_ns,-1.25698
 flagtail,synth_cells,15153
-flagtail,timed_endpoints,42631
-flagtail,wire_length_um,3.37545e+06
+flagtail,timed_endpoints,42632
+flagtail,wire_length_um,3.37388e+06
 lll_engine,bench_bist_cycles,5190
 lll_engine,bench_cycles,10304
 lll_engine,bench_cycles_per_tone,41.9
@@ -28,16 +28,16 @@ lll_engine,bench_virus_det_fraction,1
 lll_engine,bench_virus_from_ns,15851.7
 lll_engine,bench_virus_rin_fraction,1
 lll_engine,bench_virus_to_ns,77431.6
-lll_engine,cell_area_um2,1.00717e+06
+lll_engine,cell_area_um2,1.00861e+06
 lll_engine,core_area_um2,2.46876e+06
 lll_engine,die_area_um2,2.48983e+06
-lll_engine,excepted_endpoints,2192
+lll_engine,excepted_endpoints,2176
 lll_engine,exceptions,10
-lll_engine,hold_slack_ns,0.047625
+lll_engine,hold_slack_ns,0.050707
 lll_engine,max_delays_ns,5
 lll_engine,period_ns,7.518
-lll_engine,power_mw,108.839
-lll_engine,setup_slack_ns,-0.744042
+lll_engine,power_mw,109.121
+lll_engine,setup_slack_ns,-0.476573
 lll_engine,synth_cells,47292
-lll_engine,timed_endpoints,38013
-lll_engine,wire_length_um,4.4217e+06
+lll_engine,timed_endpoints,38005
+lll_engine,wire_length_um,4.38048e+06

@@ -34,3 +34,32 @@ through its select tree, where the second electrical pass had put two ``sg13g2_b
 (``fanout28745``, ``fanout28744``: 122 and 140 fF, 0.63 and 0.96 ns), and no setup repair followed
 that pass. The ECO stage now repairs setup and hold again after it (the commit after 066f6e8); that
 stage is being run again on route-5's routed database as a scratch run (``topm``).
+
+Sign-off run on route-5
+-----------------------
+
+``signoff run signoff/flagtail.toml -j 6 --record`` in the scratch checkout, with route-6's partition
+views and its sign-off report beside it (no locked limits there, so lock was not compared). Verdict
+SIGNOFF FAIL: 23 checks pass; drc and electrical fail only on their stale pending rows; mutants,
+slack, clocks and levels (the partition's own run is open) are open. 2 hours 40 minutes, DRC 1 hour
+57 minutes of it.
+
+============  =======  ==================================================================================
+Check         Result   Figures and cause
+============  =======  ==================================================================================
+drc           pass     the back-end deck's 862 rules find nothing: the TopMetal2 grid of bbc5def is clean
+                       (route-4 had 2,006 items); it failed only on route-4's pending row (removed).
+                       Partitions are black boxes here; density not checked
+electrical    pass     every slew and capacitance item passes; the three ECO buffers of route-4 are
+                       gone; it failed only on route-4's pending row (removed)
+ir            pass     0.665% on VDD (7.98 mV), 0.506% on VSS (6.07 mV) against 0.9%; power 493.9 mW
+lvs, routing  pass
+antenna       pass
+gatesim       pass     24 of 24
+slack         open     setup -1.257 ns in func and mbist (24 of 13,618 endpoints, TNS -14.5 ns), the west
+                       merge stage's select tree through the ECO's ``sg13g2_buf_1`` fanout buffers;
+                       recovery -0.087 ns in shift (``rst_n``, 16 endpoints); hold +0.092 ns
+clocks        open     2 clock pins at 169 ps at the typical corner: ``u_reg_reset/stage1`` and
+                       ``stage2``, on a leaf net whose ``sg13g2_buf_16`` stands about 700 um away
+mutants      open     25 of 30 and 17 of 20, as before
+============  =======  ==================================================================================

@@ -12,32 +12,37 @@ SG13G2 for 133 MHz as a top level (`flagtail`) with four copies of one hardened 
 ![lll_engine partition after placement (place-11, flow of cc8144a): the SRAM column on the west edge, as high as the core, with cell bands along the macros; picture by flow/image.tcl, reduced to 900 pixels and 64 colours](doc/images/lll_engine_placed.png)
 
 The design is **not signed off**. Both levels have been taken from their RTL to a routed GDS and
-through `signoff run`. The partition (route-6 with its ECO stage) gets SIGNOFF OPEN: 23 checks pass,
-among them hold, DRC, LVS, routing, IR, the RTL comparison and gate-level simulation, and setup still
-misses by 0.74 ns. The top (route-4, on that partition, with the north-south TopMetal2 power grid)
-now meets its static IR drop at 0.63% on VDD and 0.47% on VSS against 0.9% (19.4% and 11.2% on
-route-2), and passes LVS, routing, antenna, the RTL comparison, gate-level simulation, power and
-crossings; setup (-0.51 ns), three ECO buffers, recovery in shift (-0.08 ns), two clock pins and
-2,006 DRC items in the new grid (fixed in the flow since) keep it open. Every miss is listed below and in `signoff/pending`.
+through `signoff run`. The partition (route-7 with its ECO stage eco-5, flow of cc8144a with the
+ECO of d08e64d) passes 22 checks, among them DRC, LVS, routing, antenna (0 nets, 40 on route-6), IR,
+hold, the RTL comparison and gate-level simulation; setup (-0.48 ns, -0.74 ns on route-6), 17 clock
+pins, one SRAM output's load and 237 unbuffered ports keep it open. The top (route-5, flow of
+cc8144a on route-6's partition views) passes 23 checks, DRC now among them with the corrected
+TopMetal2 grid (2,006 items on route-4), static IR drop (0.67% on VDD, 0.51% on VSS against 0.9%),
+electrical, LVS, routing and antenna; setup (-1.26 ns, from the ECO's second electrical pass, since
+repaired in the flow), recovery in shift (-0.09 ns) and two clock pins keep it open. Both verdicts
+read SIGNOFF FAIL only because each run still held pending rows for misses that it had fixed (removed
+since). Every miss is listed below and in `signoff/pending`.
 
 ## Targets and measured results
 
 Figures are at the slow corner (slow_1p08V_125C) with 5% OCV and 225 ps setup uncertainty, and each
 row names its run and commit. Function figures come from the testbench on the RTL of 40d7b66, frozen
-(CI runs of 50c6f46 and 56a7e72). The partition's layout comes from the flow of 3134330 with the ECO
-stage of 50c6f46 (runs place-10, cts-6, route-6, eco-1), and its sign-off figures from `signoff run
-signoff/lll_engine.toml` on that layout. The top's layout (route-4) comes from a scratch run of the
-flow of a51f001 on that partition's abstract, and its sign-off figures from `signoff run
-signoff/flagtail.toml -j 12 --record` on that layout (`runs/top_route_4.rst`). Own measurements on
-route-4 use sign-off's netlists and parasitics of both levels. The runs are listed in
+(CI runs of 50c6f46 and 56a7e72). The partition's layout comes from a scratch run of the flow of
+cc8144a with the ECO stage of d08e64d (runs place-11, cts-7, route-7, eco-5; `runs/route_7.rst`),
+and its sign-off figures from `signoff run signoff/lll_engine.toml -j 7 --record` on that layout.
+The top's layout (route-5) comes from a scratch run of the flow of cc8144a on the abstract of the
+earlier partition layout (route-6 with eco-1), and its sign-off figures from `signoff run
+signoff/flagtail.toml -j 6 --record` on that layout (`runs/top_route_5.rst`). Own measurements
+(flat timing, flat clock, strict antenna, scan shift) are still those of route-4 on route-6, using
+sign-off's netlists and parasitics of both levels. The runs are listed in
 `runs/README.rst`.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
 | Core clock, partition, placement | 7.518 ns (133 MHz), within 5% | WNS -0.06 ns, TNS -0.06 ns (place-11, flow of cc8144a; one sequencer endpoint); place-10 (route-6's placement) -0.23 ns, TNS -0.64 ns | runs/route_7.rst | met |
-| Core clock, partition, sign-off | setup and hold not negative | setup -0.74 ns in func and mbist (141 endpoints, TNS -22.5 ns), the multiplier of lane 0 from `b_in` to `high_term`; hold met in every mode and corner | route-6 with eco-1, `signoff run signoff/lll_engine.toml` | setup missed, listed |
+| Core clock, partition, sign-off | setup and hold not negative | route-7 with eco-5: setup -0.477 ns in func and mbist (21 endpoints, TNS -2.72 ns), lane 0's multiplier from `a_in` to `high_term`, capture clock 0.38 ns early; hold +0.051 ns, met in every mode and corner (route-6 with eco-1: -0.744 ns) | `signoff run signoff/lll_engine.toml` on route-7 | setup missed, listed |
 | Core clock, top, placement and tree | 7.518 ns | +0.06 ns after placement, +0.06 ns setup and +0.09 ns hold after the tree (route-4, and route-5 on the flow of cc8144a) | runs/top_route_4.rst, runs/route_7.rst | met |
-| Core clock, top, sign-off | setup and hold not negative | route-4: setup -0.515 ns in func and mbist (merge-stage select paths, 29 endpoints, TNS -4.0 ns), -1.53 ns on `scan_out[2]` through an ECO buffer, recovery -0.081 ns in shift (`rst_n` through the reset bypass, 28 endpoints); hold met in every mode and corner | `signoff run signoff/flagtail.toml` on route-4 | missed, listed |
+| Core clock, top, sign-off | setup and hold not negative | route-5: setup -1.257 ns in func and mbist (west merge stage's select tree through two `sg13g2_buf_1` of the ECO's second electrical pass, 24 endpoints, TNS -14.5 ns), recovery -0.087 ns in shift (`rst_n`, 16 endpoints); hold +0.092 ns, met in every mode and corner (route-4: -0.515 ns) | `signoff run signoff/flagtail.toml` on route-5 | missed, listed; the ECO stage repairs setup after that pass since fb35f49 |
 | Flat timing across the hierarchy | setup and hold not negative | route-4, slow: setup -1.893 ns in func and mbist, -2.016 ns in shift (`rst_n` through both reset bypasses into the partitions, -2.008 ns), hold +0.106 ns; the worst path across a partition edge in func is +0.235 ns; fast corner: setup +1.70 ns (+2.26 in shift), hold +0.015 ns in every mode | `scripts/flat_timing.tcl` on sign-off's netlists and parasitics | missed at the slow corner |
 | Register clock | 15.036 ns, edge-aligned | more than +3.7 ns at the top's placement (ab9a49d) | runs/placement_2.rst | met at placement |
 | Throughput | one tone every 44 cycles | 41.9 cycles a tone after tone 256 | `signoff run signoff/flagtail.toml --only bench`, figure bench_cycles_per_tone | met |
@@ -57,16 +62,16 @@ route-4 use sign-off's netlists and parasitics of both levels. The runs are list
 | Channel between partitions | at most 30 um | 29.76 um | `scripts/check_floorplan.tcl` | met |
 | Block outline | 1.5:1 | 4,434.24 x 2,955.96 um (1.50010:1), edge margins of 102.06 um for the power grid | `runs/top_route_4.rst` | met |
 | Clock insertion and skew, partition | 5.1 ns, 0.7 ns | slow 2.40 to 2.95 ns (skew 0.55 ns), typical 1.52 to 1.95 ns (0.43), fast 1.04 to 1.38 ns (0.33), the same in func, shift and mbist (route-6 with eco-1) | `scripts/clock_tree.tcl` | met |
-| Clock-pin slew | 150 ps at the typical corner | 22 of 5,316 pins over, worst 291 ps, after the ECO routed every net again (94 ps on route-5) | partition sign-off run, clocks | missed, listed |
-| Routing, partition | no global-route overflow, no DRC | no overflow, 0 violations after detailed routing and after the ECO's routing; sign-off's routing and LVS checks pass; 40 nets over the antenna ratio; sign-off DRC 0 violations (density not checked) | route-6, eco-1 and the sign-off run | antennas missed |
-| Static IR drop, partition | 2% per rail at 1.25 x virus power | sign-off's ir check passes on route-6 with eco-1 (power 108.8 mW on the virus run) (ideal supplies on the 81 TopMetal1 pin shapes of each rail); 1.0 mV (0.08%) and 1.3 mV (0.11%) on route-5 | sign-off runs | met at the partition |
-| Static IR drop, top | 0.9% per rail at virus power, fed at the five taps | 0.63% on VDD (7.50 mV), 0.47% on VSS (5.61 mV), power 494 mW (route-4; 19.4% and 11.2% on route-2) | top sign-off run on route-4, ir | met |
-| Static IR drop, stacked | 1.6% at virus power | 7.82 mV (0.65%) on VDD at `u_eng2`, 5.10 mV (0.43%) on VSS at `u_eng3` | `scripts/ir_stack.py` on both levels' sign-off runs | met |
+| Clock-pin slew | 150 ps at the typical corner | partition route-7: 17 of 5,316 pins over, worst 413.6 ps on a 350 um leaf net of the sequencer's gated clock drawn by the tree stage (route-6 with eco-1: 22 pins, 291 ps); top route-5: 2 pins at 169 ps, the register clock's reset synchronizer 700 um from its leaf buffer | both levels' sign-off runs, clocks | missed, listed |
+| Routing, partition | no global-route overflow, no DRC | route-7: no overflow, 0 violations after detailed routing and after the ECO's routing; sign-off's routing, LVS and antenna checks pass (0 nets; 40 on route-6 with eco-1); sign-off DRC 0 violations (density not checked) | route-7, eco-5 and the sign-off run | met |
+| Static IR drop, partition | 2% per rail at 1.25 x virus power | route-7 with eco-5: 1.04 mV (0.087%) on VDD, 0.94 mV (0.078%) on VSS, power 109.1 mW on the virus run (ideal supplies on the 81 TopMetal1 pin shapes of each rail) | partition sign-off run, ir | met at the partition |
+| Static IR drop, top | 0.9% per rail at virus power, fed at the five taps | route-5: 0.665% on VDD (7.98 mV), 0.506% on VSS (6.07 mV), power 493.9 mW (route-4: 0.63% and 0.47%; route-2: 19.4% and 11.2%) | top sign-off run on route-5, ir | met |
+| Static IR drop, stacked | 1.6% at virus power | 8.99 mV (0.749%) on VDD at `u_eng3`, 5.38 mV (0.448%) on VSS at `u_eng2` (top route-5 with partition route-7) | `scripts/ir_stack.py` on both levels' sign-off runs | met |
 | Clock insertion and skew, flat top | 5.1 ns, 0.7 ns | route-4, clk: slow 3.17 to 4.19 ns (skew 1.02 ns), typical 2.02 to 2.69 (0.67), fast 1.39 to 1.89 (0.51); reg_clk: slow 2.52 to 4.06 (1.53), typical 0.99, fast 0.69; the same in every mode | `scripts/clock_tree.tcl` | insertion met, skew missed at slow (clk, reg_clk) and typical (reg_clk) |
-| Routing, top | no overflow, no DRC | route-4: global routing without overflow, 0 violations after detailed routing and after the ECO; sign-off's routing, antenna and LVS checks pass | route-4 and its sign-off run | routing met; sign-off DRC found 2,006 items in the new TopMetal2 level (TV2.a, TV2.b, TM1.b), fixed in the flow since (bbc5def) and not yet through sign-off |
-| TopMetal2 spacing (TM2.bR) | 5 um beside a line wider than 5 um over 50 um | closest 5.000 um | `scripts/check_tm2_spacing.py` on route-4's GDS | met |
+| Routing, top | no overflow, no DRC | route-5: global routing without overflow, 0 violations after detailed routing and after the ECO; sign-off's routing, antenna and LVS checks pass, and its DRC finds nothing with the grid of bbc5def (route-4: 2,006 items; partitions as black boxes, density not checked) | route-5 and its sign-off run | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line wider than 5 um over 50 um | closest 5.000 um | `scripts/check_tm2_spacing.py` on route-5's GDS | met |
 | Scan shift on the final netlists | every chain shifts | top 8 chains, 27,850 bits; partition 4 chains, 21,520 bits; 0 mismatches | `scripts/scan/run.sh` on sign-off's netlists of route-4 and of route-6 with eco-1 | met |
-| Antennas across the partition edge | ratio at most 220 with the stricter deck | route-3: 67 nets over (worst 1,460), 33 of them partition outputs behind ECO buffers; route-4: 55 nets over (worst 737), 19 of them at ECO buffers behind partition outputs, 32 inside the partition | `scripts/checks/strict_antenna.py` | missed; the ECO stage of 91e7942 places diodes again, not yet run |
+| Antennas across the partition edge | ratio at most 220 with the stricter deck | route-3: 67 nets over (worst 1,460), 33 of them partition outputs behind ECO buffers; route-4: 55 nets over (worst 737), 19 of them at ECO buffers behind partition outputs, 32 inside the partition | `scripts/checks/strict_antenna.py` | missed on route-4; not run on route-5 (whose ECO places the partition-pin diodes again) or route-7 |
 | Format-limit exits on Rayleigh channels | listed deviation | 1 in 100,000 tones | `python3 -m model.stats --tones 100000` | recorded |
 
 ## What is closed and what is open
@@ -81,33 +86,29 @@ stitching with its own shift simulation, which passes on both levels' final netl
 to GDS with an ECO stage after routing and the partition's abstract taken from its routed layout,
 placement within 5% of the period at both levels on the flow of cc8144a (partition -0.06 ns on
 place-11, top +0.06 ns on route-5), the partition's floorplan, the top's floorplan, and the top's power grid, whose north-south
-TopMetal2 straps over the partitions bring the top's static IR drop to 0.63% and the stacked drop to
-0.65% against 1.6%. At sign-off both levels pass LVS, routing, the RTL comparison and gate-level
-simulation, the partition passes DRC, and CI (`make test` on a clean clone of 2a153fe, 50 minutes) passes.
+TopMetal2 straps over the partitions bring the top's static IR drop to 0.67% and the stacked drop to
+0.75% against 1.6%. At sign-off both levels pass DRC, LVS, routing, antenna, IR, hold, the RTL
+comparison and gate-level simulation (partition route-7, top route-5), and CI (`make test` on a clean clone of 2a153fe, 50 minutes) passes.
 
 Open:
 
-- Partition sign-off (route-6 with eco-1): setup -0.74 ns on lane 0's multiplier; 5 slew and 14
-  capacitance pins over their limits; 22 clock pins over 150 ps at the typical corner; 40 nets over
-  the antenna ratio. Each is on a row of `signoff/pending` (`runs/route_6.rst`). Two scratch ECOs
-  were not taken to sign-off: eco-3 (antenna 40 to 7 nets, setup -0.72 ns) and eco-4 (flow of
-  a51f001), whose repair fixed lane 0's slew before routing, but whose routing of every net again,
-  clock nets included, moved the tree's arrivals by 1 ns (setup -1.35 ns, hold -0.38 ns). The ECO
-  stage has to keep the clock nets' routing before it can serve the partition.
-- Top sign-off (route-4, `runs/top_route_4.rst`): setup -0.51 ns on the merge stages' select paths;
-  three ECO buffers (`sg13g2_buf_1`) moved off a partition with their whole wire on one side, which
-  give -1.53 ns on `scan_out[2]`, 8 slew pins and 3 capacitance pins; recovery -0.08 ns in shift
-  from `rst_n`; two clock pins of the register clock's reset synchronizer at 167 ps against 150 ps.
-  The ECO stage of 80b387f repairs again on placement estimates after legalization, and that of
-  91e7942 puts the partition-pin diodes back behind new ECO buffers. Run on route-4's routed
-  database (scratch), they gave +0.06 ns setup and +0.05 ns hold in the flow's extraction and no
-  antenna net after three rounds, against -1.18 ns on route-4; neither has been through sign-off. The ir check of this run fails only on its stale pending row, removed since. Sign-off
-  DRC found 2,006 items in the new TopMetal2 level: second TopVia2 arrays over the top straps'
-  own where jumpers overlapped them, and jumper ends 1.0 um from the partitions' pins. The grid
-  script of bbc5def keeps jumpers and pads 2 um from every strap and from the partitions, which a
-  region check at the power grid stage confirms (estimated drop 0.74% on VDD), but it has not been
-  through sign-off. The run's verdict is SIGNOFF FAIL (23 checks pass). The top's verdict
-  is also held open by the partition's.
+- Partition sign-off (route-7 with eco-5, `runs/route_7.rst`): setup -0.477 ns on lane 0's
+  multiplier, whose capture clock arrives 0.38 ns before its launch clock; 17 clock pins over 150 ps
+  at the typical corner (worst 414 ps, a 350 um leaf net of the sequencer's gated clock from the
+  tree stage); one SRAM output at 65.9 fF against 64 fF; 237 ports that meet logic with no buffer
+  (178 on route-6, which the pending list did not name before). Port buffers are now in the
+  partition's configuration and have not been run. The ECO stage now keeps the global routes of the
+  nets that its repair leaves alone: the clock arrivals stayed within 8 ps (eco-4 had moved them by
+  1 ns), and antenna rounds left no net.
+- Top sign-off (route-5, `runs/top_route_5.rst`): setup -1.257 ns on the west merge stage's select
+  tree, where the ECO's second electrical pass put two `sg13g2_buf_1` for fanout and no setup repair
+  followed; recovery -0.087 ns in shift from `rst_n`; two clock pins of the register clock's reset
+  synchronizer at 169 ps, about 700 um from their leaf buffer. The ECO stage of fb35f49 repairs setup
+  and hold after that pass; run again on route-5's routed database (scratch, `topm`) it gave setup
+  -0.34 ns and hold +0.09 ns in the flow's extraction (-0.84 ns and +0.07 ns on route-5), 0 routing
+  violations and no net over the antenna ratio; it has been through sign-off's timing, electrical,
+  clock, routing and antenna checks only (see the run record). The top ran on route-6's partition
+  views, not route-7's, and its verdict is also held open by the partition's.
 - Flat timing on route-4 misses: setup -1.89 ns in func and mbist and -2.02 ns in shift at the slow
   corner, the shift figure from `rst_n` through the top's and the partition's reset bypasses
   (the 5.0 ns bound spans both levels' reset trees); hold is met (+0.106 ns), and the fast corner
@@ -116,8 +117,7 @@ Open:
 - The strict antenna check found 67 nets over a ratio of 220 on route-3 (33 partition outputs behind
   ECO buffers, 32 inside the partition). On route-4 it finds 55 (worst 737): 20 top-level nets, 19
   of them at the inputs of ECO buffers that the repair put behind partition outputs, 3 partition
-  inputs and the same 32 inside the partition. The ECO stage of 91e7942 answers the first kind and
-  has not been run; the partition's own nets need its ECO.
+  inputs and the same 32 inside the partition. It has not been run on route-5 or route-7.
 - `make signoff` has not been run from a clean checkout (the two levels' flows and sign-off runs
   together take longer than a working session).
 - Partition utilization 55% after the clock tree, against 52%.

@@ -63,3 +63,33 @@ clocks        open     2 clock pins at 169 ps at the typical corner: ``u_reg_res
                        ``stage2``, on a leaf net whose ``sg13g2_buf_16`` stands about 700 um away
 mutants      open     25 of 30 and 17 of 20, as before
 ============  =======  ==================================================================================
+
+ECO of fb35f49 on route-5 (scratch ``topm``)
+--------------------------------------------
+
+The ECO stage of fb35f49 (setup and hold repaired again after the second electrical pass) on
+route-5's routed database, four threads, 2 hours 6 minutes, then the finish and GDS stages. The
+second pass's repair added 17 buffers and sized up 13 cells for setup, and 683 hold buffers (hold
+reads worse on placement estimates than on the extraction). Flow's extraction::
+
+    topm after the ECO    setup -0.34 ns (TNS -1.79 ns)   hold +0.09 ns
+    route-5's ECO         setup -0.84 ns (TNS -7.02 ns)   hold +0.07 ns
+    antenna rounds        66, 2, then 0 nets over the ratio; 0 routing violations
+
+Then ``signoff run signoff/flagtail.toml --only slack,electrical,clocks,routing,antenna -j 4``
+(its checkout still held route-4's pending rows):
+
+============  =======  ==================================================================================
+Check         Result   Figures and cause
+============  =======  ==================================================================================
+slack         open     setup -0.708 ns in func and mbist (26 of 13,618 endpoints, TNS -7.57 ns), the same
+                       select tree of the west merge stage (route-5: -1.257 ns); recovery in shift now met
+                       (+0.103 ns); hold +0.101 ns
+electrical    pass     it failed only on route-4's pending row
+clocks        open     the same two reset-synchronizer clock pins, now 186.7 ps at the typical corner
+routing       pass
+antenna       pass
+============  =======  ==================================================================================
+
+DRC, LVS, IR and the rest of the sign-off were not run on ``topm``, so route-5 stays the top's
+signed-off layout of record.

@@ -106,8 +106,10 @@ Open:
   synchronizer at 169 ps, about 700 um from their leaf buffer. The ECO stage of fb35f49 repairs setup
   and hold after that pass; run again on route-5's routed database (scratch, `topm`) it gave setup
   -0.34 ns and hold +0.09 ns in the flow's extraction (-0.84 ns and +0.07 ns on route-5), 0 routing
-  violations and no net over the antenna ratio; it has been through sign-off's timing, electrical,
-  clock, routing and antenna checks only (see the run record). The top ran on route-6's partition
+  violations and no net over the antenna ratio. Sign-off's timing, electrical, clock, routing and
+  antenna checks alone on it: setup -0.708 ns (the same select tree), recovery in shift met
+  (+0.103 ns), electrical, routing and antenna pass, the two clock pins at 187 ps; DRC, LVS, IR and
+  the other checks were not run on it. The top ran on route-6's partition
   views, not route-7's, and its verdict is also held open by the partition's.
 - Flat timing on route-4 misses: setup -1.89 ns in func and mbist and -2.02 ns in shift at the slow
   corner, the shift figure from `rst_n` through the top's and the partition's reset bypasses

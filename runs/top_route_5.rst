@@ -93,3 +93,12 @@ antenna       pass
 
 DRC, LVS, IR and the rest of the sign-off were not run on ``topm``, so route-5 stays the top's
 signed-off layout of record.
+
+What bounds the top's setup now: on ``topm`` the worst path spends 5.5 ns in the fanout of
+``u_merge_west/read_pointer[0]``: after ``fanout28745`` (``sg13g2_buf_1``, 130 fF) and ``fanout28744``
+from the ECO, the placement stage's electrical repair had built the select net as a chain of seven
+``sg13g2_buf_2`` (``place17898`` to ``place17885``), each driving six to nine loads and the next
+buffer, 0.49 to 0.62 ns a stage. A tree of that fanout (about 60 loads under the library's fanout
+limit of 8) needs two or three levels. The repair's gain-based buffering (``repair_design
+-buffer_gain``) or a balanced tree built for such nets at placement is the next step, to be judged at
+placement; it has not been tried.

@@ -109,7 +109,10 @@ Open:
   violations and no net over the antenna ratio. Sign-off's timing, electrical, clock, routing and
   antenna checks alone on it: setup -0.708 ns (the same select tree), recovery in shift met
   (+0.103 ns), electrical, routing and antenna pass, the two clock pins at 187 ps; DRC, LVS, IR and
-  the other checks were not run on it. The top ran on route-6's partition
+  the other checks were not run on it. The remaining setup miss is a chain of seven `sg13g2_buf_2`
+  that placement's electrical repair built for the select's fanout (5.5 ns in all).
+- The partition's port buffers (configured, not yet run) and a new top run on the partition's new
+  views come next; the top's current layout sits on route-6's partition views. The top ran on route-6's partition
   views, not route-7's, and its verdict is also held open by the partition's.
 - Flat timing on route-4 misses: setup -1.89 ns in func and mbist and -2.02 ns in shift at the slow
   corner, the shift figure from `rst_n` through the top's and the partition's reset bypasses

@@ -99,6 +99,14 @@ What bounds the top's setup now: on ``topm`` the worst path spends 5.5 ns in the
 from the ECO, the placement stage's electrical repair had built the select net as a chain of seven
 ``sg13g2_buf_2`` (``place17898`` to ``place17885``), each driving six to nine loads and the next
 buffer, 0.49 to 0.62 ns a stage. A tree of that fanout (about 60 loads under the library's fanout
-limit of 8) needs two or three levels. The repair's gain-based buffering (``repair_design
--buffer_gain``) or a balanced tree built for such nets at placement is the next step, to be judged at
-placement; it has not been tried.
+limit of 8) needs two or three levels. Already on route-5's placement the select passes nine
+buffers in series (4.8 ns from the clock pin to the last, +0.068 ns slack with ideal clocks).
+
+One idea was judged at placement, in a scratch copy (``topn``) of route-5's scan database: the
+placement stage's first electrical repair with gain-based buffering (``repair_design -buffer_gain
+4.0``). Placement came out at +0.05 ns (route-5: +0.06 ns), but the select still passes fifteen
+buffers in series, ``gain*`` and ``place*`` cells alternating, and reaches its last load at 5.1 ns.
+It was not adopted. The loads of the select lie spread along the merge stage's output bits, so
+that every repair strings its buffers after one another; a copy of the select register for each
+group of output bits, or a region that keeps the stage's output flops together, would shorten it,
+and neither has been tried.

@@ -416,7 +416,10 @@ repairs slew, capacitance and fanout, then setup with a 50 ps margin at the slow
 removes every ``rebuffer`` cell that drives another one, because repair can string dozens of them on a
 side path, which then becomes the worst path, and sizes again without buffering.
 
-The scan stage stitches the chains after global placement (``doc/dft.rst``). The place stage
+The scan stage stitches the chains after global placement (``doc/dft.rst``). The place stage first
+puts a ``sg13g2_buf_4`` at every port that switches (``port_buffer_cell``), which sign-off's
+electrical check asks for: at the top from the start, at the partition since route-7's sign-off
+found 237 ports meeting logic directly (not yet run there). It then
 repairs slew, capacitance and fanout, then setup with a 50 ps margin at the slow corner. It then
 removes every ``rebuffer`` cell that drives another one, because repair can string dozens of them on
 a side path, which then becomes the worst path, repairs slew and capacitance again (the removed

@@ -103,3 +103,7 @@ mutants      open     22 of 30 and 13 of 20, as before
 
 The top's static IR drop (route-5, below) stacked on this partition's, by ``scripts/ir_stack.py``:
 8.99 mV (0.749%) on VDD at ``u_eng3``, 5.38 mV (0.448%) on VSS at ``u_eng2``, against 1.6%.
+
+The strict antenna check (``scripts/checks/strict_antenna.py`` on this partition's GDS alone, 23
+minutes) finds no item in its 31 categories; on route-4 it had found 32 nets inside route-6's
+partition.

@@ -88,7 +88,7 @@ placement within 5% of the period at both levels on the flow of cc8144a (partiti
 place-11, top +0.06 ns on route-5), the partition's floorplan, the top's floorplan, and the top's power grid, whose north-south
 TopMetal2 straps over the partitions bring the top's static IR drop to 0.67% and the stacked drop to
 0.75% against 1.6%. At sign-off both levels pass DRC, LVS, routing, antenna, IR, hold, the RTL
-comparison and gate-level simulation (partition route-7, top route-5), and CI (`make test` on a clean clone of 2a153fe, 50 minutes) passes.
+comparison and gate-level simulation (partition route-7, top route-5), and CI (`make test` on a clean clone of 8ef2f0a with an empty home, 38 minutes) passes.
 
 Open:
 

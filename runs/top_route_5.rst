@@ -94,6 +94,15 @@ antenna       pass
 DRC, LVS, IR and the rest of the sign-off were not run on ``topm``, so route-5 stays the top's
 signed-off layout of record.
 
+The strict antenna check on ``topm``'s GDS (48 minutes, one thread)::
+
+    strict_antenna FAIL: 474 of 536 items on 91 gate shapes, worst 1196.9 on Ant.b_Metal4
+
+Placed by cell (a scratch script after the one used on route-4), the distinct items are 47 inside
+route-6's partition, which ``topm`` holds (route-7's partition alone shows none), and 3 at the top
+(route-4: 20, 19 of them behind partition outputs), the worst of these 638.7 at a ``sg13g2_buf_4``
+of the placement stage.
+
 What bounds the top's setup now: on ``topm`` the worst path spends 5.5 ns in the fanout of
 ``u_merge_west/read_pointer[0]``: after ``fanout28745`` (``sg13g2_buf_1``, 130 fF) and ``fanout28744``
 from the ECO, the placement stage's electrical repair had built the select net as a chain of seven

@@ -71,7 +71,7 @@ sign-off's netlists and parasitics of both levels. The runs are listed in
 | Routing, top | no overflow, no DRC | route-5: global routing without overflow, 0 violations after detailed routing and after the ECO; sign-off's routing, antenna and LVS checks pass, and its DRC finds nothing with the grid of bbc5def (route-4: 2,006 items; partitions as black boxes, density not checked) | route-5 and its sign-off run | met |
 | TopMetal2 spacing (TM2.bR) | 5 um beside a line wider than 5 um over 50 um | closest 5.000 um | `scripts/check_tm2_spacing.py` on route-5's GDS | met |
 | Scan shift on the final netlists | every chain shifts | top 8 chains, 27,850 bits; partition 4 chains, 21,520 bits; 0 mismatches | `scripts/scan/run.sh` on sign-off's netlists of route-4 and of route-6 with eco-1 | met |
-| Antennas across the partition edge | ratio at most 220 with the stricter deck | route-3: 67 nets over (worst 1,460), 33 of them partition outputs behind ECO buffers; route-4: 55 nets over (worst 737), 19 of them at ECO buffers behind partition outputs, 32 inside the partition | `scripts/checks/strict_antenna.py` | partition route-7 with eco-5 alone: no item in 31 categories (23 minutes); top missed on route-4, not run on route-5 |
+| Antennas across the partition edge | ratio at most 220 with the stricter deck | route-3: 67 nets over (worst 1,460), 33 of them partition outputs behind ECO buffers; route-4: 55 nets over (worst 737), 19 of them at ECO buffers behind partition outputs, 32 inside the partition | `scripts/checks/strict_antenna.py` | partition route-7 with eco-5 alone: no item in 31 categories (23 minutes); top `topm` (route-5 with the ECO of fb35f49, on route-6's partition): 3 top nets and 47 inside route-6's partition (route-4: 20 and 32) |
 | Format-limit exits on Rayleigh channels | listed deviation | 1 in 100,000 tones | `python3 -m model.stats --tones 100000` | recorded |
 
 ## What is closed and what is open
@@ -123,7 +123,8 @@ Open:
   ECO buffers, 32 inside the partition). On route-4 it finds 55 (worst 737): 20 top-level nets, 19
   of them at the inputs of ECO buffers that the repair put behind partition outputs, 3 partition
   inputs and the same 32 inside the partition. On the partition's route-7 with eco-5 alone it finds
-  nothing; it has not been run on a top that holds route-7.
+  nothing. On `topm` (route-5 with the ECO of fb35f49) it finds 3 top nets (20 on route-4) and 47
+  inside route-6's partition; it has not been run on a top that holds route-7.
 - `make signoff` has not been run from a clean checkout (the two levels' flows and sign-off runs
   together take longer than a working session).
 - Partition utilization 55% after the clock tree, against 52%.

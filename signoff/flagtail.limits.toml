@@ -69,3 +69,9 @@ output_ns = [0.0, 7.5]
 [[goal]]
 figure = "bench_cycles_per_tone"
 max = 44.0
+
+# Outline: four partitions at the specification's 52% utilization, the 30 um channel, the spine and
+# the edge margins of the power grid, at 1.5:1.
+[[goal]]
+figure = "die_area_um2"
+max = 14000000.0

@@ -31,3 +31,10 @@ name = ["*"]
 modes = ["func", "mbist"]
 period_ns = 7.518
 uncertainty_ns = [0.05, 0.225]
+
+# Outline: the specification's 52% partition utilization, cells and macros over the core, taken on
+# the frozen RTL's final layout (1,008,610 um2 of cells, 372,722 um2 of macros) with the core
+# margins added.
+[[goal]]
+figure = "die_area_um2"
+max = 2700000.0

@@ -246,3 +246,6 @@ measurements:
 	exit $$failed
 
 .PHONY: signoff measurements
+
+# IR maps before and after the grid fixes
+include flow/ir_maps.mk

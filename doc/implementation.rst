@@ -366,6 +366,120 @@ Most of the drop is in the north-south straps between the edges and the spine, w
 point farthest from every tap. On VSS sign-off read 5.61 mV (0.47%). With each partition's own worst
 drop added, the stack reaches 7.82 mV (0.65%) against 1.6% (``runs/top_route_4.rst``).
 
+IR drop at virus power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The IR figures and maps here all come from sign-off's own ``ir`` check, a static solution at the
+power of the virus run. The top is fed at its five taps a rail and sees each partition as one node
+that draws the partition's own virus power. The partition is fed at its 81 TopMetal1 pin shapes a
+rail. ``make ir-maps`` (``flow/ir_maps.mk``) draws the maps from the sign-off folders of
+``make signoff``. For the maps before the fixes it takes the top's finished layout, removes every
+special wire of both rails and lets ``flow/grid_before.tcl`` draw the route-2 grid again with pdngen
+(5 um east-west TopMetal2 pairs at 75.6 um over the partitions, 8 um edge straps, no north-south
+straps and no tap pads). The same check then runs on that database with
+``signoff run signoff/flagtail_grid_before.toml --only ir``. Placement, signal wiring, netlist and
+parasitics are those of the finished layout, so only the grid differs. Sign-off lets no included file
+override another, so ``signoff/flagtail_grid_before.toml`` is a copy of ``signoff/flagtail.toml`` with
+its own database and the taps moved onto the old edge straps, and must be kept in step with it.
+
+Each map bins the supply pins of the level's own cells in 7.56 um squares (two rows, so that both
+rails have pins in every bin) and shows the worst drop in each. All maps of a level share one colour
+scale, logarithmic from 0.1 to 120 mV for the top and linear from 0 to 1.2 mV for the partition. The
+worst point is circled, and grey marks bins without a pin of the level's own cells, the partitions
+included at the top. The known risks of the specification are outlined from each partition's
+``final.odb`` (``scripts/ir_regions.tcl``). These are the multiplier arrays and the register file,
+each as its densest 50 um tiles that hold 60% of its cell area, together with the SRAM macros and the
+clock buffers that drive the register file's flops.
+
+What the grid fixes bought
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+===================================  ==========================  ================  ================
+Top grid                             Layout and run              VDD               VSS
+===================================  ==========================  ================  ================
+Route-2: east-west mesh only         route-2, its sign-off       232 mV (19.4%)    134 mV (11.2%)
+Route-2, drawn again                 route-5, ``make ir-maps``   104.0 mV (8.67%)  114.9 mV (9.57%)
+North-south straps (a51f001)         route-4, its sign-off       7.50 mV (0.63%)   5.61 mV (0.47%)
+Same, DRC clearances (bbc5def)       route-5, its sign-off       7.98 mV (0.665%)  6.07 mV (0.506%)
+===================================  ==========================  ================  ================
+
+The second and last rows share one layout and one netlist (495 mW and 494 mW of virus power, the
+difference being the partition's own run, now route-7's 109.1 mW). The first fix takes the worst drop
+from 104.0 to 7.98 mV on VDD and from 114.9 to 6.07 mV on VSS, about 13 and 19 times less. At the
+partitions' nodes it brings VDD from 86.2 mV (north row) and 96.1 mV (south row) to 5.5 to 8.0 mV,
+and VSS from 93.4 and 110.5 mV to 2.8 to 4.4 mV. On the old grid the partition current can reach its
+TopMetal1 only where a 5 um east-west strap crosses it, and the edge straps reach that mesh only
+through the top's TopMetal1 in the side margins and the channel. The before maps show it. On VDD the
+north edge stays near 4 mV from W/6 to 5W/6, the 8 um south edge strap climbs to 38 mV between its
+two taps, and the spine reaches 104 mV. The fix also widened the edge straps from 8 to 39 um a rail and
+put a pad under each tap, and we did not run these parts apart from the north-south straps.
+
+The second fix (bbc5def) keeps every jumper and tap pad 2 um from the top's TopMetal1 straps, moves
+the jumpers to 2.0 um from the partitions and lets a tap that a strap of its own rail crosses use
+that strap's vias. It took sign-off's DRC from 2,006 items (route-4) to none (route-5), at a cost of
+0.48 mV on VDD and 0.46 mV on VSS between the two sign-off runs, whose placements also differ.
+
+Route-2's own run read 19.4%, where the same grid on route-5's layout reads 8.67%. The route-5 outline
+is wider (side margins of 200.16 um against 114.72 um), so each side margin holds three full-height
+TopMetal1 straps a rail where route-2's held two, and these carry the edge straps' current to the
+mesh. We have not run the old grid on route-2's outline again to confirm that this is the whole
+difference. The earlier before picture, an own ``analyze_power_grid`` run on route-3's layout with
+the partitions' power spread evenly (24.7%), is replaced by these maps.
+
+.. figure:: images/flagtail_ir_vdd_before.png
+
+   Top VDD on the route-2 grid, drawn again on route-5's layout (sign-off ``ir``, ``make ir-maps``)
+
+.. figure:: images/flagtail_ir_vdd.png
+
+   Top VDD on the present grid (route-5 sign-off)
+
+.. figure:: images/flagtail_ir_vss_before.png
+
+   Top VSS on the route-2 grid, drawn again on route-5's layout
+
+.. figure:: images/flagtail_ir_vss.png
+
+   Top VSS on the present grid (route-5 sign-off)
+
+The partition's grid has not changed since its first run (``flow/lll_engine_pdn.tcl`` and its
+settings are as first committed), so it has no before map. On route-7 with eco-5 both worst points
+lie where the specification expects the hot spots, beside the SRAM column between the register file
+and the multiplier arrays. VDD reads 1.04 mV (0.087%) at ``ANTENNA_379`` (799.9, 748.4), at the
+north-east corner of the third SRAM from the south and at the west edge of the register file. VSS
+reads 0.94 mV (0.078%) at ``clkbuf_7_104_0_clk_regs`` (883.9, 1002.1), a clock-tree buffer at the
+corner of the north multiplier array that feeds leaf buffers of lane 0's multiplier flops. Both are
+an eighth of the partition's 0.7% share, because a TopMetal1 pair runs over the cells every 75.6 um
+and the partition's analysis takes its pins as ideal supplies. What the TopMetal1 and TopMetal2
+carry above them is counted in the top's solution.
+
+.. figure:: images/lll_engine_ir_vdd.png
+
+   Partition VDD (route-7 with eco-5, partition sign-off)
+
+.. figure:: images/lll_engine_ir_vss.png
+
+   Partition VSS (route-7 with eco-5, partition sign-off)
+
+Stacked drop at 1.25 times virus power
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The limit is 2% (24 mV) a rail at 1.25 times virus power. The static solution is linear in the cells'
+currents, so ``scripts/ir_stack.py --power-scale 1.25`` scales both levels' drops by 1.25 and judges
+the sum at each partition against 2%, and each level against its share scaled alike (1.125% for the
+top, 0.875% for a partition). On the top's route-5 sign-off with the partition's route-7 sign-off:
+
+=====  ==========  ========  ==========  ===================
+Rail   Worst at    Top       Partition   Stack
+=====  ==========  ========  ==========  ===================
+VDD    ``u_eng3``  9.93 mV   1.30 mV     11.23 mV (0.936%)
+VSS    ``u_eng2``  5.54 mV   1.18 mV     6.72 mV (0.560%)
+=====  ==========  ========  ==========  ===================
+
+Both rails keep more than half of the 24 mV. With the route-2 grid on the same layout the stack is
+121.5 mV (10.1%) on VDD and 139.3 mV (11.6%) on VSS, and the script fails. The top of route-5 was
+built on route-6's partition abstract, and the partition's figures are route-7's.
+
 Flow
 ----
 

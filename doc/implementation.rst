@@ -194,7 +194,10 @@ the rows holds the dispatcher at its west end, the collector's merge stages unde
 output stage at its east end, the BIST controller at its centre, the register bank at the west end
 below its pins, and the event counters and the test access port wherever placement puts them. The
 north strip and the band under the lower row hold the tie cells of the partitions' outer port
-copies and the repeaters of the north partitions' clock.
+copies and the repeaters of the north partitions' clock. Placement spreads a merge stage's buffers
+and output register along the spine by bit, and on route-5's placement the read select that drove
+all 131 bits passed nine buffers in series. Each merge stage therefore holds its two read pointers
+and its buffer select in four copies, one for each group of 33 output bits (32 in the last).
 
 The R stream pins are Metal3 on the west edge and the detector pins Metal3 on the east edge, both
 centred on the spine, 0.84 um apart. On the north edge the clocks and resets sit at the centre over

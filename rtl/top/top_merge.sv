@@ -2,6 +2,8 @@
 // Each engine has an eight-beat buffer here and gets a ul_credit pulse for every beat that leaves it.
 // The output stage asks for one whole tone at a time, naming the engine, and we send its four beats
 // back to back once all four are buffered. In stress mode both buffers drain every cycle.
+// The read select is copied for each group of output bits, because the buffers and the output register
+// spread along the spine by bit.
 module top_merge (
   input  logic             clk,
   input  logic             rst_n,
@@ -24,14 +26,20 @@ module top_merge (
   output logic             busy
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH      = 8;
+  localparam int GROUPS     = 4;
+  localparam int GROUP_BITS = 33;
 
   // Beat buffers
   logic [130:0] buffer [2][DEPTH];
   logic [2:0]   write_pointer [2];
   logic [2:0]   read_pointer [2];
   logic [3:0]   count [2];
+  logic [3:0]   count_next [2];
   logic [1:0]   pop;
+
+  assign count_next[0] = count[0] + {3'd0, ul_valid[0]} - {3'd0, pop[0]};
+  assign count_next[1] = count[1] + {3'd0, ul_valid[1]} - {3'd0, pop[1]};
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
@@ -56,7 +64,7 @@ module top_merge (
         if (pop[k]) begin
           read_pointer[k] <= read_pointer[k] + 3'd1;
         end
-        count[k] <= count[k] + {3'd0, ul_valid[k]} - {3'd0, pop[k]};
+        count[k] <= count_next[k];
       end
     end
   end
@@ -128,13 +136,54 @@ module top_merge (
     end
   end
 
+  // Read select copies
+  // Each group of output bits has its own copy of both read pointers and of the buffer select. With one
+  // set of flops for all 131 bits, placement repair strung up to fifteen buffers in series on the select.
+  // The keep attribute stops synthesis from merging the copies. The buffer select copies are loaded
+  // with the value that select takes in the next cycle, so they equal it in every cycle.
+  logic [2:0] read_pointer_copy [GROUPS][2];
+  logic       select_copy [GROUPS];
+  logic       select_next;
+
+  always_comb begin
+    if (stress) begin
+      select_next = (count_next[1] != 4'd0) && (!stress_pick || (count_next[0] == 4'd0));
+    end else if (start) begin
+      select_next = active_lower;
+    end else begin
+      select_next = sending && (sent_beats != 2'd3) && send_lower;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        read_pointer_copy[g][0] <= 3'd0;
+        read_pointer_copy[g][1] <= 3'd0;
+        select_copy[g]          <= 1'b0;
+      end
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (pop[k]) begin
+            read_pointer_copy[g][k] <= read_pointer[k] + 3'd1;
+          end
+        end
+        select_copy[g] <= select_next;
+      end
+    end
+  end
+
   // Output and credit registers
-  logic [130:0] head [2];
   logic [130:0] selected_beat;
 
-  assign head[0]       = buffer[0][read_pointer[0]];
-  assign head[1]       = buffer[1][read_pointer[1]];
-  assign selected_beat = head[select];
+  for (genvar b = 0; b < 131; b++) begin : read_mux
+    localparam int GROUP = b / GROUP_BITS;
+
+    assign selected_beat[b] = select_copy[GROUP] ? buffer[1][read_pointer_copy[GROUP][1]][b]
+                                                 : buffer[0][read_pointer_copy[GROUP][0]][b];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,5 +235,12 @@ module top_merge (
   assert property (@(posedge clk) !reset_seen || !rst_n || !(ul_valid[1] && (count[1] == 4'd8)));
   assert property (@(posedge clk)
     !reset_seen || !rst_n || stress_q || stress_seen || !(request_q && (pending || sending)));
+
+  // Every select copy follows its original
+  for (genvar g = 0; g < GROUPS; g++) begin : copy_checks
+    assert property (@(posedge clk) !reset_seen || !rst_n || (read_pointer_copy[g][0] == read_pointer[0]));
+    assert property (@(posedge clk) !reset_seen || !rst_n || (read_pointer_copy[g][1] == read_pointer[1]));
+    assert property (@(posedge clk) !reset_seen || !rst_n || (select_copy[g] == select));
+  end
 
 endmodule

@@ -15,6 +15,13 @@ set_max_transition 1.0 [current_design]
 
 source constraints/flagtail_ports.sdc
 
+# Resets
+# With test mode free, the functional bound also covers the bypass paths into every register and
+# the partitions' pins, which keeps them well inside the shift budget.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# Asynchronous inputs: the synchronizers make their release safe, so no hold check applies.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
 # Test mode
 # It is static in every mode and held by case analysis at sign-off. Here it is left free, so that
 # repair buffers its net, and its paths into the reset bypass and the clock gates get two cycles.

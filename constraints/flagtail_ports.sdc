@@ -41,10 +41,3 @@ set_input_delay {*}$core_outside -max 3.5 [get_ports {test_mode scan_en scan_in*
 set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en scan_in*}]
 set_output_delay {*}$core_outside -max 3.5 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
-
-# Resets
-# Both are asserted asynchronously and released through synchronizers, so their paths get a bound
-# on wire and gate delay in place of a clocked budget, and no hold check.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-# Asynchronous inputs: the synchronizers make their release safe, so no hold check applies.
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

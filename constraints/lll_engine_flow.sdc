@@ -15,6 +15,14 @@ set_max_transition 1.0 [current_design]
 
 source constraints/lll_engine_ports.sdc
 
+# Reset
+# With test mode free, the bypass paths into every register keep the 5.0 ns they were built to,
+# well inside the shift budget, and the synchronizer gets the functional modes' 2.5 ns.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 2.5 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_reset_sync/stage*/RESET_B]
+# Asynchronous input: the synchronizer makes its release safe, so no hold check applies.
+set_false_path -hold -from [get_ports rst_n]
+
 # Test mode
 # It is static in every mode and held by case analysis at sign-off. Here it is left free, so that
 # repair buffers its net, and its paths into the reset bypass and the clock gates get two cycles.

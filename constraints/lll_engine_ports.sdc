@@ -36,10 +36,3 @@ set_input_delay {*}$outside -max 3.5 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max 3.5 $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs
-
-# Reset
-# rst_n is asserted asynchronously and released into the partition's own synchronizer, so its
-# paths get a bound on wire and gate delay in place of a clocked budget, and no hold check.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
-# Asynchronous input: the synchronizer makes its release safe, so no hold check applies.
-set_false_path -hold -from [get_ports rst_n]

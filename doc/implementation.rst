@@ -260,11 +260,11 @@ The constraints are in ``constraints/``, one file per level and mode, built from
 File                           Contents
 =============================  ================================================================
 ``<level>_clocks.sdc``         Clocks at the functional periods, uncertainty
-``<level>_ports.sdc``          Derates, drivers and loads, port budgets, the reset bounds
-``<level>_func.sdc``           Clocks, functional case analysis, ports
-``<level>_shift.sdc``          Clocks at 40 ns, shift case analysis, ports
-``<level>_mbist.sdc``          Clocks, BIST case analysis, ports
-``<level>_flow.sdc``           What the flow reads: clocks, test mode at 0, ports
+``<level>_ports.sdc``          Derates, drivers and loads, port budgets
+``<level>_func.sdc``           Clocks, functional case analysis, ports, reset bounds
+``<level>_shift.sdc``          Clocks at 40 ns, shift case analysis, ports, clocked resets
+``<level>_mbist.sdc``          Clocks, BIST case analysis, ports, reset bounds
+``<level>_flow.sdc``           What the flow reads: clocks, test mode at 0, ports, reset bounds
 ``lll_engine_abstract.sdc``    Clocks and derates without port drivers, for the abstract
 =============================  ================================================================
 
@@ -296,7 +296,7 @@ det_*                    clk         3.0 / 3.0    specification
 s_axil_*                 reg_clk     7.5 / 7.5    specification
 test_mode, scan_*        clk         3.5 / 3.5    project (top)
 north_*, south_*         clk         3.5 / 3.5    project (partition)
-rst_n, reg_rst_n         none        5.0 bound    project
+rst_n, reg_rst_n         by mode     see below    project
 =======================  ==========  ===========  ====================================
 
 A partition input is registered once behind the OR of its two copies, so a copy can have to cross the
@@ -304,9 +304,179 @@ whole partition height (about 1.1 mm) before its register. The same holds for an
 driving both copies. We therefore keep 4.0 ns of the cycle inside the partition and give 3.5 ns to
 the top, where the longest link is the dispatcher at the west end of the spine feeding the east
 partitions (about 1.9 mm). The minimum delays are 0 on every port. The resets are asserted
-asynchronously and released through synchronizers, so they carry a 5.0 ns
-``set_max_delay -ignore_clock_latency`` bound and no hold check. Every input is driven by
+asynchronously and released through synchronizers. Their bounds depend on the mode and are derived
+in the next section. Every input is driven by
 ``sg13g2_buf_4`` and every output loads 10 fF.
+
+Reset timing across the hierarchy
+---------------------------------
+
+``rst_n`` enters the top in the middle of its north edge and goes to ``u_core_reset``, a
+``reset_sync`` whose two stages it clears asynchronously and which releases them on ``clk``. The
+synchronized reset ``core_rst_n`` clears the top's core registers and is the ``rst_n`` of all four
+partitions, where ``u_reset_sync`` synchronizes it a second time. ``reg_rst_n`` stays at the top and
+has one synchronizer in each clock (``u_reg_reset`` on ``reg_clk``, ``u_reg_reset_in_core`` on
+``clk``). In scan test every ``reset_sync`` passes its raw input straight to its output, so ``rst_n``
+then reaches every register of both levels through two bypass muxes in series, and the tester drives
+it in step with the shift clock.
+
+Each of these paths has its own flat requirement, and the two levels share it as follows:
+
+=================================  ===========  =======================  ======================  ======================
+Path                               Modes        Flat requirement         Top                     Partition
+=================================  ===========  =======================  ======================  ======================
+``rst_n`` and ``reg_rst_n`` to     func, mbist  5.0 ns of wire and gate  5.0 ns bound            none
+the top's synchronizers                         delay
+``core_rst_n`` to each             func, mbist  recovery within one      3.5 ns from the mean    2.5 ns bound,
+partition's synchronizer                        ``clk`` cycle            clock arrival to the    recovery time
+                                                                         partition pin           included
+``rst_n`` through both bypasses    shift        recovery and removal     input delay 3.5 ns      input delay 10.0 ns
+to every register                               within one 40 ns cycle   late and 0 ns early,    late and 0.5 ns early
+                                                                         6.5 ns late and at
+                                                                         least 0.5 ns early to
+                                                                         the partition pin
+``reg_rst_n`` through its          shift        as above, on             input delay 3.5 ns      none
+bypasses                                        ``reg_clk``              late and 0 ns early
+=================================  ===========  =======================  ======================  ======================
+
+Until now each level bounded its ``rst_n`` by 5.0 ns alone in every mode, and the flat timing read
+the top's 5.0 ns for paths that cross both levels. The reset lines have therefore moved from the
+ports files into the mode files, since they now differ by mode.
+
+Functional modes
+~~~~~~~~~~~~~~~~
+
+In func and mbist the raw resets reach nothing but the top's own synchronizers, so the top's bound is
+the whole flat requirement and stays at 5.0 ns. On route-5 ``rst_n`` uses 0.38 ns of it and
+``reg_rst_n`` 1.44 ns at the slow corner (slack +4.31 and +3.17 ns).
+
+The partition's ``rst_n`` is not raw in these modes. It is ``core_rst_n``, launched by
+``u_core_reset/stage2`` on a ``clk`` edge, so the flat path into the partition's synchronizer is a
+recovery check within one cycle, and the partition's bound is its share of that cycle. We split it as
+for a link input. The top gets 3.5 ns from the mean clock arrival to the partition pin, and the
+partition 2.5 ns of wire and gate delay. Because the bound is a ``set_max_delay -ignore_clock_latency``,
+the 2.5 ns include the synchronizer's recovery time. With the setup uncertainty this leaves
+
+   7.518 - 3.5 - 2.5 - 0.225 = 1.29 ns
+
+for the launching clock to arrive later than the capturing one. The flat clock spread at the slow
+corner is 1.02 ns (route-4). The old 5.0 ns would have left -1.21 ns, so the two bounds did not add
+up, although no layout came close to using them. Flat on route-5, the top spends 2.61 ns from the
+clock pin of ``stage2`` to the synchronizer of ``u_eng0`` (the flop's clock to output, the mux and
+the spine's reset buffers), the partition's own wire adds nothing measurable, and the recovery slack
+is +4.34 ns at the slow corner. Alone, route-6's partition meets the new bound by 2.16 ns at the slow
+corner and 2.38 ns at the fast corner, since its synchronizer stands 0.10 ns from its pin.
+
+Scan shift
+~~~~~~~~~~
+
+With both levels at 5.0 ns, the flat path through both bypasses missed by 2.16 ns at the slow corner.
+It takes 2.74 ns at the top (input buffer, the bypass mux of ``u_core_reset``, five buffers and a
+0.51 ns wire along the spine), 3.73 ns inside ``u_eng0`` (its bypass mux and four buffers, two of
+them ``sg13g2_buf_1`` at 1.03 and 1.32 ns) and 0.69 ns of recovery time at a register of lane 0's
+multiplier. No split of 5.0 ns can hold a tree that reaches about 27,600 registers over 4.4 mm, and
+none is needed, because the release is a synchronous event of a 40 ns cycle.
+
+The top therefore gives ``rst_n`` the test inputs' budget against ``clk`` (3.5 ns late, 0 ns early,
+from the mean clock arrival, as for ``scan_in``), and ``reg_rst_n`` the same against ``reg_clk``.
+The partition gives its ``rst_n`` 10.0 ns late, which is the tester's 3.5 ns plus 6.5 ns for the top's
+path to the partition pin. Both levels count from the mean arrival of the same clock, so the flat
+check
+
+   3.5 + t(top) + t(partition) + t(recovery) <= 40 - 0.225 + (capture clock - mean clock)
+
+follows from the partition's own check whenever the top keeps its path within 6.5 ns. The early side
+is shared the same way. The partition's synchronizer stands beside its pin and its clock leaf arrives
+0.36 ns after the partition's mean, so with 0 ns early it would miss removal alone by 0.12 ns (slow)
+and 0.10 ns (fast). Flat on route-5, the top's shortest path to a partition pin is 1.56 ns at the
+slow corner and 0.66 ns at the fast one, so the partition takes 0.5 ns early and then meets removal
+alone by 0.38 and 0.40 ns.
+
+Removal stays checked in shift. No false path and no multicycle path inside a clock was added for the
+resets, so none needs a proof. The exceptions that remain are the bounds of the functional modes and
+of the flow, each a ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` on an input
+that is asynchronous at its level, with its reason beside it in the SDC.
+
+Implementation flow
+~~~~~~~~~~~~~~~~~~~
+
+The flow's SDCs leave test mode free, so one bound covers the functional paths and the bypass paths
+together. The top keeps 5.0 ns from both resets. The partition keeps 5.0 ns from ``rst_n`` into every
+register and 2.5 ns to the two stages of ``u_reset_sync``. Both are tighter than the shift budget, so
+a layout that meets the flow also meets shift. The flow does not repair hold on reset paths, so the
+removal margins in shift rest on the tree as built (+0.12 ns at the top's own synchronizer at the
+fast corner, below).
+
+Flat timing results
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` was run with three threads in every mode at both corners on sign-off's
+netlists and parasitics of top route-5 and of partition route-6 with eco-1, the views route-5 was
+built on, first with the old constraints and then with the new ones. The path splits come from the
+same sessions. Slack in ns:
+
+=====  ======  ======================  ======================  ==============  ==============
+Mode   Corner  Setup before (TNS)      Setup after (TNS)       Hold before     Hold after
+=====  ======  ======================  ======================  ==============  ==============
+func   slow    -1.382 (-248.9)         -1.382 (-248.9)         +0.106          +0.106
+shift  slow    -2.160 (-1,243.6)       +18.312 (0)             +0.106          +0.106
+mbist  slow    -1.382 (-248.9)         -1.382 (-248.9)         +0.106          +0.106
+func   fast    +2.230                  +2.230                  +0.015          +0.015
+shift  fast    +2.151                  +19.239                 +0.015          +0.015
+mbist  fast    +2.230                  +2.230                  +0.015          +0.015
+=====  ======  ======================  ======================  ==============  ==============
+
+The worst paths, after the change unless noted:
+
+==============  =======  ====================================================================  ==========================
+Mode, corner    Slack    Path                                                                  Split and cause
+==============  =======  ====================================================================  ==========================
+func and        -1.382   ``u_collector/u_merge_west/read_pointer[0]`` to ``out_data[6]``       top only. The west merge
+mbist, slow                                                                                    stage's select tree
+                                                                                               (route-5's sign-off reads
+                                                                                               -1.257 ns)
+func and        -0.910   ``u_eng2/u_core/u_mularray/g_lane[0].b_in[9]`` to ``high_term[30]``   partition only, route-6's
+mbist, slow                                                                                    known miss (-0.928 ns
+                                                                                               alone)
+func and        +2.230   ``scan_in[1]`` to the scan input of                                   at slow 3.5 ns tester,
+mbist, fast              ``u_eng0/u_core/u_sequencer/staged_result[132]``                      1.84 ns top, 1.12 ns
+                         (+0.133 ns at slow, the worst path across a partition edge)           inside (0.92 ns of it a
+                                                                                               hold delay cell)
+shift, slow     -2.160   before: ``rst_n`` through both bypasses to the reset of               2.74 ns top, 3.73 ns
+                         ``u_eng0/u_core/u_mularray/g_lane[0].negate_low_mid``                 partition, against one
+                                                                                               5.0 ns bound
+shift, slow     +18.312  ``u_collector/u_merge_west/buffer[0][935]`` through the lockup        top only, the chain's
+                         latch ``scan_lockup_4_0`` to ``u_regbank/u_b_skid/held_count[1]``     step from ``clk`` to
+                                                                                               ``reg_clk``
+shift, slow     +28.656  ``rst_n`` to the reset of ``u_eng0/u_core/u_sequencer/recip_ahead``   2.74 ns top, 3.73 ns
+                         (removal +0.359 at ``u_core_reset``, +1.290 into ``u_eng2``)          partition
+shift, fast     +33.198  the same path (removal +0.116 at ``u_core_reset``, +0.479 into        1.31 ns top, 1.32 ns
+                         ``u_eng2``)                                                           partition
+every mode,     +0.106   ``u_engN/u_banks/g_phase[0].u_r_bank/macro_din[14]`` to the SRAM's    partition only
+slow, hold               ``A_DIN[14]``
+every mode,     +0.015   ``u_engN/u_banks/g_phase[1].u_t_bank/rdata[38]`` to                   partition only
+fast, hold               ``u_boundary/north_ul_data[102]``
+==============  =======  ====================================================================  ==========================
+
+In func and mbist the flat result is the two levels' own worst paths. Our sta sessions read the same
+-1.382 ns for the top alone on the partition's abstract and -0.928 ns for the partition alone, so no
+path that crosses the edge and no clock difference between the partition's tree and the top's limits
+them. The merge stage's path reads 0.125 ns worse here than in sign-off's slack check, which we have
+not traced. The worst path across an edge in these modes is a scan input, whose budgets do not add
+up: the top's pin and the partition's pin both assume 3.5 ns outside, while the top's wire between
+them takes 1.84 ns. It holds only because the partition's own part is short, and in func and mbist it
+is never exercised. The worst hold path across an edge is ``u_eng0/u_boundary/north_ul_data[100]`` to
+``u_collector/u_merge_west/buffer[0][493]`` (+0.125 ns at slow) and
+``u_eng1/u_boundary/north_ul_data[69]`` to ``u_collector/u_merge_east/buffer[0][724]`` (+0.113 ns at
+fast).
+
+Sign-off's ``sdc`` check passes on the partition with the new constraints (route-7 with eco-5, 29 of 29
+items), once the partition's configuration gives ``rst_n`` its shift budget. Sign-off's timing checks
+have not been run on the new constraints at either level. The flat run reads only the top's
+SDC, so the partition's new budgets were checked in our own sta sessions, with the partition alone on
+route-6's netlist and parasitics (func, shift and mbist at slow, func and shift at fast) and with the
+top alone on route-6's abstract (shift at both corners, func at slow, mbist at fast). The top alone
+meets removal of ``rst_n`` in shift by 0.61 ns at slow and 0.18 ns at fast.
 
 Power grid
 ----------

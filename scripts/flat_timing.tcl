@@ -102,6 +102,11 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# Worst path of each group
+# The worst flat path often lies inside one level or starts at a port, so it is named here too.
+report_checks -path_delay max -group_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 3
+
 # Paths across the partition boundary
 set boundary [get_pins -of_objects $partitions -filter "direction != internal"]
 foreach {check side} {setup max hold min} {

@@ -59,6 +59,13 @@ output_ns = [0.0, 7.5]
 name = ["clk", "reg_clk", "rst_n", "reg_rst_n"]
 driver = "sg13g2_buf_4"
 
+# In scan shift the tester releases both resets with the shift clock, so they are timed as test
+# inputs (implementation notes, Reset timing across the hierarchy).
+[[timing.port]]
+name = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+
 # Test ports
 # Shift runs at 40 ns, and the same budget as the partition's link ports leaves most of it inside.
 [[timing.port]]

@@ -39,6 +39,14 @@ load_ff = 10
 name = ["clk", "rst_n"]
 driver = "sg13g2_buf_4"
 
+# In scan shift the tester's reset reaches this pin through the top's bypass and changes with the
+# shift clock: 3.5 ns at the tester and 6.5 ns in the top late, at least 0.5 ns in the top early
+# (implementation notes, Reset timing across the hierarchy).
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.5, 10.0]
+
 # Clock-domain crossings
 # The raw reset enters only the two-stage reset synchronizer (specification, Resets), whose stages it
 # clears asynchronously and which releases one clk edge later.

@@ -20,7 +20,7 @@ STAGES := synth floorplan pdn global_place scan place cts route eco finish
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_ENGINE := $(sort $(wildcard rtl/engine/*.sv))
 RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
-FLOW_COMMON := flow/config.tcl flow/open.tcl
+FLOW_COMMON := flow/config.tcl flow/open.tcl flow/rc_fit.tcl
 
 .PHONY: all synth floorplan pdn global_place place abstract ci-flow \
         cts route finish clean FORCE $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) image))
@@ -115,6 +115,11 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.inputs
 	  -rd layer_map=$(KIT)/libs.tech/klayout/tech/sg13g2.map -rd top=$* -rd out=$@ -r flow/stream.py \
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
+# Wire parasitics for the flow, fitted to the partition's routed layout and sign-off's extraction
+# at the typical corner (flow/rc_fit.tcl is committed; this target writes it again)
+rc-fit: $(BUILD)/lll_engine/final.def
+	python3 scripts/fit_rc.py $< $(SIGNOFF_OUT)/lll_engine/parasitics/typ_1p20V_25C.spef flow/rc_fit.tcl
+
 # Picture of a placed level
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.tcl
 	BUILD_DIR=$(@D) $(OPENROAD) flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
@@ -193,7 +198,7 @@ early-signoff: lll_engine-global_place flagtail-synth
 	signoff run signoff/lll_engine.toml -j $(SIGNOFF_CORES) --early $(BUILD)/lll_engine/global_place.odb --out $(BUILD)/signoff/lll_engine.early
 	signoff run signoff/flagtail.toml -j $(SIGNOFF_CORES) --early $(BUILD)/flagtail/synth.v --out $(BUILD)/signoff/flagtail.early
 
-.PHONY: test model-test bench-signoff early-signoff own-checks scan-sim-lll_engine scan-sim-flagtail
+.PHONY: rc-fit test model-test bench-signoff early-signoff own-checks scan-sim-lll_engine scan-sim-flagtail
 
 clean:
 	rm -rf $(BUILD)/lll_engine $(BUILD)/flagtail
@@ -206,14 +211,32 @@ SIGNOFF_OUT := $(BUILD)/signoff
 CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 MODES := func shift mbist
 
-signoff: lll_engine-finish abstract flagtail-finish
-	@failed=0; \
-	signoff run signoff/lll_engine.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/lll_engine || failed=1; \
+# The partition's sign-off runs beside the top's flow, which needs only the partition's abstract.
+# Each step's end is stamped in $(SIGNOFF_OUT)/wall_times.txt (seconds since the epoch).
+PARTITION_SIGNOFF_CORES ?= 6
+
+signoff:
+	@failed=0; mkdir -p $(SIGNOFF_OUT); times=$(SIGNOFF_OUT)/wall_times.txt; \
+	stamp() { echo "$$(date +%s) $$1" >> $$times; }; \
+	: > $$times; stamp start; \
+	$(MAKE) --no-print-directory lll_engine-finish abstract || exit 1; stamp partition_flow; \
+	( signoff run signoff/lll_engine.toml -j $(PARTITION_SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/lll_engine \
+	    > $(SIGNOFF_OUT)/lll_engine.log 2>&1; echo $$? > $(SIGNOFF_OUT)/lll_engine.status; \
+	  stamp partition_signoff ) & partition=$$!; \
+	$(MAKE) --no-print-directory flagtail-finish || failed=1; stamp top_flow; \
+	wait $$partition; cat $(SIGNOFF_OUT)/lll_engine.log; \
+	[ "$$(cat $(SIGNOFF_OUT)/lll_engine.status)" = 0 ] || failed=1; \
 	signoff run signoff/flagtail.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/flagtail || failed=1; \
+	stamp top_signoff; \
 	$(MAKE) --no-print-directory measurements || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	$(MAKE) --no-print-directory scan-sim-lll_engine NETLIST=$(SIGNOFF_OUT)/lll_engine/layout/final.v || failed=1; \
 	$(MAKE) --no-print-directory scan-sim-flagtail NETLIST=$(SIGNOFF_OUT)/flagtail/layout/final.v || failed=1; \
+	stamp own_checks; \
+	$(MAKE) --no-print-directory handoff || failed=1; \
+	$(MAKE) --no-print-directory handoff-checks || failed=1; \
+	$(MAKE) --no-print-directory ir-maps || failed=1; \
+	stamp handoff; \
 	exit $$failed
 
 # Own measurements: clock insertion, skew and slew at each level, flat timing across the hierarchy,
@@ -249,3 +272,4 @@ measurements:
 
 # IR maps before and after the grid fixes
 include flow/ir_maps.mk
+

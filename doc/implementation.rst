@@ -73,9 +73,15 @@ The spine has since grown to 264.6 um, and wider side margins keep the ratio (se
 The height is rounded to whole rows (3.78 um) and the width to whole sites (0.48 um). The first outline,
 1,834.08 x 1,130.22 um, came from the first synthesis. The overlapped engine core then grew the placed cell
 area to 854,700 um2, which filled that outline to 59.8%. With 6% more for the clock tree and hold repair,
-cells and macros come to 1,278,700 um2, which needs a core of 2.46 mm2 at 52%. The outline is now
-2,002.08 x 1,243.62 um (329 rows, core 2.47 mm2). The 30.24 um margins are the smallest that lie on both
-the site and the row grid.
+cells and macros came to 1,278,700 um2, which needed a core of 2.46 mm2 at 52%, and the outline became
+2,002.08 x 1,243.62 um (329 rows, core 2.47 mm2).
+
+That estimate was short. The final layout of route-7 holds 1,008,610 um2 of cells, with 4,357 tie cells,
+about 1,400 repair buffers from placement and 1,345 hold buffers, so cells and macros filled the core to
+56%. At 52% the same layout needs a core of 2.656 mm2. The outline is now 2,077.92 x 1,288.98 um (341
+rows, core 2,073.12 x 1,281.42 um = 2.657 mm2, die 2.678 mm2 against the outline goal of 2.7 mm2), and
+both sides grew by about 3.7%, so the top keeps its 1.5:1 ratio. Tie cells are now shared (see Flow),
+which takes about 2,700 of them out again.
 
 Macro column
 ~~~~~~~~~~~~
@@ -160,9 +166,9 @@ static drop came out at 19.4% on route-2 against 0.9%.
 The spine was 151.2 um at first. Its rows were then 73% full after placement repair, most of it in
 the collector's 6,455 flops, and the clock tree's buffers found no room near their sinks
 (``runs/top_cts_1.rst``). At 264.6 um (70 rows) the spine holds all of the top's cells at about 60%
-before the tree. With the present partition (W = 2,002.08 um, H = 1,243.62 um) the side margin is
-200.16 um and the top is 4,434.24 x 2,955.96 um, a ratio of 1.50010 (the margin is rounded to whole
-sites, and both edge margins are 27 rows).
+before the tree. With the present partition (W = 2,077.92 um, H = 1,288.98 um) the side margin is
+192.00 um and the top is 4,569.60 x 3,046.68 um (13.92 mm2, against the outline goal of 14 mm2), a
+ratio of 1.49986 (the margin is rounded to whole sites, and both edge margins are 27 rows).
 
 The partitions block every signal layer, so between the north strip and the spine only the channel
 (about 100 vertical tracks) and the side margins (about 470 each) carry wires. Placement does not see
@@ -695,6 +701,33 @@ multipliers and Brent-Kung trees and a target near the period, ABC turned the fi
 ``eng_rsqrt`` and the norm sums of ``eng_lovasz`` into ripple carries, which missed the period by
 1.1 to 1.3 ns after placement. The Kogge-Stone trees cost about 400 cells in the partition.
 
+Wire parasitics
+~~~~~~~~~~~~~~~
+
+Placement, the tree and global routing estimate wires from per-micron resistance and capacitance,
+and the ECO and finish stages extract the routed layout. Both now follow sign-off's own extraction.
+
+The kit's correlation file (``setRC.tcl``) came from other designs. Fitted net by net to route-7's
+layout and sign-off's extraction at the typical corner (52,476 signal nets), it is off in three ways.
+It takes Metal2 at 2.5 ohm/um where the layout extracts 0.45, it takes a cut at 2 ohm where the
+technology and sign-off take 20, and its clock wire, which the tree stage set to Metal4 alone, has no
+cuts at all. A routed net here has a cut every 9.7 um, which adds about 2 ohm/um, so the tree was
+balanced on a quarter of the clock nets' real resistance. ``scripts/fit_rc.py`` fits each layer's
+resistance and capacitance by least squares on the routed length per layer (the capacitance within
+13% of the total), adds the cuts at the technology's resistance, and derives the placement value per
+micron of Steiner length from the layer mix, the cuts per micron and the detour of routing over the
+half-perimeter of two- and three-pin nets (1.03). It writes ``flow/rc_fit.tcl``, which is committed,
+and ``make rc-fit`` writes it again from a routed partition and its sign-off. Signal wires then come
+to 2.56 ohm/um and 0.176 fF/um at the typical corner, against the kit's 2.07 and 0.173.
+
+Sign-off scales its extraction by 1.12 at the slow corner and 0.88 at the fast one. The flow read one
+extraction for both corners, so its slow corner was 12% short on capacitance and its fast corner 12%
+long, which cost extra hold buffers. The ECO stage stood a 0.3 ns setup margin in for it. Every stage
+now scales the estimates of each corner alike (``corner_cap_scale``), and the ECO and finish stages
+read their extraction into each corner with the same scale (``read_corner_spef``), so the ECO's
+setup margin is down to 0.1 ns. On place-11's database the fitted values read -0.40 ns where the
+kit's read -0.06 ns, and route-7's detailed routing read -1.49 ns.
+
 Global placement is timing-driven at the real clock. A first legalization follows, and the stage
 stops on an unplaced cell, a cell off the grid's rails (``check_power_grid``) or an unconstrained
 endpoint. Scan inputs of flops are not counted as unconstrained until the chains are stitched. Every
@@ -706,12 +739,23 @@ side path, which then becomes the worst path, and sizes again without buffering.
 The scan stage stitches the chains after global placement (``doc/dft.rst``). The place stage first
 puts a ``sg13g2_buf_4`` at every port that switches (``port_buffer_cell``), which sign-off's
 electrical check asks for: at the top from the start, at the partition since route-7's sign-off
-found 237 ports meeting logic directly (not yet run there). It then
+found 237 ports meeting logic directly. In the partition it also puts a ``sg13g2_buf_4`` at every SRAM
+output pin (``macro_output_buffer``), since route-7 left one ``A_DOUT`` pin at 65.9 fF against the
+macro's 64 fF. Synthesis gives every reset pin without a reset and every SRAM mask input its own tie
+cell, and ``repair_tie_fanout`` places each beside its load. ``share_tie_cells`` then lets one tie cell
+serve up to eight loads (the kit's fanout limit) in each 20 um square, which took 4,762 tie cells to
+2,063 on place-11's database. It then
 repairs slew, capacitance and fanout, then setup with a 50 ps margin at the slow corner. It then
 removes every ``rebuffer`` cell that drives another one, because repair can string dozens of them on
 a side path, which then becomes the worst path, repairs slew and capacitance again (the removed
 chains took their nets' buffering with them; added after route-5, where the clock-tree stage removed
 798 of them and left nets of 380 fF), and sizes again without buffering.
+
+Before the tree, every clock gate whose registers spread over more than 150 um (width plus height)
+or number more than 64 is copied, one copy for each group of nearby registers (``split_clock_gates``,
+as at the top). The tree builder clusters each gated clock apart, and in route-7 it drew leaf nets of
+400 to 900 um across the sequencer's write-data registers, which sit beside both banks: a
+``sg13g2_buf_16`` drove five sinks over 350 um, with 414 ps of slew at sign-off's typical corner.
 
 The clock-tree stage builds the tree with leaf clusters of at most eight sinks (the kit's fanout
 limit), reads the SDC again so that the port budgets count from the built tree, and repairs setup,
@@ -722,13 +766,17 @@ pins saw 280 ps at the typical corner (cts-3), and on route-5 they see 94 ps (si
 The tree builder does not take the SDC's 200 ps clock-path limit into account.
 
 The route stage routes globally with capacity held back on each layer (65% on Metal2, which carries
-the pin access, 50% on Metal3 and 15% above), reports timing on global-route parasitics, repairs
+the pin access, 50% on Metal3 and 15% above) and stops on overflow. It then repairs setup on
+global-route parasitics by sizing and pin swaps with a 50 ps margin, followed by legalization and an
+incremental global route of the nets that changed. On route-7 the partition read -0.06 ns at
+placement, -1.06 ns at global route and -1.49 ns after detailed routing, and with no repair in
+between the ECO had to close it all. Buffering at this point was tried on route-8 and left no room in
+the rows along the SRAMs' pin edges: after 309 buffers of the electrical repair, legalization moved
+cells up to 322 um, and after the setup repair it failed on two of a bank's registers. The stage then
+repairs
 antennas with diodes and jumpers in up to five rounds with a 30% margin (``repair_antennas``, each
 round rerouting what it touched), fills the rows and routes in detail; ``check_antennas`` reports what
-is left (28 nets on route-6, 35 on route-5 with a 10% margin). It does not
-repair on global-route parasitics: with the earlier column's overflow, ``repair_design`` alone ran
-for over ten minutes on the partition without finishing. In route-5 the antenna rounds took a few
-minutes and left 6 violations (35 nets at sign-off).
+is left (28 nets on route-6, 35 on route-5 with a 10% margin).
 
 The ECO stage then repairs on the routed layout. It extracts it, places diodes where the routed
 wiring breaks the antenna ratio, repairs slew and capacitance with 25% margins, setup with a margin
@@ -774,9 +822,8 @@ a merge stage for fanout (0.96 ns in one stage), and setup went from -0.31 ns be
 ns after it. Setup and hold are now repaired again on the same estimates before the last
 legalization.
 
-Overflow that global routing cannot remove is left to the detailed router, and the congestion
-report (``route_congestion.rpt``) lists every cell that overflowed, so that every level reaches a GDS
-and sign-off counts what is left. The finish stage writes the final database,
+Global routing stops the run on overflow, in the route stage and in the ECO, and the congestion
+report (``route_congestion.rpt``) lists every cell that overflowed. The finish stage writes the final database,
 DEF and netlist before extraction, which drops the router's patches, then extracts parasitics with
 the platform's OpenRCX rules and reports timing on them. ``flow/stream.py`` writes the GDS from the
 DEF with KLayout, reading each master's layout from the kit's GDS, and at the top the partition's

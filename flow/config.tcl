@@ -34,6 +34,9 @@ set clock_gate_cell sg13g2_slgcp_1
 set abc_target_ps 4500
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+# One tie cell serves up to 8 loads (the kit's fanout limit) in each 20 um square.
+set tie_share_distance 20.0
+set tie_share_loads 8
 set port_driver sg13g2_buf_4
 # Buffer that takes a net's loads in one channel of a macro column (split_channel_nets)
 set channel_buffer sg13g2_buf_2
@@ -55,10 +58,14 @@ set cts_cluster_diameter 40
 set cts_buffer_distance 60
 set hold_margin 0.05
 
+# Capacitance scale of each corner
+# Sign-off scales its extraction by these, so the flow's estimates and its own extraction do too.
+# Read at one scale, the slow corner lost 0.3 ns at sign-off on the top's merge-stage select paths
+# (route-2).
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
 # ECO on the routed layout
-# Sign-off's slow corner takes the extracted capacitance times 1.12, which the flow's extraction
-# leaves out: the top's merge-stage select paths lost 0.3 ns to it on route-2.
-set eco_setup_margin 0.3
+set eco_setup_margin 0.1
 
 # Routing
 set signal_layers Metal2-Metal5

@@ -4,6 +4,7 @@ source flow/open.tcl
 
 read_db $build_dir/place.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_constraints $flow_sdc
 set_dont_use $dont_use
@@ -12,7 +13,6 @@ estimate_parasitics -placement
 # Clock tree
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks. The tree gets
 # no non-default rule, since repair after the tree can stop on one (ODB-0445).
-set_wire_rc -clock -layer Metal4
 if {[llength [info procs before_clock_tree]]} {
   before_clock_tree
   estimate_parasitics -placement

@@ -4,6 +4,7 @@ source flow/open.tcl
 
 read_db $build_dir/route.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_constraints $flow_sdc
@@ -11,15 +12,11 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
 # Parasitics
-# One extraction serves both corners. Sign-off scales its own extraction apart for the slow and
-# fast corners, so the repair margins below keep some room.
 proc read_extracted_parasitics {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   write_spef $spef
-  foreach corner $::corner_names {
-    read_spef -corner $corner $spef
-  }
+  read_corner_spef $spef
 }
 read_extracted_parasitics $build_dir/eco.spef
 
@@ -56,7 +53,7 @@ if {$keep_routes} {
   foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -congestion_iterations 30 -allow_congestion -verbose
+  global_route -congestion_iterations 30 -verbose
   global_route -start_incremental
 }
 
@@ -133,14 +130,12 @@ foreach net [$block getNets] {
 }
 puts "Wiring removed from $unrouted nets"
 if {$keep_routes} {
-  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt \
-    -allow_congestion -verbose
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt -verbose
 } else {
   foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -congestion_iterations 30 -congestion_report_file $build_dir/eco_congestion.rpt \
-    -allow_congestion -verbose
+  global_route -congestion_iterations 30 -congestion_report_file $build_dir/eco_congestion.rpt -verbose
 }
 
 # Fill, detailed routing and antenna rounds

@@ -15,9 +15,7 @@ write_verilog $build_dir/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $build_dir/final.spef
-foreach corner $corner_names {
-  read_spef -corner $corner $build_dir/final.spef
-}
+read_corner_spef $build_dir/final.spef
 
 # Timing on the extracted layout
 set ::clock_tree_built 1

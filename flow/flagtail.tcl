@@ -28,7 +28,7 @@ set channel_width 29.76
 # placement repair, and the clock tree could not be legalized. The side margins keep the 1.5:1
 # outline and hold no rows.
 set spine_height 264.60
-set side_margin 200.16
+set side_margin 192.00
 set north_strip_height 102.06
 set north_inset 3.78
 set south_inset 3.78
@@ -170,9 +170,35 @@ proc move_into_regions {} {
   puts "Cells moved into their region: $moved"
 }
 
+# Moves the reset synchronizers' stages to the middle of the registers of their clock, so that the
+# tree reaches them with a short leaf. On route-5 the register clock's synchronizer stood about 700 um
+# from its leaf buffer, and its clock pins saw 169 ps at the typical corner.
+proc place_synchronizers {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_\w*reset\w*/stage[12]} [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[$clock getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$sink getMaster] isBlock]} continue
+      lassign [$sink getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    puts "[$inst getName] moved to the middle of $count clock sinks"
+  }
+}
+
 proc after_global_placement {} {
   join_regions
   move_into_regions
+  place_synchronizers
   detailed_placement
   set block [ord::get_db_block]
   foreach group [$block getGroups] {
@@ -203,80 +229,6 @@ set core_clock_root sg13g2_buf_4
 # its clock pin (scripts/clock_tree.tcl on sign-off's parasitics).
 set partition_clock_latency 2.3
 set delay_stage_cell sg13g2_buf_8
-
-# Splits the sinks of a clock gate into groups of at most max_sinks by halving the set along its
-# longer side, and gives each further group a copy of the gate at the group's centre.
-# Placement spreads a merge-buffer entry's 131 flops along the spine by bit, and one tree per
-# gate then ran the length of the collector.
-proc split_sinks {sinks max_sinks} {
-  if {[llength $sinks] <= $max_sinks} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
-                 [split_sinks [lrange $sorted $half end] $max_sinks]]
-}
-
-proc group_centre {group} {
-  set x 0
-  set y 0
-  foreach sink $group {
-    set x [expr {$x + [lindex $sink 1]}]
-    set y [expr {$y + [lindex $sink 2]}]
-  }
-  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-}
-
-proc split_clock_gates {max_sinks} {
-  set block [ord::get_db_block]
-  set gates {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
-      lappend gates $inst
-    }
-  }
-  set copies 0
-  foreach gate $gates {
-    set net [[$gate findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set sinks {}
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} continue
-      set box [$term getBBox]
-      lappend sinks [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    if {[llength $sinks] <= $max_sinks} continue
-    set groups [split_sinks $sinks $max_sinks]
-    $gate setLocation {*}[group_centre [lindex $groups 0]]
-    set index 0
-    foreach group [lrange $groups 1 end] {
-      incr index
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
-      foreach pin {CLK GATE SCE} {
-        set source [[$gate findITerm $pin] getNet]
-        if {$source ne "NULL"} {
-          [$copy findITerm $pin] connect $source
-        }
-      }
-      set branch [odb::dbNet_create $block "[$net getName]_copy$index"]
-      [$copy findITerm GCLK] connect $branch
-      foreach sink $group {
-        set term [lindex $sink 0]
-        $term disconnect
-        $term connect $branch
-      }
-      $copy setLocation {*}[group_centre $group]
-      $copy setPlacementStatus PLACED
-      incr copies
-    }
-  }
-  puts "Clock gate copies: $copies"
-}
 
 # Input pins on a net, as timing objects, apart from those of the partitions
 proc clock_loads {net_name} {

@@ -17,8 +17,8 @@ set flow_sdc constraints/lll_engine_flow.sdc
 
 # Floorplan
 # The outline and the macro column are derived in the implementation notes.
-set die_width 2002.08
-set die_height 1243.62
+set die_width 2077.92
+set die_height 1288.98
 set core_inset_x 2.40
 set core_inset_y 3.78
 set macro_halo 6.0
@@ -78,6 +78,23 @@ set max_utilization 70
 # 178 ports (route-6) and 237 ports (route-7) that meet logic directly, and at the top a partition
 # output drove its whole wire to the top's first buffer (2.41 ns of slew on top route-5).
 set port_buffer_cell sg13g2_buf_4
+# Each SRAM output drives one buffer at its pin. On route-7 the ECO's routing left an A_DOUT pin at
+# 65.9 fF against the macro's 64 fF limit.
+set macro_output_buffer sg13g2_buf_4
+
+# Clock tree
+# The sequencer's gated write-data registers sit beside both banks, so a gate's registers are split
+# into groups of at most 64 within 150 um, each with its own copy of the gate (411 copies on
+# place-11's placement).
+set clock_gate_max_sinks 64
+set clock_gate_max_extent 150.0
+proc before_clock_tree {} {
+  split_clock_gates $::clock_gate_max_sinks $::clock_gate_max_extent
+  # The copies spread each enable over its gate's whole group, so its net is buffered again.
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement {*}$::legalize_args
+}
 
 # ECO: keep the global routes of the nets that the repair leaves alone, clock nets among them
 set eco_keep_routes 1

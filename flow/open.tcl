@@ -22,6 +22,184 @@ foreach corner $corner_names {
   }
 }
 
+# Wire parasitics for placement, the tree and global routing
+# The values are fitted to a routed partition's extraction (flow/rc_fit.tcl), with each corner's
+# capacitance scaled as sign-off scales its own. The kit's correlation file takes Metal2 at five times
+# its extracted resistance and cuts at a tenth of the technology's 20 ohm, and its clock wire had no
+# cuts at all, so the tree was balanced on a quarter of the clock nets' real resistance.
+proc set_wire_parasitics {} {
+  source flow/rc_fit.tcl
+  foreach corner $::corner_names {
+    set scale [dict get $::corner_cap_scale $corner]
+    foreach {layer resistance capacitance} $rc_fit_layers {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {cut resistance} $rc_fit_cuts {
+      set_layer_rc -corner $corner -via $cut -resistance $resistance
+    }
+    lassign $rc_fit_signal resistance capacitance
+    set_wire_rc -corner $corner -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    lassign $rc_fit_clock resistance capacitance
+    set_wire_rc -corner $corner -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+}
+
+# Lets one tie cell serve up to max_loads loads in each square of side distance (um)
+# repair_tie_fanout puts a tie cell beside every load, and synthesis gives every reset pin and SRAM
+# mask input its own: 4,762 of them on place-11.
+proc share_tie_cells {masters distance max_loads} {
+  set block [ord::get_db_block]
+  set pitch [ord::microns_to_dbu $distance]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $masters $master] < 0} continue
+    lassign [$inst getLocation] x y
+    dict lappend groups [list $master [expr {$x / $pitch}] [expr {$y / $pitch}]] $inst
+  }
+  set removed 0
+  dict for {key insts} $groups {
+    set keep ""
+    set loads 0
+    foreach inst $insts {
+      set net [[lindex [$inst getITerms] 0] getNet]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      set sinks [expr {[llength [$net getITerms]] - 1}]
+      if {$keep eq "" || $loads + $sinks > $max_loads || [llength [$net getBTerms]] > 0} {
+        set keep $net
+        set loads $sinks
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $keep
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr loads $sinks
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# Buffers every macro output at its pin, so that the macro drives only the buffer's input
+proc buffer_macro_outputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} continue
+      set box [$iterm getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+        -buffer_name macro_out_$count
+      incr count
+    }
+  }
+  return $count
+}
+
+# Splits the sinks of a clock gate into groups of at most max_sinks, each within max_extent um
+# (width plus height), by halving the set along its longer side, and gives each further group a copy
+# of the gate at the group's centre.
+# Placement spreads a merge-buffer entry's 131 flops along the spine by bit, and one tree per
+# gate then ran the length of the collector. In the partition, the sequencer's gated write-data
+# registers sit beside both banks, and the tree builder drew leaf nets of 400 to 900 um across them.
+proc split_sinks {sinks max_sinks max_extent} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_sinks && ([llength $sinks] < 2
+      || [ord::dbu_to_microns [expr {$width + $height}]] <= $max_extent)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_extent] \
+                 [split_sinks [lrange $sorted $half end] $max_sinks $max_extent]]
+}
+
+proc group_centre {group} {
+  set x 0
+  set y 0
+  foreach sink $group {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+proc split_clock_gates {max_sinks {max_extent 1e9}} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set box [$term getBBox]
+      lappend sinks [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set groups [split_sinks $sinks $max_sinks $max_extent]
+    if {[llength $groups] < 2} continue
+    $gate setLocation {*}[group_centre [lindex $groups 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach pin {CLK GATE SCE} {
+        set source [[$gate findITerm $pin] getNet]
+        if {$source ne "NULL"} {
+          [$copy findITerm $pin] connect $source
+        }
+      }
+      set branch [odb::dbNet_create $block "[$net getName]_copy$index"]
+      [$copy findITerm GCLK] connect $branch
+      foreach sink $group {
+        set term [lindex $sink 0]
+        $term disconnect
+        $term connect $branch
+      }
+      $copy setLocation {*}[group_centre $group]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "Clock gate copies: $copies"
+}
+
+# Reads an extraction into every corner, its capacitance scaled as sign-off scales its own
+proc read_corner_spef {spef} {
+  foreach corner $::corner_names {
+    set scale [dict get $::corner_cap_scale $corner]
+    set copy [file rootname $spef]_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $copy
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF\$" $copy}]} {
+      error "$spef: no capacitance unit of 1 PF to scale"
+    }
+    read_spef -corner $corner $copy
+  }
+}
+
 # Reads an SDC and stops on any name in it that matches nothing
 proc read_constraints {file} {
   utl::redirectStringBegin

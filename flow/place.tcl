@@ -4,20 +4,25 @@ source flow/open.tcl
 
 read_db $build_dir/scan.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_constraints $flow_sdc
 set_dont_use $dont_use
 estimate_parasitics -placement
 
-# Port buffers
+# Port and macro output buffers
 if {[info exists port_buffer_cell]} {
   buffer_ports -buffer_cell $port_buffer_cell
+}
+if {[info exists macro_output_buffer]} {
+  buffer_macro_outputs $macro_output_buffer
 }
 
 # Electrical repair
 repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout -separation 5.0 [lindex [get_lib_pins */[join $tie_low /]] 0]
 repair_tie_fanout -separation 5.0 [lindex [get_lib_pins */[join $tie_high /]] 0]
+share_tie_cells [list [lindex $tie_low 0] [lindex $tie_high 0]] $tie_share_distance $tie_share_loads
 split_channel_nets $channel_buffer $macro_halo
 detailed_placement {*}$legalize_args
 estimate_parasitics -placement

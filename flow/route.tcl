@@ -4,6 +4,7 @@ source flow/open.tcl
 
 read_db $build_dir/cts.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_wire_parasitics
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
@@ -18,23 +19,34 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# Overflow that global routing cannot remove is left to detailed routing, whose violations sign-off
-# then counts, so that every level reaches a GDS. The report lists each overflowing cell.
-global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion.rpt \
-  -allow_congestion -verbose
-
-# No repair on global-route parasitics
-# repair_design alone ran for over ten minutes on the partition's 63,000 nets without finishing, so
-# the clock-tree stage's repair stands, and the timing below is reported only.
+# Overflow stops the run here, since detailed routing would leave its violations to sign-off.
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+proc report_route_timing {report} {
+  report_worst_slack -max > $report
+  report_tns -max >> $report
+  report_worst_slack -min >> $report
+  report_tns -min >> $report
+  report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout slew cap} -digits 3 >> $report
+  report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
+}
+report_route_timing $build_dir/route_global_before.rpt
+
+# Repair on global-route parasitics
+# Sizing and pin swaps only, followed by legalization, and the router then routes again only the
+# nets that changed. With buffering here (route-8), the rows along the SRAMs' pin edges had no room
+# left: legalization moved cells up to 322 um and then failed on two of the bank's registers.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -repair_tns 100 \
+  -max_utilization $max_utilization
+detailed_placement {*}$legalize_args
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+
 set report $build_dir/route_global_timing.rpt
-report_worst_slack -max > $report
-report_tns -max >> $report
-report_worst_slack -min >> $report
-report_tns -min >> $report
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout slew cap} -digits 3 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_route_timing $report
 write_db $build_dir/global_route.odb
 
 # Antennas

@@ -273,3 +273,5 @@ measurements:
 # IR maps before and after the grid fixes
 include flow/ir_maps.mk
 
+# Hand-off views and their checks
+include flow/handoff.mk

@@ -168,7 +168,7 @@ ci-flow: lll_engine-synth flagtail-synth lll_engine-scan
 # early sign-off of both levels and the floorplan check
 SIGNOFF_CORES ?= 8
 
-test: model-test bench-signoff own-checks ci-flow early-signoff
+test: model-test bench-signoff own-checks formal bist-faults ci-flow early-signoff
 
 # Own function checks: four-state reset, crossing-register resets, virus activity, three-lane throughput
 own-checks: lll_engine-synth flagtail-synth
@@ -275,3 +275,6 @@ include flow/ir_maps.mk
 
 # Hand-off views and their checks
 include flow/handoff.mk
+
+# Proofs on the sequencer and the fault-injection bench of memory BIST
+include tests/formal/formal.mk

@@ -167,6 +167,108 @@ that slows the engines on Rayleigh tones shows here first.
 The bank access fractions of the power workload are inside the design, where a bench may not look, so the
 virus run does not measure them. They come from the switching activity of the virus window.
 
+Memory BIST with planted faults
+-------------------------------
+
+No port can make a macro fail, so every BIST run of the top-level testbench passes. A second testbench
+(``tests/bist/bist_fault_tb.sv``) therefore plants faults in the storage array of the kit's SRAM model
+(``memory`` of ``i_SRAM_1P_behavioral_bm_bist`` in each wrapper's ``u_macro``) and checks that BIST finds
+them. It reaches inside the design, which the sign-off's bench may not do (the design check fails on a
+hierarchical reference below ``dut``), so it is not one of the sign-off runs and the sign-off's mutation
+check does not run it. ``tests/bist/run.sh rtl`` (``make bist-faults``) builds it with Verilator from the
+RTL files of ``design.json`` and the kit's model, and ``run.sh synth`` or ``run.sh final`` runs it in Icarus on both
+levels' netlists in ``build/``, with the kit's cell models. The script passes only when the last line
+is ``BENCH PASS`` and no line reports a failure. A missing netlist or a failed build fails it too.
+
+The bench drives ``flagtail`` through its ports alone: both resets, then one BIST run after another,
+each started with ``BIST_START`` over AXI4-Lite and polled through ``STATUS`` until ``BIST_BUSY`` falls.
+After each run it checks:
+
+* ``STATUS`` shows ``BIST_DONE`` set, ``BIST_REFUSED`` clear and ``BIST_FAIL`` set exactly when a fault
+  was planted,
+* ``BIST_FAIL_MAP`` equal to the bits of the faulty macros and no other,
+* both copies (``north_`` and ``south_``) of every partition's ``st_bist_fail`` equal to that engine's
+  four bits of the map,
+* that every planted fault acted at least once during the run, so a fault that misses its cell cannot
+  pass as a clean macro.
+
+Faults act at the falling clock edge, after the macro's writes at the rising edge and before its next
+reads. Macro ``m`` is engine ``m / 4`` and bank ``m mod 4``, as in ``BIST_FAIL_MAP``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Fault
+     - Model
+     - Planted in
+   * - Stuck-at 0 and stuck-at 1
+     - The bit is set back to its stuck value whenever it holds the other one
+     - At 0 in engine 0 R bank 0 and engine 3 T bank 0, at 1 in engine 1 T bank 1 and engine 2 R bank 1
+   * - Coupling
+     - A rising aggressor bit inverts the victim bit (engine 1 R bank 0) or forces it to 0 (engine 3 T
+       bank 1)
+     - Words 0x40 and 0x41, words 0xA0 and 0x31
+   * - Linked coupling
+     - Rising bit 5 of word 1 or of word 5 inverts bit 5 of word 2
+     - Engine 0 T bank 1, engine 3 R bank 1
+   * - Two addresses on one word
+     - A write that changes word 0x12 also lands in word 0x93
+     - Engine 2 T bank 0
+   * - Word never written
+     - Word 0x7E goes back to 0x0123456789ABCDEF after every write
+     - Engine 0 R bank 1
+   * - One fault in each engine
+     - Stuck-at 1, never written, coupling and stuck-at 0 together (map 0x1824)
+     - Engine 0 T bank 0, engine 1 R bank 1, engine 2 T bank 1, engine 3 R bank 0
+
+The linked coupling is there for the BIST address. March C- finds every single coupling in any visit
+order, as long as the down elements run the up order backwards. Word 2 lies between its two aggressors
+in the address order, so every element that raises them flips it once before reading it. In an order
+that visits both aggressors before the victim (bit 2 of the address inverted, for example) the two
+flips cancel and the fault hides.
+
+The first and the last run have no fault and must pass. After the four-engine run the bench asserts
+``rst_n`` 0.2 ns after a clock edge, and a quarter of a period later, before the next edge, every
+partition's fail outputs must be 0, because the partition's reset is asserted asynchronously. After
+the reset ``STATUS`` bits 0 to 3 and ``BIST_FAIL_MAP`` must read 0.
+
+On the RTL of 3990353 all 13 runs pass, each BIST ending 5,166 cycles after its ``BIST_START`` write
+(5,165 for the first), in 57 s with the build (``tests/bist/run.sh rtl``, log in
+``build/bist_fault/rtl/run.log``). Icarus needs about two minutes for each BIST run of the whole block,
+so on a netlist the script runs only the first run, the four-engine run with the reset check and the last
+run (``+short``), unless ``-a`` asks for all 13. We ran both on the synthesized netlists of the
+partition's route-7 and the top's route-5, which the last sign-off runs judged. The short set passes in
+8 minutes with the build (``tests/bist/run.sh synth``) and all 13 runs pass in 28 minutes of simulation
+(``-a``). On the final netlists of the same runs the bench fails from its first register read, which
+returns 0. Icarus evaluates the buffers of the clock tree one after another in zero time with the kit's
+cell models, which have no delay, so a flop can see data launched at the same edge. Verilator, which the
+sign-off uses for gate-level runs, cannot take the kit's cell models instead, because it does not model
+their sequential primitives (a kit flop built with them does not capture). The final netlists are
+therefore not covered by this bench, and ``run.sh final`` fails.
+
+Each check was seen to fail. With ``BIST_FAIL_MAP`` expected at 0x0100 for the fault in engine 2 R bank 1
+the run fails on the map and on engine 2's fail outputs. With the write into the model's array removed
+(faults that never take effect) every faulty run fails on ``STATUS``, the map and the fail outputs. On
+copies of the RTL that carry the sign-off's BIST survivors by hand, the bench fails as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Mutant
+     - First failing run
+   * - BIST memory enable stuck at 0 (engine 1 T bank 1)
+     - Stuck-at 1 in engine 1 T bank 1 (``STATUS`` 0x12, map 0)
+   * - BIST write enable stuck at 1 (engine 3 T bank 1)
+     - Coupling in engine 3 T bank 1, because every compare reads back the word it writes
+   * - Fail output register of ``eng_boundary`` without reset (engine 3)
+     - The reset check, with engine 3's fail outputs still at 0001 a quarter period after ``rst_n`` falls
+   * - Bit 2 of the registered BIST address inverted (T bank 1 of every engine)
+     - Linked coupling in engine 0 T bank 1 (map 0)
+   * - ``!mode_change`` stuck at 0 in the BIST memory enable (T bank 1 of every engine)
+     - Stuck-at 1 in engine 1 T bank 1
+
 Mutation testing
 ----------------
 
@@ -227,8 +329,12 @@ new survivor, bit 1 of ``abort_count`` dropped from the test ``abort_count == 0`
 Survivors
 ~~~~~~~~~
 
-The survivors below change nothing that the interface lets a bench see, so we answer them with a reason
-rather than a test. At the top level the engine named is the one that carries the mutant.
+The survivors below change nothing that the interface lets a bench see, so we answer them with a reason.
+Where the mutant sits in the BIST path, the fault-injection bench (Memory BIST with planted faults) also
+fails on it, and some sequencer mutants are answered by a proof (Proofs on the sequencer, below). The
+sign-off's mutation check runs neither, so its counts stay as they are. Both levels' mutation checks, run
+again on 3990353 with ``--only mutants``, gave the counts above and the same survivors. At the top level
+the engine named is the one that carries the mutant.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +348,9 @@ rather than a test. At the top level the engine named is the one that carries th
        specification's 42 and 66,500.
    * - ``eng_boundary``: the BIST fail output register without reset (engine 3)
      - The register is loaded in every cycle from the sticky fail flags, which ``rst_n`` clears, so it is 0
-       long before the reset ends. It would show only after a failing BIST, and no port can make a macro fail.
+       long before the reset ends. It shows only at the partition's fail outputs, after a failing BIST and
+       before the first clock edge of the reset, and no port can make a macro fail. The fault-injection
+       bench checks those outputs a quarter period after ``rst_n`` falls and fails on this mutant.
    * - ``eng_sequencer``: bit 1 of ``abort_count`` dropped from ``abort_count == 0`` of the Lovasz start
        (engine 1)
      - The term is redundant. A test starts only in ``S_SQUARE_WAIT``, ``S_ZERO`` or ``S_MU``, and a
@@ -259,11 +367,14 @@ rather than a test. At the top level the engine named is the one that carries th
        the interface requires ``rst_n`` and defines no output.
    * - ``eng_sequencer``: the ``mu_a_im`` load inverted (engine 1, control)
      - It differs only if a second ``mu`` is issued between one ``mu`` result and its row update. No vector
-       does this on any engine, and we have not proved that none can.
+       does this on any engine, and ``sequencer_mu`` below proves that it changes nothing that is read.
    * - ``sram_256x64``: BIST memory enable stuck at 0 (engine 1, T bank 1, control)
-     - The macro takes no BIST access and makes no compare. Only a faulty macro would show it.
+     - The macro takes no BIST access and makes no compare. Only a faulty macro would show it, and the
+       fault-injection bench fails on it (stuck-at 1 in engine 1 T bank 1).
    * - ``sram_256x64``: BIST write enable stuck at 1 (engine 3, T bank 1, control)
-     - Every BIST read also writes the pattern that it expects, so a fault-free macro still passes.
+     - Every BIST read also writes the pattern that it expects and returns it, so a fault-free macro still
+       passes. The same holds for a faulty one, since a compare never reads the array, and the
+       fault-injection bench fails on the coupling planted in engine 3 T bank 1.
 
 For the partition's survivors we looked further than the runs. We compared every output port of the four
 engines, cycle by cycle, with and without the mutant over the twelve runs, and over about 5,900 more tones
@@ -281,9 +392,12 @@ looks inside the design, so it only gives the reason and is not part of the benc
      - Why the ports cannot show it
    * - ``sram_256x64``: bit 2 of the registered BIST address inverted (T bank 1)
      - March C- then visits the same words in another order. The checkerboard depends only on address bit 0,
-       so a fault-free macro passes and ends holding the same words as without the mutant.
+       so a fault-free macro passes and ends holding the same words as without the mutant. In the new order
+       both aggressors of the linked coupling in the fault-injection bench come before its victim, so the
+       fault hides and the bench fails.
    * - ``sram_256x64``: BIST memory enable stuck at 0 (T bank 1)
-     - The macro takes no BIST access and makes no compare, so a fault-free macro passes.
+     - The macro takes no BIST access and makes no compare, so a fault-free macro passes. The
+       fault-injection bench fails on it (stuck-at 1 in engine 1 T bank 1).
    * - ``eng_banks``: the stress term of the R bank 1 read stuck at 1
      - The bank also reads at the stress address in idle cycles. Its read register then changes only in
        cycles in which neither the core nor the drain takes the data. No port changed in any cycle.
@@ -291,20 +405,87 @@ looks inside the design, so it only gives the reason and is not part of the benc
      - It acts only with ``test_mode`` high. The interface defines no functional operation in scan test,
        where the clock gates are open, so the bench keeps ``test_mode`` low.
    * - ``eng_sequencer``: the ``rot_count`` load taken while no rotation is valid (control)
-     - Proved to change no output on the RTL of b0bbd03. The proof is undecided on the present RTL, and no
-       run of the bench shows a difference at the ports.
+     - Proved to change no output on the RTL of b0bbd03. The sign-off's proof is undecided on the present
+       RTL, and no run of the bench shows a difference at the ports. ``sequencer_rot_idle`` below proves
+       that a load in every cycle without a valid rotation changes nothing that is read. If the mutant
+       is read instead as a load in every ``S_SWAP`` cycle, also while a rotation is valid, the same kind of
+       proof stayed undecided after 20 minutes with cut points (run by hand, not kept).
    * - ``eng_sequencer``: a row result taken during an abort (``queued_j``), ``OP_NONE`` decoded as
        ``OP_SQUARE`` for the lane issue, and the control mutants of ``swap_result`` (``latest_y``), the
        ``cap`` load and ``state == S_SWAP`` (``rot_a_im``)
      - The mutated term differs from the original in some cycles, but the value that it changes is not used
        then, and no port changed in any cycle. The extra lane issue of ``OP_NONE``, for example, travels with
        the tag of no operation, so nothing reads its product.
+   * - ``eng_sequencer``: the control mutants of ``bulk_active[0]`` in ``lanes_free`` and of ``queued_bad``
+     - Proved to change nothing (``sequencer_lanes`` and ``sequencer_queued`` below).
    * - ``eng_sequencer``: the ``recip_valid`` set for r11 stuck at 1, bit 0 of ``update_started + 1`` stuck
-       at 1, and the control mutants of ``queued_bad``, ``bulk_active[0]`` in ``lanes_free`` and bit 4 of
-       the ``update_value`` write
-     - The mutated term never differed from the original in any cycle that we ran. In every one of those
-       cycles, for example, lanes 0 and 1 were busy with background work together or not at all, so
-       ``bulk_active[0]`` was never set alone. We have not proved that these terms cannot differ.
+       at 1, and bit 4 of the ``update_value`` write (control)
+     - The mutated term never differed from the original in any cycle that we ran. We have not proved that
+       these terms cannot differ. For ``update_started`` a stronger property, at most one update job
+       started in a cycle, fails on the sequencer alone: with free inputs lanes 2 and 3 start update jobs
+       together 23 cycles after reset, and the mutant's description does not say which lane's count it
+       sits in. For the other two we did not work out which assignment of the sequencer carries the mutant.
+
+Proofs on the sequencer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's own proof runs over the whole level and stays undecided for several sequencer mutants. We
+prove smaller properties on ``eng_sequencer`` alone instead, with every input free, so they hold whatever
+the rest of the engine does. Each proof (``tests/formal/NAME.sby``) reads the RTL with ``read_slang``,
+makes the signals it needs ports with Yosys ``expose`` and asserts its property in a small wrapper
+(``tests/formal/NAME.sv``). Every register starts at 0 and ``rst_n`` is free, so the states checked
+include every state after a reset. The sequencer's own assertions are removed rather than assumed.
+``sequencer_mu`` also cuts the wide data registers (``update_value``, ``rot_value``, the staged results, the
+squares and the like) to free values with ``cutpoint``, which can only add behaviour, because without the
+cuts it did not finish in 15 minutes. ABC's ``pdr`` decides each proof. ``make formal`` runs them, and
+sby returns 0 only for a proof, so a counterexample, an undecided result or the 900 s limit fails the
+target.
+
+For a register that a mutant loads differently, the wrapper keeps a copy loaded the mutant's way and
+asserts that the copy equals the real register in every cycle in which the sequencer reads it. The reads
+were found in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 10 28
+
+   * - Proof
+     - Property
+     - Time
+     - Bad input that fails it
+   * - ``sequencer_lanes``
+     - ``bulk_active[0]`` is never set without ``bulk_active[1]``, so the ``lanes_free`` mutant reads the
+       same value
+     - 15 s
+     - ``bulk_active`` reset to 0001 (counterexample at step 2)
+   * - ``sequencer_mu``
+     - A copy of ``mu_a_im`` loaded in every cycle without a ``mu`` result equals ``mu_a_im`` whenever a row
+       update is issued or a zero ``mu`` is taken for the test, its only reads
+     - 5 min 18 s
+     - ``mu_a_im`` loaded inverted (step 16)
+   * - ``sequencer_queued``
+     - A row update goes straight to the update job only while no row update is queued
+     - 14 s
+     - The claim that no row update ever goes straight to the update job (step 19)
+   * - ``sequencer_rot_idle``
+     - A copy of ``rot_count`` loaded in every cycle without a valid rotation equals ``rot_count`` whenever
+       a rotation is valid, the only time it is read
+     - 15 s
+     - ``rot_count`` loaded with ``norm_count + 1`` (step 21)
+
+The ``queued_bad`` mutant changes ``queued_bad`` only when a row update goes straight to the update job
+(it clears the flag there, and a load of the new row's range flag would act at the same time). By
+``sequencer_queued`` no row update is queued then, and ``queued_valid`` is set only together with a new
+``queued_bad``. So a changed ``queued_bad`` reaches ``update_bad`` only in a cycle that also clears
+``update_valid``, and ``update_bad`` is read only through ``update_complete``, which needs
+``update_valid``. Both assignments that set ``update_valid`` again also write ``update_bad``. This last
+step rests on reading the RTL, not on the proof.
+
+The times come from one ``make formal`` on the RTL of 3990353 (6 minutes in all, beside a sign-off
+mutation run on three cores). The bad inputs were copies of ``eng_sequencer.sv`` or of the
+wrapper run through the same script. For ``sequencer_queued`` we found no short broken sequencer: with a
+row already queued after reset and the row issue no longer waiting for it, no row update starts within
+40 cycles, so the failing claim there also shows that a row update does reach the checked cycle.
 
 Decisions taken where the documents are open
 --------------------------------------------

@@ -31,6 +31,16 @@ proc report_eco_timing {report} {
 }
 report_eco_timing $build_dir/eco_before.rpt
 
+# Channel middles
+# Where the level opens them (eco_open_channels), the repair's buffers may also stand in the blocked
+# middle of the SRAM channels. On route-8 the rows along the macros' pin edges had no room left for
+# them, and the ECO's legalization failed on 106 of its buffers beside the R banks (DPL-0036).
+if {[info exists eco_open_channels] && $eco_open_channels} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Placement before the repair
 set block [ord::get_db_block]
 set before [dict create]

@@ -96,8 +96,10 @@ proc before_clock_tree {} {
   detailed_placement {*}$::legalize_args
 }
 
-# ECO: keep the global routes of the nets that the repair leaves alone, clock nets among them
+# ECO: keep the global routes of the nets that the repair leaves alone, clock nets among them, and
+# let new cells stand in the middle of the SRAM channels
 set eco_keep_routes 1
+set eco_open_channels 1
 
 # Abstract
 set abstract_sdc constraints/lll_engine_abstract.sdc

@@ -75,7 +75,7 @@ Removal in shift                         not a check                         +1.
 Clock-pin slew, typical                  169 ps, 2 pins over                 73.4 ps, 0 of 6,499 over
 Port registers, clk, func                within 0.5 ns                       0.472 ns from the mean (at most 0.5)
 Electrical                               pass                                pass, 0 unbuffered ports
-Die area                                 12.6 mm2                            13.92 mm2 (goal 14 mm2)
+Die area                                 13.11 mm2                           13.92 mm2 (goal 14 mm2)
 =======================================  ==================================  ==================================
 
 The reset synchronizer of ``reg_clk`` now sits among its registers, and its clock pins are no longer

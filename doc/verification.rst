@@ -176,9 +176,10 @@ No port can make a macro fail, so every BIST run of the top-level testbench pass
 them. It reaches inside the design, which the sign-off's bench may not do (the design check fails on a
 hierarchical reference below ``dut``), so it is not one of the sign-off runs and the sign-off's mutation
 check does not run it. ``tests/bist/run.sh rtl`` (``make bist-faults``) builds it with Verilator from the
-RTL files of ``design.json`` and the kit's model, and ``run.sh synth`` or ``run.sh final`` runs it in Icarus on both
-levels' netlists in ``build/``, with the kit's cell models. The script passes only when the last line
-is ``BENCH PASS`` and no line reports a failure. A missing netlist or a failed build fails it too.
+RTL files of ``design.json`` and the kit's model. ``run.sh synth`` runs it in Icarus on both levels'
+synthesized netlists in ``build/`` with the kit's cell models, and ``run.sh final`` on their final netlists
+with the delays of the layout (see below). The script passes only when the last line is ``BENCH PASS`` and
+no line reports a failure. A missing netlist or a failed build fails it too.
 
 The bench drives ``flagtail`` through its ports alone: both resets, then one BIST run after another,
 each started with ``BIST_START`` over AXI4-Lite and polled through ``STATUS`` until ``BIST_BUSY`` falls.
@@ -229,9 +230,9 @@ that visits both aggressors before the victim (bit 2 of the address inverted, fo
 flips cancel and the fault hides.
 
 The first and the last run have no fault and must pass. After the four-engine run the bench asserts
-``rst_n`` 0.2 ns after a clock edge, and a quarter of a period later, before the next edge, every
-partition's fail outputs must be 0, because the partition's reset is asserted asynchronously. After
-the reset ``STATUS`` bits 0 to 3 and ``BIST_FAIL_MAP`` must read 0.
+``rst_n`` 0.2 ns after a clock edge, and every partition's fail outputs must be 0 by 0.5 ns before the
+next edge, because the partition's reset is asserted asynchronously. The bench prints when they reach 0.
+After the reset ``STATUS`` bits 0 to 3 and ``BIST_FAIL_MAP`` must read 0.
 
 On the RTL of 3990353 all 13 runs pass, each BIST ending 5,166 cycles after its ``BIST_START`` write
 (5,165 for the first), in 57 s with the build (``tests/bist/run.sh rtl``, log in
@@ -240,12 +241,10 @@ so on a netlist the script runs only the first run, the four-engine run with the
 run (``+short``), unless ``-a`` asks for all 13. We ran both on the synthesized netlists of the
 partition's route-7 and the top's route-5, which the last sign-off runs judged. The short set passes in
 8 minutes with the build (``tests/bist/run.sh synth``) and all 13 runs pass in 28 minutes of simulation
-(``-a``). On the final netlists of the same runs the bench fails from its first register read, which
-returns 0. Icarus evaluates the buffers of the clock tree one after another in zero time with the kit's
-cell models, which have no delay, so a flop can see data launched at the same edge. Verilator, which the
-sign-off uses for gate-level runs, cannot take the kit's cell models instead, because it does not model
-their sequential primitives (a kit flop built with them does not capture). The final netlists are
-therefore not covered by this bench, and ``run.sh final`` fails.
+(``-a``). Those runs sampled the fail outputs once, a quarter of a period after ``rst_n``. With the
+reset check of today (watched until 0.5 ns before the next edge) ``run.sh rtl`` passes all 13 runs in 60 s
+and ``run.sh synth`` the short set in 6 min 40 s with the build, on the RTL of 8ad4aa9 and the same
+netlists, and in both the fail outputs are 0 at the first 0.1 ns step.
 
 Each check was seen to fail. With ``BIST_FAIL_MAP`` expected at 0x0100 for the fault in engine 2 R bank 1
 the run fails on the map and on engine 2's fail outputs. With the write into the model's array removed
@@ -263,11 +262,111 @@ copies of the RTL that carry the sign-off's BIST survivors by hand, the bench fa
    * - BIST write enable stuck at 1 (engine 3 T bank 1)
      - Coupling in engine 3 T bank 1, because every compare reads back the word it writes
    * - Fail output register of ``eng_boundary`` without reset (engine 3)
-     - The reset check, with engine 3's fail outputs still at 0001 a quarter period after ``rst_n`` falls
+     - The reset check (then a single sample a quarter period after ``rst_n`` falls), with engine 3's fail
+       outputs still at 0001
    * - Bit 2 of the registered BIST address inverted (T bank 1 of every engine)
      - Linked coupling in engine 0 T bank 1 (map 0)
    * - ``!mode_change`` stuck at 0 in the BIST memory enable (T bank 1 of every engine)
      - Stuck-at 1 in engine 1 T bank 1
+
+Final netlists with layout delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In zero delay the bench fails on the final netlists from its first register read, which returns 0.
+Icarus evaluates the buffers of the clock tree one after another in zero time with the kit's cell models,
+which have no delay, so a flop can see data launched at the same edge. Verilator, which the sign-off uses
+for gate-level runs, cannot take the kit's cell models instead, because it does not model their
+sequential primitives (a kit flop built with them does not capture). ``run.sh final`` therefore runs the
+bench in Icarus on sign-off's final netlists (``build/signoff/<level>/layout/final.v``, the top's with the
+four partitions' netlist inside) with the delays of one corner from sign-off's parasitics
+(``build/signoff/<level>/parasitics/<corner>.spef``). ``-c slow`` (the default) or ``-c fast`` picks the
+corner, and ``make bist-final`` runs both (``bist-final-slow`` and ``bist-final-fast``) into
+``build/bist_fault/final_<corner>``.
+
+For each level ``tests/bist/write_sdf.tcl`` reads the kit's Liberty of the corner, the SRAM's Liberty,
+the netlist and the SPEF into OpenSTA and writes SDF. It stops when a driver with loads has no
+parasitics. At the top the partitions are cells of their abstract Liberty
+(``build/lll_engine/lll_engine_<corner>.lib``), so the top's SDF holds the wires up to the partition pins
+and the partition's own SDF everything inside. The wire delays into and out of a partition therefore rest
+on the abstract's pin capacitances. The slow run takes the SDF's maximum values and the fast run its
+minimum values. At the fast corner the SRAM's Liberty is its -55 C view.
+
+Icarus 13 did not take this SDF through ``$sdf_annotate``. We saw three things:
+
+* With ``-gspecify`` it refuses the kit's cell models (``sorry: ifnone with an edge-sensitive path is not
+  supported``, 68 paths in ``sg13g2_stdcell.v``).
+* It splits an SDF instance path at every dot, also at an escaped one, so an instance of the partition
+  whose name holds a generate block (``u_banks/g_phase[0].u_r_bank/u_macro``, 8,675 names) is not found
+  (on a test netlist, ``SDF ERROR: ... Cannot find g[0] in scope tb.dut.u_sub``).
+* It looks up every SDF cell and pin by a linear search of its scope. With the first two worked around
+  (ifnone removed, dots renamed), the block's run had read 9.3 MB of the top's 14.8 MB of SDF after
+  14 min 46 s, all of it wire delays, and had not reached the four partitions (31 MB each, 60,000 cells
+  in one flat scope). A chain of 4,000 buffers took 1.9 s to annotate and one of 8,000 took 8.8 s.
+
+On a small netlist ``$sdf_annotate`` did apply both IOPATH delays (an IOPATH without an edge sets both
+edge-sensitive paths of the kit's models) and, with ``-ginterconnect``, INTERCONNECT delays, also across
+module ports. So the delays can be taken, and it is the size of this block that makes it too slow.
+
+``tests/bist/timed_netlist.py`` therefore puts the same SDF into the netlists as instance parameters. It
+writes copies of the kit's cell models and of the SRAM model into the run folder, in which every path
+delay is a parameter and the ``ifnone`` conditions are gone (each ``ifnone`` path repeats a conditional
+path of the same pins, which gets the same delay). The delayed copies of the inputs that the kit's timing
+checks declare (``delayed_D``, ``A_DIN_DELAY``) carry the wire delay into their pin, since Icarus runs no
+timing checks. Each instance then gets the IOPATH delays of its SDF cell, each one plus the wire delay into
+the path's input pin, and at the top the wire delays into the partitions' input pins go on assignments in
+front of them. The SRAM's read delay (5.28 ns at slow) goes on an assignment after the core model, because
+Icarus prints a warning at every change of a 64-bit path. Left out are the wire into an output port of a
+level, the spread between the bits of one SRAM bus pin (the worst bit stands for all), and the
+conditional delays, for which OpenSTA's unconditional value stands. A cell type with delays but no SDF
+cell stops the script, and a path that the models lack stops the build. The kit's Liberty has no arc
+from the SRAM's ``A_BIST_CLK``, which shares its net with ``A_CLK`` here, so that pin gets the read delay of
+``A_CLK``. A second top, ``tests/bist/bist_clock_check.sv``, prints the clock delay at engine 0's R bank 0
+macro and fails the run if it is 0. It reads 3.678 ns at slow and 1.561 ns at fast, in the range of our
+flat clock measurement of route-4 (3.17 to 4.19 ns and 1.39 to 1.89 ns).
+
+The runs below are the short set on sign-off's final netlists of the partition's route-7 with eco-5 and
+the top's route-5 (built on route-6's partition views, whose ports are those of route-7), with sign-off's
+SPEF of each corner for both levels. Each was started as ``tests/bist/run.sh -c CORNER final`` on a
+scratch copy of the repository with the defaults of ``make bist-final``, three cores in all, and its time
+includes the SDF, the timed netlists and the build (about 4 minutes, 10.6 GB at the peak). Every BIST run
+of the block takes about 13 minutes of simulation. The table gives the end of the three BIST runs and the
+time from ``rst_n`` to the last fail output at 0 (in steps of 0.1 ns).
+
+==============================  ======  ============  ======================  ==============  ======
+Run                             Corner  Time          BIST end (cycles)       Fail outputs 0  Result
+==============================  ======  ============  ======================  ==============  ======
+Short set                       slow    33 min 4 s    5,171, 5,172 and 5,172  4.4 ns          pass
+Short set                       fast    32 min 50 s   5,171, 5,172 and 5,172  1.9 ns          pass
+Short set, map 0x2824 expected  slow    33 min 14 s   5,171, 5,172 and 5,172  4.4 ns          fail
+==============================  ======  ============  ======================  ==============  ======
+
+The BIST end is counted from the ``BIST_START`` write to the poll that finds ``BIST_BUSY`` low, and it
+reads 6 cycles more than on the RTL and the synthesized netlists (5,165 and 5,166). Note that this count
+includes the register accesses, whose handshakes the bench samples at its own clock edge, and that the
+outputs of the timed netlists arrive after that edge. The last run is the check on a bad input. The bench
+expects engine 3's fault in R bank 1 (map 0x2824) where it was planted in R bank 0, and the run fails with
+``BIST_FAIL_MAP 00001824, expected 2824`` and ``engine 3 st_bist_fail north 0001 south 0001, expected
+0010`` (``BENCH FAIL (2 errors)``). The guards of the scripts were also seen to fail. The partition's
+netlist with the top's SPEF stops ``write_sdf.tcl`` (``64347 loaded drivers have no parasitics``), and with
+the top's SDF it stops ``timed_netlist.py`` (``59221 cells ... have no SDF cell``).
+
+A first slow run, still with the old reset check, failed only there: a quarter of a period after
+``rst_n`` every engine's fail outputs still held the map (``engine 0 fail outputs 01000100 while rst_n is
+low``). The reset reaches the ports through the top's and the partition's synchronizers and reset trees,
+which takes 4.4 ns at slow (1.9 ns at fast, so the old check passed there by less than 0.1 ns). The
+interface asks only that ``rst_n`` be asserted asynchronously, so the check now waits until 0.5 ns before
+the next edge. Up to that point the first slow run, and the first fast and bad-input runs, gave the same
+lines as the runs above. They were stopped before their last BIST run.
+
+The simulation shows that BIST, its status read over AXI4-Lite and the fault detection work on the final
+netlists with one set of delays at each corner, with the clock tree, the SRAMs' read delay and the march
+at 7.518 ns. It carries no on-chip variation or clock uncertainty and runs no timing checks, so a setup or
+hold violation shows only where it changes a captured value. The timing of the at-speed BIST paths is
+covered by sign-off's slack check in mode ``mbist``, which puts every SRAM on its BIST port. There hold is
+met at both levels in every corner (+0.051 ns on the partition, +0.092 ns at the top), and the setup misses
+(-0.477 ns in lane 0's multiplier of the partition, -1.257 ns in the top's west merge stage) are on paths
+that BIST does not exercise. The 10 other BIST runs of ``-a`` and the typical corner were not run on the
+final netlists, and ``make bist-final`` itself was not run (only the script with the same arguments).
 
 Mutation testing
 ----------------

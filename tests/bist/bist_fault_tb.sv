@@ -318,16 +318,26 @@ module bist_fault_tb;
   // The fail registers of the partitions clear when rst_n is asserted, before the next clock edge
   task automatic reset_with_fails(input logic [15:0] expected_map);
     logic [31:0] value;
+    real         cleared_ns;
     step = "rst_n after a failing BIST";
     for (int engine = 0; engine < 4; engine++) begin
       if (engine_fail_ports(engine) !== {2{expected_map[4 * engine +: 4]}})
         fail($sformatf("engine %0d fail outputs %b before rst_n", engine, engine_fail_ports(engine)));
     end
 
+    // On the timed final netlists the reset takes a few ns through both synchronizers to the ports, so
+    // the outputs are watched until 0.5 ns before the next edge instead of being sampled once.
     @(posedge clk);
     #(SKEW_NS);
     rst_n = 1'b0;
-    #(PERIOD_NS / 4.0);
+    cleared_ns = -1.0;
+    for (int tenth = 1; tenth <= int'((PERIOD_NS - SKEW_NS - 0.5) * 10.0); tenth++) begin
+      #0.1;
+      if (cleared_ns < 0.0 && engine_fail_ports(0) === 8'h0 && engine_fail_ports(1) === 8'h0
+          && engine_fail_ports(2) === 8'h0 && engine_fail_ports(3) === 8'h0)
+        cleared_ns = tenth / 10.0;
+    end
+    if (cleared_ns >= 0.0) $display("NOTE fail outputs at 0 %0.1f ns after rst_n", cleared_ns);
     for (int engine = 0; engine < 4; engine++) begin
       if (engine_fail_ports(engine) !== 8'h0)
         fail($sformatf("engine %0d fail outputs %b while rst_n is low", engine, engine_fail_ports(engine)));

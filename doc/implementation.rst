@@ -227,6 +227,14 @@ delay from the block pin to any register. The partition's own tree takes 2.5 to 
 corner (run cts-2), more than the 2.2 ns first set aside for it, which leaves the top about 2.2 ns
 from its clock pins to the partitions' clock pins.
 
+The flat skew limit of 0.7 ns covers both levels, so the partition's own spread has to stay near
+0.3 ns at the slow corner to leave the top's trunk and its delay chain about 0.4 ns. On route-8's
+clock-tree database (fitted wires, slow corner) 90% of the partition's 5,316 register clock pins
+arrive within 0.28 ns (2.91 to 3.19 ns), but the ends reach 2.78 and 3.57 ns: the load-data input
+registers at the pin edge arrive 0.45 ns after the median, and the root tree has at least 13 buffers
+in every path. A trunk that brings the clock pin to the register file and the macro column at one
+latency, with bounded leaf nets, is not built yet, and the ends are not balanced after the tree.
+
 Clock gates are inferred by Yosys (``clockgate``) on ``sg13g2_slgcp_1``, which has a test enable
 (SCE). Synthesis ties SCE low, and the floorplan stage connects it to the level's test mode: at the
 top the ``test_mode`` port, and in a partition the output of the OR of ``north_test_mode`` and

@@ -405,3 +405,25 @@ column.
      - 0 (router and sign-off DRC); 0 antenna nets
      - 1,008,600 (sign-off)
      - not measured
+   * - `place-12, cts-8, route-8 <route_8.rst>`_
+     - 1368fdc (RTL 40d7b66), scratch
+     - lll_engine
+     - placement on fitted wires, 2,077.92 x 1,288.98 um outline, port and SRAM output buffers, shared ties, clock gates split by extent; clock tree; routing with setup sizing on global-route parasitics; ECO (first attempt failed in legalization beside the R banks, second with the channel middles open)
+     - -1.48 (placement); -4.37 (tree); -4.75 before, -2.51 after the global-route sizing; -2.80 before the ECO (flow's extraction, corner scale)
+     - -26.78; -325.81; -486.81, -394.82; -383.37
+     - -0.70 (placement, before hold repair); +0.04 (tree); -0.27 (global route); -0.24 (before the ECO)
+     - 0 (24 extra iterations)
+     - 0 (router); antenna rounds 67, 9, 3 nets
+     - 1,084,160 after the tree (55% of the core)
+     - 47.1% (placement), 55% (tree)
+   * - `top route-6 <top_route_6.rst>`_
+     - 1368fdc with the merge select of 3990353, scratch, on route-8's clock-tree views
+     - flagtail
+     - floorplan to finish; sign-off's slack, clocks, electrical, routing, antenna, placement and goals checks
+     - -0.16 (placement); -0.06 (tree); +0.17 (global route after sizing); +0.16 (flow's extraction after the ECO); +0.279 (sign-off, func)
+     - -0.16; -0.07; 0.00; 0.00; 0.00 (sign-off)
+     - +0.07 (tree); +0.09 (global route); +0.06 (ECO); +0.096 (sign-off)
+     - 0
+     - 0 (router, after the ECO); antenna rounds 81, 3, 0; sign-off routing and antenna pass
+     - 747,980 (sign-off, top cells)
+     - die 13.92 mm2 (goal 14 mm2)

@@ -408,7 +408,7 @@ column.
    * - `place-12, cts-8, route-8 <route_8.rst>`_
      - 1368fdc (RTL 40d7b66), scratch
      - lll_engine
-     - placement on fitted wires, 2,077.92 x 1,288.98 um outline, port and SRAM output buffers, shared ties, clock gates split by extent; clock tree; routing with setup sizing on global-route parasitics; ECO (first attempt failed in legalization beside the R banks, second with the channel middles open)
+     - placement on fitted wires, 2,077.92 x 1,288.98 um outline, port and SRAM output buffers, shared ties, clock gates split by extent; clock tree; routing with setup sizing on global-route parasitics; ECO: the first attempt failed in legalization beside the R banks, the second (channel middles open) was stopped after 45 minutes of incremental global routing that did not converge
      - -1.48 (placement); -4.37 (tree); -4.75 before, -2.51 after the global-route sizing; -2.80 before the ECO (flow's extraction, corner scale)
      - -26.78; -325.81; -486.81, -394.82; -383.37
      - -0.70 (placement, before hold repair); +0.04 (tree); -0.27 (global route); -0.24 (before the ECO)

@@ -85,3 +85,36 @@ where the level sets ``eco_open_channels``, so that its buffers may stand in the
 and the second attempt legalized every cell. Its setup repair reached -1.564 ns (TNS -134.8 ns,
 363 cells sized up, 486 pin swaps) with a bank clock-gate enable as the worst endpoint, and hold
 repair put in 182 buffers.
+
+The second attempt did not finish. After the repair it rerouted the 3,506 nets that the repair and
+the legalization had touched, incrementally along the kept global routes, and with overflow no
+longer allowed the router went round eight passes over 45 minutes without converging, so the run
+was stopped. The buffers that now stood in the channels' middles put their nets through the
+channels' east mouths, where route-7's ECO had allowed the overflow and left it to the detailed
+router. No routed ECO, finish, GDS or sign-off of route-8 exists.
+
+What the run showed, and what follows from it:
+
+=====================================  ==========================  ==========================
+Figure                                 route-7 (kit's wires)       route-8 (fitted wires)
+=====================================  ==========================  ==========================
+Placement, setup                       -0.06 ns                    -1.48 ns
+After the tree, setup / hold           -0.34 / +0.04 ns            -4.37 / +0.04 ns
+Global route, setup                    -1.06 ns                    -2.51 ns (after sizing)
+Before the ECO, setup / hold           -1.49 / -0.12 ns            -2.80 / -0.24 ns
+Cells after the tree                   997,015 um2                 1,084,160 um2
+Utilization after the tree             55% (core 2.469 mm2)        55% (core 2.657 mm2)
+Clock buffers                          2,080                       2,759
+=====================================  ==========================  ==========================
+
+* The fitted wires move the partition's timing problem from the ECO to placement, where it can be
+  seen, but the logic from the sequencer into the reciprocal square root and lane 0's multiplier
+  still misses by about 1.5 ns there, which the RTL or a deeper repair must recover.
+* Splitting clock gates by extent must leave the bank wrappers' gates whole (their registers follow
+  an SRAM's 784 um pin edge) and split only gates whose registers form separate clusters.
+* The rows along the SRAMs' pin edges are the scarce resource: the 256 SRAM output buffers, the
+  clock-gate copies and the hold buffers all stand there. Wider bands or fewer cells there come before
+  any further buffering at global route or in the ECO.
+
+Not run on route-8: detailed routing after the ECO, finish, GDS, abstract, sign-off and every own
+measurement.

@@ -26,8 +26,8 @@ among them). Since then, on the flow of 1368fdc and later:
   +18.3 ns, and sign-off's `sdc` check accepts the new constraints at both levels.
 * The partition's route-8 (fitted wire parasitics, the 2.7 mm2 outline, port and SRAM output
   buffers, shared tie cells, split clock gates) reads -2.80 ns before its ECO on the flow's
-  extraction; its clock-gate copies broke the bank wrappers' enable timing, and its area is at 55% of
-  the core after the clock tree against 52% (`runs/route_8.rst`).
+  extraction, and its ECO did not finish; its clock-gate copies broke the bank wrappers' enable
+  timing, and its area is at 55% of the core after the clock tree against 52% (`runs/route_8.rst`).
 
 Every miss is listed below and in `signoff/pending`.
 
@@ -118,7 +118,9 @@ Open:
   have not been checked on a routed route-8.
 - Partition utilization: 55% after the clock tree against 52%; the tree stage adds 206,000 um2.
 - Buffering on global-route parasitics and the ECO's legalization both ran out of room in the rows
-  along the SRAMs' pin edges; the ECO now opens the channels' blocked middles.
+  along the SRAMs' pin edges. The ECO now opens the channels' blocked middles, and on route-8 its
+  incremental global routing then went eight passes over 45 minutes without converging, so the run
+  was stopped: route-8 has no routed ECO, GDS or sign-off.
 - The top's route-6 ran on the partition's clock-tree views, not on a routed partition, so the top
   and the partition have not yet been signed off as one pair, and DRC, LVS and IR were not run on it.
 - The partition's Liberty view reads up to 0.33 ns optimistic against flat timing at slow

@@ -123,12 +123,15 @@ IR drop maps
 ``scripts/ir_map.py`` draws one rail's static drop as a picture from the same voltage file: bins of a
 few micrometres, each coloured by the worst drop of the supply terminals in it, from blue (none) to red
 (the worst of the map, which the script prints with its share of the supply). It checks nothing; it
-stops with ``FAIL`` on a missing or unreadable file (seen on a file with a wrong header). The first
-maps, of the partition's run route-5, are ``doc/images/lll_engine_ir_vdd.png`` and
-``lll_engine_ir_vss.png``::
+stops with ``FAIL`` on a missing or unreadable file (seen on a file with a wrong header). It drew the
+first maps, of the partition's run route-5::
 
-    python3 scripts/ir_map.py OUT/ir/VDD.voltage.csv doc/images/lll_engine_ir_vdd.png --bin 8
-    python3 scripts/ir_map.py OUT/ir/VSS.voltage.csv doc/images/lll_engine_ir_vss.png --supply 0 --bin 8
+    python3 scripts/ir_map.py OUT/ir/VDD.voltage.csv lll_engine_ir_vdd.png --bin 8
+    python3 scripts/ir_map.py OUT/ir/VSS.voltage.csv lll_engine_ir_vss.png --supply 0 --bin 8
+
+The maps in ``doc/images/`` now come from ``scripts/ir_maps.py`` (``make ir-maps``), which draws both
+levels before and after the grid fixes on one scale per level, with the worst point and the known
+risks marked (implementation notes, IR drop at virus power).
 
 TopMetal2 spacing
 -----------------

@@ -59,11 +59,12 @@ The sign-off IR check reads::
     Net VSS  Total power 4.94e-01 W  Worstcase IR drop 5.61e-03 V  Percentage drop 0.47 %
 
 The worst VDD point is a clock buffer of the spine (``clkbuf_5_8_0_clk_spine27065`` at 1,020 um,
-1,572 um), the point farthest from every tap, as the estimate had it. The maps are
-``doc/images/flagtail_ir_vdd.png`` and ``doc/images/flagtail_ir_vss.png``. The picture of the old grid
-(``doc/images/flagtail_ir_vdd_before.png``) is not sign-off's: route-2's voltage file was not kept, so it
-comes from ``analyze_power_grid`` on route-3's layout with the old grid, the partitions at 108.8 mW each
-and 54 mW spread evenly over the top's cells, which reads 24.7%.
+1,572 um), the point farthest from every tap, as the estimate had it. The maps first committed with
+this record were drawn from route-4's files, and the picture of the old grid then was not sign-off's:
+route-2's voltage file was not kept, so it came from ``analyze_power_grid`` on route-3's layout with the
+old grid, the partitions at 108.8 mW each and 54 mW spread evenly over the top's cells, which read
+24.7%. Those pictures have since been replaced by sign-off's own analysis of route-5's layout with the
+present grid and with route-2's grid redrawn (implementation notes, IR drop at virus power).
 
 ``scripts/ir_stack.py`` adds the top's drop at each partition to the partition's own worst drop
 (route-6 with eco-1): VDD 7.82 mV (0.65%) at ``u_eng2`` and VSS 5.10 mV (0.43%) at ``u_eng3``, against

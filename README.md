@@ -104,7 +104,7 @@ at 1.25 times virus power against 2%), and the outline goals of both levels. The
 hold, clock slew, port skew and electrical rules at sign-off on route-6. At their last whole sign-off
 runs both levels pass DRC, LVS, routing, antenna, IR, hold, the RTL comparison and gate-level
 simulation (partition route-7, top route-5). CI (`make test` on a clean clone with an empty home)
-passes on 8ad4aa9 (55 minutes).
+passes on 177fddc (51 minutes); later commits change documents and run records only.
 
 Open:
 

@@ -107,16 +107,20 @@ set cts_buffer_distance 400
 
 # After the tree, the tree builder's own delay buffers are taken out, the loads that it reached
 # across the macros get a buffer in their own band, and the early parts of the tree are delayed to
-# within 0.3 ns of the latest sink. The tree builder balances the registers' tree against the clock
+# within 0.15 ns of the latest sink. The tree builder balances the registers' tree against the clock
 # gates' trees by estimated averages, and on place-13 it put about 1 ns of delay buffers in front of
 # most sinks, the latest ones included. Delays of the cells are those at the slow corner in front of
 # a sg13g2_buf_16.
+# The two trees part at the clock pin, so the 5% derate counts on the whole latency of both ends of
+# a path (about 0.24 ns at 2.45 ns) and no common path gives any of it back. With a window of 0.3 ns
+# the capture clock of the worst paths came 0.5 ns before the launch clock (cts-11); with 0.15 ns,
+# 0.3 ns, and the tree stage's setup went from -1.01 to -0.77 ns for the same hold buffers (cts-12).
 source flow/clock_balance.tcl
 proc after_clock_tree {} {
   puts "Tree delay buffers removed: [remove_tree_delay_buffers]"
   puts "Band crossing buffers: [buffer_band_crossings $::cts_root_buffer 300.0]"
   set delay_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.32 sg13g2_buf_2 0.15 sg13g2_buf_16 0.10}
-  puts "Clock delay cells: [balance_clock_tree $delay_cells {sg13g2_buf_8 0.12} 0.30 3]"
+  puts "Clock delay cells: [balance_clock_tree $delay_cells {sg13g2_buf_8 0.12} 0.15 4]"
 }
 
 # ECO: keep the global routes of the nets that the repair leaves alone, clock nets among them.

@@ -111,6 +111,19 @@ entry has been replaced by a later swap before it arrives is dropped. The recipr
 computed from the prefetch copy as soon as the final pass has issued its last mu, and the next tone is
 promoted in the last write-back cycle of the one before it.
 
+The issue logic of lanes 0 and 1 is arranged for the slow corner. Every operation has a one-hot select,
+and the readiness of a mu is formed for the step's own pair and for the pair after a pass side by side.
+``mu_ready`` still settles last, and the issue bit of a lane loads every operand register of that lane in
+``eng_mularray``. The operands and issue bits of lanes 0 and 1 are therefore formed for both values of
+``mu_ready`` and chosen by it in the last stage. The background assignment is formed in the same way for
+both outcomes of the decision whether lanes 0 and 1 take background work, and the outputs each job has
+left are kept in registers beside the outputs assigned. The range checks of row updates and background
+results compare the high half of the lane sum with a short subtraction instead of forming the full
+difference. The sum of ``D*d^2``, the increments that round the coefficients and the rotation outputs,
+and the subtractions of background results, which are split into bytes, keep their carry logic through
+logic mapping. The first pending reciprocal request is held as a one-hot register for the operand choice
+of ``eng_rsqrt``. None of this changes the sequencer's ports in any cycle.
+
 Background jobs
 ---------------
 
@@ -136,12 +149,12 @@ Output    Value                      Operand ``b`` of the three issues
 Here ``u = r(k-1,m)`` and ``v = r(k,m)``. A product marked negated is issued with its coefficient negated,
 and the R rows of an update job issue ``Im mu`` negated in the same way. The sequencer takes these
 negated operands from the coefficient and mu registers ahead of the operand choice, so a lane has no
-adder on its inputs. Only the split mode of a T row still subtracts inside the lane, by complementing
-the low half of its partial product. Every rotation output is ``rnd14`` of the lane sum and must fit
-16 bits, and so must the root. After a swap at ``k`` = 3 or 4 the rotation takes lanes 0 and 1 ahead of
-the next step, because a swap at ``k-1`` would have to wait for it and the next step has time to spare.
-A second swap waits until the first rotation has committed, since it reads rows that the first one
-writes.
+adder on its inputs. Only the split mode of a T row still subtracts inside the lane, in the partial
+products of its low half (see Multiplier lanes). Every rotation output is ``rnd14`` of the lane sum and
+must fit 16 bits, and so must the root. After a swap at ``k`` = 3 or 4 the rotation takes lanes 0 and 1
+ahead of the next step, because a swap at ``k-1`` would have to wait for it and the next step has time to
+spare. A second swap waits until the first rotation has committed, since it reads rows that the first
+one writes.
 
 The swap-rotate recurrence
 --------------------------
@@ -181,6 +194,37 @@ the next tone of the job into the copy. Reads are held back while the core write
 its cycle ``j`` and the status with word 3, once every job of the tone has committed. After the last tone of
 the job ``job_done`` is pulsed in the cycle after the last write.
 
+Multiplier lanes
+----------------
+
+A lane of ``eng_mularray`` has three register stages. The first stage builds the 16 partial products of
+``a*b`` as rows and reduces them with six levels of 3:2 adders to a carry-save pair, which is registered
+as the product. The sum stage reduces the pair and the base (the lane's previous sum, or 0) to two words
+and adds them in a 32-bit adder built from 4-bit groups with a Kogge-Stone tree over the groups.
+
+=============================================  ====  ================================================
+Register                                       Bits  Contents
+=============================================  ====  ================================================
+``a_in``, ``b_in``                             16    Operands, or the stress pattern on an idle lane
+``valid_in``, ``split_in``, ``negate_low_in``  1     Flags of the issued product
+``accumulate_in``                              1     The next sum starts from the current one
+``product_sum``, ``product_carry``             32    The product as a carry-save pair
+``valid_mid``, ``split_mid``                   1     Flags of the product in the sum stage
+``base``                                       32    The sum to which the next product is added
+``sum``                                        32    The result, sign-extended to 34 bits at the port
+=============================================  ====  ================================================
+
+We keep the product in carry-save form because a full carry-propagate adder at the end of the first
+stage did not fit the period at the slow corner. The sum stage already had a 3:2 step in front of its
+adder, so taking a pair instead of the two aligned half products costs it nothing. Signs are handled
+without sign extension. Some bits of each row are inverted and one constant row corrects the sum, so
+every row is 16 bits wide. In split mode the rows of the high byte move up by 8 bits, the rows of
+the low byte are cut at bit 15, and every carry out of bit 15 is dropped, both in the tree and in the
+sum stage. The subtracted low half is formed as ``(~a)*b + b``, which equals ``-a*b``. The ``b`` term
+goes in the constant row, so the sum stage needs no carry-in. Note that ABC maps a long adder as a ripple
+when its own delay estimate still fits, so the group signals of the sum stage are kept through logic
+mapping.
+
 Stress mode
 -----------
 
@@ -216,6 +260,23 @@ Stage       Work
 7           second Newton step and the limit
 8, 9        ``f*y`` in two halves, root
 ==========  ====================================================================
+
+The arithmetic is written out in the RTL, so that logic mapping keeps its depth. Every product, both
+Newton steps and the root's sum are a carry-save tree of their rows followed by a two-input adder with a
+parallel-prefix carry tree, and each node of a carry tree carries the ``keep`` attribute. Left to itself,
+ABC rebuilt these adders as ripple carries, because in its own delay model they still met its target, and
+stages 2 and 7 came out close to the period at the slow corner. The first deviation and both Newton steps
+take Kogge-Stone trees. The other sums have time to spare and take Sklansky trees, which need fewer cells.
+In stage 0 the leading pair is found as a one-hot vector, and the mantissa, the shift and the square are
+chosen from the 16 places through and-or trees, with the groups of four pairs and the one-hot vector kept
+for the same reason. The registers ``seed1``, ``y2``, ``y6`` and the root halves also carry ``keep``, so
+that they keep their own names in the netlist. The registers are those of the version with plain
+operators, except for the low byte of ``f*y[7:0]``, which never reaches the root and is no longer
+registered, and every output is the same in every cycle.
+
+The request from ``eng_lovasz`` starts at a register. N is chosen from its three sums ahead of the
+register, and the Lovasz test takes ``left_side > N*2^8`` as the carry out of ``left_side + ~(N*2^8)``, so
+that the test does not wait for the sum of the two halves of ``D*d^2``.
 
 Measured results
 ----------------

@@ -1,7 +1,7 @@
 // Lovasz compare on the test squares, and the rounding and range check of mu.
 // The squares and the left side D * d^2 arrive together with start. The squares of the entry are the
 // lane results (lane_squares), held ones (held_squares) or those of the entry before, and the norm N
-// is formed from each of them and chosen after the register. N is registered one cycle
+// is formed from each of them and chosen ahead of its register. N is registered one cycle
 // later and the decision one cycle after that. The mu rounding is combinational and is registered by
 // the sequencer.
 module eng_lovasz (
@@ -35,11 +35,47 @@ module eng_lovasz (
 );
 
   // Norm and left side. D * d^2 comes in two halves split at bit 15 of d^2.
+  // The test left_side > N * 2^8 is taken as the carry out of left_side + ~(N * 2^8), from one
+  // carry-save step over the two halves and ~(N * 2^8) and a carry tree whose nodes are kept through
+  // logic mapping, so that the test does not wait for the sum of the halves (timing at the slow corner).
   logic [22:0] left_low_held;
   logic [22:0] left_high_held;
-  logic [39:0] left_side;
+  logic [39:0] test_first;
+  logic [39:0] test_second;
+  logic [39:0] test_third;
+  logic [39:0] test_sum;
+  logic [40:0] test_carries;
+  logic [6:0][63:0] test_generate;
+  logic [6:0][63:0] test_propagate;
+  logic        test_greater;
 
-  assign left_side = {2'd0, left_high_held, 15'd0} + 40'(left_low_held);
+  assign test_first = {2'd0, left_high_held, 15'd0};
+  assign test_second = 40'(left_low_held);
+  assign test_third = ~{norm, 8'd0};
+  assign test_sum = test_first ^ test_second ^ test_third;
+  assign test_carries = {(test_first & test_second) | (test_first & test_third) |
+                         (test_second & test_third), 1'b0};
+
+  // Positions above bit 39 pass every carry on.
+  assign test_generate[0] = {24'd0, test_sum & test_carries[39:0]};
+  assign test_propagate[0] = {{24{1'b1}}, test_sum ^ test_carries[39:0]};
+
+  for (genvar level = 0; level < 6; level++) begin : g_test_level
+    for (genvar block = 0; block < (32 >> level); block++) begin : g_test_block
+      (* keep *) logic generate_bit;
+      (* keep *) logic propagate_bit;
+      assign generate_bit = test_generate[level][2*block+1] |
+                            (test_propagate[level][2*block+1] & test_generate[level][2*block]);
+      assign propagate_bit = (level < 5) && test_propagate[level][2*block+1] &&
+                             test_propagate[level][2*block];
+      assign test_generate[level+1][block] = generate_bit;
+      assign test_propagate[level+1][block] = propagate_bit;
+    end
+    assign test_generate[level+1][63:(32 >> level)] = '0;
+    assign test_propagate[level+1][63:(32 >> level)] = '0;
+  end
+
+  assign test_greater = test_carries[40] || test_generate[6][0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,15 +86,16 @@ module eng_lovasz (
       norm_valid <= start;
       decide_valid <= norm_valid;
       if (norm_valid) begin
-        fail <= (left_side > {norm, 8'd0}) && (norm != 32'd0);
+        fail <= test_greater && (norm != 32'd0);
       end
     end
   end
 
   // N stays below 3 * 2^30, so 32 bits hold it. N is formed three times, from the lane squares, the
-  // held ones and those of the entry before, and chosen after the register, because the choice comes
-  // too late to go before the adder. These registers load in every cycle, since start is also too late
-  // for an enable, and they are read only with norm_valid.
+  // held ones and those of the entry before, and chosen after the adders, because the choice comes
+  // too late to go before them. The chosen N is registered, so that the request to eng_rsqrt starts
+  // at a register at the slow corner. The register loads in every cycle, since start is also too late
+  // for an enable, and it is read only with norm_valid.
   // Each sum is a carry-save step and a Kogge-Stone carry tree of five levels. The signals of every
   // level are kept through logic mapping: mapped as one cone, the sum came out about 30 cells deep
   // and missed the period at placement by 0.9 ns.
@@ -103,26 +140,20 @@ module eng_lovasz (
     assign sums[sum] = partial ^ carries ^ {generate_bits[5][30:0], 1'b0};
   end
 
-  logic [31:0] lane_norm;
-  logic [31:0] held_norm;
-  logic [31:0] old_norm;
-  logic        lane_norm_chosen;
-  logic        held_norm_chosen;
-  logic        old_norm_chosen;
+  logic lane_norm_chosen;
+  logic held_norm_chosen;
+  logic old_norm_chosen;
+
+  assign lane_norm_chosen = lane_squares;
+  assign held_norm_chosen = held_squares && !lane_squares;
+  assign old_norm_chosen = !held_squares;
 
   always_ff @(posedge clk) begin
-    lane_norm <= sums[0];
-    held_norm <= sums[1];
-    old_norm <= sums[2];
-    lane_norm_chosen <= lane_squares;
-    held_norm_chosen <= held_squares && !lane_squares;
-    old_norm_chosen <= !held_squares;
+    norm <= ({32{lane_norm_chosen}} & sums[0]) | ({32{held_norm_chosen}} & sums[1]) |
+            ({32{old_norm_chosen}} & sums[2]);
     left_low_held <= left_low;
     left_high_held <= left_high;
   end
-
-  assign norm = ({32{lane_norm_chosen}} & lane_norm) | ({32{held_norm_chosen}} & held_norm) |
-                ({32{old_norm_chosen}} & old_norm);
 
   // mu = (p + 2^(s-1)) >>> s with s = 30 - h. The range and zero checks look at the bits of the biased
   // product above s and above s+7 through masks, so that they do not wait for the shifter.

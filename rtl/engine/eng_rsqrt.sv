@@ -133,52 +133,180 @@ module eng_rsqrt (
   logic       zero  [STAGES];
   logic [3:0] shift [STAGES];
 
+  // Sums
+  // The products and the root's sum are written as carry-save trees of their rows, each followed by
+  // a two-input adder with a parallel-prefix carry tree. Every node of the carry trees is kept through
+  // logic mapping, because ABC otherwise folds the adders back into ripple carries, which missed the
+  // period at the slow corner in stages 2 and 7. The Newton steps and the first deviation take
+  // Kogge-Stone trees, and the sums with time to spare take the smaller Sklansky trees.
+  localparam int SUMS = 10;
+  localparam int MAX_ROWS = 13;
+  localparam int WIDTH = 33;
+
+  localparam int FIRST_SUM = 0;
+  localparam int FIRST_STEP = 1;
+  localparam int SQUARE_LOW = 2;
+  localparam int SQUARE_HIGH = 3;
+  localparam int PRODUCT_LOW = 4;
+  localparam int PRODUCT_HIGH = 5;
+  localparam int SECOND_STEP = 6;
+  localparam int ROOT_LOW = 7;
+  localparam int ROOT_HIGH = 8;
+  localparam int ROOT_SUM = 9;
+
+  localparam int ROW_COUNT [SUMS] = '{11, 13, 8, 8, 8, 8, 7, 8, 8, 3};
+  localparam int SUM_WIDTH [SUMS] = '{27, 31, 24, 24, 24, 13, 32, 24, 24, 33};
+  localparam bit SKLANSKY [SUMS] = '{0, 0, 1, 1, 1, 1, 0, 1, 1, 1};
+
+  function automatic int rows_after(input int count, input int levels);
+    int rows;
+    rows = count;
+    for (int level = 0; level < levels; level++) begin
+      rows = rows / 3 * 2 + rows % 3;
+    end
+    return rows;
+  endfunction
+
+  function automatic int level_count(input int count);
+    int levels;
+    levels = 0;
+    while (rows_after(count, levels) > 2) begin
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  logic [WIDTH-1:0] sum_rows  [SUMS][MAX_ROWS];
+  logic [WIDTH-1:0] sum_value [SUMS];
+
+  for (genvar sum = 0; sum < SUMS; sum++) begin : g_sum
+    localparam int COUNT = ROW_COUNT[sum];
+    localparam int LEVELS = level_count(COUNT);
+    localparam logic [WIDTH-1:0] MASK = {WIDTH{1'b1}} >> (WIDTH - SUM_WIDTH[sum]);
+
+    logic [WIDTH-1:0]      rows [LEVELS+1][MAX_ROWS];
+    logic [5:0][WIDTH-1:0] generate_bits;
+    logic [5:0][WIDTH-1:0] propagate_bits;
+
+    for (genvar row = 0; row < COUNT; row++) begin : g_input
+      assign rows[0][row] = sum_rows[sum][row] & MASK;
+    end
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      localparam int ROWS = rows_after(COUNT, level);
+      for (genvar group = 0; group < ROWS / 3; group++) begin : g_group
+        logic [WIDTH-1:0] majority;
+        assign rows[level+1][2*group] = rows[level][3*group] ^ rows[level][3*group+1] ^
+                                        rows[level][3*group+2];
+        assign majority = (rows[level][3*group] & rows[level][3*group+1]) |
+                          (rows[level][3*group] & rows[level][3*group+2]) |
+                          (rows[level][3*group+1] & rows[level][3*group+2]);
+        assign rows[level+1][2*group+1] = {majority[WIDTH-2:0], 1'b0} & MASK;
+      end
+      for (genvar rest = 0; rest < ROWS % 3; rest++) begin : g_rest
+        assign rows[level+1][ROWS/3*2+rest] = rows[level][ROWS/3*3+rest];
+      end
+    end
+
+    assign generate_bits[0] = rows[LEVELS][0] & rows[LEVELS][1];
+    assign propagate_bits[0] = rows[LEVELS][0] ^ rows[LEVELS][1];
+
+    // Only combining nodes are kept, so that no kept signal is a copy of a register.
+    for (genvar level = 0; level < 5; level++) begin : g_carry
+      for (genvar position = 0; position < WIDTH; position++) begin : g_position
+        localparam int SPAN = 1 << level;
+        localparam int SOURCE = SKLANSKY[sum] ? (position >> level << level) - 1 : position - SPAN;
+        localparam bit COMBINE = SKLANSKY[sum] ? (position >> level) % 2 == 1 : position >= SPAN;
+        localparam bit PROPAGATE = SKLANSKY[sum] ? (position >> (level + 1)) != 0 : level < 4;
+        if (COMBINE) begin : g_combine
+          (* keep *) logic generate_bit;
+          assign generate_bit = generate_bits[level][position] |
+              (propagate_bits[level][position] & generate_bits[level][SOURCE]);
+          assign generate_bits[level+1][position] = generate_bit;
+          if (PROPAGATE) begin : g_propagate
+            (* keep *) logic propagate_bit;
+            assign propagate_bit = propagate_bits[level][position] & propagate_bits[level][SOURCE];
+            assign propagate_bits[level+1][position] = propagate_bit;
+          end else begin : g_unused
+            assign propagate_bits[level+1][position] = 1'b0;
+          end
+        end else begin : g_pass
+          assign generate_bits[level+1][position] = generate_bits[level][position];
+          assign propagate_bits[level+1][position] = propagate_bits[level][position];
+        end
+      end
+    end
+
+    assign sum_value[sum] = propagate_bits[0] ^ {generate_bits[5][WIDTH-2:0], 1'b0};
+  end
+
   // Stage 0: normalization and table
   // The operand comes from the sequencer's request select, so this stage has the least time of all.
-  // Leading zeros are counted in pairs, so that the shift never exceeds 30. The count's bits come one
-  // after another from the pairs' or-reduction, a 16-bit vector, while the data shifts by 16, 8, 4 and
-  // 2 behind them. The square is looked up at each of the 16 places where the leading pair can stand,
-  // beside the count, and the leading pair picks one, so the table does not wait for the shifts.
-  logic [15:0] pair_set;
-  logic [3:0]  norm_shift;
-  logic [31:0] norm_x;
-  logic [15:0] square_now;
+  // Leading zeros are counted in pairs, so that the shift never exceeds 30. The leading pair is found
+  // as a one-hot vector, and the mantissa, the shift and the square are chosen from the 16 places by
+  // and-or trees. The square is looked up at every place beside the search, so the table does not wait
+  // for it. The groups of four pairs, the one-hot vector and each group's part of the choice are kept
+  // through logic mapping, because ABC chained them pair by pair and missed the period. The stress
+  // pattern joins the choice as one more term, in place of a multiplexer behind it.
+  logic [15:0]                 pair_set;
+  (* keep *) logic [3:0]       group_set;
+  (* keep *) logic [15:0]      lead;
+  (* keep *) logic [3:0][15:0] mantissa_part;
+  (* keep *) logic [3:0][15:0] square_part;
+  logic [3:0]                  norm_shift;
+  logic [15:0]                 mantissa_now;
+  logic [15:0]                 square_now;
 
   always_comb begin
-    logic [7:0]  pairs8;
-    logic [3:0]  pairs4;
-    logic [1:0]  pairs2;
-    logic [31:0] value;
-    logic [35:0] padded;
     for (int pair = 0; pair < 16; pair++) begin
       pair_set[pair] = x[2*pair+1] || x[2*pair];
     end
-    norm_shift[3] = pair_set[15:8] == '0;
-    pairs8 = norm_shift[3] ? pair_set[7:0] : pair_set[15:8];
-    value = norm_shift[3] ? {x[15:0], 16'd0} : x;
-    norm_shift[2] = pairs8[7:4] == '0;
-    pairs4 = norm_shift[2] ? pairs8[3:0] : pairs8[7:4];
-    value = norm_shift[2] ? {value[23:0], 8'd0} : value;
-    norm_shift[1] = pairs4[3:2] == '0;
-    pairs2 = norm_shift[1] ? pairs4[1:0] : pairs4[3:2];
-    value = norm_shift[1] ? {value[27:0], 4'd0} : value;
-    norm_shift[0] = !pairs2[1];
-    norm_x = norm_shift[0] ? {value[29:0], 2'd0} : value;
-    // Place p's window is x[2p+1:2p-4], with zeros below bit 0.
-    padded = {x, 4'd0};
-    square_now = '0;
+    for (int group = 0; group < 4; group++) begin
+      group_set[group] = pair_set[4*group +: 4] != '0;
+    end
+  end
+
+  always_comb begin
     for (int pair = 0; pair < 16; pair++) begin
-      logic [15:0] square_here;
-      square_here = '0;
-      for (int index = 0; index < 48; index++) begin
-        if (padded[2*pair+5 -: 6] == 6'(index + 16)) begin
-          square_here = seed_square(index);
+      lead[pair] = pair_set[pair] && (pair_set[4*(pair/4) +: 4] >> (pair % 4 + 1)) == '0 &&
+                   (group_set >> (pair / 4 + 1)) == '0;
+    end
+  end
+
+  // Place p's mantissa is x[2p+1:2p-14] and its table window x[2p+1:2p-4], with zeros below bit 0.
+  always_comb begin
+    logic [45:0] low_padded;
+    logic [35:0] padded;
+    low_padded = {x, 14'd0};
+    padded = {x, 4'd0};
+    for (int group = 0; group < 4; group++) begin
+      mantissa_part[group] = '0;
+      square_part[group] = '0;
+      for (int pair = 4 * group; pair < 4 * group + 4; pair++) begin
+        logic [15:0] square_here;
+        square_here = '0;
+        for (int index = 0; index < 48; index++) begin
+          if (padded[2*pair+5 -: 6] == 6'(index + 16)) begin
+            square_here = seed_square(index);
+          end
         end
-      end
-      if (pair_set[pair] && (pair == 15 || (pair_set >> (pair + 1)) == '0)) begin
-        square_now = square_here;
+        mantissa_part[group] = mantissa_part[group] |
+                               ({16{lead[pair] && in_valid}} & low_padded[2*pair+15 -: 16]);
+        square_part[group] = square_part[group] | ({16{lead[pair] && in_valid}} & square_here);
       end
     end
+  end
+
+  // A zero operand takes the shift of 15, as a leading pair below bit 0 would.
+  always_comb begin
+    norm_shift = {4{group_set == '0}};
+    for (int pair = 0; pair < 16; pair++) begin
+      norm_shift = norm_shift | ({4{lead[pair]}} & 4'(15 - pair));
+    end
+    mantissa_now = mantissa_part[0] | mantissa_part[1] | mantissa_part[2] | mantissa_part[3] |
+                   ({16{!in_valid}} & pattern);
+    square_now = square_part[0] | square_part[1] | square_part[2] | square_part[3] |
+                 ({16{!in_valid}} & ~pattern);
   end
 
   logic [15:0] f0;
@@ -187,23 +315,24 @@ module eng_rsqrt (
   always_ff @(posedge clk) begin
     zero[0] <= x == '0;
     shift[0] <= norm_shift;
-    if (in_valid) begin
-      f0 <= norm_x[31:16];
+    if (in_valid || stress) begin
+      f0 <= mantissa_now;
       square0 <= square_now;
-    end else if (stress) begin
-      f0 <= pattern;
-      square0 <= ~pattern;
     end
   end
 
   // Stage 1: first deviation q0 - 2^14 from bits 26:16 of f * p. The seed and the index part of f * p
-  // are looked up here, beside the multiplier, to keep stage 0 short.
+  // are looked up here, beside the multiplier, to keep stage 0 short. The table row joins the tree one
+  // level late.
   logic [5:0]         index1;
   logic [15:0]        seed_now;
   logic [26:0]        product_now;
   logic [26:0]        first_sum;
   logic [15:0]        f1;
-  logic [15:0]        seed1;
+  // The registers seed1, y2, y6 and the root halves carry keep, because each of them passes some
+  // bits unchanged into a carry-save row, and mapping would otherwise give the register that row's
+  // name in the netlist.
+  (* keep *) logic [15:0] seed1;
   logic signed [10:0] deviation1;
 
   assign index1 = f0[15:10];
@@ -219,7 +348,17 @@ module eng_rsqrt (
     end
   end
 
-  assign first_sum = product_now + 27'(f0[9:0]) * 27'(square0);
+  always_comb begin
+    for (int row = 0; row < 10; row++) begin
+      sum_rows[FIRST_SUM][row] = f0[row] ? WIDTH'(square0) << row : '0;
+    end
+    sum_rows[FIRST_SUM][10] = WIDTH'(product_now);
+    for (int row = 11; row < MAX_ROWS; row++) begin
+      sum_rows[FIRST_SUM][row] = '0;
+    end
+  end
+
+  assign first_sum = sum_value[FIRST_SUM][26:0];
 
   always_ff @(posedge clk) begin
     zero[1] <= zero[0];
@@ -235,18 +374,29 @@ module eng_rsqrt (
   end
 
   // Stage 2: y1 = SEED * (2^15 - deviation) >> 15, which stays below 32767 for every f
-  logic signed [31:0] first_step;
-  logic [15:0]        f2;
-  logic [15:0]        y2;
+  // With v = ~deviation, 2^15 - deviation = 2^15 + 1 + v. The sign bit of v adds -SEED * 2^10, as
+  // the inverted row and the 2^10 placed in the free low bits of the first row.
+  logic [10:0] inverse1;
+  logic [15:0] f2;
+  (* keep *) logic [15:0] y2;
 
-  assign first_step = $signed({1'b0, seed1, 15'd0}) - $signed({1'b0, seed1}) * deviation1;
+  assign inverse1 = ~deviation1;
+
+  always_comb begin
+    sum_rows[FIRST_STEP][0] = (WIDTH'(seed1) << 15) | (WIDTH'(inverse1[10]) << 10);
+    sum_rows[FIRST_STEP][1] = WIDTH'(seed1);
+    for (int row = 0; row < 10; row++) begin
+      sum_rows[FIRST_STEP][row+2] = inverse1[row] ? WIDTH'(seed1) << row : '0;
+    end
+    sum_rows[FIRST_STEP][12] = inverse1[10] ? ~WIDTH'(seed1) << 10 : '0;
+  end
 
   always_ff @(posedge clk) begin
     zero[2] <= zero[1];
     shift[2] <= shift[1];
     f2 <= f1;
     if (valid[1]) begin
-      y2 <= 16'(first_step >>> 15);
+      y2 <= sum_value[FIRST_STEP][30:15];
     end else if (stress) begin
       y2 <= pattern;
     end
@@ -258,22 +408,33 @@ module eng_rsqrt (
   logic [15:0] f3;
   logic [15:0] y3;
 
+  always_comb begin
+    for (int row = 0; row < MAX_ROWS; row++) begin
+      sum_rows[SQUARE_LOW][row] = '0;
+      sum_rows[SQUARE_HIGH][row] = '0;
+    end
+    for (int row = 0; row < 8; row++) begin
+      sum_rows[SQUARE_LOW][row] = y2[row] ? WIDTH'(y2) << row : '0;
+      sum_rows[SQUARE_HIGH][row] = y2[row+8] ? WIDTH'(y2) << row : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     zero[3] <= zero[2];
     shift[3] <= shift[2];
     f3 <= f2;
     y3 <= y2;
-    square_low3 <= 24'(y2) * 24'(y2[7:0]);
-    square_high3 <= 24'(y2) * 24'(y2[15:8]);
+    square_low3 <= sum_value[SQUARE_LOW][23:0];
+    square_high3 <= sum_value[SQUARE_HIGH][23:0];
   end
 
   // Stage 4: p1 = y1^2 >> 14
-  logic [31:0] square4;
+  logic [29:0] square4;
   logic [15:0] f4;
   logic [15:0] y4;
   logic [15:0] p4;
 
-  assign square4 = (32'(square_high3) << 8) + 32'(square_low3);
+  assign square4 = (30'(square_high3) << 8) + 30'(square_low3);
 
   always_ff @(posedge clk) begin
     zero[4] <= zero[3];
@@ -294,19 +455,30 @@ module eng_rsqrt (
   logic [15:0] f5;
   logic [15:0] y5;
 
+  always_comb begin
+    for (int row = 0; row < MAX_ROWS; row++) begin
+      sum_rows[PRODUCT_LOW][row] = '0;
+      sum_rows[PRODUCT_HIGH][row] = '0;
+    end
+    for (int row = 0; row < 8; row++) begin
+      sum_rows[PRODUCT_LOW][row] = p4[row] ? WIDTH'(f4) << row : '0;
+      sum_rows[PRODUCT_HIGH][row] = p4[row+8] ? WIDTH'(f4) << row : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     zero[5] <= zero[4];
     shift[5] <= shift[4];
     f5 <= f4;
     y5 <= y4;
-    fp_low5 <= 24'(f4) * 24'(p4[7:0]);
-    fp_high5 <= 13'(f4 * p4[15:8]);
+    fp_low5 <= sum_value[PRODUCT_LOW][23:0];
+    fp_high5 <= sum_value[PRODUCT_HIGH][12:0];
   end
 
   // Stage 6: second deviation q1 - 2^14 from bits 20:16 of f * p1
   logic [20:0]       second_sum;
   logic [15:0]       f6;
-  logic [15:0]       y6;
+  (* keep *) logic [15:0] y6;
   logic signed [4:0] deviation6;
 
   assign second_sum = {fp_high5, 8'd0} + 21'(fp_low5);
@@ -325,13 +497,29 @@ module eng_rsqrt (
   end
 
   // Stage 7: y2 = y1 * (2^15 - deviation) >> 15, limited to 32767
-  logic signed [31:0] second_step;
+  // The rows follow stage 2, with v = ~deviation of five bits.
+  logic [4:0]         inverse6;
+  logic [31:0]        second_step;
   logic signed [16:0] second_y;
   logic [15:0]        f7;
   logic [15:0]        y7;
 
-  assign second_step = $signed({1'b0, y6, 15'd0}) - $signed({1'b0, y6}) * deviation6;
-  assign second_y = 17'(second_step >>> 15);
+  assign inverse6 = ~deviation6;
+
+  always_comb begin
+    for (int row = 0; row < MAX_ROWS; row++) begin
+      sum_rows[SECOND_STEP][row] = '0;
+    end
+    sum_rows[SECOND_STEP][0] = (WIDTH'(y6) << 15) | (WIDTH'(inverse6[4]) << 4);
+    sum_rows[SECOND_STEP][1] = WIDTH'(y6);
+    for (int row = 0; row < 4; row++) begin
+      sum_rows[SECOND_STEP][row+2] = inverse6[row] ? WIDTH'(y6) << row : '0;
+    end
+    sum_rows[SECOND_STEP][6] = inverse6[4] ? ~WIDTH'(y6) << 4 : '0;
+  end
+
+  assign second_step = sum_value[SECOND_STEP][31:0];
+  assign second_y = second_step[31:15];
 
   always_ff @(posedge clk) begin
     zero[7] <= zero[6];
@@ -352,20 +540,41 @@ module eng_rsqrt (
   assign f = zero[7] ? 16'd0 : f7;
 
   // Stage 8: f * y in two halves for the root
-  logic [23:0] root_low8;
-  logic [23:0] root_high8;
+  // The low byte of f * y[7:0] never reaches the root, so it is not registered.
+  (* keep *) logic [23:8] root_low8;
+  (* keep *) logic [23:0] root_high8;
+
+  always_comb begin
+    for (int row = 0; row < MAX_ROWS; row++) begin
+      sum_rows[ROOT_LOW][row] = '0;
+      sum_rows[ROOT_HIGH][row] = '0;
+    end
+    for (int row = 0; row < 8; row++) begin
+      sum_rows[ROOT_LOW][row] = y7[row] ? WIDTH'(f7) << row : '0;
+      sum_rows[ROOT_HIGH][row] = y7[row+8] ? WIDTH'(f7) << row : '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     zero[8] <= zero[7];
     shift[8] <= shift[7];
-    root_low8 <= 24'(f7) * 24'(y7[7:0]);
-    root_high8 <= 24'(f7) * 24'(y7[15:8]);
+    root_low8 <= sum_value[ROOT_LOW][23:8];
+    root_high8 <= sum_value[ROOT_HIGH][23:0];
   end
 
   // Stage 9: root = (f * y + 2^(13+h)) >> (14+h)
   logic [32:0] root_sum;
 
-  assign root_sum = (33'(root_high8) << 8) + 33'(root_low8) + (33'd1 << (13 + shift[8]));
+  always_comb begin
+    for (int row = 0; row < MAX_ROWS; row++) begin
+      sum_rows[ROOT_SUM][row] = '0;
+    end
+    sum_rows[ROOT_SUM][0] = WIDTH'(root_high8) << 8;
+    sum_rows[ROOT_SUM][1] = WIDTH'(root_low8) << 8;
+    sum_rows[ROOT_SUM][2] = WIDTH'(1) << (13 + shift[8]);
+  end
+
+  assign root_sum = sum_value[ROOT_SUM];
 
   always_ff @(posedge clk) begin
     zero[9] <= zero[8];

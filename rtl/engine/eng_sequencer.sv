@@ -196,8 +196,24 @@ module eng_sequencer #(
     return 20'(scaled >>> 1);
   endfunction
 
-  function automatic logic outside16(input logic signed [19:0] value);
-    return (value < -20'sd32768) || (value > 20'sd32767);
+  // Range checks without the full-width arithmetic, because the checks of lane results have little
+  // time at the slow corner. old - sum fits 16 bits exactly when the high half of the sum matches the
+  // bits from 15 up of old minus the low half. round14(sum) fits exactly when sum >>> 13 lies in
+  // [-65537, 65534], which is a sign check with its two end values corrected.
+  function automatic logic difference_outside16(input logic signed [15:0] old, input logic signed [33:0] sum);
+    logic signed [17:0] low_difference;
+    logic signed [17:0] high_expected;
+    low_difference = 18'(old) - 18'({1'b0, sum[15:0]});
+    high_expected = 18'($signed(low_difference[17:16])) + 18'({1'b0, low_difference[15]});
+    return sum[33:16] != high_expected;
+  endfunction
+
+  function automatic logic rounded_outside16(input logic signed [33:0] sum);
+    logic [20:0] scaled;
+    logic        fits;
+    scaled = sum[33:13];
+    fits = scaled[20:16] == 5'b00000 || scaled[20:16] == 5'b11111;
+    return !((fits && scaled != 21'h00FFFF) || scaled == 21'h1EFFFF);
   endfunction
 
   // ---------------------------------------------------------------------------------------------------
@@ -231,10 +247,9 @@ module eng_sequencer #(
   logic [10:0]        rot_written;
   logic               rot_bad;
   logic [3:0]         rot_assigned;
-  logic [3:0]         rot_bulk_count;
+  logic [3:0]         rot_remaining;
   logic [10:0]        rot_full;
 
-  assign rot_bulk_count = (rot_k == 3'd2) ? 4'd8 : (rot_k == 3'd3) ? 4'd4 : 4'd0;
   assign rot_full = (rot_k == 3'd2) ? 11'h7FF : (rot_k == 3'd3) ? 11'h07F : 11'h007;
 
   // Update jobs: the active one and one waiting behind it
@@ -250,10 +265,9 @@ module eng_sequencer #(
   logic [15:0]        update_value [14];
   logic [13:0]        update_written;
   logic [3:0]         update_assigned;
-  logic [3:0]         update_bulk_count;
+  logic [3:0]         update_remaining;
   logic [13:0]        update_full;
 
-  assign update_bulk_count = 4'd4 + {update_i - 3'd1, 1'b0};
   assign update_full = (update_i == 3'd1) ? 14'h03FF : (update_i == 3'd2) ? 14'h0FFF : 14'h3FFF;
 
   logic               queued_valid;
@@ -371,7 +385,6 @@ module eng_sequencer #(
   // the rows above k-1 are exchanged, and from the update job of column k if that is still open.
   logic               source_forward;
   logic               source_exchange;
-  logic               source_ready;
   logic signed [15:0] source_a_re;
   logic signed [15:0] source_a_im;
   logic signed [15:0] source_diagonal;
@@ -380,11 +393,30 @@ module eng_sequencer #(
   logic [2:0]         source_i;
   logic [2:0]         source_j;
   logic               source_loop;
-  logic               mu_target;
+  logic               mu_ahead;
+  logic               pair_source_ready;
+  logic               ahead_source_ready;
 
   function automatic logic column_open(input logic [2:0] column);
     return (update_valid && update_j == column) || (queued_valid && queued_j == column) ||
            (row_pending && row_j == column);
+  endfunction
+
+  function automatic logic source_ready_for(input logic [2:0] i, input logic [2:0] j);
+    logic [1:0] col_i;
+    logic       ready;
+    col_i = 2'(i - 3'd1);
+    ready = recip_valid[col_i] && !column_open(j) &&
+            !(rot_valid && (final_pass || i == rot_k - 3'd1 || i == rot_k));
+    if (rot_valid && !final_pass && i == rot_k - 3'd1 && j == rot_k) begin
+      ready = rot_written[1:0] == 2'b11 && rot_y_valid && rot_root_valid;
+    end else if (rot_valid && !final_pass && exchange_pending && j == rot_k - 3'd1) begin
+      ready = recip_valid[col_i] && !(queued_valid && queued_j == rot_k) && !(row_pending && row_j == rot_k);
+      if (update_valid && update_j == rot_k) begin
+        ready = ready && update_written[8 + 2 * int'(col_i)] && update_written[9 + 2 * int'(col_i)];
+      end
+    end
+    return ready;
   endfunction
 
   // mu of the step's own pair has arrived. After a pass the row update of the next pair can go out in
@@ -394,21 +426,25 @@ module eng_sequencer #(
                     mu_i == k && mu_j == k + 3'd1 && !mu_is_zero && !mu_is_bad;
 
   // The next mu: the step's own, or in the loop the pair after a pass
+  assign mu_ahead = !final_pass && !lookahead_done && k != 3'd4 &&
+                    (state == S_ROW_WAIT || state == S_SQUARE || state == S_SQUARE_WAIT || state == S_ZERO ||
+                     state == S_DECIDE);
+
   always_comb begin
-    mu_target = 1'b0;
     source_i = pair_i;
     source_j = pair_j;
     source_loop = !final_pass;
-    if (state == S_MU) begin
-      mu_target = !(mu_valid && mu_i == pair_i && mu_j == pair_j) &&
-                  !(mu_pending && mu_issue_i == pair_i && mu_issue_j == pair_j);
-    end else if (!final_pass && !lookahead_done && k != 3'd4 &&
-                 (state == S_ROW_WAIT || state == S_SQUARE || state == S_SQUARE_WAIT || state == S_ZERO ||
-                  state == S_DECIDE)) begin
-      mu_target = !mu_valid;
+    if (mu_ahead) begin
       source_i = k;
       source_j = k + 3'd1;
     end
+  end
+
+  // The readiness of both candidate pairs is formed in parallel and chosen afterwards, to keep the
+  // choice of pair off the issue path of lanes 0 and 1.
+  always_comb begin
+    pair_source_ready = source_ready_for(pair_i, pair_j);
+    ahead_source_ready = source_ready_for(k, k + 3'd1);
   end
 
   always_comb begin
@@ -425,25 +461,18 @@ module eng_sequencer #(
     source_diagonal = r_re[col_i][col_i];
     source_y = recip_y[col_i];
     source_h = recip_h[col_i];
-    source_ready = recip_valid[col_i] && !column_open(source_j) &&
-                   !(rot_valid && (final_pass || source_i == rot_k - 3'd1 || source_i == rot_k));
     if (source_forward) begin
       source_a_re = rot_value[0];
       source_a_im = rot_value[1];
       source_diagonal = 16'(rot_root);
       source_y = rot_y;
       source_h = rot_h;
-      source_ready = rot_written[1:0] == 2'b11 && rot_y_valid && rot_root_valid;
     end else if (source_exchange) begin
       source_a_re = r_re[col_i][col_k];
       source_a_im = r_im[col_i][col_k];
-      source_ready = recip_valid[col_i] && !(queued_valid && queued_j == rot_k) &&
-                     !(row_pending && row_j == rot_k);
       if (update_valid && update_j == rot_k) begin
         source_a_re = update_value[8 + 2 * int'(col_i)];
         source_a_im = update_value[9 + 2 * int'(col_i)];
-        source_ready = source_ready && update_written[8 + 2 * int'(col_i)] &&
-                       update_written[9 + 2 * int'(col_i)];
       end
     end
   end
@@ -459,6 +488,19 @@ module eng_sequencer #(
   logic               lanes_free;
   logic               lane1_free;
   operation_t         operation;
+  logic               lanes_open;
+  logic               mu_slot;
+  logic               select_coef;
+  logic               select_coef_g;
+  logic               select_corner;
+  logic               select_corner_b;
+  logic               select_square;
+  logic               select_row;
+  logic               select_mu;
+  logic               select_old_square;
+  logic               diagonal_wanted;
+  logic               diagonal_open;
+  logic [1:0]         diagonal_choice;
   logic               diagonal_issue;
   logic [1:0]         diagonal_index;
   logic signed [15:0] diagonal_source;
@@ -491,15 +533,14 @@ module eng_sequencer #(
   assign diagonal_result_index = diagonal_index_line[LANE_DELAY-1];
 
   // New entry of row i and its range
-  logic signed [33:0] row_new_re;
-  logic signed [33:0] row_new_im;
+  logic signed [15:0] row_new_re;
+  logic signed [15:0] row_new_im;
   logic               row_new_bad;
 
-  assign row_new_re = 34'(row_old_re) - $signed(lane_result[0]);
-  assign row_new_im = 34'(row_old_im) - $signed(lane_result[1]);
-  assign row_new_bad = (row_new_re < -34'sd32768) || (row_new_re > 34'sd32767) ||
-                       (row_new_im < -34'sd32768) || (row_new_im > 34'sd32767);
-
+  assign row_new_re = row_old_re - 16'(lane_result[0]);
+  assign row_new_im = row_old_im - 16'(lane_result[1]);
+  assign row_new_bad = difference_outside16(row_old_re, lane_result[0]) ||
+                       difference_outside16(row_old_im, lane_result[1]);
 
   assign lanes_free = !bulk_active[0] && !bulk_active[1];
   assign lane1_free = !bulk_active[1];
@@ -513,30 +554,52 @@ module eng_sequencer #(
   assign square_ready = state == S_SQUARE || (state == S_ROW_WAIT && result_tag == OP_ROW);
   assign row_ready = ((state == S_MU && mu_here && !mu_is_zero && !mu_is_bad) || pass_row) &&
                      !queued_valid && !row_pending;
-  assign mu_ready = mu_target && !mu_pending && source_ready;
+  assign mu_ready = (state == S_MU && !mu_pending && !mu_here && pair_source_ready) ||
+                    (mu_ahead && !mu_valid && !mu_pending && ahead_source_ready);
   // The squares for a mu started ahead wait while the step's own squares of the old entry are unused.
   assign old_square_ready = old_square_want && state != S_ZERO;
 
+  // One select per operation, in priority order. mu_ready settles last, so it only decides between mu
+  // and the old squares once every other operation has been ruled out.
   always_comb begin
+    lanes_open = lanes_free && abort_count == '0;
+    select_coef = lanes_open && coef_ready;
+    select_coef_g = lanes_open && !coef_ready && coef_g_ready;
+    select_corner = lanes_open && !coef_ready && !coef_g_ready && corner_ready;
+    select_corner_b = lanes_open && !coef_ready && !coef_g_ready && !corner_ready && corner_b_ready;
+    select_square = lanes_open && !coef_ready && !coef_g_ready && !corner_ready && !corner_b_ready &&
+                    square_ready;
+    select_row = lanes_open && !coef_ready && !coef_g_ready && !corner_ready && !corner_b_ready &&
+                 !square_ready && row_ready;
+    mu_slot = lanes_open && !coef_ready && !coef_g_ready && !corner_ready && !corner_b_ready &&
+              !square_ready && !row_ready;
+    select_mu = mu_slot && mu_ready;
+    select_old_square = mu_slot && !mu_ready && old_square_ready;
+
     operation = OP_NONE;
-    if (lanes_free && abort_count == '0) begin
-      if (coef_ready) begin
-        operation = OP_COEF;
-      end else if (coef_g_ready) begin
-        operation = OP_COEF_G;
-      end else if (corner_ready) begin
-        operation = OP_CORNER;
-      end else if (corner_b_ready) begin
-        operation = OP_CORNER_B;
-      end else if (square_ready) begin
-        operation = OP_SQUARE;
-      end else if (row_ready) begin
-        operation = OP_ROW;
-      end else if (mu_ready) begin
-        operation = OP_MU;
-      end else if (old_square_ready) begin
-        operation = OP_OLD_SQUARE;
-      end
+    if (select_coef) begin
+      operation = OP_COEF;
+    end
+    if (select_coef_g) begin
+      operation = OP_COEF_G;
+    end
+    if (select_corner) begin
+      operation = OP_CORNER;
+    end
+    if (select_corner_b) begin
+      operation = OP_CORNER_B;
+    end
+    if (select_square) begin
+      operation = OP_SQUARE;
+    end
+    if (select_row) begin
+      operation = OP_ROW;
+    end
+    if (select_mu) begin
+      operation = OP_MU;
+    end
+    if (select_old_square) begin
+      operation = OP_OLD_SQUARE;
     end
     // A mu started ahead of its step and its squares give way to an open rotation.
     critical_waiting = coef_ready || coef_g_ready || corner_ready || corner_b_ready || square_ready ||
@@ -546,7 +609,7 @@ module eng_sequencer #(
 
   // Diagonal squares go on lane 1 when it is left free
   always_comb begin
-    diagonal_issue = 1'b0;
+    diagonal_wanted = 1'b0;
     diagonal_index = '0;
     diagonal_source = '0;
     for (int index = 3; index >= 0; index--) begin
@@ -564,16 +627,20 @@ module eng_sequencer #(
         value = rot_value[2];
       end
       if (square_request[index] && ready) begin
-        diagonal_issue = 1'b1;
+        diagonal_wanted = 1'b1;
         diagonal_index = 2'(index);
         diagonal_source = value;
       end
     end
-    if (!lane1_free || operation == OP_MU || operation == OP_OLD_SQUARE || operation == OP_ROW ||
-        operation == OP_SQUARE || operation == OP_COEF || operation == OP_CORNER || abort_count != '0) begin
-      diagonal_issue = 1'b0;
-    end
   end
+
+  // Lane 1 is left to a diagonal square by every operation but coefficient g and r(k,k), each of which
+  // needs lane 0 only. diagonal_choice holds the outcome for mu_ready low and high.
+  assign diagonal_open = diagonal_wanted && lane1_free && abort_count == '0 && !select_coef && !select_corner &&
+                         !select_square && !select_row;
+  assign diagonal_choice[0] = diagonal_open && !(mu_slot && old_square_ready);
+  assign diagonal_choice[1] = diagonal_open && !mu_slot;
+  assign diagonal_issue = mu_ready ? diagonal_choice[1] : diagonal_choice[0];
 
   // ---------------------------------------------------------------------------------------------------
   // Background lanes
@@ -583,66 +650,93 @@ module eng_sequencer #(
   logic [L-1:0][3:0]  bulk_start_output;
   logic [3:0]         rot_assigned_next;
   logic [3:0]         update_assigned_next;
+  logic [3:0]         rot_remaining_next;
+  logic [3:0]         update_remaining_next;
 
+  // The outputs left to each job are kept in registers of their own (rot_remaining and
+  // update_remaining) beside the outputs assigned, so that the lane assignment does not wait for the
+  // job's output count and a subtraction (timing at the slow corner).
   // g is used in the third issue only, so a rotation output can start one cycle before g is known.
-  assign rotation_open = rot_valid && coef_valid && rot_assigned < rot_bulk_count && abort_count == '0;
-  assign update_open = update_valid && !update_wait && update_assigned < update_bulk_count &&
-                       abort_count == '0;
+  assign rotation_open = rot_valid && coef_valid && rot_remaining != 4'd0 && abort_count == '0;
+  assign update_open = update_valid && !update_wait && update_remaining != 4'd0 && abort_count == '0;
   assign rotation_first = !update_valid || (rot_valid && update_sequence != commit_next);
 
   // Each free lane takes the next output of the older job, or of the other one when the older job has
   // none left. A lane's place among the free lanes gives its output, so the lanes are assigned in
   // parallel. Lanes 0 and 1 decide from registered conditions, to keep the issue logic of the
-  // decision path out of this one.
+  // decision path out of this one. They are free together or not at all, and that decision waits for
+  // y from eng_rsqrt, so the assignment is formed for both cases and chosen last (timing at the slow
+  // corner).
   always_comb begin
-    logic [L-1:0] free;
-    logic [3:0]   rot_left;
-    logic [3:0]   update_left;
-    logic [3:0]   first_left;
-    logic [3:0]   slot;
-    logic [3:0]   rot_started;
-    logic [3:0]   update_started;
-    rot_left = rotation_open ? rot_bulk_count - rot_assigned : 4'd0;
-    update_left = update_open ? update_bulk_count - update_assigned : 4'd0;
+    logic                  pair_free;
+    logic [3:0]            rot_left;
+    logic [3:0]            update_left;
+    logic [3:0]            first_left;
+    logic [1:0][L-1:0]     start_choice;
+    logic [1:0][L-1:0]     rotation_choice;
+    logic [1:0][L-1:0][3:0] output_choice;
+    logic [1:0][3:0]       rot_started;
+    logic [1:0][3:0]       update_started;
+    // The abort drain is applied to the result below, so the slot logic works from the job registers.
+    rot_left = (rot_valid && coef_valid) ? rot_remaining : 4'd0;
+    update_left = (update_valid && !update_wait) ? update_remaining : 4'd0;
     first_left = rotation_first ? rot_left : update_left;
-    bulk_start = '0;
-    bulk_start_rotation = '0;
-    bulk_start_output = '0;
-    slot = '0;
-    rot_started = '0;
-    update_started = '0;
-    for (int lane = 0; lane < L; lane++) begin
-      free[lane] = !bulk_active[lane] || bulk_last[lane];
-      // After a swap at k > 2 the rotation goes ahead of the next step on lanes 0 and 1, because a
-      // swap at k - 1 would have to wait for it and the next step has time to spare.
-      if (lane < 2) begin
-        free[lane] = free[lane] && lanes_free &&
-                     ((reserved[3:1] == 3'b000 && !critical_waiting_held) ||
-                      (rotation_open && rot_k != 3'd2 && !coef_ready && !coef_g_ready && !corner_ready &&
-                       !corner_b_ready));
-      end
-      if (free[lane]) begin
-        logic       take_first;
-        logic       take_second;
-        logic [3:0] second_slot;
-        second_slot = slot - first_left;
-        take_first = slot < first_left;
-        take_second = !take_first && second_slot < (rotation_first ? update_left : rot_left);
-        if ((take_first && rotation_first) || (take_second && !rotation_first)) begin
-          bulk_start[lane] = 1'b1;
-          bulk_start_rotation[lane] = 1'b1;
-          bulk_start_output[lane] = 4'd3 + rot_assigned + (take_first ? slot : second_slot);
-          rot_started = rot_started + 4'd1;
-        end else if (take_first || take_second) begin
-          bulk_start[lane] = 1'b1;
-          bulk_start_output[lane] = update_output(update_assigned + (take_first ? slot : second_slot), update_i);
-          update_started = update_started + 4'd1;
+    // After a swap at k > 2 the rotation goes ahead of the next step on lanes 0 and 1, because a
+    // swap at k - 1 would have to wait for it and the next step has time to spare.
+    pair_free = lanes_free &&
+                ((reserved[3:1] == 3'b000 && !critical_waiting_held) ||
+                 (rotation_open && rot_k != 3'd2 && !coef_ready && !coef_g_ready && !corner_ready &&
+                  !corner_b_ready));
+    for (int pair = 0; pair < 2; pair++) begin
+      logic [3:0] slot;
+      start_choice[pair] = '0;
+      rotation_choice[pair] = '0;
+      output_choice[pair] = '0;
+      rot_started[pair] = '0;
+      update_started[pair] = '0;
+      slot = '0;
+      for (int lane = 0; lane < L; lane++) begin
+        logic free;
+        free = !bulk_active[lane] || bulk_last[lane];
+        if (lane < 2) begin
+          free = free && pair == 1;
         end
-        slot = slot + 4'd1;
+        if (free) begin
+          logic       take_first;
+          logic       take_second;
+          logic [3:0] second_slot;
+          second_slot = slot - first_left;
+          take_first = slot < first_left;
+          take_second = !take_first && second_slot < (rotation_first ? update_left : rot_left);
+          if ((take_first && rotation_first) || (take_second && !rotation_first)) begin
+            start_choice[pair][lane] = 1'b1;
+            rotation_choice[pair][lane] = 1'b1;
+            output_choice[pair][lane] = 4'd3 + rot_assigned + (take_first ? slot : second_slot);
+            rot_started[pair] = rot_started[pair] + 4'd1;
+          end else if (take_first || take_second) begin
+            start_choice[pair][lane] = 1'b1;
+            output_choice[pair][lane] = update_output(update_assigned + (take_first ? slot : second_slot),
+                                                      update_i);
+            update_started[pair] = update_started[pair] + 4'd1;
+          end
+          slot = slot + 4'd1;
+        end
       end
     end
-    rot_assigned_next = rot_assigned + rot_started;
-    update_assigned_next = update_assigned + update_started;
+    if (abort_count != '0) begin
+      start_choice = '0;
+      rotation_choice = '0;
+      output_choice = '0;
+      rot_started = '0;
+      update_started = '0;
+    end
+    bulk_start = pair_free ? start_choice[1] : start_choice[0];
+    bulk_start_rotation = pair_free ? rotation_choice[1] : rotation_choice[0];
+    bulk_start_output = pair_free ? output_choice[1] : output_choice[0];
+    rot_assigned_next = rot_assigned + (pair_free ? rot_started[1] : rot_started[0]);
+    update_assigned_next = update_assigned + (pair_free ? update_started[1] : update_started[0]);
+    rot_remaining_next = rot_remaining - (pair_free ? rot_started[1] : rot_started[0]);
+    update_remaining_next = update_remaining - (pair_free ? update_started[1] : update_started[0]);
   end
 
   // Update sources: outputs 0 to 7 are T rows 1 to 4, then R rows 1 to i, real part first
@@ -708,6 +802,17 @@ module eng_sequencer #(
   assign coef_im_negated = -coef_im;
   assign update_mu_im_negated = -16'(update_mu_im);
 
+  logic                   early_issue;
+  logic                   early_pair;
+  logic signed [15:0]     square_re;
+  logic signed [15:0]     square_im;
+  logic [15:0]            coef_y;
+  logic [1:0][15:0]       early_a;
+  logic [1:0][15:0]       early_b;
+  logic [1:0][1:0]        issue_choice;
+  logic [1:0][1:0][15:0]  a_choice;
+  logic [1:0][1:0][15:0]  b_choice;
+
   always_comb begin
     lane_issue = '0;
     lane_accumulate = '0;
@@ -769,71 +874,46 @@ module eng_sequencer #(
       end
     end
 
-    // Products on the decision path
-    case (operation)
-      OP_MU: begin
-        lane_issue[1:0] = 2'b11;
-        lane_a[0] = source_y;
-        lane_b[0] = source_a_re;
-        lane_a[1] = source_y;
-        lane_b[1] = source_a_im;
-      end
-      OP_OLD_SQUARE: begin
-        lane_issue[1:0] = 2'b11;
-        lane_a[0] = mu_issue_a_re;
-        lane_b[0] = mu_issue_a_re;
-        lane_a[1] = mu_issue_a_im;
-        lane_b[1] = mu_issue_a_im;
-      end
-      OP_ROW: begin
-        lane_issue[1:0] = 2'b11;
-        lane_a[0] = 16'(mu_re);
-        lane_b[0] = mu_diagonal;
-        lane_a[1] = 16'(mu_im);
-        lane_b[1] = mu_diagonal;
-      end
-      OP_SQUARE: begin
-        lane_issue[1:0] = 2'b11;
-        lane_a[0] = (state == S_SQUARE) ? test_a_re : 16'(row_new_re);
-        lane_b[0] = (state == S_SQUARE) ? test_a_re : 16'(row_new_re);
-        lane_a[1] = (state == S_SQUARE) ? test_a_im : 16'(row_new_im);
-        lane_b[1] = (state == S_SQUARE) ? test_a_im : 16'(row_new_im);
-      end
-      // The coefficient products take y straight from eng_rsqrt in the cycle in which it arrives.
-      OP_COEF: begin
-        lane_issue[1:0] = 2'b11;
-        lane_a[0] = rot_y_valid ? rot_y : rsqrt_y;
-        lane_b[0] = rot_a_re;
-        lane_a[1] = rot_y_valid ? rot_y : rsqrt_y;
-        lane_b[1] = rot_a_im;
-      end
-      OP_COEF_G: begin
-        lane_issue[0] = 1'b1;
-        lane_a[0] = rot_y;
-        lane_b[0] = rot_b;
-      end
-      OP_CORNER: begin
-        lane_issue[1:0] = 2'b11;
-        lane_a[0] = coef_re;
-        lane_b[0] = rot_d;
-        lane_a[1] = coef_im_negated;
-        lane_b[1] = rot_d;
-      end
-      OP_CORNER_B: begin
-        lane_issue[0] = 1'b1;
-        lane_a[0] = coef_g;
-        lane_b[0] = rot_d;
-      end
-      default: begin
-      end
-    endcase
+    // Products on the decision path. Every select is one-hot and lanes 0 and 1 carry no background
+    // work when one is set, so the operands are ORed together. Both outcomes of mu_ready are formed and
+    // chosen last, because mu_ready settles late and the issue bit fans out to every operand register of
+    // its lane (timing at the slow corner).
+    early_issue = select_coef || select_coef_g || select_corner || select_corner_b || select_square ||
+                  select_row;
+    early_pair = select_coef || select_corner || select_square || select_row;
+    square_re = (state == S_SQUARE) ? test_a_re : row_new_re;
+    square_im = (state == S_SQUARE) ? test_a_im : row_new_im;
+    coef_y = rot_y_valid ? rot_y : rsqrt_y;
+    early_a[0] = ({16{select_coef}} & coef_y) | ({16{select_coef_g}} & rot_y) |
+                 ({16{select_corner}} & coef_re) | ({16{select_corner_b}} & coef_g) |
+                 ({16{select_square}} & square_re) | ({16{select_row}} & 16'(mu_re));
+    early_b[0] = ({16{select_coef}} & rot_a_re) | ({16{select_coef_g}} & rot_b) |
+                 ({16{select_corner || select_corner_b}} & rot_d) | ({16{select_square}} & square_re) |
+                 ({16{select_row}} & mu_diagonal);
+    early_a[1] = ({16{select_coef}} & coef_y) | ({16{select_corner}} & coef_im_negated) |
+                 ({16{select_square}} & square_im) | ({16{select_row}} & 16'(mu_im));
+    early_b[1] = ({16{select_coef}} & rot_a_im) | ({16{select_corner}} & rot_d) |
+                 ({16{select_square}} & square_im) | ({16{select_row}} & mu_diagonal);
 
-    if (diagonal_issue) begin
-      lane_issue[1] = 1'b1;
-      lane_accumulate[1] = 1'b0;
-      lane_a[1] = diagonal_source;
-      lane_b[1] = diagonal_source;
+    for (int assumed = 0; assumed < 2; assumed++) begin
+      logic mu_now;
+      logic old_now;
+      mu_now = assumed == 1 && mu_slot;
+      old_now = assumed == 0 && mu_slot && old_square_ready;
+      issue_choice[assumed][0] = lane_issue[0] || early_issue || mu_now || old_now;
+      issue_choice[assumed][1] = lane_issue[1] || early_pair || mu_now || old_now || diagonal_choice[assumed];
+      a_choice[assumed][0] = lane_a[0] | early_a[0] | ({16{mu_now}} & source_y) | ({16{old_now}} & mu_issue_a_re);
+      b_choice[assumed][0] = lane_b[0] | early_b[0] | ({16{mu_now}} & source_a_re) |
+                             ({16{old_now}} & mu_issue_a_re);
+      a_choice[assumed][1] = lane_a[1] | early_a[1] | ({16{mu_now}} & source_y) | ({16{old_now}} & mu_issue_a_im) |
+                             ({16{diagonal_choice[assumed]}} & diagonal_source);
+      b_choice[assumed][1] = lane_b[1] | early_b[1] | ({16{mu_now}} & source_a_im) |
+                             ({16{old_now}} & mu_issue_a_im) | ({16{diagonal_choice[assumed]}} & diagonal_source);
     end
+
+    lane_issue[1:0] = mu_ready ? issue_choice[1] : issue_choice[0];
+    lane_a[1:0] = mu_ready ? a_choice[1] : a_choice[0];
+    lane_b[1:0] = mu_ready ? b_choice[1] : b_choice[0];
   end
 
   // Background captures
@@ -851,29 +931,72 @@ module eng_sequencer #(
   logic [L-1:0]        checked_bad;
 
   // Range checks: a rotation output is rounded, an update output is the old entry minus the lane sum,
-  // and a T row gives both parts from the two halves of the lane
+  // and a T row gives both parts from the two halves of the lane. A T part fits its byte exactly when
+  // the 16-bit difference does, because the full difference stays far inside 17 bits.
+  // The subtractions are split into bytes with the high byte formed for both borrows, and the rounding
+  // increment takes its carries from a tree of ANDs. Their parts are kept through logic mapping,
+  // because ABC maps each of them as a 16-bit ripple that leaves too little margin at the slow corner.
+  logic [L-1:0][15:0] first_difference;
+  logic [L-1:0][15:0] second_difference;
+  logic [L-1:0][15:0] rounded_value;
+
+  for (genvar lane = 0; lane < L; lane++) begin : g_check
+    logic [15:0]                 minuend;
+    logic [15:0]                 second_minuend;
+    logic [20:0]                 scaled;
+    (* keep *) logic [8:0]       first_low;
+    (* keep *) logic [7:0]       first_high;
+    (* keep *) logic [7:0]       first_high_borrow;
+    (* keep *) logic [8:0]       second_low;
+    (* keep *) logic [7:0]       second_high;
+    (* keep *) logic [7:0]       second_high_borrow;
+    (* keep *) logic [4:0][15:0] ones_below;
+
+    assign minuend = (staged_output[lane] < 4'd8) ? 16'($signed(staged_old[lane][7:0])) : staged_old[lane];
+    assign second_minuend = 16'($signed(staged_old[lane][15:8]));
+
+    assign first_low = {1'b0, minuend[7:0]} - {1'b0, staged_result[lane][7:0]};
+    assign first_high = minuend[15:8] - staged_result[lane][15:8];
+    assign first_high_borrow = minuend[15:8] - staged_result[lane][15:8] - 8'd1;
+    assign first_difference[lane] = {first_low[8] ? first_high_borrow : first_high, first_low[7:0]};
+
+    assign second_low = {1'b0, second_minuend[7:0]} - {1'b0, staged_result[lane][23:16]};
+    assign second_high = second_minuend[15:8] - staged_result[lane][31:24];
+    assign second_high_borrow = second_minuend[15:8] - staged_result[lane][31:24] - 8'd1;
+    assign second_difference[lane] = {second_low[8] ? second_high_borrow : second_high, second_low[7:0]};
+
+    // round14 is bits 16 to 1 of (sum >>> 13) + 1
+    assign scaled = staged_result[lane][33:13];
+    assign ones_below[0] = scaled[15:0];
+
+    for (genvar level = 0; level < 4; level++) begin : g_level
+      for (genvar position = 0; position < 16; position++) begin : g_position
+        if (position >= (1 << level)) begin : g_combine
+          assign ones_below[level + 1][position] = ones_below[level][position] &
+                                                   ones_below[level][position - (1 << level)];
+        end else begin : g_pass
+          assign ones_below[level + 1][position] = ones_below[level][position];
+        end
+      end
+    end
+
+    assign rounded_value[lane] = scaled[16:1] ^ ones_below[4];
+  end
+
   always_comb begin
     for (int lane = 0; lane < L; lane++) begin
-      logic signed [19:0] rounded;
-      logic signed [16:0] difference_re;
-      logic signed [16:0] difference_im;
-      logic signed [33:0] difference;
       bulk_last[lane] = bulk_sub[lane] == (bulk_rotation[lane] ? 2'd2 : 2'd1);
-      rounded = round14($signed(staged_result[lane]));
-      difference_re = 17'($signed(staged_old[lane][7:0])) - 17'($signed(staged_result[lane][15:0]));
-      difference_im = 17'($signed(staged_old[lane][15:8])) - 17'($signed(staged_result[lane][31:16]));
-      difference = 34'($signed(staged_old[lane])) - $signed(staged_result[lane]);
-      checked_second[lane] = 16'(difference_im);
+      checked_second[lane] = second_difference[lane];
       if (staged_rotation[lane]) begin
-        checked_first[lane] = 16'(rounded);
-        checked_bad[lane] = outside16(rounded);
+        checked_first[lane] = rounded_value[lane];
+        checked_bad[lane] = rounded_outside16(staged_result[lane]);
       end else if (staged_output[lane] < 4'd8) begin
-        checked_first[lane] = 16'(difference_re);
-        checked_bad[lane] = difference_re < -17'sd128 || difference_re > 17'sd127 ||
-                            difference_im < -17'sd128 || difference_im > 17'sd127;
+        checked_first[lane] = first_difference[lane];
+        checked_bad[lane] = !(first_difference[lane][15:7] == 9'h000 || first_difference[lane][15:7] == 9'h1FF) ||
+                            !(second_difference[lane][15:7] == 9'h000 || second_difference[lane][15:7] == 9'h1FF);
       end else begin
-        checked_first[lane] = 16'(difference);
-        checked_bad[lane] = (difference < -34'sd32768) || (difference > 34'sd32767);
+        checked_first[lane] = first_difference[lane];
+        checked_bad[lane] = difference_outside16(staged_old[lane], staged_result[lane]);
       end
     end
   end
@@ -884,14 +1007,87 @@ module eng_sequencer #(
   assign mu_re_product = lane_result[0][31:0];
   assign mu_im_product = lane_result[1][31:0];
 
-  // Coefficients: (P + 2^(s-1)) >>> s with s = 16 - h, as ((P >>> (s-1)) + 1) >>> 1
-  function automatic logic signed [15:0] coefficient(input logic signed [33:0] product, input logic [3:0] h);
-    logic signed [17:0] scaled;
-    logic signed [17:0] rounded;
-    scaled = 18'(product >>> (4'd15 - h));
-    rounded = scaled + 18'sd1;
-    return 16'(rounded >>> 1);
-  endfunction
+  // Coefficients: (P + 2^(s-1)) >>> s with s = 16 - h, as ((P >>> (s-1)) + 1) >>> 1. The increment
+  // takes its carries from a tree of ANDs whose levels are kept through logic mapping, because ABC maps
+  // it as a ripple behind the shifter, which leaves too little margin at the slow corner.
+  logic signed [1:0][15:0] coefficient;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_coefficient
+    logic [17:0]                 scaled;
+    (* keep *) logic [4:0][15:0] ones_below;
+
+    assign scaled = 18'($signed(lane_result[lane]) >>> (4'd15 - rot_h));
+    assign ones_below[0] = scaled[15:0];
+
+    for (genvar level = 0; level < 4; level++) begin : g_level
+      for (genvar position = 0; position < 16; position++) begin : g_position
+        if (position >= (1 << level)) begin : g_combine
+          assign ones_below[level + 1][position] = ones_below[level][position] &
+                                                   ones_below[level][position - (1 << level)];
+        end else begin : g_pass
+          assign ones_below[level + 1][position] = ones_below[level][position];
+        end
+      end
+    end
+
+    assign coefficient[lane] = scaled[16:1] ^ ones_below[4];
+  end
+
+  // D * d^2 in two halves, each reduced to two rows by carry-save steps and summed by a Kogge-Stone tree.
+  // The tree levels are kept through logic mapping, because ABC maps a plain sum behind the lane result
+  // as a ripple that misses the period at the slow corner.
+  logic [1:0][22:0] left_product;
+
+  for (genvar half = 0; half < 2; half++) begin : g_left
+    logic [7:0][22:0]            rows;
+    logic [3:0][22:0]            sums;
+    logic [3:0][22:0]            carries;
+    (* keep *) logic [22:0]      first;
+    (* keep *) logic [22:0]      second;
+    (* keep *) logic [5:0][22:0] generate_bits;
+    (* keep *) logic [5:0][22:0] propagate_bits;
+
+    for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_row
+      assign rows[bit_index] = delta[bit_index] ? 23'(lane_result[1][15 * half +: 15]) << bit_index : 23'd0;
+    end
+
+    // Eight rows to two in four carry-save steps
+    assign sums[0] = rows[0] ^ rows[1] ^ rows[2];
+    assign carries[0] = 23'((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    assign sums[1] = rows[3] ^ rows[4] ^ rows[5];
+    assign carries[1] = 23'((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+    assign sums[2] = sums[0] ^ carries[0] ^ sums[1];
+    assign carries[2] = 23'((sums[0] & carries[0]) | (sums[0] & sums[1]) | (carries[0] & sums[1])) << 1;
+    assign sums[3] = carries[1] ^ rows[6] ^ rows[7];
+    assign carries[3] = 23'((carries[1] & rows[6]) | (carries[1] & rows[7]) | (rows[6] & rows[7])) << 1;
+
+    logic [22:0] third_sum;
+    logic [22:0] third_carry;
+
+    assign third_sum = sums[2] ^ carries[2] ^ sums[3];
+    assign third_carry = 23'((sums[2] & carries[2]) | (sums[2] & sums[3]) | (carries[2] & sums[3])) << 1;
+    assign first = third_sum ^ third_carry ^ carries[3];
+    assign second = 23'((third_sum & third_carry) | (third_sum & carries[3]) | (third_carry & carries[3])) << 1;
+
+    assign generate_bits[0] = first & second;
+    assign propagate_bits[0] = first ^ second;
+
+    for (genvar level = 0; level < 5; level++) begin : g_level
+      for (genvar position = 0; position < 23; position++) begin : g_position
+        if (position >= (1 << level)) begin : g_combine
+          assign generate_bits[level + 1][position] = generate_bits[level][position] |
+              (propagate_bits[level][position] & generate_bits[level][position - (1 << level)]);
+          assign propagate_bits[level + 1][position] = propagate_bits[level][position] &
+              propagate_bits[level][position - (1 << level)];
+        end else begin : g_pass
+          assign generate_bits[level + 1][position] = generate_bits[level][position];
+          assign propagate_bits[level + 1][position] = propagate_bits[level][position];
+        end
+      end
+    end
+
+    assign left_product[half] = first ^ second ^ {generate_bits[5][21:0], 1'b0};
+  end
 
   // Rounded rotated corner entries
   logic signed [19:0] corner_re;
@@ -939,6 +1135,9 @@ module eng_sequencer #(
   // ---------------------------------------------------------------------------------------------------
   logic       recip_send;
   logic [1:0] recip_send_index;
+  logic [2:0] recip_request_next;
+  logic [2:0] recip_first;
+  logic [2:0] recip_first_next;
 
   always_comb begin
     recip_send = 1'b0;
@@ -954,7 +1153,38 @@ module eng_sequencer #(
     end
     rsqrt_valid = lovasz_norm_valid || recip_send;
     rsqrt_tag = lovasz_norm_valid ? {1'b1, norm_count + 2'd1} : {1'b0, recip_send_index + 2'd1};
-    rsqrt_x = lovasz_norm_valid ? lovasz_norm : diagonal_square[recip_send_index];
+    rsqrt_x = lovasz_norm_valid ? lovasz_norm :
+              ({32{recip_first[0]}} & diagonal_square[0]) | ({32{recip_first[1]}} & diagonal_square[1]) |
+              ({32{recip_first[2]}} & diagonal_square[2]);
+  end
+
+  // The requests for the next cycle, and the first of them as a one-hot register (index 0 when there
+  // is none), so that the operand choice of eng_rsqrt needs no priority logic (timing at the slow
+  // corner).
+  always_comb begin
+    recip_request_next = recip_request;
+    if (diagonal_result && abort_count == '0 && diagonal_result_index != 2'd3 &&
+        recip_need[diagonal_result_index]) begin
+      recip_request_next[diagonal_result_index] = 1'b1;
+    end
+    if (recip_send) begin
+      recip_request_next[recip_send_index] = 1'b0;
+    end
+    if (ahead_start || (promote && !recip_ahead)) begin
+      recip_request_next = '0;
+    end
+    if (state == S_SWAP && !rot_valid && k != 3'd4) begin
+      recip_request_next[2'(k - 3'd1)] = 1'b0;
+    end
+    if (state == S_ABORT && abort_count == 4'd1 && rot_valid && rot_k != 3'd4) begin
+      recip_request_next[2'(rot_k - 3'd1)] = 1'b0;
+    end
+    recip_first_next = 3'b001;
+    for (int index = 2; index >= 0; index--) begin
+      if (recip_request_next[index]) begin
+        recip_first_next = 3'b001 << index;
+      end
+    end
   end
 
   logic       recip_arrival;
@@ -1172,27 +1402,23 @@ module eng_sequencer #(
   // Reservations made by the operations issued now
   always_comb begin
     reserve_set = '0;
-    case (operation)
-      OP_MU: begin
-        reserve_set[1] = 1'b1;
-        reserve_set[4] = 1'b1;
-        reserve_set[7] = 1'b1;
-      end
-      OP_ROW: begin
-        reserve_set[3] = 1'b1;
-      end
-      OP_SQUARE: begin
-        reserve_set[5] = 1'b1;
-      end
-      OP_COEF: begin
-        reserve_set[1] = 1'b1;
-        reserve_set[3] = 1'b1;
-        reserve_set[4] = 1'b1;
-        reserve_set[5] = 1'b1;
-      end
-      default: begin
-      end
-    endcase
+    if (select_mu) begin
+      reserve_set[1] = 1'b1;
+      reserve_set[4] = 1'b1;
+      reserve_set[7] = 1'b1;
+    end
+    if (select_row) begin
+      reserve_set[3] = 1'b1;
+    end
+    if (select_square) begin
+      reserve_set[5] = 1'b1;
+    end
+    if (select_coef) begin
+      reserve_set[1] = 1'b1;
+      reserve_set[3] = 1'b1;
+      reserve_set[4] = 1'b1;
+      reserve_set[5] = 1'b1;
+    end
     if (lovasz_start) begin
       reserve_set[2] = 1'b1;
     end
@@ -1247,7 +1473,7 @@ module eng_sequencer #(
       end
     end
 
-    if (operation == OP_MU) begin
+    if (select_mu) begin
       mu_issue_a_re <= source_a_re;
       mu_issue_a_im <= source_a_im;
       mu_issue_diagonal <= source_diagonal;
@@ -1273,7 +1499,7 @@ module eng_sequencer #(
       old_square_im <= lane_result[1][31:0];
     end
 
-    if (operation == OP_ROW) begin
+    if (select_row) begin
       row_i <= mu_i;
       row_j <= mu_j;
       row_loop <= !final_pass;
@@ -1299,11 +1525,11 @@ module eng_sequencer #(
     end
 
     if (result_tag == OP_COEF) begin
-      coef_re <= coefficient($signed(lane_result[0]), rot_h);
-      coef_im <= coefficient($signed(lane_result[1]), rot_h);
+      coef_re <= coefficient[0];
+      coef_im <= coefficient[1];
     end
     if (result_tag == OP_COEF_G) begin
-      coef_g <= coefficient($signed(lane_result[0]), rot_h);
+      coef_g <= coefficient[0];
     end
 
     // D * d^2 of the Lovasz test is formed in two halves when the square arrives, because the test
@@ -1312,8 +1538,8 @@ module eng_sequencer #(
       diagonal_square[diagonal_result_index] <= lane_result[1][31:0];
     end
     if (diagonal_result && diagonal_result_index != 2'd3) begin
-      diagonal_left_low[diagonal_result_index] <= 23'(delta) * 23'(lane_result[1][14:0]);
-      diagonal_left_high[diagonal_result_index] <= 23'(delta) * 23'(lane_result[1][29:15]);
+      diagonal_left_low[diagonal_result_index] <= left_product[0];
+      diagonal_left_high[diagonal_result_index] <= left_product[1];
     end
 
     if (state == S_SWAP) begin
@@ -1371,6 +1597,7 @@ module eng_sequencer #(
       rot_written <= '0;
       rot_bad <= 1'b0;
       rot_assigned <= '0;
+      rot_remaining <= 4'd8;
       for (int index = 0; index < 11; index++) begin
         rot_value[index] <= '0;
       end
@@ -1385,6 +1612,7 @@ module eng_sequencer #(
       update_loop <= 1'b0;
       update_written <= '0;
       update_assigned <= '0;
+      update_remaining <= 4'd4;
       for (int index = 0; index < 14; index++) begin
         update_value[index] <= '0;
       end
@@ -1418,6 +1646,7 @@ module eng_sequencer #(
       square_request <= '0;
       recip_need <= '0;
       recip_request <= '0;
+      recip_first <= 3'b001;
       recip_valid <= '0;
       recip_flight <= '0;
       recip_ignore <= '0;
@@ -1509,6 +1738,8 @@ module eng_sequencer #(
       end
       rot_assigned <= rot_assigned_next;
       update_assigned <= update_assigned_next;
+      rot_remaining <= rot_remaining_next;
+      update_remaining <= update_remaining_next;
 
       // Checks of staged background results
       for (int lane = 0; lane < L; lane++) begin
@@ -1557,14 +1788,18 @@ module eng_sequencer #(
       end
 
       // Coefficients and corner entries of the rotation
-      case (operation)
-        OP_COEF: coef_state <= 2'd1;
-        OP_COEF_G: coef_state <= 2'd2;
-        OP_CORNER: corner_state <= 2'd1;
-        OP_CORNER_B: corner_state <= 2'd2;
-        default: begin
-        end
-      endcase
+      if (select_coef) begin
+        coef_state <= 2'd1;
+      end
+      if (select_coef_g) begin
+        coef_state <= 2'd2;
+      end
+      if (select_corner) begin
+        corner_state <= 2'd1;
+      end
+      if (select_corner_b) begin
+        corner_state <= 2'd2;
+      end
       if (result_tag == OP_COEF) begin
         coef_valid <= 1'b1;
       end
@@ -1575,20 +1810,20 @@ module eng_sequencer #(
         rot_value[0] <= 16'(corner_re);
         rot_value[1] <= 16'(corner_im);
         rot_written[1:0] <= 2'b11;
-        if (outside16(corner_re) || outside16(corner_im)) begin
+        if (rounded_outside16(lane_result[0]) || rounded_outside16(lane_result[1])) begin
           rot_bad <= 1'b1;
         end
       end
       if (result_tag == OP_CORNER_B) begin
         rot_value[2] <= 16'(corner_re);
         rot_written[2] <= 1'b1;
-        if (outside16(corner_re)) begin
+        if (rounded_outside16(lane_result[0])) begin
           rot_bad <= 1'b1;
         end
       end
 
       // mu in flight
-      if (operation == OP_MU) begin
+      if (select_mu) begin
         mu_pending <= 1'b1;
         mu_drop <= 1'b0;
         old_square_want <= source_loop;
@@ -1600,7 +1835,7 @@ module eng_sequencer #(
         mu_pending <= 1'b0;
         mu_valid <= !mu_drop;
       end
-      if (operation == OP_OLD_SQUARE) begin
+      if (select_old_square) begin
         old_square_want <= 1'b0;
         old_square_pending <= 1'b1;
         old_square_drop <= 1'b0;
@@ -1620,11 +1855,11 @@ module eng_sequencer #(
         square_valid[diagonal_result_index] <= 1'b1;
         if (diagonal_result_index != 2'd3 && recip_need[diagonal_result_index]) begin
           recip_need[diagonal_result_index] <= 1'b0;
-          recip_request[diagonal_result_index] <= 1'b1;
         end
       end
+      recip_request <= recip_request_next;
+      recip_first <= recip_first_next;
       if (recip_send) begin
-        recip_request[recip_send_index] <= 1'b0;
         recip_flight[recip_send_index] <= 1'b1;
       end
       if (rsqrt_out_valid && rsqrt_out_tag[2] == 1'b0 && rsqrt_out_tag[1:0] != 2'd0) begin
@@ -1636,7 +1871,7 @@ module eng_sequencer #(
       end
 
       // Update of row i makes the update job, or waits behind the active one
-      if (operation == OP_ROW) begin
+      if (select_row) begin
         row_pending <= 1'b1;
       end
       if (result_tag == OP_ROW && abort_count == '0) begin
@@ -1652,6 +1887,7 @@ module eng_sequencer #(
           update_bad <= row_new_bad;
           update_loop <= row_loop;
           update_assigned <= '0;
+          update_remaining <= 4'd4 + {row_i - 3'd1, 1'b0};
           update_written <= '0;
           update_written[8 + 2 * (int'(row_i) - 1)] <= 1'b1;
           update_written[9 + 2 * (int'(row_i) - 1)] <= 1'b1;
@@ -1690,6 +1926,7 @@ module eng_sequencer #(
           update_bad <= queued_bad;
           update_loop <= queued_loop;
           update_assigned <= '0;
+          update_remaining <= 4'd4 + {queued_i - 3'd1, 1'b0};
           update_written <= '0;
           update_written[8 + 2 * (int'(queued_i) - 1)] <= 1'b1;
           update_written[9 + 2 * (int'(queued_i) - 1)] <= 1'b1;
@@ -1717,7 +1954,6 @@ module eng_sequencer #(
         square_request <= 4'b1111;
         recip_need <= 3'b111;
         recip_valid <= '0;
-        recip_request <= '0;
         recip_ignore <= recip_flight_next;
       end
 
@@ -1744,7 +1980,6 @@ module eng_sequencer #(
           square_request <= 4'b1111;
           recip_need <= 3'b111;
           recip_valid <= '0;
-          recip_request <= '0;
           recip_ignore <= recip_flight_next;
         end
         recip_ahead <= 1'b0;
@@ -1816,7 +2051,7 @@ module eng_sequencer #(
       // Steps of the loop and the final pass
       case (state)
         S_MU: begin
-          if (operation == OP_ROW) begin
+          if (select_row) begin
             mu_valid <= 1'b0;
             lookahead_done <= 1'b0;
             if (final_pass) begin
@@ -1856,12 +2091,12 @@ module eng_sequencer #(
         S_ROW_WAIT: begin
           if (result_tag == OP_ROW) begin
             square_held <= 1'b0;
-            state <= (operation == OP_SQUARE) ? S_SQUARE_WAIT : S_SQUARE;
+            state <= (select_square) ? S_SQUARE_WAIT : S_SQUARE;
           end
         end
 
         S_SQUARE: begin
-          if (operation == OP_SQUARE) begin
+          if (select_square) begin
             square_held <= 1'b0;
             state <= S_SQUARE_WAIT;
           end
@@ -1893,7 +2128,7 @@ module eng_sequencer #(
                 pair_i <= k;
                 pair_j <= k + 3'd1;
                 state <= S_MU;
-                if (operation == OP_ROW) begin
+                if (select_row) begin
                   mu_valid <= 1'b0;
                   lookahead_done <= 1'b0;
                   state <= S_ROW_WAIT;
@@ -1902,10 +2137,10 @@ module eng_sequencer #(
             end else begin
               // The mu started for the pair after a pass is of no use now.
               mu_valid <= 1'b0;
-              mu_drop <= mu_pending || operation == OP_MU;
+              mu_drop <= mu_pending || select_mu;
               old_square_want <= 1'b0;
               old_square_valid <= 1'b0;
-              old_square_drop <= old_square_pending || operation == OP_OLD_SQUARE;
+              old_square_drop <= old_square_pending || select_old_square;
               lookahead_done <= 1'b0;
               if (swaps == cap) begin
                 loop_end_cap <= 1'b1;
@@ -1938,6 +2173,7 @@ module eng_sequencer #(
             rot_written <= '0;
             rot_bad <= 1'b0;
             rot_assigned <= '0;
+            rot_remaining <= (k == 3'd2) ? 4'd8 : (k == 3'd3) ? 4'd4 : 4'd0;
             swaps <= swaps + 6'd1;
             square_valid[2'(k - 3'd2)] <= 1'b0;
             square_valid[2'(k - 3'd1)] <= 1'b0;
@@ -1946,7 +2182,6 @@ module eng_sequencer #(
             if (k != 3'd4) begin
               recip_valid[2'(k - 3'd1)] <= 1'b0;
               recip_need[2'(k - 3'd1)] <= 1'b1;
-              recip_request[2'(k - 3'd1)] <= 1'b0;
               recip_ignore[2'(k - 3'd1)] <= recip_flight_next[2'(k - 3'd1)];
             end
             if (k != 3'd2) begin
@@ -1998,7 +2233,6 @@ module eng_sequencer #(
             if (rot_valid && rot_k != 3'd4) begin
               recip_valid[2'(rot_k - 3'd1)] <= 1'b0;
               recip_need[2'(rot_k - 3'd1)] <= 1'b1;
-              recip_request[2'(rot_k - 3'd1)] <= 1'b0;
               square_request[2'(rot_k - 3'd1)] <= 1'b1;
             end
             if (rot_valid && !exchange_pending) begin

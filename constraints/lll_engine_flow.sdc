@@ -29,3 +29,10 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 15.0 -ignore_clock_latency -from [get_ports {north_test_mode south_test_mode}]
 # Static input: no hold check.
 set_false_path -hold -from [get_ports {north_test_mode south_test_mode}]
+
+# Scan enable
+# Sign-off holds it by case analysis in every mode, and on the tester it changes only between shift and
+# capture, with the 40 ns shift clock. Timed at the functional period, its fanout to every scan flop was
+# the worst setup of the tree stage (-0.17 ns, place-14), so it gets the 15 ns that the top gives its
+# own part of the same net.
+set_max_delay 15.0 -ignore_clock_latency -from [get_ports {north_scan_en south_scan_en}]

@@ -62,7 +62,7 @@ $(BUILD)/flagtail/pdn.inputs: $(ENGINE_VIEWS)
 $(BUILD)/flagtail/global_place.inputs: $(ENGINE_VIEWS)
 $(BUILD)/flagtail/scan.inputs: $(ENGINE_VIEWS) $(BUILD)/lll_engine/scan_chains.txt
 $(BUILD)/flagtail/place.inputs: $(ENGINE_VIEWS)
-$(BUILD)/flagtail/cts.inputs: $(ENGINE_VIEWS)
+$(BUILD)/flagtail/cts.inputs: $(ENGINE_VIEWS) $(BUILD)/lll_engine/lll_engine_slow_clock_latency.txt
 $(BUILD)/flagtail/route.inputs: $(ENGINE_VIEWS)
 $(BUILD)/flagtail/eco.inputs: $(ENGINE_VIEWS)
 $(BUILD)/flagtail/finish.inputs: $(ENGINE_VIEWS)
@@ -151,6 +151,9 @@ pdn: $(addsuffix -pdn,$(LEVELS))
 global_place: $(addsuffix -global_place,$(LEVELS))
 place: $(addsuffix -place,$(LEVELS))
 abstract: $(ENGINE_VIEWS)
+
+# Written with the slow view
+$(BUILD)/lll_engine/lll_engine_slow_clock_latency.txt: $(BUILD)/lll_engine/lll_engine_slow.lib ;
 
 $(foreach level,$(LEVELS),$(level)-cts): %-cts: $(BUILD)/%/cts.odb
 $(foreach level,$(LEVELS),$(level)-route): %-route: $(BUILD)/%/route.odb

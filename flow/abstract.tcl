@@ -143,6 +143,23 @@ if {$view eq "lef"} {
   } else {
     read_constraints $abstract_sdc
     set_propagated_clock [all_clocks]
+
+    # Mean clock arrival at the registers, which the top's tree adds to the arrival at the clock pin
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq ""} continue
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    if {!$count} {
+      error "no register clock pin has an arrival"
+    }
+    set channel [open $out_dir/${top}_${view}_clock_latency.txt w]
+    puts $channel [format "%.3f" [expr {$sum / $count}]]
+    close $channel
+
     set fit_dir $out_dir/${top}_${view}_fit
     file mkdir $fit_dir
     write_timing_model -library_name ${top}_$view -cell_name $top $fit_dir/model.lib

@@ -224,9 +224,9 @@ set cts_buffer_distance 250
 set clock_gate_max_sinks 32
 # Not a tree buffer: the tree builder skips a net that already holds one of its own buffers.
 set core_clock_root sg13g2_buf_4
-# The partition's own mean insertion delay at the slow corner, from its clock pin: 2.50 ns on
-# place-13 with the partition's tree of 33efa51 (placement parasitics on the fitted wires).
-set partition_clock_latency 2.5
+# The partition's own mean insertion delay at the slow corner, from its clock pin, as its slow view
+# was written (2.5 ns on place-13 with the tree of 33efa51, 2.69 ns on place-14)
+set partition_latency_file $engine_dir/lll_engine_slow_clock_latency.txt
 set delay_stage_cell sg13g2_buf_8
 
 # Input pins on a net, as timing objects, apart from those of the partitions
@@ -396,7 +396,11 @@ proc after_clock_tree {} {
     puts "Clock arrival at [get_full_name $pin]: $arrival ns"
     lappend pin_arrivals $arrival
   }
-  set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $::partition_clock_latency}]
+  set channel [open $::partition_latency_file]
+  set partition_latency [string trim [read $channel]]
+  close $channel
+  puts "Partition clock latency: $partition_latency ns"
+  set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $partition_latency}]
   set loads [clock_loads reg_clk]
   set first [lindex $loads 0]
   insert_buffer -net reg_clk -load_pins $loads -buffer_cell $::delay_stage_cell \

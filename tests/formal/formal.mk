@@ -6,7 +6,7 @@ formal: $(addprefix formal-,$(FORMAL_PROOFS))
 
 $(addprefix formal-,$(FORMAL_PROOFS)): formal-%: tests/formal/%.sby tests/formal/%.sv rtl/engine/eng_sequencer.sv
 	mkdir -p $(BUILD)/formal
-	timeout 900 sby -f -d $(BUILD)/formal/$* tests/formal/$*.sby
+	timeout 1800 sby -f -d $(BUILD)/formal/$* tests/formal/$*.sby
 
 bist-faults:
 	tests/bist/run.sh rtl

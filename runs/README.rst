@@ -441,14 +441,36 @@ column.
    * - `cts-11, route-11 <route_9.rst>`_
      - 33efa51, scratch, on place-13
      - lll_engine
-     - tree at 400 um stages without the builder's delay buffers (2.31 to 2.66 ns, skew 0.350 ns at slow); routing in progress
-     - -1.01 (tree)
-     - -39.00
-     - +0.01 (tree)
-     - not yet
-     - not yet
+     - tree at 400 um stages without the builder's delay buffers (2.31 to 2.66 ns, skew 0.350 ns at slow); routing; ECO stopped in its full rerouting (GRT-0232 in the incremental one) once the RTL changed
+     - -1.01 (tree); -1.49 (global route after sizing); -1.09 before the ECO
+     - -39.00; -133.25; -46.62
+     - +0.01 (tree); -0.12 before the ECO
+     - 0
+     - 0 (router)
      - 1,069,097 after the tree
      - 54% (tree)
+   * - `cts-12 <route_9.rst>`_
+     - aa84529, scratch, on place-13
+     - lll_engine
+     - tree balanced to a 0.15 ns window (2.375 to 2.668 ns at slow)
+     - -0.77 (tree)
+     - -28.03
+     - -0.01 (tree)
+     - not routed
+     - not routed
+     - not measured
+     - 54% (tree)
+   * - `place-14, cts-13 <place_14.rst>`_
+     - 61acbe7 (engine logic restructured), flow of aa84529, scratch
+     - lll_engine
+     - synthesis to the tree stage
+     - -0.05 (placement); -0.17 (tree, scan enable ports); +0.018 (tree, register paths)
+     - -0.25; -2.35
+     - +0.03 (tree)
+     - not routed
+     - not routed
+     - 1,060,339 after the tree
+     - 47.7% (placement), 53.9% (tree)
    * - `top route-6 <top_route_6.rst>`_
      - 1368fdc with the merge select of 3990353, scratch, on route-8's clock-tree views
      - flagtail

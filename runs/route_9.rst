@@ -100,3 +100,22 @@ as route-9 did. Its ECO, with the second repair sizing only, reached -0.686 ns o
 -0.894 ns on estimates after legalization, but the incremental global routing of its 1,102 changed nets
 then stopped at once on congestion (GRT-0232). Since 9885ae1 the ECO routes every net again from
 scratch when that happens, and a second ECO of route-10 runs with it.
+
+cts-12 repeats cts-11 with the balancing window narrowed from 0.3 to 0.15 ns in four passes (aa84529).
+The two trees that the tree builder makes, one for the registers and one for the clock gates and SRAMs,
+part at the clock pin, so each end of a path carries its own 5% derate and no common path gives any of
+it back. The worst paths' capture clock then arrived 0.5 ns before their launch clock::
+
+    cts-11   2.584  launch  u_core/u_sequencer/state[2]   (late, derated)
+             2.074  capture u_core/u_mularray/g_lane[1].a_in[2]   (early, derated)   slack -1.005
+    cts-12   2.563  launch  u_core/u_sequencer/state[2]
+             2.296  capture u_core/u_mularray/g_lane[1].a_in[2]                        slack -0.682
+
+The sinks ended at 2.375 to 2.668 ns (0.29 ns), the stage at -0.77 ns (TNS -28.0 ns) and hold -0.01 ns
+with 1,359 hold buffers, against -1.01 ns and 1,357 on cts-11.
+
+Route-11 reached detailed routing with no violations and read -1.09 ns before its ECO on the flow's
+extraction (hold -0.12 ns), the same sequencer paths as route-10. Its ECO met GRT-0232 again, went to
+the full global routing of 9885ae1 as designed, and was stopped during its detailed routing once the
+restructured engine logic (place-14, ``runs/place_14.rst``) made this RTL obsolete. Route-11 was not
+signed off and its tree was not measured on sign-off's parasitics.

@@ -17,21 +17,24 @@ checks pass, setup -0.48 ns, 17 clock pins, one SRAM output's load and 237 unbuf
 and the top's route-5 (flow of cc8144a on route-6's partition; 23 checks pass, DRC, LVS and IR
 among them). Since then:
 
+* The engine's slowest logic was restructured without any change at a unit's ports in any cycle
+  (61acbe7, `runs/place_14.rst`): the lanes keep each product in carry-save form, `eng_rsqrt` and
+  `eng_lovasz` build their sums as kept carry-save and prefix trees, and the sequencer's lane issue
+  uses one-hot selects. On place-14 the partition reads -0.05 ns after placement (place-13: -0.71 ns)
+  and its register paths +0.018 ns after the tree (cts-12 on place-13: -0.77 ns). The remaining
+  tree-stage miss, scan enable at the functional period (-0.17 ns), is a flow constraint that
+  sign-off does not time, and the flow now gives it 15 ns (5796432).
+* The partition's tree is balanced to a 0.15 ns window (aa84529): its ends part at the clock pin, so
+  the derate counts on both, and the worst paths' capture clock came 0.5 ns before their launch clock
+  with a 0.3 ns window (cts-11: -1.01 ns, cts-12: -0.77 ns on the same placement).
+* The top's tree now allows for the partition's latency as the partition's slow view measures it,
+  instead of a fixed 2.5 ns (3da2e09).
+* A `make signoff` of 3da2e09 from a clean clone is in progress. Its figures are not yet in this
+  README.
 * The top (route-6, on the clock-tree views of the partition's route-8) meets setup (+0.279 ns) and
   hold (+0.096 ns) in every mode and corner of sign-off's slack check, and passes the clock,
   electrical, routing, antenna and placement checks on a die of 13.92 mm2. DRC, LVS, IR and the
   function checks were not run on it.
-* The partition's route-9 (d3c88a0, `runs/route_9.rst`) reaches GDS. The seed table of `eng_rsqrt`
-  now stands beside the count (placement -1.48 -> -0.71 ns), the bank clock gates are no longer
-  split (-4.37 -> -0.85 ns after the tree), and it reads -1.05 ns before its ECO (route-8: -2.80 ns).
-  Its ECO's second repair buffered on placement estimates and left -2.02 ns; since 86a5418 that
-  repair only sizes. The slowest logic is now the sequencer's lane operand select, lane 1's
-  multiplier, the first Newton step and the sequencer's `update_bad`, at about -0.8 ns.
-* The partition's tree was reworked on route-9's placement (f393be7, 33efa51): 2.31 to 2.66 ns at
-  slow with 0.35 ns of skew (route-8: 2.78 to 3.57 ns), and the top's chains reach the partitions at
-  1.69 ns (1.93 ns), so the flat insertion budget closes at the tree stage. The register clock's
-  chain is counted on its own registers (966920a; skew at the top's tree 1.09 -> 0.55 ns). Routes
-  10 and 11 on these trees are in progress.
 * The partition's Liberty views are shifted to flat timing at every port (5099e31): 0 of 1,978 port
   slacks over 50 ps at slow, typical and fast on route-7 (1,411 before, up to 0.33 ns optimistic).
 
@@ -41,7 +44,8 @@ Every miss is listed below and in `signoff/pending`.
 
 Figures are at the slow corner (slow_1p08V_125C) with 5% OCV and 225 ps setup uncertainty, and each
 row names its run and commit. Function figures come from the testbench on the RTL of 40d7b66, frozen
-(CI runs of 50c6f46 and 56a7e72). The partition's layout comes from a scratch run of the flow of
+(CI runs of 50c6f46 and 56a7e72), and again on the RTL of 61acbe7, whose engine logic was rearranged
+for timing with the same behaviour at every port (the same bench figures). The partition's layout comes from a scratch run of the flow of
 cc8144a with the ECO stage of d08e64d (runs place-11, cts-7, route-7, eco-5; `runs/route_7.rst`),
 and its sign-off figures from `signoff run signoff/lll_engine.toml -j 7 --record` on that layout.
 The top's layout (route-5) comes from a scratch run of the flow of cc8144a on the abstract of the
@@ -55,7 +59,7 @@ parasitics of both levels. The top's route-6 and the partition's route-8 (`runs/
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, partition, placement | 7.518 ns (133 MHz), within 5% | place-13 (d3c88a0, fitted wires): -0.71 ns, TNS -11.2 ns (first Newton step of `eng_rsqrt`); place-12: -1.48 ns (the seed table behind the request select); route-9 before its ECO -1.05 ns | runs/route_9.rst, runs/route_8.rst | missed on the fitted wires |
+| Core clock, partition, placement | 7.518 ns (133 MHz), within 5% | place-14 (61acbe7, fitted wires): -0.05 ns, TNS -0.25 ns; after its tree (cts-13) +0.018 ns on register paths and -0.17 ns on scan enable, which the flow times at the functional period only before 5796432; place-13 (d3c88a0): -0.71 ns, route-9 before its ECO -1.05 ns | runs/place_14.rst, runs/route_9.rst | nearly met at placement and tree; not yet routed |
 | Core clock, partition, sign-off | setup and hold not negative | route-7 with eco-5: setup -0.477 ns in func and mbist (21 endpoints, TNS -2.72 ns), lane 0's multiplier from `a_in` to `high_term`, capture clock 0.38 ns early; hold +0.051 ns, met in every mode and corner (route-6 with eco-1: -0.744 ns) | `signoff run signoff/lll_engine.toml` on route-7 | setup missed, listed |
 | Core clock, top, placement and tree | 7.518 ns | +0.06 ns after placement, +0.06 ns setup and +0.09 ns hold after the tree (route-4, and route-5 on the flow of cc8144a) | runs/top_route_4.rst, runs/route_7.rst | met |
 | Core clock, top, sign-off | setup and hold not negative | route-6 (copied merge select, route-8's clock-tree views): setup +0.279 ns, hold +0.096 ns, recovery in shift +30.95 ns, removal +1.169 ns, in every mode and corner; route-5: setup -1.257 ns (merge select), recovery -0.087 ns in shift | `signoff run signoff/flagtail.toml --only slack,...` on route-6 | met on route-6 (partition views from its clock tree) |
@@ -66,20 +70,20 @@ parasitics of both levels. The top's route-6 and the partition's route-8 (`runs/
 | Three-lane throughput | at most 55 cycles a tone | 45.27 | `python3 scripts/checks/three_lanes.py` | met |
 | Swap-rotate loop | at most 30 cycles | 27 at 4 lanes, 29 at 3 | `tests/engine/run_core.sh -l 4`, `-l 3` | met |
 | Engine budget | 168 cycles a tone at 4 lanes, 210 at 3 | 169.9 and 183.3 on one engine alone; 167.6 (41.9 x 4) with four engines in the testbench | `tests/engine/run_core.sh` on `rayleigh.hex`; bench | 4 lanes alone missed by 1.9 cycles, met in the block |
-| Bit-exact against the reference model | every tone | every vector file at 4 and 3 lanes, all 12 testbench runs pass (RTL) | `tests/engine/run_core.sh`, bench check | met on the RTL |
+| Bit-exact against the reference model | every tone | every vector file at 4 and 3 lanes, all 12 testbench runs pass (RTL of 61acbe7, with output identical to that of the frozen RTL) | `tests/engine/run_core.sh`, bench check | met on the RTL |
 | Gate-level simulation | bench passes on the netlists | 24 of 24 runs pass on each level's synthesized and final netlists, from random starts and from all ones | both levels' sign-off runs, gatesim | met |
 | Netlist against RTL | proved equal | both levels: final netlist equal to the synthesized one (equiv) and to the RTL (rtl; at the top 4 of 20,364 compare points rest on 20,000 random cycles) | both levels' sign-off runs, equiv and rtl | met |
-| Coverage | 90% of lines and branches | 99.3% and 97.7% (top), 99.5% and 97.6% (partition) | `signoff run --only coverage` | met |
+| Coverage | 90% of lines and branches | 99.3% and 97.7% (top), 99.5% and 98.1% (partition, RTL of 61acbe7) | `signoff run --only coverage` | met |
 | Mutants, top | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 (the same on 3990353) | CI run of 50c6f46; sign-off's mutants check on 3990353 | general draw missed by one, listed |
-| Mutants, partition | 26 of 30, 14 of 20 in control | 22 of 30, 14 of 20 on d3c88a0 (one survivor is a seed-table entry that no operand reaches); the BIST survivors fail the fault-injection bench and four sequencer survivors are answered by proofs, both outside sign-off's bench | CI run of 5a31d2c; `make bist-faults`, `make formal` | general draw missed, listed; control met |
+| Mutants, partition | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 on 61acbe7 (22 of 30 on d3c88a0); the BIST survivors fail the fault-injection bench and four sequencer survivors are answered by proofs, both outside sign-off's bench | `signoff run signoff/lll_engine.toml --only lock,design,bench,coverage,mutants` on 61acbe7; `make bist-faults`, `make formal` | general draw missed, listed; control met |
 | Memory BIST with planted faults | every macro, faults found in the right macro | 13 runs pass on the RTL and on the synthesized netlists; the short set (3 runs) passes on the final netlists (partition route-7, top route-5) with layout delays at the slow and fast corners | `tests/bist/run.sh`, `make bist-faults`, `make bist-final` | met on those netlists |
 | Partition size | 17,000 cells planned, size check 51,000 | 47,296 cells in the synthesized netlist (40d7b66) | sign-off size check | size check met, 2.8 times the plan |
 | Top size | 11,000 cells planned, size check 33,000 | 15,153 cells in the synthesized netlist; 28,105 placed cells after routing (6,471 of them tie cells) | top sign-off run on route-2 | size check met |
-| Partition utilization | 52% | route-9: 49% at placement, 55% after the clock tree; 54% with the tree of 33efa51 (cts-11); route-7 (old outline) 56% final | runs/route_9.rst | missed after the tree |
+| Partition utilization | 52% | place-14 (61acbe7): 47.7% at placement, 53.9% after the tree (cts-13); route-9: 49% and 55%; route-7 (old outline) 56% final | runs/place_14.rst, runs/route_9.rst | missed after the tree |
 | Outline goals | partition at most 2.7 mm2, top at most 14 mm2 | partition 2.678 mm2 (2,077.92 x 1,288.98 um), top 13.92 mm2 (4,569.60 x 3,046.68 um) | sign-off's goals check on top route-6 | met |
 | Channel between partitions | at most 30 um | 29.76 um | `scripts/check_floorplan.tcl` | met |
 | Block outline | 1.5:1 | 4,569.60 x 3,046.68 um (1.49986:1) on route-8's partition, edge margins of 102.06 um for the power grid | `runs/top_route_6.rst` | met |
-| Clock insertion and skew, partition | 5.1 ns, 0.7 ns | cts-11 (33efa51, placement parasitics on fitted wires): slow 2.31 to 2.66 ns (skew 0.350 ns), fast 1.05 to 1.34 ns (0.294); route-6 with eco-1 (sign-off parasitics): slow 2.40 to 2.95 ns (0.55), the same in every mode | runs/route_9.rst; `scripts/clock_tree.tcl` | met |
+| Clock insertion and skew, partition | 5.1 ns, 0.7 ns | cts-13 (place-14, window of aa84529, placement parasitics on fitted wires): slow 2.552 to 2.822 ns (0.27 ns); cts-11 (33efa51): slow 2.31 to 2.66 ns (skew 0.350 ns), fast 1.05 to 1.34 ns (0.294); route-6 with eco-1 (sign-off parasitics): slow 2.40 to 2.95 ns (0.55), the same in every mode | runs/route_9.rst; `scripts/clock_tree.tcl` | met |
 | Clock-pin slew | 150 ps at the typical corner | partition route-7: 17 of 5,316 pins over, worst 413.6 ps on a 350 um leaf net of the sequencer's gated clock drawn by the tree stage (route-6 with eco-1: 22 pins, 291 ps); top route-6: 0 of 6,499 pins over, worst 73.4 ps, with the reset synchronizers placed among their registers (route-5: 2 pins at 169 ps) | both levels' sign-off runs, clocks | partition missed, listed; top met on route-6 |
 | Routing, partition | no global-route overflow, no DRC | route-7: no overflow, 0 violations after detailed routing and after the ECO's routing; sign-off's routing, LVS and antenna checks pass (0 nets; 40 on route-6 with eco-1); sign-off DRC 0 violations (density not checked) | route-7, eco-5 and the sign-off run | met |
 | Static IR drop, partition | 2% per rail at 1.25 x virus power | route-7 with eco-5: 1.04 mV (0.087%) on VDD, 0.94 mV (0.078%) on VSS, power 109.1 mW on the virus run (ideal supplies on the 81 TopMetal1 pin shapes of each rail) | partition sign-off run, ir | met at the partition |
@@ -96,7 +100,9 @@ parasitics of both levels. The top's route-6 and the partition's route-8 (`runs/
 
 Closed: the specification and interface (`doc/`), the review table (`doc/design_review.rst`), the
 bit-exact reference model with its vectors, the full-size RTL of both levels, frozen at 40d7b66 with
-one change after freeze (the merge stage's select copies of 3990353, justified by route-5's report),
+three timing changes after freeze, each justified by a run's report and each with the same behaviour at
+the changed units' ports (the merge stage's select copies of 3990353 after top route-5, the seed table
+of d3c88a0 after place-12, and the engine logic of 61acbe7 after cts-12),
 the self-checking top-level testbench (12 runs, all pass), coverage, the own function checks
 (four-state reset, crossing-register resets, virus activity, three-lane throughput;
 `doc/own_checks.rst`), the memory BIST fault-injection bench (RTL, synthesized and final netlists)
@@ -115,15 +121,13 @@ the ECO stage, which CI does not run, documents and run records.
 
 Open:
 
-- Partition timing (route-9, `runs/route_9.rst`): -1.05 ns before the ECO on the flow's extraction.
-  The worst paths are logic: the sequencer's lane operand select into lane 1, lane 1's multiplier, the
-  first Newton step of `eng_rsqrt` and the sequencer's `update_bad`, each about -0.8 ns after the tree.
-  route-9's ECO left -2.02 ns (buffer strings from its repair on estimates, removed in 86a5418).
-  route-7's sign-off (-0.477 ns) is still the best signed figure. Routes 10 and 11 (the reworked
-  trees, with the ECO of 86a5418) are in progress in scratch checkouts.
-- Partition clock tree: the reworked tree (2.31 to 2.66 ns, 0.35 ns of skew at slow on placement
-  parasitics) has not yet been routed or measured with sign-off's parasitics.
-- Partition utilization: 54 to 55% after the clock tree against 52%.
+- Partition timing: the restructured logic (61acbe7) has been judged at placement and the tree only
+  (`runs/place_14.rst`), not routed. Routing has read 0.3 to 0.5 ns below the tree stage on earlier
+  runs, so the ECO is still expected to carry the last part. route-7's sign-off (-0.477 ns) is still the
+  best signed figure.
+- Partition clock tree: the balanced tree (2.55 to 2.82 ns at slow on cts-13's placement parasitics)
+  has not yet been routed or measured with sign-off's parasitics.
+- Partition utilization: 53.9% after the clock tree (cts-13) against 52%, one point allowed.
 - The top's route-6 ran on the partition's clock-tree views, not on a routed partition, so the top
   and the partition have not yet been signed off as one pair, and DRC, LVS and IR were not run on it.
 - The partition's Liberty views now match flat timing at its ports under sign-off's port drivers, but
@@ -132,12 +136,13 @@ Open:
   select has not been timed flat. Flat clock skew (route-4): 1.02 ns on clk and 1.53 ns on reg_clk
   at slow against 0.7 ns; the reworked trees of both levels have not been measured flat.
 - The strict antenna check has not been run on a top that holds route-7 or route-8.
-- `make signoff` has not been run from a clean checkout. The partition's flow takes about four
-  hours on this machine with the fitted wires and its ECO, the top's about two and a half, and each
-  sign-off one to three, so the whole run needs more than one working session; the Makefile now runs
-  the partition's sign-off beside the top's flow and stamps each step's wall time.
-- Mutation draws: partition 22 of 30, top 25 of 30 (listed in `signoff/pending`); the partition's
-  control draw is 14 of 20 and passes. Sign-off's bench may not reach inside the design, so the
+- `make signoff` has not yet finished from a clean checkout. One of 3da2e09 is in progress. The
+  partition's flow takes about four hours on this machine with the fitted wires and its ECO, the top's
+  about two and a half, and each sign-off one to three, so the whole run needs more than one working
+  session; the Makefile runs the partition's sign-off beside the top's flow and stamps each step's
+  wall time.
+- Mutation draws: partition 25 of 30 on 61acbe7, top 25 of 30 (listed in `signoff/pending`); the
+  partition's control draw is 15 of 20 and passes. Sign-off's bench may not reach inside the design, so the
   fault-injection bench that catches the BIST survivors cannot count there.
 - The engine alone averages 169.9 cycles a tone at four lanes against 168; in the block the four
   engines reach 41.9 cycles a tone, which the testbench holds to 42.

@@ -67,3 +67,26 @@ own part of the net (5796432). Among register paths the worst are ``col_d`` into
 
 Not run on place-14: routing, the ECO and sign-off. The partition of the release run (``make signoff``
 on 3da2e09) starts from the same RTL with the scan enable constraint.
+
+Leaf buffers and hold margin (cts-14)
+-------------------------------------
+
+The tree stage of place-14 was run again on the release run's placement (3da2e09, with the scan enable
+constraint) with two changes that are not in the flow: ``sg13g2_buf_8`` instead of ``sg13g2_buf_16`` as
+the tree builder's sink buffer, and a hold margin of 0.03 ns instead of 0.05 ns. Against the release
+run's own tree stage on the same placement:
+
+=======================================  ===================  ===================
+Figure (slow, estimates)                 release tree stage   cts-14
+=======================================  ===================  ===================
+Clock sinks after balancing              2.552 to 2.822 ns    2.616 to 2.893 ns
+Setup after the stage                    +0.01 ns             +0.08 ns
+Hold after the stage                     +0.03 ns             -0.056 ns
+Hold buffers                             1,449                1,220
+Clock tree and delay cells               115,909 um2          101,020 um2
+Cells and macros over the core           53.9%                53.15%
+=======================================  ===================  ===================
+
+The hold misses of cts-14 are all at the data inputs of the R bank 0 SRAM (``A_DIN[50]`` -0.056 ns and
+six more), which the stage's hold repair left, so the lower margin is not safe at the macros as it
+stands. The smaller leaf buffers alone are worth about 0.6 points of utilization and were not routed.

@@ -34,6 +34,16 @@ module eng_mularray #(
 
   assign pattern = pattern_phase ? 16'h5555 : 16'hAAAA;
 
+  // Rows left of the 17 partial products after a number of 3:2 levels
+  function automatic int rows_after(input int levels);
+    int rows;
+    rows = 17;
+    for (int level = 0; level < levels; level++) begin
+      rows = rows / 3 * 2 + rows % 3;
+    end
+    return rows;
+  endfunction
+
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
 
     // Operand registers
@@ -132,14 +142,13 @@ module eng_mularray #(
     // chain after the rows did not fit the period at the slow corner. In split mode a carry out of
     // bit 15 is dropped at every level.
     localparam int Levels = 6;
-    localparam int RowCount [Levels + 1] = '{17, 12, 8, 6, 4, 3, 2};
 
     for (genvar level = 0; level < Levels; level++) begin : g_tree
-      localparam int Inputs = RowCount[level];
+      localparam int Inputs = rows_after(level);
       localparam int Adders = Inputs / 3;
 
       logic [Inputs-1:0][31:0]              sources;
-      logic [RowCount[level + 1]-1:0][31:0] reduced;
+      logic [rows_after(level + 1)-1:0][31:0] reduced;
 
       if (level == 0) begin : g_first
         assign sources = rows;

@@ -154,9 +154,31 @@ module eng_rsqrt (
   localparam int ROOT_HIGH = 8;
   localparam int ROOT_SUM = 9;
 
-  localparam int ROW_COUNT [SUMS] = '{11, 13, 8, 8, 8, 8, 7, 8, 8, 3};
-  localparam int SUM_WIDTH [SUMS] = '{27, 31, 24, 24, 24, 13, 32, 24, 24, 33};
-  localparam bit SKLANSKY [SUMS] = '{0, 0, 1, 1, 1, 1, 0, 1, 1, 1};
+  // Rows, width and carry tree of each sum
+  function automatic int row_count(input int sum);
+    case (sum)
+      0: return 11;
+      1: return 13;
+      6: return 7;
+      9: return 3;
+      default: return 8;
+    endcase
+  endfunction
+
+  function automatic int sum_width(input int sum);
+    case (sum)
+      0: return 27;
+      1: return 31;
+      5: return 13;
+      6: return 32;
+      9: return 33;
+      default: return 24;
+    endcase
+  endfunction
+
+  function automatic bit sklansky(input int sum);
+    return !(sum == 0 || sum == 1 || sum == 6);
+  endfunction
 
   function automatic int rows_after(input int count, input int levels);
     int rows;
@@ -180,9 +202,9 @@ module eng_rsqrt (
   logic [WIDTH-1:0] sum_value [SUMS];
 
   for (genvar sum = 0; sum < SUMS; sum++) begin : g_sum
-    localparam int COUNT = ROW_COUNT[sum];
+    localparam int COUNT = row_count(sum);
     localparam int LEVELS = level_count(COUNT);
-    localparam logic [WIDTH-1:0] MASK = {WIDTH{1'b1}} >> (WIDTH - SUM_WIDTH[sum]);
+    localparam logic [WIDTH-1:0] MASK = {WIDTH{1'b1}} >> (WIDTH - sum_width(sum));
 
     logic [WIDTH-1:0]      rows [LEVELS+1][MAX_ROWS];
     logic [5:0][WIDTH-1:0] generate_bits;
@@ -215,9 +237,9 @@ module eng_rsqrt (
     for (genvar level = 0; level < 5; level++) begin : g_carry
       for (genvar position = 0; position < WIDTH; position++) begin : g_position
         localparam int SPAN = 1 << level;
-        localparam int SOURCE = SKLANSKY[sum] ? (position >> level << level) - 1 : position - SPAN;
-        localparam bit COMBINE = SKLANSKY[sum] ? (position >> level) % 2 == 1 : position >= SPAN;
-        localparam bit PROPAGATE = SKLANSKY[sum] ? (position >> (level + 1)) != 0 : level < 4;
+        localparam int SOURCE = sklansky(sum) ? (position >> level << level) - 1 : position - SPAN;
+        localparam bit COMBINE = sklansky(sum) ? (position >> level) % 2 == 1 : position >= SPAN;
+        localparam bit PROPAGATE = sklansky(sum) ? (position >> (level + 1)) != 0 : level < 4;
         if (COMBINE) begin : g_combine
           (* keep *) logic generate_bit;
           assign generate_bit = generate_bits[level][position] |

@@ -26,6 +26,10 @@ Partition ``clk`` pin to its registers       2.408 ns   1.539 ns   1.058 ns   pa
 Partition ``clk`` pin, previous layout       2.441 ns   1.555 ns   1.066 ns   partition route-6, sign-off
 ==========================================  =========  =========  =========  ===============================
 
+Each Liberty view of the partition comes with its mean register arrival at that corner
+(``lll_engine_<corner>_clock_latency.txt`` beside the view), measured on the same parasitics, and the
+top's flow balances its own registers to the slow one of the partition's abstract.
+
 The figures are the same in every mode. Flat, with the partitions' netlists and parasitics, the ``clk``
 registers of route-4 lie between 3.17 and 4.19 ns at the slow corner, 2.02 and 2.69 ns at the typical and
 1.39 and 1.89 ns at the fast corner (``scripts/clock_tree.tcl``). The specification's limit is 5.1 ns at

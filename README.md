@@ -29,8 +29,9 @@ among them). Since then:
   with a 0.3 ns window (cts-11: -1.01 ns, cts-12: -0.77 ns on the same placement).
 * The top's tree now allows for the partition's latency as the partition's slow view measures it,
   instead of a fixed 2.5 ns (3da2e09).
-* A `make signoff` of 3da2e09 from a clean clone is in progress. Its figures are not yet in this
-  README.
+* A `make signoff` of 0f3721e from a clean clone is in progress. One of 3da2e09 was stopped in
+  routing, since its RTL did not compile in Icarus for the four-state reset check. Its figures are not
+  yet in this README.
 * The top (route-6, on the clock-tree views of the partition's route-8) meets setup (+0.279 ns) and
   hold (+0.096 ns) in every mode and corner of sign-off's slack check, and passes the clock,
   electrical, routing, antenna and placement checks on a die of 13.92 mm2. DRC, LVS, IR and the
@@ -136,7 +137,7 @@ Open:
   select has not been timed flat. Flat clock skew (route-4): 1.02 ns on clk and 1.53 ns on reg_clk
   at slow against 0.7 ns; the reworked trees of both levels have not been measured flat.
 - The strict antenna check has not been run on a top that holds route-7 or route-8.
-- `make signoff` has not yet finished from a clean checkout. One of 3da2e09 is in progress. The
+- `make signoff` has not yet finished from a clean checkout. One of 0f3721e is in progress. The
   partition's flow takes about four hours on this machine with the fitted wires and its ECO, the top's
   about two and a half, and each sign-off one to three, so the whole run needs more than one working
   session; the Makefile runs the partition's sign-off beside the top's flow and stamps each step's

@@ -232,12 +232,13 @@ it. We split the insertion as follows (slow corner, the flow's fitted wires, pla
 Part                                              Budget    Clock-tree stage
 ================================================  ========  ==========================
 Top, clock port to each partition's clock pin     1.8 ns    1.69 ns (top tree on route-8's views, 93f167e)
-Partition, clock pin to its registers and SRAMs   2.9 ns    2.31 to 2.66 ns (cts-11)
+Partition, clock pin to its registers and SRAMs   2.9 ns    2.55 to 2.82 ns (cts-13)
 Flat, latest sink                                 5.1 ns    4.55 ns (the top's port registers), not yet measured flat
 ================================================  ========  ==========================
 
-The top's own registers are balanced to the partitions' mean (1.69 + 2.5 ns), so the flat spread is
-the partition's own 0.35 ns plus how far the top's registers and its port registers stand from that
+The top's own registers are balanced to the partitions' mean, the arrival at their clock pins plus the
+partition's mean register arrival that its slow view measures (2.5 ns on place-13, 2.69 ns on place-14),
+so the flat spread is the partition's own 0.27 to 0.35 ns plus how far the top's registers and its port registers stand from that
 mean. The partition's farthest sink lies about 2.3 mm from its clock pin, and a ``sg13g2_buf_16``
 stage costs 0.10 to 0.13 ns while 400 um of its wire costs 0.02 to 0.06 ns, so the partition's tree is
 shortest with few stages, and its floor is about 2 ns.
@@ -252,10 +253,16 @@ The partition's tree is built by the tree builder with stages 400 um apart, and
   moves branch points off the macros and the blocked channel middles to the nearest free row, and on
   route-8 leaf nets from there crossed the macros for up to 1,000 um, so the load-data registers at
   the pin edge arrived 0.45 ns after the median and saw up to 0.7 ns of slew.
-* The early parts of the tree are delayed, top-down, to within 0.30 ns of the latest sink, with delay
+* The early parts of the tree are delayed, top-down, to within 0.15 ns of the latest sink, with delay
   cells in front of the highest cell whose whole subtree is early.
 
-On place-13 this gives 2.31 to 2.66 ns at slow (3.02 to 3.36 ns with the builder's delay buffers and
+The window is tighter than the skew budget needs, because the registers' tree and the clock gates'
+trees part at the clock pin. The 5% derate then counts on the whole latency of both ends of a path,
+about 0.24 ns at 2.45 ns, and no common path gives any of it back. With a 0.30 ns window the worst
+paths of cts-11 had their capture clock 0.5 ns before their launch clock, and with 0.15 ns (cts-12, the
+same placement) 0.3 ns, which took the stage from -1.01 to -0.77 ns for the same number of hold buffers.
+
+On place-13 the 0.30 ns window gave 2.31 to 2.66 ns at slow (3.02 to 3.36 ns with the builder's delay buffers and
 180 um stages, cts-10; 2.78 to 3.57 ns on route-8) and 1.05 to 1.34 ns at fast. The bank wrappers'
 clock gates are not split, since their registers follow an SRAM's 784 um pin edge, and on route-8 their
 16 copies each, with the enable buffered again along that edge, missed setup by 4.37 ns.

@@ -375,14 +375,14 @@ The sign-off mutation check repeats every run on single-bit mutants of the RTL. 
 sits in one instance. The partition has its own draw, in which the mutant sits in the module ``lll_engine`` and
 so in all four engines. The last full runs gave:
 
-==========  ========  ============  ========
-Level       Draw      Caught        Needed
-==========  ========  ============  ========
-flagtail    general   25 of 30      26
-flagtail    control   17 of 20      14
-lll_engine  general   22 of 30      26
-lll_engine  control   14 of 20      14
-==========  ========  ============  ========
+==========  ========  =======  ============  ========
+Level       Draw      RTL of   Caught        Needed
+==========  ========  =======  ============  ========
+flagtail    general   3990353  25 of 30      26
+flagtail    control   3990353  17 of 20      14
+lll_engine  general   61acbe7  25 of 30      26
+lll_engine  control   61acbe7  15 of 20      14
+==========  ========  =======  ============  ========
 
 The partition's draw left two kinds of survivor that the ports can show, and we added a check for each:
 
@@ -454,6 +454,19 @@ mutant 0 among its survivors, and the control draw with the ``rot_count`` load p
 take 15.7 s together (11.4 s before), and ``corners`` takes 86,712 cycles (45,190 before) against its
 watchdog of 100,000.
 
+Commit 61acbe7 restructured ``eng_sequencer``, ``eng_mularray``, ``eng_rsqrt`` and ``eng_lovasz`` for the
+slow corner, with the same behaviour at every unit's ports. The draw follows each expression's text, so it
+moved. On a checkout of 61acbe7 the same command gives 25 of 30 in the general draw and 15 of 20 in the
+control draw. Three of the five general survivors are known from earlier draws (bit 2 of the BIST address, the
+stress term of the R bank 1 read and the raw reset under ``test_mode``). The two new ones are in
+``eng_sequencer``, and neither changes anything that is read (Survivors, below), so no vector can catch
+them and the general draw stays one short of its 26. A second run on a checkout of 35b6a8a, whose RTL is
+that of 61acbe7 and which holds the two new proofs, gave 25 of 30 and 15 of 20 again with the same
+survivors, and coverage of 99.5% of lines and 98.1% of branches. Its bench check reported 73 s for the
+twelve runs (54 s in the first run), and the mutation check's own runs without a mutant took 24.4 s
+(``corners`` 6.5 s, ``rayleigh`` 6.2 s). The machine was shared with other runs at a load of about 10 on
+15 cores, so these times are not comparable with the 15.7 s above.
+
 Survivors
 ~~~~~~~~~
 
@@ -461,8 +474,8 @@ The survivors below change nothing that the interface lets a bench see, so we an
 Where the mutant sits in the BIST path, the fault-injection bench (Memory BIST with planted faults) also
 fails on it, and some sequencer mutants are answered by a proof (Proofs on the sequencer, below). The
 sign-off's mutation check runs neither, so its counts stay as they are. Both levels' mutation checks, run
-again on 3990353 with ``--only mutants``, gave the counts above and the same survivors. At the top level
-the engine named is the one that carries the mutant.
+again on 3990353 with ``--only mutants``, gave the same survivors as the runs before. At the top level the
+engine named is the one that carries the mutant.
 
 .. list-table::
    :header-rows: 1
@@ -548,6 +561,23 @@ looks inside the design, so it only gives the reason and is not part of the benc
        the tag of no operation, so nothing reads its product.
    * - ``eng_sequencer``: the control mutants of ``bulk_active[0]`` in ``lanes_free`` and of ``queued_bad``
      - Proved to change nothing (``sequencer_lanes`` and ``sequencer_queued`` below).
+   * - ``eng_sequencer``: the row-result condition stuck at 1 in the load of ``queued_j`` (61acbe7)
+     - ``queued_j`` then also takes ``row_j`` in every cycle in which an update job is busy and does not
+       finish. A row update is selected only while no row is queued or in the lanes, so ``row_j`` holds
+       still while a row is queued, and a load at any other time is overwritten before it is used.
+       ``queued_j`` is read only with ``queued_valid`` set, or copied into ``update_j``, which is read only
+       with ``update_valid`` set. ``sequencer_queued_j`` below proves both reads unchanged.
+   * - ``eng_sequencer``: bit 0 of ``-Re c`` inverted where lane 0 would start ``Im v'`` of a rotated
+       column (61acbe7)
+     - Lane 0 never starts that product. Lanes 0 and 1 take background work only together, and every job
+       has an even number of background outputs (8 or 4 for a rotation, 4, 6 or 8 for an update), so with
+       four lanes lane 0 starts only rotation outputs 3, 5, 7 and 9 and never ``Im v'`` (outputs 6 and 10).
+       ``sequencer_lane_pairs`` below proves it. Lane 1 does start those products. The same change on
+       lane 1, in a copy of the sequencer run in the ``eng_core`` bench (not kept), fails ``rayleigh``,
+       ``cap1``, ``format_limit`` and ``virus``, and the copy that inverts the bit on lane 0 passes every
+       file. In 30,000 random tones (Rayleigh at scales of 30 to 20,000 LSB, log-uniform entries, small
+       tones and shrunken diagonals, D and cap varied) lane 0 never started the product. With three lanes
+       lane 2 starts alone and the property fails, so a three-lane build would need its own answer.
    * - ``eng_sequencer``: the ``recip_valid`` set for r11 stuck at 1, bit 0 of ``update_started + 1`` stuck
        at 1, and bit 4 of the ``update_value`` write (control)
      - The mutated term never differed from the original in any cycle that we ran. We have not proved that
@@ -568,7 +598,7 @@ include every state after a reset. The sequencer's own assertions are removed ra
 ``sequencer_mu`` also cuts the wide data registers (``update_value``, ``rot_value``, the staged results, the
 squares and the like) to free values with ``cutpoint``, which can only add behaviour, because without the
 cuts it did not finish in 15 minutes. ABC's ``pdr`` decides each proof. ``make formal`` runs them, and
-sby returns 0 only for a proof, so a counterexample, an undecided result or the 900 s limit fails the
+sby returns 0 only for a proof, so a counterexample, an undecided result or the 1,800 s limit fails the
 target.
 
 For a register that a mutant loads differently, the wrapper keeps a copy loaded the mutant's way and
@@ -602,6 +632,17 @@ were found in the RTL.
        a rotation is valid, the only time it is read
      - 15 s
      - ``rot_count`` loaded with ``norm_count + 1`` (step 21)
+   * - ``sequencer_queued_j``
+     - A copy of ``queued_j`` loaded with ``row_j`` in every cycle in which an update job is busy and does
+       not finish equals ``queued_j`` whenever ``queued_valid`` is set. A copy of ``update_j`` that takes it
+       where ``update_j`` takes ``queued_j`` equals ``update_j`` whenever ``update_valid`` is set.
+     - 16 s
+     - The first claim made for every cycle (step 21)
+   * - ``sequencer_lane_pairs``
+     - Lane 0 never starts the first product of rotation output 6 or 10 (``Im v'``), the only product that
+       takes the inverted bit
+     - 18 s
+     - The same proof on a three-lane sequencer (step 35)
 
 The ``queued_bad`` mutant changes ``queued_bad`` only when a row update goes straight to the update job
 (it clears the flag there, and a load of the new row's range flag would act at the same time). By
@@ -616,6 +657,12 @@ mutation run on three cores). The bad inputs were copies of ``eng_sequencer.sv``
 wrapper run through the same script. For ``sequencer_queued`` we found no short broken sequencer: with a
 row already queued after reset and the row issue no longer waiting for it, no row update starts within
 40 cycles, so the failing claim there also shows that a row update does reach the checked cycle.
+
+The proofs ``sequencer_queued_j`` and ``sequencer_lane_pairs`` answer the draw of 61acbe7. Their times come
+from one run of each on that RTL, with sby called as ``make formal`` calls it, the two side by side. A copy
+of ``eng_sequencer.sv`` whose row issue no longer waits for a queued row also fails ``sequencer_queued_j``
+(step 48), which shows that the proof rests on that wait. ``pdr`` did not decide this copy or the three-lane
+sequencer within 30 minutes, so both counterexamples were found with ``abc bmc3`` to a depth of 60.
 
 Decisions taken where the documents are open
 --------------------------------------------

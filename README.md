@@ -145,6 +145,11 @@ Open:
 - Mutation draws: partition 25 of 30 on 61acbe7, top 25 of 30 (listed in `signoff/pending`); the
   partition's control draw is 15 of 20 and passes. Sign-off's bench may not reach inside the design, so the
   fault-injection bench that catches the BIST survivors cannot count there.
+- Function: a random search of 30,000 tones on the engine bench found 3 whose output differs from the
+  reference model, on the RTL of 61acbe7 and on the older RTL of aa84529. Each ends the LLL loop with a
+  format exit right after a swap at k = 4, and the RTL's final pass then takes column 3's reciprocal
+  from the new, rounded r33, where the model keeps the swap's rsqrt(N). None of the committed vector
+  files reaches this case, so every bench run passes. It is not fixed in this commit.
 - The engine alone averages 169.9 cycles a tone at four lanes against 168; in the block the four
   engines reach 41.9 cycles a tone, which the testbench holds to 42.
 

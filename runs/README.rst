@@ -471,6 +471,28 @@ column.
      - not routed
      - 1,060,339 after the tree
      - 47.7% (placement), 53.9% (tree)
+   * - `release of 3da2e09 <place_14.rst>`_
+     - 3da2e09, clean clone, ``make signoff``
+     - lll_engine
+     - synthesis to detailed routing, stopped (its RTL failed to compile in Icarus for the four-state reset check)
+     - +0.08 (placement); +0.01 (tree); -0.41 (global route), -0.10 (after sizing)
+     - 0.00; 0.00; -31.89, -0.37
+     - +0.03 (tree); -0.12 (global route)
+     - 0
+     - not finished
+     - 1,058,997 after the tree
+     - 53.9% (tree)
+   * - `release of 0f3721e <place_14.rst>`_
+     - 0f3721e, clean clone, ``make signoff``
+     - lll_engine
+     - in progress (detailed routing when this row was written)
+     - +0.05 (placement); +0.02 (tree); -0.56 (global route), -1.49 (after sizing: one net of 0.52 pF)
+     - 0.00; 0.00; -27.70, -8.47
+     - +0.02 (tree); -0.03 (global route)
+     - 0
+     - not yet
+     - not measured
+     - not measured
    * - `top route-6 <top_route_6.rst>`_
      - 1368fdc with the merge select of 3990353, scratch, on route-8's clock-tree views
      - flagtail

@@ -90,3 +90,26 @@ Cells and macros over the core           53.9%                53.15%
 The hold misses of cts-14 are all at the data inputs of the R bank 0 SRAM (``A_DIN[50]`` -0.056 ns and
 six more), which the stage's hold repair left, so the lower margin is not safe at the macros as it
 stands. The smaller leaf buffers alone are worth about 0.6 points of utilization and were not routed.
+
+Release runs
+------------
+
+``make signoff THREADS=10`` from a clean clone of 3da2e09 (the RTL of 61acbe7 with the scan enable
+constraint and the measured partition latency) met setup at placement (+0.08 ns) and after the tree
+(+0.01 ns, hold +0.03 ns). Global routing read -0.41 ns (TNS -31.9 ns) and -0.10 ns after the route
+stage's sizing, with hold at -0.12 ns on those parasitics. It was stopped in detailed routing, because
+its RTL did not compile in Icarus for the four-state reset check (unpacked array parameters, replaced
+by constant functions in 0f3721e).
+
+The same target from a clean clone of 0f3721e met setup at placement (+0.05 ns) and after the tree
+(+0.02 ns, hold +0.02 ns, sinks 2.348 to 2.629 ns, 1,345 hold buffers). Its global routing read
+-0.56 ns before and -1.49 ns after the sizing, but with TNS -8.5 ns from four endpoints only: after the
+sizing's legalization a ``sg13g2_buf_1`` in the sequencer drives 0.52 pF of global route, at 3.2 ns of
+slew::
+
+    4  0.517  3.242  1.997  7.855 ^ u_core/u_sequencer/place24177/X (sg13g2_buf_1)
+    -1.487  u_core/u_sequencer/update_j[0] -> u_core/u_sequencer/g_check[1].second_minuend[7]
+
+The route stage repairs only setup on global-route parasitics, by sizing, so that net waits for the
+ECO's electrical repair on the extraction. The run goes on through the ECO, the partition's sign-off
+and the top.

@@ -378,7 +378,7 @@ so in all four engines. The last full runs gave:
 ==========  ========  =======  ============  ========
 Level       Draw      RTL of   Caught        Needed
 ==========  ========  =======  ============  ========
-flagtail    general   3990353  25 of 30      26
+flagtail    general   0f3721e  24 of 30      26
 flagtail    control   3990353  17 of 20      14
 lll_engine  general   61acbe7  25 of 30      26
 lll_engine  control   61acbe7  15 of 20      14
@@ -466,6 +466,13 @@ survivors, and coverage of 99.5% of lines and 98.1% of branches. Its bench check
 twelve runs (54 s in the first run), and the mutation check's own runs without a mutant took 24.4 s
 (``corners`` 6.5 s, ``rayleigh`` 6.2 s). The machine was shared with other runs at a load of about 10 on
 15 cores, so these times are not comparable with the 15.7 s above.
+
+The top level's draw moved with the same RTL. In the CI run of 0f3721e (``--only
+lock,design,bench,coverage,mutants`` at four cores) it gives 24 of 30, with two more mutants proved
+equivalent, and its control draw passes. Four of its survivors are answered below. The two new ones are in
+engine 1's sequencer: ``!corner_b_ready`` stuck at 1 in the slot of the mu products, and bit 29 of the
+``g_left[0]`` carry tree stuck at 0. Neither has a test or a proof yet. That run took 30.6 minutes for
+the top's mutants, against about 10 minutes for the partition's.
 
 Survivors
 ~~~~~~~~~

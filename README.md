@@ -117,8 +117,9 @@ at 1.25 times virus power against 2%), and the outline goals of both levels. The
 hold, clock slew, port skew and electrical rules at sign-off on route-6. At their last whole sign-off
 runs both levels pass DRC, LVS, routing, antenna, IR, hold, the RTL comparison and gate-level
 simulation (partition route-7, top route-5). CI (`make test` on a clean clone with an empty home)
-passes on 5a31d2c (64 minutes, with the scratch runs sharing the machine); later commits change
-the ECO stage, which CI does not run, documents and run records.
+passes on 0f3721e (81 minutes at four cores, with the release run sharing the machine). Later commits
+change documents, run records, the text of `signoff/pending` and add two sequencer proofs, which pass
+on their own in a clean clone of 714a9c8.
 
 Open:
 

@@ -485,12 +485,12 @@ column.
    * - `release of 0f3721e <place_14.rst>`_
      - 0f3721e, clean clone, ``make signoff``
      - lll_engine
-     - in progress (detailed routing when this row was written)
-     - +0.05 (placement); +0.02 (tree); -0.56 (global route), -1.49 (after sizing: one net of 0.52 pF)
-     - 0.00; 0.00; -27.70, -8.47
-     - +0.02 (tree); -0.03 (global route)
+     - in progress (the ECO when this row was written)
+     - +0.05 (placement); +0.02 (tree); -0.56 (global route), -1.49 (after sizing: one net of 0.52 pF); -0.85 before the ECO (four endpoints behind that net, then -0.08)
+     - 0.00; 0.00; -27.70, -8.47; -2.83
+     - +0.02 (tree); -0.03 (global route); -0.03 before the ECO
      - 0
-     - not yet
+     - 0 (router)
      - not measured
      - not measured
    * - `top route-6 <top_route_6.rst>`_

@@ -111,5 +111,11 @@ slew::
     -1.487  u_core/u_sequencer/update_j[0] -> u_core/u_sequencer/g_check[1].second_minuend[7]
 
 The route stage repairs only setup on global-route parasitics, by sizing, so that net waits for the
-ECO's electrical repair on the extraction. The run goes on through the ECO, the partition's sign-off
-and the top.
+ECO's electrical repair on the extraction. Detailed routing ended with no violations, and on the flow's
+extraction before the ECO the partition reads -0.85 ns with TNS -2.83 ns: the four ``second_minuend``
+endpoints behind that net, then -0.08 ns on the lane operands::
+
+    -0.854  u_core/u_sequencer/update_j[0]  ->  u_core/u_sequencer/g_check[1].second_minuend[7]
+    -0.078  u_core/u_sequencer/rot_k[1]     ->  u_core/u_mularray/g_lane[1].b_in[1]
+
+Hold reads -0.03 ns. The run goes on through the ECO, the partition's sign-off and the top.

@@ -29,9 +29,11 @@ among them). Since then:
   with a 0.3 ns window (cts-11: -1.01 ns, cts-12: -0.77 ns on the same placement).
 * The top's tree now allows for the partition's latency as the partition's slow view measures it,
   instead of a fixed 2.5 ns (3da2e09).
-* A `make signoff` of 0f3721e from a clean clone is in progress. One of 3da2e09 was stopped in
-  routing, since its RTL did not compile in Icarus for the four-state reset check. Its figures are not
-  yet in this README.
+* A `make signoff` of 0f3721e from a clean clone is in progress (`runs/place_14.rst`). Its partition
+  met setup at placement (+0.05 ns) and after the tree (+0.02 ns), routed with no violations, and reads
+  -0.85 ns before its ECO on the flow's extraction, all of it four endpoints behind one sequencer net
+  of 0.52 pF that the route stage's sizing left, then -0.08 ns. One of 3da2e09 was stopped in routing,
+  since its RTL did not compile in Icarus for the four-state reset check.
 * The top (route-6, on the clock-tree views of the partition's route-8) meets setup (+0.279 ns) and
   hold (+0.096 ns) in every mode and corner of sign-off's slack check, and passes the clock,
   electrical, routing, antenna and placement checks on a die of 13.92 mm2. DRC, LVS, IR and the

@@ -107,9 +107,12 @@ flight.
 Reciprocals are computed beside the loop. Every diagonal square that is made is sent to ``eng_rsqrt``
 when no test N is being sent, with tags 1 to 3. Each test sends its N with tags 4 to 7 in turn, because
 tests can follow each other more closely than the latency of ``eng_rsqrt``. A reciprocal whose diagonal
-entry has been replaced by a later swap before it arrives is dropped. The reciprocals of the next tone are
-computed from the prefetch copy as soon as the final pass has issued its last mu, and the next tone is
-promoted in the last write-back cycle of the one before it.
+entry has been replaced by a later swap before it arrives is dropped. The final pass reduces with the
+reciprocals that the loop left. If an overflow drops a swap at ``k`` = 2 or 3 that the loop had already
+started, the abort writes back the reciprocal of ``r(k,k)`` that the sequencer saved as that swap started,
+provided it was the ``rsqrt(N)`` of the swap at ``k+1`` before it, and otherwise computes it again from the
+stored entry. The reciprocals of the next tone are computed from the prefetch copy as soon as the final
+pass has issued its last mu, and the next tone is promoted in the last write-back cycle of the one before it.
 
 The issue logic of lanes 0 and 1 is arranged for the slow corner. Every operation has a one-hot select,
 and the readiness of a mu is formed for the step's own pair and for the pair after a pass side by side.

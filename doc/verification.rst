@@ -112,12 +112,13 @@ The review findings are numbered as in the design review.
      - Memory BIST, finding 14
    * - ``corners``
      - ``zero_column``, ``format_limit``, ``lovasz_round``, ``corner``, ``cap_format``, ``corner_delta0``,
-       ``corner_delta255``, the first eight ``virus`` tones, ``norm_carry`` and ``seed_table`` as back-to-back
-       slots with random backpressure.
+       ``corner_delta255``, the first eight ``virus`` tones, ``norm_carry``, ``seed_table`` and ``swap_format``
+       as back-to-back slots with random backpressure.
        Every file is then sent again behind one, two and three leading tones, so each tone is reduced once by
        every engine (tone ``i`` of a slot goes to engine ``i mod 4``). Both status bits must occur, and the
        counters must match.
-     - Findings 7, 11, 12, R2 and R3, carry of the norm adder, seed-square table
+     - Findings 7, 11, 12, R2 and R3, carry of the norm adder, seed-square table, reciprocals after a
+       format exit
    * - ``timeout``
      - A slot without ``rin_last`` closes at the reset ``FILL_TIMEOUT`` and the next slot takes new values. A
        ``FILL_TIMEOUT`` written in an idle gap restarts the count. A gap of 90 cycles between tones and one of

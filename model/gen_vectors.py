@@ -203,6 +203,88 @@ def cap_format_file():
     )
 
 
+# Reciprocals after a format exit
+
+def small_tone(rng):
+    """A tone with log-uniform entries of up to a few hundred LSB, whose swaps often leave a diagonal entry
+    of a few LSB, where rsqrt(N) and the reciprocal of the rounded root differ the most."""
+    diagonal = [int(10 ** rng.uniform(0.3, 2.5)) for _ in range(4)]
+    off_diagonal = {}
+    for j in range(2, 5):
+        for i in range(1, j):
+            magnitude = int(10 ** rng.uniform(0, 2.8))
+            off_diagonal[(i, j)] = tuple(int(value) for value in rng.integers(-magnitude, magnitude + 1, 2))
+    return r_from_entries(diagonal, off_diagonal)
+
+
+def swap_before_format_exit(result):
+    """k of a swap whose next update in the loop left the R or T format, or None."""
+    loop = [event for event in result.events if event[0] != "reduce" or event[4] == "loop"]
+    if len(loop) < 2 or loop[-2][0] != "swap" or not loop[-2][2]:
+        return None
+    if loop[-1][0] == "reduce" and loop[-1][3] in ("overflow-r", "overflow-t"):
+        return loop[-2][1]
+    return None
+
+
+def held_reciprocal_decides(r_in, delta, cap, column):
+    """True if, after a format exit, the final pass gives another R or T when the reciprocal of
+    r(column, column) is recip of the stored entry instead of the one held."""
+    r = copy_matrix(r_in)
+    t = identity_t()
+    held = {i: recip(r[i - 1][i - 1][0]) for i in range(1, 4)}
+    swaps, k = 0, 2
+    while k <= 4:
+        if size_reduce(r, t, k - 1, k, held[k - 1]).startswith("overflow"):
+            break
+        if lovasz_passes(r, k, delta):
+            k += 1
+            continue
+        if swaps == cap:
+            return False
+        norm_reciprocal = swap_rotate(r, t, k)
+        if norm_reciprocal is None:
+            break
+        held[k - 1] = norm_reciprocal
+        if k <= 3:
+            held[k] = recip(r[k - 1][k - 1][0])
+        swaps += 1
+        k = max(k - 1, 2)
+    if k > 4:
+        return False
+
+    outputs = []
+    for reciprocal in (held[column], recip(r[column - 1][column - 1][0])):
+        final_r = copy_matrix(r)
+        final_t = copy_matrix(t)
+        final_held = dict(held)
+        final_held[column] = reciprocal
+        for j in range(2, 5):
+            for i in range(j - 1, 0, -1):
+                size_reduce(final_r, final_t, i, j, final_held[i])
+        outputs.append((final_r, final_t))
+    return outputs[0] != outputs[1]
+
+
+def swap_format_file():
+    rng = np.random.default_rng(SEED_RAYLEIGH + 60)
+    wanted = {4: 48, 3: 16}
+    tones = []
+    while any(wanted.values()):
+        tone = small_tone(rng)
+        k = swap_before_format_exit(reduce_tone(tone))
+        if wanted.get(k, 0) > 0 and held_reciprocal_decides(tone, DELTA_RESET, CAP_RESET, k - 1):
+            tones.append(tone)
+            wanted[k] -= 1
+    return CaseFile(
+        "swap_format.hex", DELTA_RESET, CAP_RESET,
+        "Small tones whose loop ends with the format status in the update right after a swap, 48 at k = 4 "
+        "and 16 at k = 3. The final pass then reduces against the new r(k-1,k-1) with the swap's rsqrt(N), and "
+        "in every tone R or T would come out otherwise with the reciprocal of the rounded root.",
+        tones,
+    )
+
+
 # Lovasz test on stored entries
 
 def rounding_decides(r_in, delta, cap):
@@ -633,6 +715,7 @@ def all_files():
         cap_file(1),
         format_limit_file(),
         cap_format_file(),
+        swap_format_file(),
         lovasz_round_file(),
         norm_carry_file(),
         virus_file(),

@@ -369,6 +369,11 @@ module eng_sequencer #(
   logic [2:0]         recip_valid;
   logic [2:0]         recip_flight;
   logic [2:0]         recip_ignore;
+  logic [2:0]         recip_from_norm;
+  logic [15:0]        recip_saved_y;
+  logic [3:0]         recip_saved_h;
+  logic               recip_saved_norm;
+  logic               recip_restore;
 
   // Reservations of lanes 0 and 1, bit n for n cycles ahead
   logic [HORIZON-1:0] reserved;
@@ -1301,6 +1306,11 @@ module eng_sequencer #(
   assign t_write = update_commit;
 
   // The swap's rsqrt(N) becomes the reciprocal of the new r(k-1,k-1) when the rotation commits.
+  // A swap at k = 2 or 3 that an abort drops gives back the rsqrt(N) that the reciprocal of r(k,k) held
+  // before it, because the final pass must use that one and not the reciprocal of the rounded root.
+  assign recip_restore = state == S_ABORT && abort_count == 4'd1 && rot_valid && rot_k != 3'd4 &&
+                         recip_saved_norm;
+
   always_comb begin
     recip_write = '0;
     recip_y_next = rsqrt_y;
@@ -1309,6 +1319,10 @@ module eng_sequencer #(
       recip_write[2'(rot_k - 3'd2)] = 1'b1;
       recip_y_next = rot_y;
       recip_h_next = rot_h;
+    end else if (recip_restore) begin
+      recip_write[2'(rot_k - 3'd1)] = 1'b1;
+      recip_y_next = recip_saved_y;
+      recip_h_next = recip_saved_h;
     end else if (recip_arrival) begin
       recip_write[rsqrt_out_tag[1:0] - 2'd1] = 1'b1;
     end
@@ -1650,6 +1664,10 @@ module eng_sequencer #(
       recip_valid <= '0;
       recip_flight <= '0;
       recip_ignore <= '0;
+      recip_from_norm <= '0;
+      recip_saved_y <= '0;
+      recip_saved_h <= '0;
+      recip_saved_norm <= 1'b0;
       reserved <= '0;
       abort_count <= '0;
       tag_line <= '{default: OP_NONE};
@@ -1868,6 +1886,7 @@ module eng_sequencer #(
       end
       if (recip_arrival) begin
         recip_valid[recip_arrival_index] <= 1'b1;
+        recip_from_norm[recip_arrival_index] <= 1'b0;
       end
 
       // Update of row i makes the update job, or waits behind the active one
@@ -1946,6 +1965,7 @@ module eng_sequencer #(
         rot_valid <= 1'b0;
         commit_next <= commit_next + 2'd1;
         recip_valid[2'(rot_k - 3'd2)] <= 1'b1;
+        recip_from_norm[2'(rot_k - 3'd2)] <= 1'b1;
       end
 
       if (ahead_start) begin
@@ -1955,6 +1975,7 @@ module eng_sequencer #(
         recip_need <= 3'b111;
         recip_valid <= '0;
         recip_ignore <= recip_flight_next;
+        recip_from_norm <= '0;
       end
 
       // A tone is promoted from the prefetch copy in the last write-back cycle of the tone before it,
@@ -1981,6 +2002,7 @@ module eng_sequencer #(
           recip_need <= 3'b111;
           recip_valid <= '0;
           recip_ignore <= recip_flight_next;
+          recip_from_norm <= '0;
         end
         recip_ahead <= 1'b0;
         lookahead_done <= 1'b0;
@@ -2183,6 +2205,10 @@ module eng_sequencer #(
               recip_valid[2'(k - 3'd1)] <= 1'b0;
               recip_need[2'(k - 3'd1)] <= 1'b1;
               recip_ignore[2'(k - 3'd1)] <= recip_flight_next[2'(k - 3'd1)];
+              recip_from_norm[2'(k - 3'd1)] <= 1'b0;
+              recip_saved_y <= recip_y[2'(k - 3'd1)];
+              recip_saved_h <= recip_h[2'(k - 3'd1)];
+              recip_saved_norm <= recip_from_norm[2'(k - 3'd1)];
             end
             if (k != 3'd2) begin
               k <= k - 3'd1;
@@ -2214,7 +2240,7 @@ module eng_sequencer #(
         end
 
         // Wait until the lanes and eng_rsqrt are empty, take back an exchange whose rotation failed,
-        // and recompute every reciprocal for the final pass.
+        // and restore the reciprocal that a dropped swap replaced.
         S_ABORT: begin
           if (abort_count == 4'd1) begin
             rot_valid <= 1'b0;
@@ -2229,10 +2255,12 @@ module eng_sequencer #(
             old_square_pending <= 1'b0;
             bulk_active <= '0;
             commit_next <= sequence_next;
-            // A reciprocal taken from a rotated diagonal that was not committed is computed again.
+            // A reciprocal taken from a rotated diagonal that was not committed is computed again, or
+            // given back if it was the rsqrt(N) of the swap before.
             if (rot_valid && rot_k != 3'd4) begin
-              recip_valid[2'(rot_k - 3'd1)] <= 1'b0;
-              recip_need[2'(rot_k - 3'd1)] <= 1'b1;
+              recip_valid[2'(rot_k - 3'd1)] <= recip_saved_norm;
+              recip_need[2'(rot_k - 3'd1)] <= !recip_saved_norm;
+              recip_from_norm[2'(rot_k - 3'd1)] <= recip_saved_norm;
               square_request[2'(rot_k - 3'd1)] <= 1'b1;
             end
             if (rot_valid && !exchange_pending) begin

@@ -35,15 +35,33 @@ proc report_route_timing {report} {
 report_route_timing $build_dir/route_global_before.rpt
 
 # Repair on global-route parasitics
-# Sizing and pin swaps only, followed by legalization, and the router then routes again only the
-# nets that changed. With buffering here (route-8), the rows along the SRAMs' pin edges had no room
-# left: legalization moved cells up to 322 um and then failed on two of the bank's registers.
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -repair_tns 100 \
-  -max_utilization $max_utilization
-detailed_placement {*}$legalize_args
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
-estimate_parasitics -global_routing
+# Design rules first (buffers only where a net breaks the slew or capacitance limit), then sizing and
+# pin swaps, followed by legalization, and the router then routes again only the nets that changed.
+# With buffering for setup here (route-8), the rows along the SRAMs' pin edges had no room left:
+# legalization moved cells up to 322 um and then failed on two of the bank's registers. On the release
+# run of 0f3721e, sizing alone went from -0.56 to -1.49 ns once the changed nets were routed again: 73
+# sequencer pins were already over the slew limit, and the sized loads and rerouted nets put one buffer
+# at 0.52 pF. A round leaves rules broken where its reroute lengthens a net, so rounds repeat until the
+# rules hold and setup is met, at most three.
+proc route_repair_round {round} {
+  set start [clock seconds]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization $::max_utilization
+  repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -repair_tns 100 \
+    -max_utilization $::max_utilization
+  detailed_placement {*}$::legalize_args
+  global_route -end_incremental -congestion_report_file $::build_dir/route_congestion.rpt
+  estimate_parasitics -global_routing
+  set slack [worst_slack -max]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts [format "Repair round %d on global-route parasitics: setup %.3f ns, %d slew and %d capacitance violations, %d s" \
+    $round $slack $slew $cap [expr {[clock seconds] - $start}]]
+  return [expr {$slew == 0 && $cap == 0 && $slack >= 0.0}]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  if {[route_repair_round $round]} break
+}
 
 set report $build_dir/route_global_timing.rpt
 report_route_timing $report

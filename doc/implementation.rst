@@ -810,15 +810,23 @@ pins saw 280 ps at the typical corner (cts-3), and on route-5 they see 94 ps (si
 The tree builder does not take the SDC's 200 ps clock-path limit into account.
 
 The route stage routes globally with capacity held back on each layer (65% on Metal2, which carries
-the pin access, 50% on Metal3 and 15% above) and stops on overflow. It then repairs setup on
-global-route parasitics by sizing and pin swaps with a 50 ps margin, followed by legalization and an
-incremental global route of the nets that changed. On route-7 the partition read -0.06 ns at
-placement, -1.06 ns at global route and -1.49 ns after detailed routing, and with no repair in
-between the ECO had to close it all. Buffering at this point was tried on route-8 and left no room in
-the rows along the SRAMs' pin edges: after 309 buffers of the electrical repair, legalization moved
-cells up to 322 um, and after the setup repair it failed on two of a bank's registers. The stage then
-repairs
-antennas with diodes and jumpers in up to five rounds with a 30% margin (``repair_antennas``, each
+the pin access, 50% on Metal3 and 15% above) and stops on overflow. It then repairs on global-route
+parasitics in rounds. Each round repairs slew and capacitance with 10% margins (buffers only on the
+nets that break a limit), then setup by sizing and pin swaps with a 50 ps margin, legalizes, and routes
+the changed nets again incrementally. A round's reroute can lengthen the nets that it touched, so the
+rounds repeat, at most three, until no rule is broken and setup is met. On route-7 the partition read
+-0.06 ns at placement, -1.06 ns at global route and -1.49 ns after detailed routing, and with no
+repair in between the ECO had to close it all. Sizing alone was not enough either: on the release run
+of 0f3721e it took global route from -0.56 to -1.49 ns, because 73 sequencer pins were already over
+the slew limit and the sized loads and rerouted nets left one buffer driving 0.52 pF. With the rounds,
+the same tree database read -0.11 ns and then +0.04 ns with no rule broken, in 4.5 minutes at four
+threads. Buffering for setup at this point was tried on route-8 and left no room in the rows along
+the SRAMs' pin edges: after 309 buffers of the electrical repair, legalization moved cells up to
+322 um, and after the setup repair it failed on two of a bank's registers. With the
+rounds on the fixed RTL of 707cb48 (release run of 356dad3), global route read +0.01 ns after three
+rounds (-0.28 and -0.02 ns before).
+
+The stage then repairs antennas with diodes and jumpers in up to five rounds with a 30% margin (``repair_antennas``, each
 round rerouting what it touched), fills the rows and routes in detail; ``check_antennas`` reports what
 is left (28 nets on route-6, 35 on route-5 with a 10% margin).
 

@@ -148,15 +148,15 @@ Open:
 - Mutation draws: partition 25 of 30 on 61acbe7, top 24 of 30 on 0f3721e (listed in `signoff/pending`); the
   partition's control draw is 15 of 20 and passes. Sign-off's bench may not reach inside the design, so the
   fault-injection bench that catches the BIST survivors cannot count there.
-- Function: a random search of 30,000 tones on the engine bench found 3 whose output differs from the
+- Function: a random search of 30,000 tones on the engine bench found 3 whose output differed from the
   reference model, on the RTL of 61acbe7 and on the older RTL of aa84529. The loop runs ahead of update
-  jobs that have not yet committed. When a swap at k = 4 is followed by a swap at k = 3 that an overflow
-  of the earlier update then drops, the abort recomputes the reciprocal of r33 from the rounded root,
-  where the model keeps the first swap's rsqrt(N) (and likewise r22 after swaps at k = 3 and 2). None
-  of the committed vector files reaches this case, so every bench run passes. A fix that restores the
-  saved reciprocal has been written and checked on 60,000 random tones and a new vector file of 64
-  such tones, but it is not in this commit: with it, the proof `sequencer_mu` took 1,655 s against its
-  1,800 s limit, and the whole test command has not yet run on it.
+  jobs that have not yet committed, and when an overflow of such an update dropped a swap at k = 3 that
+  followed a swap at k = 4, the abort recomputed the reciprocal of r33 from the rounded root, where the
+  model keeps the first swap's rsqrt(N) (and likewise r22 after swaps at k = 3 and 2). The sequencer now
+  saves that reciprocal as the swap starts and gives it back if the abort drops the swap (707cb48). The
+  new vector file `swap_format.hex` (64 model tones, in the `corners` run) fails on the RTL before the
+  fix (37 of 64 tones) and passes with it, and 60,000 further random tones give no mismatch. The layout
+  of this RTL has not yet been signed off.
 - The engine alone averages 169.9 cycles a tone at four lanes against 168; in the block the four
   engines reach 41.9 cycles a tone, which the testbench holds to 42.
 

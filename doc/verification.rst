@@ -112,13 +112,13 @@ The review findings are numbered as in the design review.
      - Memory BIST, finding 14
    * - ``corners``
      - ``zero_column``, ``format_limit``, ``lovasz_round``, ``corner``, ``cap_format``, ``corner_delta0``,
-       ``corner_delta255``, the first eight ``virus`` tones, ``norm_carry``, ``seed_table`` and ``swap_format``
-       as back-to-back slots with random backpressure.
+       ``corner_delta255``, the first eight ``virus`` tones, ``norm_carry``, ``seed_table``, ``swap_format`` and
+       ``lovasz_left`` as back-to-back slots with random backpressure.
        Every file is then sent again behind one, two and three leading tones, so each tone is reduced once by
        every engine (tone ``i`` of a slot goes to engine ``i mod 4``). Both status bits must occur, and the
        counters must match.
      - Findings 7, 11, 12, R2 and R3, carry of the norm adder, seed-square table, reciprocals after a
-       format exit
+       format exit, carry of the left side D * d^2
    * - ``timeout``
      - A slot without ``rin_last`` closes at the reset ``FILL_TIMEOUT`` and the next slot takes new values. A
        ``FILL_TIMEOUT`` written in an idle gap restarts the count. A gap of 90 cycles between tones and one of
@@ -374,13 +374,14 @@ Mutation testing
 
 The sign-off mutation check repeats every run on single-bit mutants of the RTL. At the top level each mutant
 sits in one instance. The partition has its own draw, in which the mutant sits in the module ``lll_engine`` and
-so in all four engines. The last full runs gave:
+so in all four engines. The last full runs gave (the top's on a checkout of 356dad3 with ``lovasz_left.hex``,
+below):
 
 ==========  ========  =======  ============  ========
 Level       Draw      RTL of   Caught        Needed
 ==========  ========  =======  ============  ========
-flagtail    general   0f3721e  24 of 30      26
-flagtail    control   3990353  17 of 20      14
+flagtail    general   356dad3  25 of 30      26
+flagtail    control   356dad3  14 of 20      14
 lll_engine  general   61acbe7  25 of 30      26
 lll_engine  control   61acbe7  15 of 20      14
 ==========  ========  =======  ============  ========
@@ -470,10 +471,44 @@ twelve runs (54 s in the first run), and the mutation check's own runs without a
 
 The top level's draw moved with the same RTL. In the CI run of 0f3721e (``--only
 lock,design,bench,coverage,mutants`` at four cores) it gives 24 of 30, with two more mutants proved
-equivalent, and its control draw passes. Four of its survivors are answered below. The two new ones are in
-engine 1's sequencer: ``!corner_b_ready`` stuck at 1 in the slot of the mu products, and bit 29 of the
-``g_left[0]`` carry tree stuck at 0. Neither has a test or a proof yet. That run took 30.6 minutes for
-the top's mutants, against about 10 minutes for the partition's.
+equivalent, and its control draw passes. That run took 30.6 minutes for the top's mutants, against about 10
+minutes for the partition's. The CI run of 356dad3, whose sequencer differs only in the reciprocal given
+back after an abort, draws the same six general survivors (mutants 0, 2, 4, 18, 23 and 29). Four of them
+are answered below. The two new ones are in engine 1's sequencer.
+
+Mutant 29, bit 29 of ``generate_bits`` in ``g_left[0]`` stuck at 0, drops the generate term of bits 5 and 6
+(level 1, position 6) from the carry tree that sums the low half of D * d^2. The sequencer multiplies D by the
+two halves of d^2, split at bit 15, in eight rows that carry-save steps reduce to two, and each half ends in
+its own Kogge-Stone tree. At D = 255, 2,304 of the 32,768 values of a half then come out wrong, between 21,888
+too low and 10,880 too high, and a test decided closer than that to D * d^2 goes the other way. At the reset D
+of 192 the term changes no sum. Of the committed files only those at D = 255 reach it. In ``seed_table`` 29
+tests use such a square and none is decided within reach. In ``virus`` 511 tests do, and all 63 tests of tone
+21 would flip, but the virus run checks no output data and ``corners`` takes only the first eight virus tones.
+``lovasz_left.hex`` now holds eight tones at D = 255 whose first test, at k = 2 right after a size reduction,
+is decided that close to D * d^2. Four of them pass the test and four swap. The generator builds the tree
+bit for bit and keeps a tone only where the test without the term goes the other way. The ``corners`` run
+sends the file through every engine. A copy of the RTL with the term at 0 in every engine fails ``corners``
+at the first of these tones (vector 768), and the other eleven runs pass. As with ``norm_carry``, the tones
+were chosen with the structure of the adder in mind, which the specification does not give.
+
+Mutant 23, ``!corner_b_ready`` stuck at 1 in ``mu_slot``, changes nothing that the bench can see (Survivors,
+below), so the general draw stays one short of its 26.
+
+With ``lovasz_left.hex`` in ``corners``, ``signoff run signoff/flagtail.toml -j 2 --only
+lock,design,bench,coverage,mutants`` on a checkout of 356dad3 that holds the new file, generator, bench line
+and check (not yet committed there) gives 25 of 30 in the general draw and 14 of 20 in the control draw, at
+its bar. Mutant 29 is caught in ``corners`` at vector 773, the sixth tone of the file, which the plain slot
+sends to engine 1. The general survivors are mutants 0, 2, 4, 18 and 23. Three control survivors were not in
+the draw of 3990353 and have not been examined yet: mutant 99 (``square_request[index] && ready`` stuck at 0
+in ``diagonal_wanted``, engine 1), mutant 100 (the case match of ``if (!rot_valid)`` stuck at 1 for
+``coef_g_valid``, engine 3) and mutant 103 (``select_row`` inverted as the condition of the ``row_old_re``
+load, engine 3). Coverage is 99.4% of lines and 98.0% of branches. The run took 46 minutes at two cores.
+
+The bench check of that run reported 66 s for the twelve runs (``corners`` 17.9 s, ``rayleigh`` 16.9 s), on a
+machine at a load of 10 to 15 on 15 cores, and the mutation check's own runs without a mutant took 26.6 s
+(``corners`` 7.6 s). ``corners`` now takes 96,468 cycles, 94,456 before, against its watchdog of 100,000.
+Run back to back on the same machine, ``corners`` took 22.4 s and 20.1 s with the bench of 356dad3 and
+20.6 s and 19.8 s with the new one, so the 2% more cycles are lost in the spread of the load.
 
 Survivors
 ~~~~~~~~~
@@ -514,6 +549,16 @@ engine named is the one that carries the mutant.
        (engine 1)
      - A bank is closed without a whole tone only in stress mode, which may close it in mid-tone. After stress
        the interface requires ``rst_n`` and defines no output.
+   * - ``eng_sequencer``: ``!corner_b_ready`` stuck at 1 in ``mu_slot`` (engine 1)
+     - The mu slot then also opens when corner b is the first operation ready, and a mu or its old squares
+       ready in that cycle would go out on lane 0 with it, their operands ORed and the tag of the mu. We
+       found no such cycle. After a swap at k = 2 the next mu waits for the corner entries, which arrive 3
+       cycles after corner b. After a swap at k = 3 or 4 it waits for r(k-2,k) from the update job of column k.
+       In every such rotation that we ran (62,377 of them, over every vector file, 8,000 random tones and
+       12,600 tones that swap at k = 2, pass at k = 2 and fail at k = 3) the mu was ready 10, 9, 7 or 5
+       cycles before corner b, and the mutant acts only if it becomes ready 2 cycles or less before.
+       ``sequencer_corner_b`` below checks the property for 60 cycles after a reset, but we have no proof
+       for every cycle.
    * - ``eng_sequencer``: the ``mu_a_im`` load inverted (engine 1, control)
      - It differs only if a second ``mu`` is issued between one ``mu`` result and its row update. No vector
        does this on any engine, and ``sequencer_mu`` below proves that it changes nothing that is read.
@@ -651,6 +696,12 @@ were found in the RTL.
        takes the inverted bit
      - 18 s
      - The same proof on a three-lane sequencer (step 35)
+   * - ``sequencer_corner_b``
+     - No mu and no old squares are ready in a cycle in which corner b is the first operation ready for
+       open lanes, with the valid and tag stages of ``eng_rsqrt`` and ``eng_lovasz`` in the wrapper
+       (bounded, 60 cycles)
+     - 3 min 41 s
+     - ``eng_rsqrt`` and ``eng_lovasz`` left free as in the other proofs (step 37)
 
 The ``queued_bad`` mutant changes ``queued_bad`` only when a row update goes straight to the update job
 (it clears the flag there, and a load of the new row's range flag would act at the same time). By
@@ -665,6 +716,17 @@ mutation run on three cores). The bad inputs were copies of ``eng_sequencer.sv``
 wrapper run through the same script. For ``sequencer_queued`` we found no short broken sequencer: with a
 row already queued after reset and the row issue no longer waiting for it, no row update starts within
 40 cycles, so the failing claim there also shows that a row update does reach the checked cycle.
+
+``sequencer_corner_b`` differs from the others in two ways, and it does not answer mutant 23. Its wrapper
+holds the valid and tag stages of ``eng_rsqrt`` (y 8 cycles and the root 10 cycles after a request) and of
+``eng_lovasz`` (N 1 cycle and the decision 2 cycles after the start), and only their data stay free. With
+those inputs free as well, the property fails at step 37, after a swap at k = 3 whose test decided early:
+the update job of column 3 writes r13, for which the mu of the pair (1, 2) waits, in the cycle of corner b.
+It is also a bounded check and not a proof. ABC's ``bmc3`` finds no failing trace within 60 cycles of a
+start from zeros, which covers the first swaps of a tone but not a tone with a long queue of jobs. ``pdr``
+did not decide the property, in 8 minutes as it stands and in 18 minutes with the data registers of
+``sequencer_mu`` cut, and both runs were stopped. Its time comes from one run on the RTL of 356dad3, with
+sby called as ``make formal`` calls it, beside a sign-off mutation run on two cores.
 
 The proofs ``sequencer_queued_j`` and ``sequencer_lane_pairs`` answer the draw of 61acbe7. Their times come
 from one run of each on that RTL, with sby called as ``make formal`` calls it, the two side by side. A copy

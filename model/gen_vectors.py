@@ -399,6 +399,93 @@ def norm_carry_file():
     )
 
 
+# Left side of the Lovasz test
+
+LEFT_MASK = (1 << 23) - 1
+LEFT_DELTA = 255
+LEFT_DROPPED_TERM = (1, 6)
+
+
+def carry_save(first, second, third):
+    return first ^ second ^ third, (((first & second) | (first & third) | (second & third)) << 1) & LEFT_MASK
+
+
+def left_half_product(delta, half, dropped=None):
+    """D times a 15-bit half of d^2 as the engine forms it: eight rows to two in four carry-save steps, then a
+    Kogge-Stone carry tree. dropped = (level, position) holds that generate term of the tree at 0."""
+    rows = [(half << bit) & LEFT_MASK if delta >> bit & 1 else 0 for bit in range(8)]
+    sum_a, carry_a = carry_save(rows[0], rows[1], rows[2])
+    sum_b, carry_b = carry_save(rows[3], rows[4], rows[5])
+    sum_c, carry_c = carry_save(sum_a, carry_a, sum_b)
+    sum_d, carry_d = carry_save(carry_b, rows[6], rows[7])
+    third_sum, third_carry = carry_save(sum_c, carry_c, sum_d)
+    first, second = carry_save(third_sum, third_carry, carry_d)
+    generate = first & second
+    propagate = first ^ second
+    for level in range(1, 6):
+        span = 1 << (level - 1)
+        upper = LEFT_MASK & ~((1 << span) - 1)
+        generate = (generate & ~upper) | ((generate | (propagate & (generate << span))) & upper)
+        propagate = (propagate & ~upper) | (propagate & (propagate << span) & upper)
+        if dropped and dropped[0] == level:
+            generate &= ~(1 << dropped[1])
+    return first ^ second ^ ((generate << 1) & LEFT_MASK)
+
+
+def left_side(delta, square, dropped=None):
+    """D * d^2 from the two halves of d^2 split at bit 15, with the term dropped in the low half only."""
+    low = left_half_product(delta, square & 0x7FFF, dropped)
+    high = left_half_product(delta, (square >> 15) & 0x7FFF)
+    return (high << 15) + low
+
+
+def left_carry_tone(rng, mu, passes):
+    """A tone whose first test, at k = 2 after a size reduction by mu, would go the other way without the
+    generate term of bits 5 and 6 in the low half of D * d^2."""
+    delta = LEFT_DELTA
+    while True:
+        d = int(rng.integers(4000, 14000))
+        left = delta * d * d
+        dropped_left = left_side(delta, d * d, LEFT_DROPPED_TERM)
+        # Without the term a pass turns into a swap where the sum comes out high, and the reverse
+        if dropped_left == left or (dropped_left > left) != passes:
+            continue
+
+        # r22 for which 256 N lies between D * d^2 and the sum without the term
+        low, high = (left, dropped_left - 1) if passes else (dropped_left, left - 1)
+        for _ in range(1000):
+            a = [int(value) for value in rng.integers(-(d // 2) + 50, d // 2 - 50, 2)]
+            r12 = (a[0] + mu[0] * d, a[1] + mu[1] * d)
+            rest = a[0] * a[0] + a[1] * a[1]
+            if not all(R_MIN <= value <= R_MAX for value in r12) or high // 256 < rest:
+                continue
+            b = math.isqrt(high // 256 - rest)
+            n = rest + b * b
+            if 256 * n < low:
+                continue
+
+            diagonal = [d, b, int(rng.integers(24000, 32768)), int(rng.integers(24000, 32768))]
+            tone = r_from_entries(diagonal, {(1, 2): r12})
+            reduced = copy_matrix(tone)
+            if size_reduce(reduced, identity_t(), 1, 2) == "done" and reduced[0][1] == a:
+                assert lovasz_passes(reduced, 2, delta) == passes
+                return tone
+
+
+def left_carry_file():
+    rng = np.random.default_rng(SEED_RAYLEIGH + 70)
+    multipliers = [(1, 0), (-1, 1), (0, 2), (2, -1), (-2, 0), (1, 1), (0, -1), (-1, -2)]
+    tones = [left_carry_tone(rng, mu, index % 2 == 0) for index, mu in enumerate(multipliers)]
+    return CaseFile(
+        "lovasz_left.hex", LEFT_DELTA, CAP_RESET,
+        "Tones whose first test, at k = 2 right after a size reduction, is decided closer to D * d^2 than the "
+        "generate term of bits 5 and 6 (level 1 of the carry tree) in the low half of D * d^2 weighs, where "
+        "d^2 is split at bit 15. Half of them pass the test and half swap, and each would be decided the other "
+        "way without that term. At the reset D of 192 the term changes no sum, so the file uses D = 255.",
+        tones,
+    )
+
+
 # Power workload
 
 def virus_tone(rng):
@@ -718,6 +805,7 @@ def all_files():
         swap_format_file(),
         lovasz_round_file(),
         norm_carry_file(),
+        left_carry_file(),
         virus_file(),
         seed_table_file(),
         *corner_files(),

@@ -1864,13 +1864,13 @@ module flagtail_tb;
 
     // Run: corners
     static task run_corners();
-      vectors_t files[11];
-      string    names[11];
+      vectors_t files[12];
+      string    names[12];
       int       cap_seen;
       int       format_seen;
       names = '{"zero_column.hex", "format_limit.hex", "lovasz_round.hex", "corner.hex", "cap_format.hex",
                 "corner_delta0.hex", "corner_delta255.hex", "virus.hex", "norm_carry.hex", "seed_table.hex",
-                "swap_format.hex"};
+                "swap_format.hex", "lovasz_left.hex"};
       foreach (names[f]) files[f] = vectors[names[f]];
 
       // Eight power-workload tones, checked as ordinary traffic: 63 swaps at k = 2 each
@@ -2217,7 +2217,7 @@ module flagtail_tb;
       "resets":       needed = '{"rayleigh.hex", "cap1.hex"};
       "corners":      needed = '{"zero_column.hex", "format_limit.hex", "lovasz_round.hex", "corner.hex",
                               "cap_format.hex", "corner_delta0.hex", "corner_delta255.hex", "virus.hex",
-                              "norm_carry.hex", "seed_table.hex", "swap_format.hex"};
+                              "norm_carry.hex", "seed_table.hex", "swap_format.hex", "lovasz_left.hex"};
       "timeout":      needed = '{"rayleigh.hex", "cap0.hex", "cap1.hex"};
       "framing":      needed = '{"cap0.hex"};
       "status":       needed = '{"rayleigh.hex", "format_limit.hex", "cap0.hex", "cap_format.hex"};

@@ -1,6 +1,7 @@
 # Proofs on eng_sequencer, and the fault-injection bench of memory BIST
 # sby exits with 0 only on PASS, so a counterexample, an undecided proof or the time limit fails.
-FORMAL_PROOFS := sequencer_lanes sequencer_mu sequencer_queued sequencer_rot_idle sequencer_queued_j sequencer_lane_pairs
+FORMAL_PROOFS := sequencer_lanes sequencer_mu sequencer_queued sequencer_rot_idle sequencer_queued_j sequencer_lane_pairs \
+  sequencer_corner_b
 
 formal: $(addprefix formal-,$(FORMAL_PROOFS))
 

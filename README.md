@@ -77,7 +77,7 @@ parasitics of both levels. The top's route-6 and the partition's route-8 (`runs/
 | Gate-level simulation | bench passes on the netlists | 24 of 24 runs pass on each level's synthesized and final netlists, from random starts and from all ones | both levels' sign-off runs, gatesim | met |
 | Netlist against RTL | proved equal | both levels: final netlist equal to the synthesized one (equiv) and to the RTL (rtl; at the top 4 of 20,364 compare points rest on 20,000 random cycles) | both levels' sign-off runs, equiv and rtl | met |
 | Coverage | 90% of lines and branches | 99.3% and 97.7% (top), 99.5% and 98.1% (partition, RTL of 61acbe7) | `signoff run --only coverage` | met |
-| Mutants, top | 26 of 30, 14 of 20 in control | 24 of 30 on 0f3721e, two new sequencer survivors not yet answered (25 of 30, 17 of 20 on 3990353) | CI run of 0f3721e; sign-off's mutants check on 3990353 | general draw missed by two, listed |
+| Mutants, top | 26 of 30, 14 of 20 in control | 25 of 30 and 14 of 20 on 356dad3 with `lovasz_left.hex` (24 of 30 before it); one sequencer survivor (`!corner_b_ready` in the mu slot) has only a bounded check | sign-off's mutants check, `--only lock,design,bench,coverage,mutants`, on 356dad3 with the new vector file | general draw missed by one, listed |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 on 61acbe7 (22 of 30 on d3c88a0); the BIST survivors fail the fault-injection bench and four sequencer survivors are answered by proofs, both outside sign-off's bench | `signoff run signoff/lll_engine.toml --only lock,design,bench,coverage,mutants` on 61acbe7; `make bist-faults`, `make formal` | general draw missed, listed; control met |
 | Memory BIST with planted faults | every macro, faults found in the right macro | 13 runs pass on the RTL and on the synthesized netlists; the short set (3 runs) passes on the final netlists (partition route-7, top route-5) with layout delays at the slow and fast corners | `tests/bist/run.sh`, `make bist-faults`, `make bist-final` | met on those netlists |
 | Partition size | 17,000 cells planned, size check 51,000 | 47,296 cells in the synthesized netlist (40d7b66) | sign-off size check | size check met, 2.8 times the plan |
@@ -145,8 +145,8 @@ Open:
   about two and a half, and each sign-off one to three, so the whole run needs more than one working
   session; the Makefile runs the partition's sign-off beside the top's flow and stamps each step's
   wall time.
-- Mutation draws: partition 25 of 30 on 61acbe7, top 24 of 30 on 0f3721e (listed in `signoff/pending`); the
-  partition's control draw is 15 of 20 and passes. Sign-off's bench may not reach inside the design, so the
+- Mutation draws: partition 25 of 30 on 61acbe7, top 25 of 30 with `lovasz_left.hex` (listed in
+  `signoff/pending`); the partition's control draw is 15 of 20 and the top's 14 of 20, both at or over their bar. Sign-off's bench may not reach inside the design, so the
   fault-injection bench that catches the BIST survivors cannot count there.
 - Function: a random search of 30,000 tones on the engine bench found 3 whose output differed from the
   reference model, on the RTL of 61acbe7 and on the older RTL of aa84529. The loop runs ahead of update

@@ -241,6 +241,8 @@ signoff:
 	$(MAKE) --no-print-directory handoff-checks || failed=1; \
 	$(MAKE) --no-print-directory ir-maps || failed=1; \
 	stamp handoff; \
+	$(MAKE) --no-print-directory bist-final || failed=1; \
+	stamp bist_final; \
 	exit $$failed
 
 # Own measurements: clock insertion, skew and slew at each level, flat timing across the hierarchy,

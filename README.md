@@ -176,7 +176,7 @@ sign-off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout
 | `make lll_engine-finish` | The partition from its RTL to the final database, netlist, parasitics and GDS |
 | `make abstract` | The partition's LEF and one Liberty view per corner, from its routed layout |
 | `make flagtail-finish` | The top on the partition's abstract, to its GDS |
-| `make signoff` | Both levels to GDS, `signoff run` on each (the partition's beside the top's flow), the own measurements (clock tree, flat timing, stacked IR drop, TopMetal2 spacing, scan shift, function checks), the hand-off views with their checks and the IR maps; wall times in `build/signoff/wall_times.txt` |
+| `make signoff` | Both levels to GDS, `signoff run` on each (the partition's beside the top's flow), the own measurements (clock tree, flat timing, stacked IR drop, TopMetal2 spacing, scan shift, function checks), the hand-off views with their checks, the IR maps, and the memory BIST bench on both levels' final netlists at the slow and fast corners; wall times in `build/signoff/wall_times.txt` |
 | `make handoff`, `make handoff-checks` | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both levels in `build/handoff/<level>/`, from the signed-off run, and their checks (LEF against GDS, Liberty against flat timing) |
 | `make ir-maps` | IR maps of both rails and levels before and after the grid fixes, in `build/ir_maps/` |
 | `make formal`, `make bist-faults`, `make bist-final` | Proofs on the sequencer; the memory BIST fault bench on the RTL, and on the final netlists with layout delays |

@@ -650,7 +650,14 @@ makes the signals it needs ports with Yosys ``expose`` and asserts its property 
 include every state after a reset. The sequencer's own assertions are removed rather than assumed.
 ``sequencer_mu`` also cuts the wide data registers (``update_value``, ``rot_value``, the staged results, the
 squares and the like) to free values with ``cutpoint``, which can only add behaviour, because without the
-cuts it did not finish in 15 minutes. ABC's ``pdr`` decides each proof. ``make formal`` runs them, and
+cuts it did not finish in 15 minutes. Since the reciprocal restore of 707cb48 it also cuts the reciprocal
+bookkeeping (``recip_valid``, ``recip_need``, ``recip_flight``, ``recip_ignore`` and the restore's own
+registers), since with the data cuts alone it ran past 40 minutes. ``sequencer_lane_pairs`` cuts the
+restore's four registers (``recip_saved_y``, ``recip_saved_h``, ``recip_saved_norm``, ``recip_from_norm``),
+without which it ran past 30 minutes. ABC's ``pdr`` decides each proof. sby runs it with its anytime
+schedule, whose per-pass limits are in wall-clock time, so a proof's time depends on the machine's load.
+``sequencer_lane_pairs`` took 29 s alone and 6.5 minutes inside ``make formal`` beside a layout run, on the
+same input, and ``pdr`` without that schedule proves the same model in 2.4 s. ``make formal`` runs them, and
 sby returns 0 only for a proof, so a counterexample, an undecided result or the 1,800 s limit fails the
 target.
 
@@ -674,8 +681,8 @@ were found in the RTL.
    * - ``sequencer_mu``
      - A copy of ``mu_a_im`` loaded in every cycle without a ``mu`` result equals ``mu_a_im`` whenever a row
        update is issued or a zero ``mu`` is taken for the test, its only reads
-     - 5 min 18 s
-     - ``mu_a_im`` loaded inverted (step 16)
+     - 4 min 45 s
+     - ``mu_a_im`` loaded inverted (step 16); from ``mu_issue_a_re`` with the new cuts (step 15)
    * - ``sequencer_queued``
      - A row update goes straight to the update job only while no row update is queued
      - 14 s
@@ -694,7 +701,7 @@ were found in the RTL.
    * - ``sequencer_lane_pairs``
      - Lane 0 never starts the first product of rotation output 6 or 10 (``Im v'``), the only product that
        takes the inverted bit
-     - 18 s
+     - 6 min 30 s
      - The same proof on a three-lane sequencer (step 35)
    * - ``sequencer_corner_b``
      - No mu and no old squares are ready in a cycle in which corner b is the first operation ready for
@@ -712,7 +719,10 @@ The ``queued_bad`` mutant changes ``queued_bad`` only when a row update goes str
 step rests on reading the RTL, not on the proof.
 
 The times come from one ``make formal`` on the RTL of 3990353 (6 minutes in all, beside a sign-off
-mutation run on three cores). The bad inputs were copies of ``eng_sequencer.sv`` or of the
+mutation run on three cores), except those of ``sequencer_mu`` and ``sequencer_lane_pairs``, which come from
+one ``make formal`` on db5c1d2 (741 s for the six proofs then kept, beside a 10-thread layout run). With
+their new cuts, ``sequencer_mu`` still fails on a copy that loads ``mu_a_im`` from ``mu_issue_a_re``
+(step 15), and ``sequencer_lane_pairs`` on the three-lane sequencer (``abc bmc3``, step 35). The bad inputs were copies of ``eng_sequencer.sv`` or of the
 wrapper run through the same script. For ``sequencer_queued`` we found no short broken sequencer: with a
 row already queued after reset and the row issue no longer waiting for it, no row update starts within
 40 cycles, so the failing claim there also shows that a row update does reach the checked cycle.

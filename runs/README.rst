@@ -493,6 +493,17 @@ column.
      - 0 (router)
      - not measured
      - not measured
+   * - `release-3 <release_3.rst>`_
+     - 356dad3, clean clone, ``make signoff``; finish stage of 10ed0a0
+     - lll_engine
+     - synthesis to the abstract; sign-off and the top's flow running
+     - -0.11 (placement); -0.48 (tree, two clock-gating checks); -0.60 (global route), +0.01 (after three repair rounds); -0.18 before the ECO; -0.008 after it
+     - -0.11; -0.67; -28.27, 0.00; -1.02; -0.01
+     - +0.03 (tree); -0.38 (global route); -0.45 before the ECO; +0.03 after it
+     - 0
+     - 0 (router, after the ECO)
+     - 1,059,144
+     - 53.9% (final)
    * - `top route-6 <top_route_6.rst>`_
      - 1368fdc with the merge select of 3990353, scratch, on route-8's clock-tree views
      - flagtail

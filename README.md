@@ -29,11 +29,17 @@ among them). Since then:
   with a 0.3 ns window (cts-11: -1.01 ns, cts-12: -0.77 ns on the same placement).
 * The top's tree now allows for the partition's latency as the partition's slow view measures it,
   instead of a fixed 2.5 ns (3da2e09).
-* A `make signoff` of 0f3721e from a clean clone is in progress (`runs/place_14.rst`). Its partition
-  met setup at placement (+0.05 ns) and after the tree (+0.02 ns), routed with no violations, and reads
-  -0.85 ns before its ECO on the flow's extraction, all of it four endpoints behind one sequencer net
-  of 0.52 pF that the route stage's sizing left, then -0.08 ns. One of 3da2e09 was stopped in routing,
-  since its RTL did not compile in Icarus for the four-state reset check.
+* A `make signoff` from a clean clone of 356dad3, resumed on 10ed0a0 after its abstract stopped, is in
+  progress (`runs/release_3.rst`). It holds the sequencer's fixed reciprocal restore (707cb48) and the
+  route stage's repair rounds on global-route parasitics (356dad3), which took global routing from
+  -0.60 ns to +0.01 ns with no slew or capacitance violation, where sizing alone had left -1.49 ns on
+  the run of 0f3721e. The partition routed with no violations and, after its ECO, reads setup -0.008 ns
+  and hold +0.03 ns on the flow's extraction, with 16 pins over the slew limit in the sequencer and
+  53.9% utilization. Its abstract first stopped because the partition tree's balancing buffers share
+  their output nets' names, which OpenSTA's SPEF reader takes for pins, so 610 clock drivers had no
+  parasitics; the finish stage now renames those nets (10ed0a0). The ECO itself still ran on that
+  extraction (11 ps of setup between the two). At the time of this commit the partition's sign-off
+  and the top's flow were running side by side.
 * The top (route-6, on the clock-tree views of the partition's route-8) meets setup (+0.279 ns) and
   hold (+0.096 ns) in every mode and corner of sign-off's slack check, and passes the clock,
   electrical, routing, antenna and placement checks on a die of 13.92 mm2. DRC, LVS, IR and the
@@ -119,19 +125,20 @@ at 1.25 times virus power against 2%), and the outline goals of both levels. The
 hold, clock slew, port skew and electrical rules at sign-off on route-6. At their last whole sign-off
 runs both levels pass DRC, LVS, routing, antenna, IR, hold, the RTL comparison and gate-level
 simulation (partition route-7, top route-5). CI (`make test` on a clean clone with an empty home)
-passes on 0f3721e (81 minutes at four cores, with the release run sharing the machine). Later commits
-change documents, run records, the text of `signoff/pending` and add two sequencer proofs, which pass
-on their own in a clean clone of 714a9c8.
+passes on eb58bbb (75 minutes at four cores, with the release run sharing the machine). Later commits
+change the finish stage, the `make signoff` recipe, documents, run records and the text of
+`signoff/pending`, none of which `make test` runs.
 
 Open:
 
-- Partition timing: the restructured logic (61acbe7) has been judged at placement and the tree only
-  (`runs/place_14.rst`), not routed. Routing has read 0.3 to 0.5 ns below the tree stage on earlier
-  runs, so the ECO is still expected to carry the last part. route-7's sign-off (-0.477 ns) is still the
-  best signed figure.
-- Partition clock tree: the balanced tree (2.55 to 2.82 ns at slow on cts-13's placement parasitics)
-  has not yet been routed or measured with sign-off's parasitics.
-- Partition utilization: 53.9% after the clock tree (cts-13) against 52%, one point allowed.
+- Partition timing: the release run of 356dad3 routed the restructured logic and reads setup
+  -0.008 ns, hold +0.03 ns and 16 pins over the slew limit on the flow's extraction after its ECO; its
+  sign-off was running at this commit. route-7's sign-off (-0.477 ns) is still the best signed figure.
+- Partition clock tree: the balanced tree has been routed in the release run (mean register arrival
+  2.283 ns at slow on the extraction) but not yet measured by sign-off or `scripts/clock_tree.tcl`.
+- Partition utilization: 53.9% after the ECO of the release run (1,059,144 um2 of cells and 372,722 um2
+  of macros on 2,656,537 um2) against 52%, one point allowed. The clock tree's `sg13g2_buf_16` cells
+  take 110,738 um2.
 - The top's route-6 ran on the partition's clock-tree views, not on a routed partition, so the top
   and the partition have not yet been signed off as one pair, and DRC, LVS and IR were not run on it.
 - The partition's Liberty views now match flat timing at its ports under sign-off's port drivers, but
@@ -140,11 +147,11 @@ Open:
   select has not been timed flat. Flat clock skew (route-4): 1.02 ns on clk and 1.53 ns on reg_clk
   at slow against 0.7 ns; the reworked trees of both levels have not been measured flat.
 - The strict antenna check has not been run on a top that holds route-7 or route-8.
-- `make signoff` has not yet finished from a clean checkout. One of 0f3721e is in progress. The
-  partition's flow takes about four hours on this machine with the fitted wires and its ECO, the top's
-  about two and a half, and each sign-off one to three, so the whole run needs more than one working
-  session; the Makefile runs the partition's sign-off beside the top's flow and stamps each step's
-  wall time.
+- `make signoff` has not yet finished from a clean checkout. One of 356dad3, resumed on 10ed0a0, is in
+  progress. Its partition took 2 hours 50 minutes from synthesis to the abstract on this machine, with
+  CI and proofs beside it; the top's flow takes about two and a half hours and each sign-off one to
+  three, so the whole run needs more than one working session, and more than the six hours asked for.
+  The Makefile runs the partition's sign-off beside the top's flow and stamps each step's wall time.
 - Mutation draws: partition 25 of 30 on 61acbe7, top 25 of 30 with `lovasz_left.hex` (listed in
   `signoff/pending`); the partition's control draw is 15 of 20 and the top's 14 of 20, both at or over their bar. Sign-off's bench may not reach inside the design, so the
   fault-injection bench that catches the BIST survivors cannot count there.

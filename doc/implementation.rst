@@ -841,6 +841,16 @@ stopped on DRT-1010 at SRAM and port pins, with those nets unrouted too the rout
 route-6 it took setup from -2.04 to -0.66 ns and hold from -0.24 to 0.00 ns. It writes its database
 before the final extraction, which drops the router's patches.
 
+Three fixes came out of release-3's partition sign-off (``runs/release_3.rst``). The tree's balancing
+buffers named their output nets after themselves, and OpenSTA reads a SPEF node ``net:index`` as a pin of
+the instance of that name, so 610 clock drivers had no parasitics in the ECO and in the abstract's fit.
+The ECO and finish stages now rename such nets before they extract (``flow/net_names.tcl``). The tree
+builder gave the root buffer of each bank's gated clock its 16 branch buffers directly, against the
+kit's fanout limit of 8, which sign-off's electrical check counts at every corner, so the ECO now
+copies each clock buffer over the limit and hands half its loads to the copy before its second pass.
+Three nets were left over the antenna ratio after three rounds (33, 4 and 3 nets), so the ECO now runs
+up to six.
+
 Routing every net from fresh global routes moved the partition's clock arrivals: eco-4, after a
 repair of 691 buffers and 1,163 resized cells, launched its worst path at 3.50 ns and captured it at
 2.47 ns, a skew of 1 ns that the tree did not have. On the partition (``eco_keep_routes`` in its

@@ -3,6 +3,8 @@
 source flow/open.tcl
 
 read_db $build_dir/route.odb
+source flow/net_names.tcl
+puts "Nets renamed apart from instances: [rename_nets_apart]"
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -115,6 +117,63 @@ legalize_new_cells $before
 # again on the same estimates before the last legalization. That setup repair only sizes and swaps:
 # allowed to buffer on estimates, it strung 30 sg13g2_buf_1 in series on route-9's sequencer
 # (rebuffer chains), and setup went from -0.84 ns on the estimates to -2.02 ns once routed.
+
+# Clock drivers over the fanout limit
+# The tree builder gives the root buffer of a bank's gated clock its sixteen branch buffers directly,
+# against the kit's fanout limit of 8, and repair_design leaves clock nets alone. Each such buffer gets
+# copies beside it, each taking the loads nearest in x. Antenna diodes count as no load.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster $::diode_cell]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $iterm]
+      }
+    }
+    if {$driver eq "" || ![regexp {_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+    if {[llength $loads] > $limit} {
+      lappend drivers [list $driver [lsort -integer -index 0 $loads]]
+    }
+  }
+  set copies 0
+  foreach entry $drivers {
+    lassign $entry driver loads
+    set inst [$driver getInst]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set name clock_split_$copies
+      incr copies
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      [$copy findITerm [[$driver getMTerm] getName]] connect $branch
+      foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        set iterm [lindex $load 1]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $copy setLocation {*}[$inst getLocation]
+      $copy setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  return $copies
+}
+puts "Clock driver copies: [split_clock_fanout 8]"
+
 estimate_parasitics -placement
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -max_utilization $max_utilization
@@ -157,7 +216,8 @@ if {!$keep_routes} {
 }
 
 # Fill, detailed routing and antenna rounds
-route_in_detail $build_dir/eco_drc.rpt $build_dir/eco_antenna.rpt 3
+# Up to six rounds: release-3's partition kept 3 nets over the ratio after three (33, 4, 3).
+route_in_detail $build_dir/eco_drc.rpt $build_dir/eco_antenna.rpt 6
 check_placement -verbose
 
 # Written before extraction, which drops the router's patches

@@ -6,23 +6,9 @@ read_db $build_dir/eco.odb
 global_connect
 check_placement -verbose
 
-# Nets that share an instance's name
-# SPEF writes an internal node as net:index, and OpenSTA reads that as a pin of the instance of the same
-# name, so such a net loses its parasitics (STA-1652). The tree's balancing buffers give their output
-# nets their own names.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  set new_name ${name}_net
-  while {[$block findNet $new_name] ne "NULL"} {
-    append new_name _
-  }
-  $net rename $new_name
-  incr renamed
-}
-puts "Nets renamed apart from instances: $renamed"
+# Nets that share an instance's name, if the ECO left any
+source flow/net_names.tcl
+puts "Nets renamed apart from instances: [rename_nets_apart]"
 
 # Written before extraction, which drops the router's patches
 write_db $build_dir/final.odb

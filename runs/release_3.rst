@@ -41,3 +41,41 @@ the ECO started from -0.18 ns.
 
 The partition's own flow, from synthesis to the abstract, took 2 hours 50 minutes (10:18 to 13:08),
 of which routing with its antenna rounds took 68 minutes and the ECO 52 minutes.
+
+First partition sign-off
+------------------------
+
+``signoff run signoff/lll_engine.toml -j 5 --record`` on the finish stage of 10ed0a0, beside the top's
+flow, was stopped after 41 minutes, once its results had shown three fixes to make. What it had
+reported by then:
+
+=============  ==========================================================================================
+Check          Result
+=============  ==========================================================================================
+slack          setup +0.144 ns at slow in func and mbist (``update_i[1]`` to lane 1's ``b_in[7]``), hold
+               +0.057 ns at fast, every mode and corner met; the stale pending row failed the check
+electrical     fanout: 5 pins over, the root buffers of the banks' gated clocks with 16 branch buffers
+               each (limit 8); slew and capacitance met
+antenna        3 nets over the ratio on Metal2 (252.6, 271.7 and 251.5 against 200), left by the ECO's
+               third and last antenna round
+lvs, routing   pass
+equiv, bench   pass
+placement      pass (also size, structure, grid, crossings, macros, parasitics, corners)
+=============  ==========================================================================================
+
+Not reached before the stop: clocks, DRC, IR, power, gate-level simulation, the RTL comparison, coverage
+and mutants.
+
+Sign-off reads setup 0.15 ns better than the flow's own extraction after the ECO (-0.008 ns). The
+flow's report also lists 16 pins over 1 ns of slew at slow, which sign-off's electrical check, on its own
+extraction and limits, does not.
+
+Fixes and restart
+-----------------
+
+The ECO now renames the nets that share an instance's name before it extracts (its first run had read
+the 610 clock drivers of the tree's balancing buffers without parasitics), copies each clock buffer over
+the fanout limit and gives the copy half its loads, and runs up to six antenna rounds (6240c37). The
+stale slack and electrical rows left ``signoff/pending`` (9bda0c2). The run was restarted on 9bda0c2 in
+the same clone at 13:58, and make redid the ECO and every stage after it. Its partition ECO, sign-off
+and the top are recorded below as they finish.

@@ -29,17 +29,18 @@ among them). Since then:
   with a 0.3 ns window (cts-11: -1.01 ns, cts-12: -0.77 ns on the same placement).
 * The top's tree now allows for the partition's latency as the partition's slow view measures it,
   instead of a fixed 2.5 ns (3da2e09).
-* A `make signoff` from a clean clone of 356dad3, resumed on 10ed0a0 after its abstract stopped, is in
-  progress (`runs/release_3.rst`). It holds the sequencer's fixed reciprocal restore (707cb48) and the
-  route stage's repair rounds on global-route parasitics (356dad3), which took global routing from
-  -0.60 ns to +0.01 ns with no slew or capacitance violation, where sizing alone had left -1.49 ns on
-  the run of 0f3721e. The partition routed with no violations and, after its ECO, reads setup -0.008 ns
-  and hold +0.03 ns on the flow's extraction, with 16 pins over the slew limit in the sequencer and
-  53.9% utilization. Its abstract first stopped because the partition tree's balancing buffers share
-  their output nets' names, which OpenSTA's SPEF reader takes for pins, so 610 clock drivers had no
-  parasitics; the finish stage now renames those nets (10ed0a0). The ECO itself still ran on that
-  extraction (11 ps of setup between the two). At the time of this commit the partition's sign-off
-  and the top's flow were running side by side.
+* Release-3, a `make signoff` from a clean clone of 356dad3 (`runs/release_3.rst`), holds the
+  sequencer's fixed reciprocal restore (707cb48) and the route stage's repair rounds on global-route
+  parasitics (356dad3), which took global routing from -0.60 ns to +0.01 ns with no slew or
+  capacitance violation, where sizing alone had left -1.49 ns on the run of 0f3721e. Its partition
+  routed with no violations, and sign-off met setup (+0.144 ns) and hold (+0.057 ns) in every mode and
+  corner for the first time, with LVS, routing, equivalence and the bench passing. Sign-off failed
+  antenna (3 nets left after the ECO's three rounds) and clock fanout (5 bank clock buffers driving 16
+  branches), and the abstract had first stopped because the tree's balancing buffers share their
+  output nets' names, which OpenSTA's SPEF reader takes for pins. The ECO and finish stages now rename
+  those nets, split clock buffers over the fanout limit and run up to six antenna rounds (10ed0a0,
+  6240c37), and the run was restarted from the partition's ECO on 9bda0c2. At this commit the ECO
+  was running again.
 * The top (route-6, on the clock-tree views of the partition's route-8) meets setup (+0.279 ns) and
   hold (+0.096 ns) in every mode and corner of sign-off's slack check, and passes the clock,
   electrical, routing, antenna and placement checks on a die of 13.92 mm2. DRC, LVS, IR and the
@@ -69,7 +70,7 @@ parasitics of both levels. The top's route-6 and the partition's route-8 (`runs/
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
 | Core clock, partition, placement | 7.518 ns (133 MHz), within 5% | place-14 (61acbe7, fitted wires): -0.05 ns, TNS -0.25 ns; after its tree (cts-13) +0.018 ns on register paths and -0.17 ns on scan enable, which the flow times at the functional period only before 5796432; place-13 (d3c88a0): -0.71 ns, route-9 before its ECO -1.05 ns | runs/place_14.rst, runs/route_9.rst | nearly met at placement and tree; not yet routed |
-| Core clock, partition, sign-off | setup and hold not negative | route-7 with eco-5: setup -0.477 ns in func and mbist (21 endpoints, TNS -2.72 ns), lane 0's multiplier from `a_in` to `high_term`, capture clock 0.38 ns early; hold +0.051 ns, met in every mode and corner (route-6 with eco-1: -0.744 ns) | `signoff run signoff/lll_engine.toml` on route-7 | setup missed, listed |
+| Core clock, partition, sign-off | setup and hold not negative | release-3 (356dad3 with the finish stage of 10ed0a0): setup +0.144 ns at slow in func and mbist (`update_i[1]` to lane 1's `b_in[7]`), hold +0.057 ns at fast, met in every mode and corner; route-7 with eco-5: setup -0.477 ns | `signoff run signoff/lll_engine.toml` on release-3's first partition (stopped after its slack, electrical and antenna results; `runs/release_3.rst`) | met on that layout; the restarted run's ECO is being signed off again |
 | Core clock, top, placement and tree | 7.518 ns | +0.06 ns after placement, +0.06 ns setup and +0.09 ns hold after the tree (route-4, and route-5 on the flow of cc8144a) | runs/top_route_4.rst, runs/route_7.rst | met |
 | Core clock, top, sign-off | setup and hold not negative | route-6 (copied merge select, route-8's clock-tree views): setup +0.279 ns, hold +0.096 ns, recovery in shift +30.95 ns, removal +1.169 ns, in every mode and corner; route-5: setup -1.257 ns (merge select), recovery -0.087 ns in shift | `signoff run signoff/flagtail.toml --only slack,...` on route-6 | met on route-6 (partition views from its clock tree) |
 | Flat timing across the hierarchy | setup and hold not negative | route-5 with route-6 inside, constraints of c8a8302, slow: setup -1.382 ns in func and mbist (route-5's merge select, top only; then lane 0's multiplier -0.910 ns, partition only), +18.312 ns in shift (-2.160 ns on the old reset bounds); hold +0.106 ns; fast corner met in every mode | `scripts/flat_timing.tcl` on sign-off's netlists and parasitics | missed at the slow corner (both misses are each level's own) |
@@ -131,9 +132,8 @@ change the finish stage, the `make signoff` recipe, documents, run records and t
 
 Open:
 
-- Partition timing: the release run of 356dad3 routed the restructured logic and reads setup
-  -0.008 ns, hold +0.03 ns and 16 pins over the slew limit on the flow's extraction after its ECO; its
-  sign-off was running at this commit. route-7's sign-off (-0.477 ns) is still the best signed figure.
+- Partition timing: release-3's first partition met setup (+0.144 ns) and hold (+0.057 ns) at
+  sign-off; the restarted ECO (clock fanout split, more antenna rounds) has to be signed off again.
 - Partition clock tree: the balanced tree has been routed in the release run (mean register arrival
   2.283 ns at slow on the extraction) but not yet measured by sign-off or `scripts/clock_tree.tcl`.
 - Partition utilization: 53.9% after the ECO of the release run (1,059,144 um2 of cells and 372,722 um2

@@ -39,8 +39,10 @@ among them). Since then:
   branches), and the abstract had first stopped because the tree's balancing buffers share their
   output nets' names, which OpenSTA's SPEF reader takes for pins. The ECO and finish stages now rename
   those nets, split clock buffers over the fanout limit and run up to six antenna rounds (10ed0a0,
-  6240c37), and the run was restarted from the partition's ECO on 9bda0c2. At this commit the ECO
-  was running again.
+  6240c37), and the run was restarted from the partition's ECO on 9bda0c2. The restarted ECO's
+  antenna rounds stopped at the same count (31, 5, 3 and 3 nets), so those three nets need another
+  remedy than diodes and antenna is expected to stay open on this layout. At this commit the restarted
+  run was still going.
 * The top (route-6, on the clock-tree views of the partition's route-8) meets setup (+0.279 ns) and
   hold (+0.096 ns) in every mode and corner of sign-off's slack check, and passes the clock,
   electrical, routing, antenna and placement checks on a die of 13.92 mm2. DRC, LVS, IR and the
@@ -126,9 +128,8 @@ at 1.25 times virus power against 2%), and the outline goals of both levels. The
 hold, clock slew, port skew and electrical rules at sign-off on route-6. At their last whole sign-off
 runs both levels pass DRC, LVS, routing, antenna, IR, hold, the RTL comparison and gate-level
 simulation (partition route-7, top route-5). CI (`make test` on a clean clone with an empty home)
-passes on eb58bbb (75 minutes at four cores, with the release run sharing the machine). Later commits
-change the finish stage, the `make signoff` recipe, documents, run records and the text of
-`signoff/pending`, none of which `make test` runs.
+passes on 9bda0c2 (81 minutes at four cores, with the release run sharing the machine). Later commits
+change documents and run records only.
 
 Open:
 

@@ -84,7 +84,7 @@ Restarted ECO
 -------------
 
 The restarted ECO renamed 445 nets, copied 5 clock buffers and routed every net again. Its antenna
-rounds found 31, 5, 3 and 3 nets over the ratio: the last three nets do not yield to diodes, so more
+rounds found 31, 5, 3, 3, 3 and 3 nets over the ratio: the last three nets do not yield to diodes, so more
 rounds alone will not clear them and sign-off's antenna check is expected to fail again on this layout.
 Those nets need another remedy (jumpers to a higher layer, or their wiring destroyed and routed again)
 in a later ECO. The rest of this run was still going when this record was written.

@@ -40,7 +40,7 @@ among them). Since then:
   output nets' names, which OpenSTA's SPEF reader takes for pins. The ECO and finish stages now rename
   those nets, split clock buffers over the fanout limit and run up to six antenna rounds (10ed0a0,
   6240c37), and the run was restarted from the partition's ECO on 9bda0c2. The restarted ECO's
-  antenna rounds stopped at the same count (31, 5, 3 and 3 nets), so those three nets need another
+  antenna rounds stopped at three nets (31, 5, then 3 in each of four rounds), so those three nets need another
   remedy than diodes and antenna is expected to stay open on this layout. At this commit the restarted
   run was still going.
 * The top (route-6, on the clock-tree views of the partition's route-8) meets setup (+0.279 ns) and

@@ -46,7 +46,7 @@ $(BUILD)/$(1)/scan.inputs: $(BUILD)/$(1)/global_place.odb flow/scan.tcl scripts/
 $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/scan.odb flow/place.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
 $(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.odb flow/cts.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
 $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb flow/route.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
-$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/net_names.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
+$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/route.odb flow/eco.tcl flow/antenna.tcl flow/net_names.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
 $(BUILD)/$(1)/finish.inputs: $(BUILD)/$(1)/eco.odb flow/finish.tcl flow/net_names.tcl $(FLOW_COMMON) flow/$(1).tcl $(wildcard constraints/$(1)_*.sdc)
 $(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/final.odb flow/stream.py flow/config.tcl
 endef

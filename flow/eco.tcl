@@ -216,8 +216,11 @@ if {!$keep_routes} {
 }
 
 # Fill, detailed routing and antenna rounds
-# Up to six rounds: release-3's partition kept 3 nets over the ratio after three (33, 4, 3).
-route_in_detail $build_dir/eco_drc.rpt $build_dir/eco_antenna.rpt 6
+# Up to six rounds: release-3's partition kept 3 nets over the ratio after three (33, 4, 3), and
+# repair_antennas alone never cleared them (31, 5, 3, 3, 3, 3 on the restart). From the second round
+# on, such nets get diodes beside their gates (flow/antenna.tcl).
+source flow/antenna.tcl
+route_with_diodes_beside $build_dir/eco_drc.rpt $build_dir/eco_antenna.rpt 6
 check_placement -verbose
 
 # Written before extraction, which drops the router's patches

@@ -170,6 +170,9 @@ Input                           Check                      Result
 ``flat_pair.sdc``                                          partition, PASS for 10
 ``ir_over/``                    stacked IR drop            FAIL on VDD at ``u_eng0``: 11.5 mV at the top
                                                            and 8.5 mV inside, 1.667%
+``antenna_reader.tcl`` with     the ECO's antenna report   Stops on the unknown ``Diode:`` line. With
+``antenna_report_bad.rpt``      reader                     ``antenna_report.rpt`` (release-3's first ECO)
+                                                           it lists the three violating gate pins
 ==============================  =========================  ================================================
 
 For example::
@@ -185,6 +188,12 @@ For example::
       PARASITICS=none sta -exit -no_init -no_splash scripts/flat_timing.tcl
 
     python3 scripts/ir_stack.py tests/cases/layout/ir_over/top tests/cases/layout/ir_over/partition
+
+    tclsh tests/cases/layout/antenna_reader.tcl tests/cases/layout/antenna_report_bad.rpt
+
+The antenna report reader has one known gap. A ``Pin:`` or ``Net:`` line in a form that it does not
+parse is passed over like the layer lines, and the violations below it then go to the pin before it
+(or stop the reader where there is none). OpenROAD's report has kept one form in every run so far.
 
 A SPEF that leaves out the clock nets (as ``estimate_parasitics -spef_file`` writes it) also stops
 ``clock_tree.tcl`` with "loaded drivers have no parasitics".

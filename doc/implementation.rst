@@ -848,8 +848,19 @@ The ECO and finish stages now rename such nets before they extract (``flow/net_n
 builder gave the root buffer of each bank's gated clock its 16 branch buffers directly, against the
 kit's fanout limit of 8, which sign-off's electrical check counts at every corner, so the ECO now
 copies each clock buffer over the limit and hands half its loads to the copy before its second pass.
-Three nets were left over the antenna ratio after three rounds (33, 4 and 3 nets), so the ECO now runs
-up to six.
+Three nets were left over the antenna ratio after three rounds (33, 4 and 3 nets), and six rounds on
+the restarted run did no better (31, 5, 3, 3, 3, 3). Each of the three is a 270 um Metal2 run across
+the blocked middle of the T-bank channel into a gate, joined to its driver only through Metal3 at the
+far end, so the gate's own Metal2 piece holds the whole run (ratios 252 to 272 against 200).
+``repair_antennas`` put its diodes 35 to 53 um down the wire, where the router joined them to the net
+on Metal3, which does not protect the gate while Metal2 is etched. From the second round on, the ECO
+therefore places its own diode in the free sites nearest to each gate pin that a round left over the
+ratio, preferring sites straight above or below the pin, since Metal2 is the vertical layer, and
+routes that net again (``flow/antenna.tcl``). On the ECO database of release-3's first attempt, one
+such round cleared two of the three nets (diodes 8 and 20 um from the pin). The third had its diode
+9.5 um along the row and stayed over. With the preference for sites in line with the pin its diode
+went 2.6 um off and 15 um down, and the net passed (0 nets over, each round 10 minutes at four to
+eight threads, run by hand on that database).
 
 Routing every net from fresh global routes moved the partition's clock arrivals: eco-4, after a
 repair of 691 buffers and 1,163 resized cells, launched its worst path at 3.50 ns and captured it at
@@ -862,7 +873,8 @@ from scratch along them. The new routes are made without the other nets' use of 
 new session's router does not count (on route-7, 1,346 nets were rerouted). The top keeps global routing from scratch.
 
 Both routing stages end with antenna rounds in the routing session itself: ``check_antennas``, diodes
-where it finds a net over the ratio, and detailed routing of the changed nets, three rounds at most.
+where it finds a net over the ratio, and detailed routing of the changed nets, three rounds at most in
+the route stage and six in the ECO.
 A later session cannot route again on the wiring that it reads back (DRT-1010). On the top's route-2
 the rounds took the ECO from 22 nets to 0, and on the partition (eco-3) from 39 to 7.
 

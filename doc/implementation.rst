@@ -861,6 +861,10 @@ such round cleared two of the three nets (diodes 8 and 20 um from the pin). The 
 9.5 um along the row and stayed over. With the preference for sites in line with the pin its diode
 went 2.6 um off and 15 um down, and the net passed (0 nets over, each round 10 minutes at four to
 eight threads, run by hand on that database).
+The search takes its rows around the lower edge of the gate's instance, which for a standard cell is
+its own row. For a pin of a macro or partition it is the wrong place, since the diode then goes near
+the macro's lower edge, however far the pin lies from it. No such pin has been over the ratio after a
+round yet, and the ECO's log names each diode's pin, so a case on the top would show there.
 
 Routing every net from fresh global routes moved the partition's clock arrivals: eco-4, after a
 repair of 691 buffers and 1,163 resized cells, launched its worst path at 3.50 ns and captured it at

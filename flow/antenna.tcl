@@ -150,12 +150,54 @@ proc place_diodes_beside {pins {reach 20.0} {row_reach 4}} {
 }
 set ::diodes_beside 0
 
+# Filler cells in the block
+proc count_fillers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::filler_cells [[$inst getMaster] getName]] >= 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Fills the rows again after a round's diodes, and stops if far fewer fillers went in than at first
+# In release-4's partition ECO, the round that placed only diodes beside the gates was followed by a
+# filler_placement that placed none, and the layout went to sign-off with every row gap open (4,347
+# NWell and 302 pSD spacing errors). Where that happens, the placer's view of the rows is read again
+# from the database by a detailed placement with every placed cell locked, and the rows are filled
+# once more.
+proc refill {fillers} {
+  filler_placement $::filler_cells
+  if {[count_fillers] >= 0.99 * $fillers} {
+    return
+  }
+  puts "Filler placement left [count_fillers] fillers against $fillers at first: placing again"
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  remove_fillers
+  filler_placement $::filler_cells
+  if {[count_fillers] < 0.99 * $fillers} {
+    error "filler placement left [count_fillers] fillers against $fillers at first"
+  }
+}
+
 # Detailed routing, then rounds of diodes where the routed wiring still breaks an antenna rule
 # As route_in_detail (flow/open.tcl, which the route stage uses), except that a net still over the
 # ratio after a round of repair_antennas gets diodes beside its violating gate pins
 # (place_diodes_beside) in the next round. Each round routes again only the nets that changed.
 proc route_with_diodes_beside {drc_report antenna_report rounds} {
   filler_placement $::filler_cells
+  set fillers [count_fillers]
   global_connect
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   set repaired {}
@@ -174,7 +216,7 @@ proc route_with_diodes_beside {drc_report antenna_report rounds} {
       repair_antennas $::diode_cell -ratio_margin 10
     }
     set repaired [lsort -unique [concat $repaired $nets]]
-    filler_placement $::filler_cells
+    refill $fillers
     global_connect
     check_placement -verbose
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1

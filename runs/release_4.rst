@@ -1,0 +1,87 @@
+Release run 4: make signoff of ebf25a2, then of c5eb655
+=======================================================
+
+``make signoff THREADS=10 PARTITION_SIGNOFF_CORES=5 SIGNOFF_CORES=8`` in the clone of release-3, on
+ebf25a2, which adds the ECO's diodes beside the gates (``flow/antenna.tcl``). Make compares the
+content of each stage's inputs, so it kept release-3's partition flow up to the route stage and its
+top flow up to the tree, whose inputs had not changed, and redid the partition's ECO and everything
+after it. Before the partition's sign-off started, the clone was moved to f4cef3d, which differs from
+ebf25a2 only in ``signoff/pending`` (the clocks row removed), a test input and the documents, so no
+stage's inputs changed. CI ran beside it.
+
+Partition
+---------
+
+=============================  =====================================================================
+Stage                          Result (flow's figures, slow corner)
+=============================  =====================================================================
+Before the ECO (extraction)    -0.20 ns (TNS -1.19 ns), hold -0.51 ns (TNS -4.12 ns), now with the
+                               parasitics of the 445 renamed clock nets
+ECO                            first pass: 155 cells resized and 113 buffers for slew, capacitance and
+                               fanout, 6 resized for setup, 269 hold buffers; 5 clock buffer copies;
+                               second pass: 31 buffers, 6 resized, 26 hold buffers; every signal net
+                               routed again
+Antenna rounds                 31 nets over the ratio, then 5, then 0. The 5 were left by the first
+                               round's ``repair_antennas``, and each got a diode beside its gate in
+                               the second (0.1 to 15 um in y, 0.2 to 5.5 um off in x)
+After the ECO (extraction)     setup +0.01 ns, hold +0.03 ns; 17 pins over the 1 ns slew limit in the
+                               flow's report, worst 1.26 ns (``wire38145/A``)
+Cells                          1,059,926 um2 of cells and 372,722 um2 of macros on 2,656,537 um2,
+                               53.9%; clock tree 110,965 um2 (2,640 cells)
+=============================  =====================================================================
+
+The ECO took 49 minutes (17:22 to 18:11) and the partition was at its abstract at 18:18, 66 minutes
+after the start.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/lll_engine.toml -j 5 --record``, beside the top's flow, took 56 minutes
+(18:18 to 19:14). Verdict FAIL: 27 checks passed, DRC failed and mutants stayed open on their row.
+
+=============  ==========================================================================================
+Check          Result
+=============  ==========================================================================================
+slack          setup +0.158 ns at slow (func and mbist), hold +0.058 ns at fast, 63 of 63 items
+antenna        pass
+electrical     28 of 28 items, fanout included
+clocks         pass, worst register clock pin 82.9 ps at typical, port-register skew 0.196 ns at slow
+ir             VDD 0.108% (1.3 mV), VSS 0.096% (1.15 mV), against 0.7%
+power          113 mW on the virus run at typical, 100% of pins annotated
+lvs, equiv     pass
+gatesim, rtl   pass
+coverage       99.5% of lines, 98.1% of branches
+mutants        25 of 30 (bar 26), control 14 of 20 (open, on its row)
+drc            4,347 NW.b and 302 pSD.b errors (NWell and pSD notches), all in the gaps between cells
+=============  ==========================================================================================
+
+The DRC errors come from the ECO. Its database holds no filler cells (36,630 open gaps in the rows).
+The second antenna round placed only diodes beside the gates, removed the fillers first, and its
+``filler_placement`` then reported "Placed 0 filler instances", so every later stage had open rows.
+The first round, where ``repair_antennas`` ran, filled 91,387 gaps. Three scratch sessions on
+release-3's ECO database (fillers placed, removed and placed again, with diodes beside gates, with a
+detailed route between and with ``repair_antennas`` before) placed every filler each time, so the cause
+inside the placer is not known. The ECO now counts the fillers after each round against the first
+placement, reloads the placer's rows by a detailed placement with every cell locked and fills again
+where fewer than 99% went in, and stops the stage if that also falls short (c5eb655).
+
+Top, first pass
+---------------
+
+The top's flow reused release-3's stages up to the tree, since the partition's views had not changed in
+content. Its route stage found no overflow, and detailed routing ended with 0 violations. The antenna
+rounds found 19 nets and then none. The ECO had started when the run was stopped.
+
+=============================  =====================================================================
+Stage                          Result (flow's figures, slow corner)
+=============================  =====================================================================
+Placement                      -0.09 ns, hold -0.52 ns before the tree
+Clock tree                     -0.13 ns (TNS -0.27 ns), hold +0.08 ns
+Global routing                 +0.14 ns, hold -0.05 ns; three repair rounds left 1 slew violation
+=============================  =====================================================================
+
+Second pass on c5eb655
+----------------------
+
+At 19:37 the run was stopped in the top's ECO, and the clone was moved to c5eb655. Make redid the
+partition's ECO and every stage after it, and will redo the top's ECO.

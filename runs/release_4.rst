@@ -60,10 +60,12 @@ The second antenna round placed only diodes beside the gates, removed the filler
 ``filler_placement`` then reported "Placed 0 filler instances", so every later stage had open rows.
 The first round, where ``repair_antennas`` ran, filled 91,387 gaps. Three scratch sessions on
 release-3's ECO database (fillers placed, removed and placed again, with diodes beside gates, with a
-detailed route between and with ``repair_antennas`` before) placed every filler each time, so the cause
-inside the placer is not known. The ECO now counts the fillers after each round against the first
+detailed route between, and with ``repair_antennas`` before) placed every filler each time. A fourth,
+with ``repair_antennas``, filler placement and a detailed route in that order before the diodes beside
+the gate, placed none, as the ECO had. The ECO now counts the fillers after each round against the first
 placement, reloads the placer's rows by a detailed placement with every cell locked and fills again
-where fewer than 99% went in, and stops the stage if that also falls short (c5eb655).
+where fewer than 99% went in, and stops the stage if that also falls short (c5eb655). In the fourth
+session that fallback placed 91,416 fillers (91,418 at first, two sites now holding the new diode).
 
 Top, first pass
 ---------------

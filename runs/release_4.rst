@@ -65,7 +65,7 @@ with ``repair_antennas``, filler placement and a detailed route in that order be
 the gate, placed none, as the ECO had. The ECO now counts the fillers after each round against the first
 placement, reloads the placer's rows by a detailed placement with every cell locked and fills again
 where fewer than 99% went in, and stops the stage if that also falls short (c5eb655). In the fourth
-session that fallback placed 91,416 fillers (91,418 at first, two sites now holding the new diode).
+session that fallback placed 91,416 fillers, against 91,418 before the new diode went in.
 
 Top, first pass
 ---------------

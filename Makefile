@@ -246,7 +246,7 @@ signoff:
 	exit $$failed
 
 # Own measurements: clock insertion, skew and slew at each level, flat timing across the hierarchy,
-# the stacked IR drop and the TopMetal2 spacing rule
+# the stacked IR drop, the TopMetal2 spacing rule and antennas across the partition edge
 measurements:
 	@failed=0; \
 	for pair in $(CORNER_NAMES); do corner=$${pair%%:*}; name=$${pair#*:}; \
@@ -272,6 +272,7 @@ measurements:
 	done; \
 	python3 scripts/ir_stack.py $(SIGNOFF_OUT)/flagtail/ir $(SIGNOFF_OUT)/lll_engine/ir || failed=1; \
 	python3 scripts/check_tm2_spacing.py $(BUILD)/flagtail/final.gds || failed=1; \
+	python3 scripts/checks/strict_antenna.py $(BUILD)/flagtail/final.gds flagtail $(SIGNOFF_OUT)/strict_antenna || failed=1; \
 	exit $$failed
 
 .PHONY: signoff measurements

@@ -504,6 +504,17 @@ column.
      - 0 (router, after the ECO)
      - 1,059,144
      - 53.9% (final)
+   * - `release-4 <release_4.rst>`_
+     - ebf25a2 in release-3's clone, then c5eb655 (ECO refill); stages with unchanged inputs kept
+     - lll_engine
+     - ECO to sign-off, twice; first sign-off FAIL on DRC only (open row gaps), mutants open
+     - -0.20 before the ECO; +0.01 after it; +0.158 (sign-off, func and mbist)
+     - -1.19; 0.00; 0.00 (sign-off)
+     - -0.51 before the ECO; +0.03 after it; +0.058 (sign-off, fast)
+     - 0
+     - 0 (router); antenna rounds 31, 5 (diodes beside the gates), 0; sign-off antenna pass
+     - 1,059,926
+     - 53.9% (final)
    * - `top route-6 <top_route_6.rst>`_
      - 1368fdc with the merge select of 3990353, scratch, on route-8's clock-tree views
      - flagtail

@@ -12,10 +12,9 @@ SG13G2 for 133 MHz as a top level (`flagtail`) with four copies of one hardened 
 ![lll_engine partition after placement (place-12, flow of 1368fdc, outline 2,077.92 x 1,288.98 um): the SRAM column on the west edge, as high as the core, with cell bands along the macros; picture by flow/image.tcl, reduced to 900 pixels and 64 colours](doc/images/lll_engine_placed.png)
 
 The design is **not signed off**. No single run of one commit has yet taken both levels through
-`make signoff`. The newest whole sign-off runs are the partition's route-7 (flow of cc8144a; 22
-checks pass, setup -0.48 ns, 17 clock pins, one SRAM output's load and 237 unbuffered ports open)
-and the top's route-5 (flow of cc8144a on route-6's partition; 23 checks pass, DRC, LVS and IR
-among them). Since then:
+`make signoff`. The newest whole sign-off runs are the partition's in release-4 (first pass on ebf25a2:
+27 checks pass, DRC fails on open row gaps that the ECO left, mutants open) and the top's route-5 (flow
+of cc8144a on route-6's partition; 23 checks pass, DRC, LVS and IR among them). Since then:
 
 * The engine's slowest logic was restructured without any change at a unit's ports in any cycle
   (61acbe7, `runs/place_14.rst`): the lanes keep each product in carry-save form, `eng_rsqrt` and
@@ -39,10 +38,18 @@ among them). Since then:
   branches), and the abstract had first stopped because the tree's balancing buffers share their
   output nets' names, which OpenSTA's SPEF reader takes for pins. The ECO and finish stages now rename
   those nets, split clock buffers over the fanout limit and run up to six antenna rounds (10ed0a0,
-  6240c37), and the run was restarted from the partition's ECO on 9bda0c2. The restarted ECO's
-  antenna rounds stopped at three nets (31, 5, then 3 in each of four rounds), so those three nets need another
-  remedy than diodes and antenna is expected to stay open on this layout. At this commit the restarted
-  run was still going.
+  6240c37).
+* Release-4 (`runs/release_4.rst`) continued in the same clone on ebf25a2 and then c5eb655, with make
+  keeping every stage whose inputs had not changed. Six rounds of `repair_antennas` had left three
+  270 um Metal2 runs over the ratio, with their diodes joined on Metal3. From the second round on, the
+  ECO now puts a diode in the free sites nearest to each gate still over the ratio, in line with the
+  pin where it can (`flow/antenna.tcl`), and the rounds went 31, 5, 0. The partition's sign-off then
+  passed 27 checks, among them slack (setup +0.158 ns at slow, hold +0.058 ns at fast), antenna,
+  electrical (fanout included), clocks (worst clock pin 82.9 ps), IR (0.108% on VDD) and LVS. Only
+  DRC failed, on 4,347 NWell and 302 pSD notches: the round that placed only such diodes was followed
+  by a filler placement that placed none. The ECO now counts the fillers after each round and fills
+  again where they fall short (c5eb655), and the second pass filled 91,381 gaps there. Its partition
+  sign-off and the top's flow on the new views were running at this commit.
 * The top (route-6, on the clock-tree views of the partition's route-8) meets setup (+0.279 ns) and
   hold (+0.096 ns) in every mode and corner of sign-off's slack check, and passes the clock,
   electrical, routing, antenna and placement checks on a die of 13.92 mm2. DRC, LVS, IR and the
@@ -72,7 +79,7 @@ parasitics of both levels. The top's route-6 and the partition's route-8 (`runs/
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
 | Core clock, partition, placement | 7.518 ns (133 MHz), within 5% | place-14 (61acbe7, fitted wires): -0.05 ns, TNS -0.25 ns; after its tree (cts-13) +0.018 ns on register paths and -0.17 ns on scan enable, which the flow times at the functional period only before 5796432; place-13 (d3c88a0): -0.71 ns, route-9 before its ECO -1.05 ns | runs/place_14.rst, runs/route_9.rst | nearly met at placement and tree; not yet routed |
-| Core clock, partition, sign-off | setup and hold not negative | release-3 (356dad3 with the finish stage of 10ed0a0): setup +0.144 ns at slow in func and mbist (`update_i[1]` to lane 1's `b_in[7]`), hold +0.057 ns at fast, met in every mode and corner; route-7 with eco-5: setup -0.477 ns | `signoff run signoff/lll_engine.toml` on release-3's first partition (stopped after its slack, electrical and antenna results; `runs/release_3.rst`) | met on that layout; the restarted run's ECO is being signed off again |
+| Core clock, partition, sign-off | setup and hold not negative | release-4 (ECO of ebf25a2, and again of c5eb655 with the same figures): setup +0.158 ns at slow in func and mbist (`rot_k[0]` to lane 1's `b_in[9]`), hold +0.058 ns at fast, met in every mode and corner; release-3's first partition +0.144 ns and +0.057 ns | `signoff run signoff/lll_engine.toml` in release-4 (`runs/release_4.rst`) | met |
 | Core clock, top, placement and tree | 7.518 ns | +0.06 ns after placement, +0.06 ns setup and +0.09 ns hold after the tree (route-4, and route-5 on the flow of cc8144a) | runs/top_route_4.rst, runs/route_7.rst | met |
 | Core clock, top, sign-off | setup and hold not negative | route-6 (copied merge select, route-8's clock-tree views): setup +0.279 ns, hold +0.096 ns, recovery in shift +30.95 ns, removal +1.169 ns, in every mode and corner; route-5: setup -1.257 ns (merge select), recovery -0.087 ns in shift | `signoff run signoff/flagtail.toml --only slack,...` on route-6 | met on route-6 (partition views from its clock tree) |
 | Flat timing across the hierarchy | setup and hold not negative | route-5 with route-6 inside, constraints of c8a8302, slow: setup -1.382 ns in func and mbist (route-5's merge select, top only; then lane 0's multiplier -0.910 ns, partition only), +18.312 ns in shift (-2.160 ns on the old reset bounds); hold +0.106 ns; fast corner met in every mode | `scripts/flat_timing.tcl` on sign-off's netlists and parasitics | missed at the slow corner (both misses are each level's own) |
@@ -87,18 +94,18 @@ parasitics of both levels. The top's route-6 and the partition's route-8 (`runs/
 | Netlist against RTL | proved equal | both levels: final netlist equal to the synthesized one (equiv) and to the RTL (rtl; at the top 4 of 20,364 compare points rest on 20,000 random cycles) | both levels' sign-off runs, equiv and rtl | met |
 | Coverage | 90% of lines and branches | 99.3% and 97.7% (top), 99.5% and 98.1% (partition, RTL of 61acbe7) | `signoff run --only coverage` | met |
 | Mutants, top | 26 of 30, 14 of 20 in control | 25 of 30 and 14 of 20 on 356dad3 with `lovasz_left.hex` (24 of 30 before it); one sequencer survivor (`!corner_b_ready` in the mu slot) has only a bounded check | sign-off's mutants check, `--only lock,design,bench,coverage,mutants`, on 356dad3 with the new vector file | general draw missed by one, listed |
-| Mutants, partition | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 on 61acbe7 (22 of 30 on d3c88a0); the BIST survivors fail the fault-injection bench and four sequencer survivors are answered by proofs, both outside sign-off's bench | `signoff run signoff/lll_engine.toml --only lock,design,bench,coverage,mutants` on 61acbe7; `make bist-faults`, `make formal` | general draw missed, listed; control met |
+| Mutants, partition | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 with one set aside (release-4 and CI of 1d07128; 22 of 30 on d3c88a0); the BIST survivors fail the fault-injection bench and four sequencer survivors are answered by proofs, both outside sign-off's bench | partition sign-off in release-4; `make bist-faults`, `make formal` | general draw missed, listed; control met |
 | Memory BIST with planted faults | every macro, faults found in the right macro | 13 runs pass on the RTL and on the synthesized netlists; the short set (3 runs) passes on the final netlists (partition route-7, top route-5) with layout delays at the slow and fast corners | `tests/bist/run.sh`, `make bist-faults`, `make bist-final` | met on those netlists |
 | Partition size | 17,000 cells planned, size check 51,000 | 47,296 cells in the synthesized netlist (40d7b66) | sign-off size check | size check met, 2.8 times the plan |
 | Top size | 11,000 cells planned, size check 33,000 | 15,153 cells in the synthesized netlist; 28,105 placed cells after routing (6,471 of them tie cells) | top sign-off run on route-2 | size check met |
-| Partition utilization | 52% | place-14 (61acbe7): 47.7% at placement, 53.9% after the tree (cts-13); route-9: 49% and 55%; route-7 (old outline) 56% final | runs/place_14.rst, runs/route_9.rst | missed after the tree |
+| Partition utilization | 52% | release-4 final: 53.9% (1,059,926 um2 of cells, 372,722 um2 of macros, 2,656,537 um2 core); place-14: 47.7% at placement, 53.9% after the tree | runs/release_4.rst, runs/place_14.rst | missed after the tree |
 | Outline goals | partition at most 2.7 mm2, top at most 14 mm2 | partition 2.678 mm2 (2,077.92 x 1,288.98 um), top 13.92 mm2 (4,569.60 x 3,046.68 um) | sign-off's goals check on top route-6 | met |
 | Channel between partitions | at most 30 um | 29.76 um | `scripts/check_floorplan.tcl` | met |
 | Block outline | 1.5:1 | 4,569.60 x 3,046.68 um (1.49986:1) on route-8's partition, edge margins of 102.06 um for the power grid | `runs/top_route_6.rst` | met |
 | Clock insertion and skew, partition | 5.1 ns, 0.7 ns | cts-13 (place-14, window of aa84529, placement parasitics on fitted wires): slow 2.552 to 2.822 ns (0.27 ns); cts-11 (33efa51): slow 2.31 to 2.66 ns (skew 0.350 ns), fast 1.05 to 1.34 ns (0.294); route-6 with eco-1 (sign-off parasitics): slow 2.40 to 2.95 ns (0.55), the same in every mode | runs/route_9.rst; `scripts/clock_tree.tcl` | met |
-| Clock-pin slew | 150 ps at the typical corner | partition route-7: 17 of 5,316 pins over, worst 413.6 ps on a 350 um leaf net of the sequencer's gated clock drawn by the tree stage (route-6 with eco-1: 22 pins, 291 ps); top route-6: 0 of 6,499 pins over, worst 73.4 ps, with the reset synchronizers placed among their registers (route-5: 2 pins at 169 ps) | both levels' sign-off runs, clocks | partition missed, listed; top met on route-6 |
-| Routing, partition | no global-route overflow, no DRC | route-7: no overflow, 0 violations after detailed routing and after the ECO's routing; sign-off's routing, LVS and antenna checks pass (0 nets; 40 on route-6 with eco-1); sign-off DRC 0 violations (density not checked) | route-7, eco-5 and the sign-off run | met |
-| Static IR drop, partition | 2% per rail at 1.25 x virus power | route-7 with eco-5: 1.04 mV (0.087%) on VDD, 0.94 mV (0.078%) on VSS, power 109.1 mW on the virus run (ideal supplies on the 81 TopMetal1 pin shapes of each rail) | partition sign-off run, ir | met at the partition |
+| Clock-pin slew | 150 ps at the typical corner | partition release-4: 0 of 5,336 pins over, worst 82.9 ps, port-register skew 0.196 ns at slow (route-7: 17 pins over, worst 413.6 ps); top route-6: 0 of 6,499 pins over, worst 73.4 ps, with the reset synchronizers placed among their registers (route-5: 2 pins at 169 ps) | both levels' sign-off runs, clocks | met (partition release-4, top route-6) |
+| Routing, partition | no global-route overflow, no DRC | release-4: no overflow, 0 violations after detailed routing and after the ECO, antenna rounds 31, 5, 0, sign-off's routing, LVS and antenna checks pass; its first pass failed sign-off DRC on 4,347 NW.b and 302 pSD.b errors in row gaps left without fillers (fixed in c5eb655, DRC of the second pass at the end of this table's run); route-7: sign-off DRC 0 violations (density not checked) | release-4 and its sign-off runs | DRC open until the second pass |
+| Static IR drop, partition | 2% per rail at 1.25 x virus power | release-4: 1.3 mV (0.108%) on VDD, 1.15 mV (0.096%) on VSS, power 113 mW on the virus run (ideal supplies on the 81 TopMetal1 pin shapes of each rail); route-7: 0.087% and 0.078% | partition sign-off run, ir | met at the partition |
 | Static IR drop, top | 0.9% per rail at virus power, fed at the five taps | route-5: 0.665% on VDD (7.98 mV), 0.506% on VSS (6.07 mV), power 493.9 mW (route-4: 0.63% and 0.47%; route-2: 19.4% and 11.2%) | top sign-off run on route-5, ir | met |
 | Static IR drop, stacked | 1.6% at virus power, 2% at 1.25 times | 8.99 mV (0.749%) on VDD at `u_eng3`, 5.38 mV (0.448%) on VSS at `u_eng2`; at 1.25 times 11.23 mV (0.936%) and 6.72 mV (0.560%) (top route-5 with partition route-7); the route-2 grid on the same layout: 121.5 mV and 139.3 mV at 1.25 times | `scripts/ir_stack.py`, `make ir-maps` | met |
 | Clock insertion and skew, flat top | 5.1 ns, 0.7 ns | route-4, clk: slow 3.17 to 4.19 ns (skew 1.02 ns), typical 2.02 to 2.69 (0.67), fast 1.39 to 1.89 (0.51); reg_clk: slow 2.52 to 4.06 (1.53), typical 0.99, fast 0.69; the same in every mode | `scripts/clock_tree.tcl` | insertion met, skew missed at slow (clk, reg_clk) and typical (reg_clk) |
@@ -128,18 +135,18 @@ at 1.25 times virus power against 2%), and the outline goals of both levels. The
 hold, clock slew, port skew and electrical rules at sign-off on route-6. At their last whole sign-off
 runs both levels pass DRC, LVS, routing, antenna, IR, hold, the RTL comparison and gate-level
 simulation (partition route-7, top route-5). CI (`make test` on a clean clone with an empty home)
-passes on 9bda0c2 (81 minutes at four cores, with the release run sharing the machine). Later commits
-change documents and run records only.
+passes on 1d07128 (72 minutes at four cores, with the release run sharing the machine).
 
 Open:
 
-- Partition timing: release-3's first partition met setup (+0.144 ns) and hold (+0.057 ns) at
-  sign-off; the restarted ECO (clock fanout split, more antenna rounds) has to be signed off again.
-- Partition clock tree: the balanced tree has been routed in the release run (mean register arrival
-  2.283 ns at slow on the extraction) but not yet measured by sign-off or `scripts/clock_tree.tcl`.
-- Partition utilization: 53.9% after the ECO of the release run (1,059,144 um2 of cells and 372,722 um2
-  of macros on 2,656,537 um2) against 52%, one point allowed. The clock tree's `sg13g2_buf_16` cells
-  take 110,738 um2.
+- Partition DRC: release-4's first partition failed on row gaps that the ECO left without fillers.
+  The refill of c5eb655 filled them on the second pass, whose sign-off was running at this commit.
+- Partition utilization: 53.9% in release-4 (1,059,926 um2 of cells and 372,722 um2 of macros on
+  2,656,537 um2) against 52%, one point allowed. The clock tree's `sg13g2_buf_16` cells take about
+  111,000 um2 and the repair buffers 97,000 um2.
+- The ECO's diode search takes its rows around the lower edge of the gate's instance, which is wrong
+  for a pin of a macro or partition (`doc/implementation.rst`). No such pin has been over the ratio
+  after a round yet.
 - The top's route-6 ran on the partition's clock-tree views, not on a routed partition, so the top
   and the partition have not yet been signed off as one pair, and DRC, LVS and IR were not run on it.
 - The partition's Liberty views now match flat timing at its ports under sign-off's port drivers, but
@@ -148,13 +155,15 @@ Open:
   select has not been timed flat. Flat clock skew (route-4): 1.02 ns on clk and 1.53 ns on reg_clk
   at slow against 0.7 ns; the reworked trees of both levels have not been measured flat.
 - The strict antenna check has not been run on a top that holds route-7 or route-8.
-- `make signoff` has not yet finished from a clean checkout. One of 356dad3, resumed on 10ed0a0, is in
-  progress. Its partition took 2 hours 50 minutes from synthesis to the abstract on this machine, with
-  CI and proofs beside it; the top's flow takes about two and a half hours and each sign-off one to
-  three, so the whole run needs more than one working session, and more than the six hours asked for.
-  The Makefile runs the partition's sign-off beside the top's flow and stamps each step's wall time.
-- Mutation draws: partition 25 of 30 on 61acbe7, top 25 of 30 with `lovasz_left.hex` (listed in
-  `signoff/pending`); the partition's control draw is 15 of 20 and the top's 14 of 20, both at or over their bar. Sign-off's bench may not reach inside the design, so the
+- `make signoff` has not yet finished from a clean checkout. Release-4 is the run of 356dad3 resumed in
+  the same clone on later commits, with make keeping the stages whose inputs had not changed. The
+  partition alone takes about 2 hours 50 minutes from synthesis to the abstract, its ECO to the abstract
+  about an hour, its sign-off about an hour, the top's flow about two hours and its sign-off one to
+  three, so the whole run needs more than the six hours asked for. The Makefile runs the partition's
+  sign-off beside the top's flow and stamps each step's wall time. The strict antenna check now runs
+  among the own measurements (e03cebc), after release-4 had started.
+- Mutation draws: partition 25 of 30, top 25 of 30 with `lovasz_left.hex` (listed in
+  `signoff/pending`); the partition's control draw is 14 of 20 and the top's 14 of 20, both at their bar. Sign-off's bench may not reach inside the design, so the
   fault-injection bench that catches the BIST survivors cannot count there.
 - Function: a random search of 30,000 tones on the engine bench found 3 whose output differed from the
   reference model, on the RTL of 61acbe7 and on the older RTL of aa84529. The loop runs ahead of update

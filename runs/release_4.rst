@@ -85,5 +85,27 @@ Global routing                 +0.14 ns, hold -0.05 ns; three repair rounds left
 Second pass on c5eb655
 ----------------------
 
-At 19:37 the run was stopped in the top's ECO, and the clone was moved to c5eb655. Make redid the
-partition's ECO and every stage after it, and will redo the top's ECO.
+At 19:37 the run was stopped in the top's ECO, and the clone was moved to c5eb655 (and before the
+partition's sign-off to 69a5bff, which changes only the text of a pending row and the documents). Make
+redid the partition's ECO and every stage after it. The ECO repeated the first pass up to the second
+antenna round, whose filler placement again placed none. The new check caught it::
+
+    Antenna round 2: 5 nets over the ratio
+    Diodes beside the gates of nets still over the ratio: 5
+    [INFO DPL-0001] Placed 0 filler instances.
+    Filler placement left 0 fillers against 91381 at first: placing again
+    [INFO DPL-0001] Placed 91381 filler instances.
+    Antenna round 3: 0 nets over the ratio
+
+The partition reached its abstract at 20:39. Its sign-off, ``signoff run signoff/lll_engine.toml -j 5
+--record``, took 72 minutes beside the top's flow (DRC alone 70) and gave::
+
+    SIGNOFF OPEN lll_engine (not signed off): 28 passed; open: mutants; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+Every figure of the first pass stood (setup +0.158 ns, hold +0.058 ns, worst clock pin 82.9 ps, IR
+0.108% and 0.096%, 113 mW), and DRC passed its 862 rules (density not checked). The mutation draw is
+25 of 30 against 26, with 14 of 20 in control, and stays on its pending row.
+
+The partition's LEF came out the same as in the first pass, and its three Liberty views differ, so the
+top's flow started again from its floorplan. It was in its route stage when this record was written.

@@ -9,12 +9,14 @@ SG13G2 for 133 MHz as a top level (`flagtail`) with four copies of one hardened 
 
 ![flagtail after routing (top route-4, scratch run of the flow of a51f001 on the route-6 partitions with eco-1): four engine partitions under the north-south TopMetal2 straps of the power grid, the edge straps along the north and south edges and the spine straps between the rows; picture by flow/image.tcl](doc/images/flagtail_routed.png)
 
-![lll_engine partition after placement (place-12, flow of 1368fdc, outline 2,077.92 x 1,288.98 um): the SRAM column on the west edge, as high as the core, with cell bands along the macros; picture by flow/image.tcl, reduced to 900 pixels and 64 colours](doc/images/lll_engine_placed.png)
+![lll_engine partition after routing (release-4, second pass on the flow of c5eb655, outline 2,077.92 x 1,288.98 um; every sign-off check passes but the mutation draw): the SRAM column on the west edge under the Metal5 straps, cell area and routing to the east; picture by flow/image.tcl, reduced to 900 pixels and 64 colours with ImageMagick](doc/images/lll_engine_routed.png)
 
 The design is **not signed off**. No single run of one commit has yet taken both levels through
-`make signoff`. The newest whole sign-off runs are the partition's in release-4 (first pass on ebf25a2:
-27 checks pass, DRC fails on open row gaps that the ECO left, mutants open) and the top's route-5 (flow
-of cc8144a on route-6's partition; 23 checks pass, DRC, LVS and IR among them). Since then:
+`make signoff`. The partition's sign-off in release-4 (second pass, flow of c5eb655) passes 28 checks,
+DRC, LVS, slack, antenna, electrical, clocks and IR among them, and leaves only the mutation draw open
+(SIGNOFF OPEN). The top's newest whole sign-off run is route-5 (flow of cc8144a on route-6's partition;
+23 checks pass, DRC, LVS and IR among them), and its flow on release-4's partition views was running at
+this commit. Since then:
 
 * The engine's slowest logic was restructured without any change at a unit's ports in any cycle
   (61acbe7, `runs/place_14.rst`): the lanes keep each product in carry-save form, `eng_rsqrt` and
@@ -48,8 +50,9 @@ of cc8144a on route-6's partition; 23 checks pass, DRC, LVS and IR among them). 
   electrical (fanout included), clocks (worst clock pin 82.9 ps), IR (0.108% on VDD) and LVS. Only
   DRC failed, on 4,347 NWell and 302 pSD notches: the round that placed only such diodes was followed
   by a filler placement that placed none. The ECO now counts the fillers after each round and fills
-  again where they fall short (c5eb655), and the second pass filled 91,381 gaps there. Its partition
-  sign-off and the top's flow on the new views were running at this commit.
+  again where they fall short (c5eb655), and the second pass filled 91,381 gaps there. That pass's
+  sign-off gave SIGNOFF OPEN: 28 checks pass, DRC among them, and only the mutation draw (25 of 30
+  against 26) stays open. The top's flow on the new views was running at this commit.
 * The top (route-6, on the clock-tree views of the partition's route-8) meets setup (+0.279 ns) and
   hold (+0.096 ns) in every mode and corner of sign-off's slack check, and passes the clock,
   electrical, routing, antenna and placement checks on a die of 13.92 mm2. DRC, LVS, IR and the
@@ -104,7 +107,7 @@ parasitics of both levels. The top's route-6 and the partition's route-8 (`runs/
 | Block outline | 1.5:1 | 4,569.60 x 3,046.68 um (1.49986:1) on route-8's partition, edge margins of 102.06 um for the power grid | `runs/top_route_6.rst` | met |
 | Clock insertion and skew, partition | 5.1 ns, 0.7 ns | cts-13 (place-14, window of aa84529, placement parasitics on fitted wires): slow 2.552 to 2.822 ns (0.27 ns); cts-11 (33efa51): slow 2.31 to 2.66 ns (skew 0.350 ns), fast 1.05 to 1.34 ns (0.294); route-6 with eco-1 (sign-off parasitics): slow 2.40 to 2.95 ns (0.55), the same in every mode | runs/route_9.rst; `scripts/clock_tree.tcl` | met |
 | Clock-pin slew | 150 ps at the typical corner | partition release-4: 0 of 5,336 pins over, worst 82.9 ps, port-register skew 0.196 ns at slow (route-7: 17 pins over, worst 413.6 ps); top route-6: 0 of 6,499 pins over, worst 73.4 ps, with the reset synchronizers placed among their registers (route-5: 2 pins at 169 ps) | both levels' sign-off runs, clocks | met (partition release-4, top route-6) |
-| Routing, partition | no global-route overflow, no DRC | release-4: no overflow, 0 violations after detailed routing and after the ECO, antenna rounds 31, 5, 0, sign-off's routing, LVS and antenna checks pass; its first pass failed sign-off DRC on 4,347 NW.b and 302 pSD.b errors in row gaps left without fillers (fixed in c5eb655, DRC of the second pass at the end of this table's run); route-7: sign-off DRC 0 violations (density not checked) | release-4 and its sign-off runs | DRC open until the second pass |
+| Routing, partition | no global-route overflow, no DRC | release-4: no overflow, 0 violations after detailed routing and after the ECO, antenna rounds 31, 5, 0; second pass (c5eb655) sign-off's DRC (862 rules, density not checked), routing, LVS and antenna checks pass. The first pass failed DRC on 4,347 NW.b and 302 pSD.b errors in row gaps left without fillers | release-4 and its sign-off runs | met |
 | Static IR drop, partition | 2% per rail at 1.25 x virus power | release-4: 1.3 mV (0.108%) on VDD, 1.15 mV (0.096%) on VSS, power 113 mW on the virus run (ideal supplies on the 81 TopMetal1 pin shapes of each rail); route-7: 0.087% and 0.078% | partition sign-off run, ir | met at the partition |
 | Static IR drop, top | 0.9% per rail at virus power, fed at the five taps | route-5: 0.665% on VDD (7.98 mV), 0.506% on VSS (6.07 mV), power 493.9 mW (route-4: 0.63% and 0.47%; route-2: 19.4% and 11.2%) | top sign-off run on route-5, ir | met |
 | Static IR drop, stacked | 1.6% at virus power, 2% at 1.25 times | 8.99 mV (0.749%) on VDD at `u_eng3`, 5.38 mV (0.448%) on VSS at `u_eng2`; at 1.25 times 11.23 mV (0.936%) and 6.72 mV (0.560%) (top route-5 with partition route-7); the route-2 grid on the same layout: 121.5 mV and 139.3 mV at 1.25 times | `scripts/ir_stack.py`, `make ir-maps` | met |
@@ -139,8 +142,8 @@ passes on 1d07128 (72 minutes at four cores, with the release run sharing the ma
 
 Open:
 
-- Partition DRC: release-4's first partition failed on row gaps that the ECO left without fillers.
-  The refill of c5eb655 filled them on the second pass, whose sign-off was running at this commit.
+- The partition's layout (release-4, second pass) passes every sign-off check but the mutation draw,
+  which keeps it at SIGNOFF OPEN. The top has not yet been routed and signed off on it.
 - Partition utilization: 53.9% in release-4 (1,059,926 um2 of cells and 372,722 um2 of macros on
   2,656,537 um2) against 52%, one point allowed. The clock tree's `sg13g2_buf_16` cells take about
   111,000 um2 and the repair buffers 97,000 um2.

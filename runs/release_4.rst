@@ -98,7 +98,7 @@ antenna round, whose filler placement again placed none. The new check caught it
     Antenna round 3: 0 nets over the ratio
 
 The partition reached its abstract at 20:39. Its sign-off, ``signoff run signoff/lll_engine.toml -j 5
---record``, took 72 minutes beside the top's flow (DRC alone 70) and gave::
+--record``, took 71 minutes (20:39 to 21:50) beside the top's flow (DRC alone 70) and gave::
 
     SIGNOFF OPEN lll_engine (not signed off): 28 passed; open: mutants; not applicable: frozen,
     rebuilt, levels, faults, record

@@ -866,6 +866,14 @@ its own row. For a pin of a macro or partition it is the wrong place, since the 
 the macro's lower edge, however far the pin lies from it. No such pin has been over the ratio after a
 round yet, and the ECO's log names each diode's pin, so a case on the top would show there.
 
+In release-4 the round that placed only such diodes was followed by a filler placement that placed
+none, and the partition went to sign-off with open row gaps (4,347 NWell and 302 pSD notch errors).
+A scratch session reproduced it only after ``repair_antennas``, a filler placement and a detailed
+route in that order. Each round therefore counts the fillers against the first placement, and below
+99% it reloads the placer's rows by a detailed placement with every cell locked and fills again; the
+stage stops if that also falls short. On release-4's second pass this refilled 91,381 gaps, and DRC
+passed (``runs/release_4.rst``).
+
 Routing every net from fresh global routes moved the partition's clock arrivals: eco-4, after a
 repair of 691 buffers and 1,163 resized cells, launched its worst path at 3.50 ns and captured it at
 2.47 ns, a skew of 1 ns that the tree did not have. On the partition (``eco_keep_routes`` in its

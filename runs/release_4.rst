@@ -108,4 +108,6 @@ Every figure of the first pass stood (setup +0.158 ns, hold +0.058 ns, worst clo
 25 of 30 against 26, with 14 of 20 in control, and stays on its pending row.
 
 The partition's LEF came out the same as in the first pass, and its three Liberty views differ, so the
-top's flow started again from its floorplan. It was in its route stage when this record was written.
+top's flow started again from its floorplan. Placement, tree and routing gave the first pass's figures
+again (-0.09 ns, -0.13 ns, +0.14 ns at global route with one slew violation left, antenna rounds 19 and
+0), and the route stage ended at 21:55. The top's ECO was running when this record was written.

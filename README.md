@@ -138,7 +138,7 @@ at 1.25 times virus power against 2%), and the outline goals of both levels. The
 hold, clock slew, port skew and electrical rules at sign-off on route-6. At their last whole sign-off
 runs both levels pass DRC, LVS, routing, antenna, IR, hold, the RTL comparison and gate-level
 simulation (partition route-7, top route-5). CI (`make test` on a clean clone with an empty home)
-passes on 1d07128 (72 minutes at four cores, with the release run sharing the machine).
+passes on fd596ce (66 minutes at four cores, with the release run sharing the machine). Later commits change documents and run records only.
 
 Open:
 

@@ -654,10 +654,13 @@ cuts it did not finish in 15 minutes. Since the reciprocal restore of 707cb48 it
 bookkeeping (``recip_valid``, ``recip_need``, ``recip_flight``, ``recip_ignore`` and the restore's own
 registers), since with the data cuts alone it ran past 40 minutes. ``sequencer_lane_pairs`` cuts the
 restore's four registers (``recip_saved_y``, ``recip_saved_h``, ``recip_saved_norm``, ``recip_from_norm``),
-without which it ran past 30 minutes. ABC's ``pdr`` decides each proof. sby runs it with its anytime
-schedule, whose per-pass limits are in wall-clock time, so a proof's time depends on the machine's load.
-``sequencer_lane_pairs`` took 29 s alone and 6.5 minutes inside ``make formal`` beside a layout run, on the
-same input, and ``pdr`` without that schedule proves the same model in 2.4 s. ``make formal`` runs them, and
+without which it ran past 30 minutes. ABC's ``pdr`` decides each proof. By default sby runs it with its
+anytime schedule, whose per-pass limits are in wall-clock time, so a proof's time depended on the machine's
+load: ``sequencer_lane_pairs`` took 18 s to 2 minutes in CI runs, 28 s and 4.5 minutes in two runs on an
+idle machine, and passed the 1,800 s limit in a CI run of 6c138e5, which failed on it. Every ``pdr`` proof
+now passes ``-l``, which toggles that schedule off. The search is then the same on every run: three runs
+of ``sequencer_lane_pairs`` printed the same frames and clause counts and proved it in 2.2 to 3.2 s of
+``pdr`` time (16 s with the model's preparation), and ``sequencer_mu`` took 225 s. ``make formal`` runs them, and
 sby returns 0 only for a proof, so a counterexample, an undecided result or the 1,800 s limit fails the
 target.
 

@@ -118,7 +118,7 @@ reason = "where a scan chain changes clock, a lockup latch holds the launching f
 # Five a rail on the outermost TopMetal2 edge straps of each rail, north at W/6, W/2 and 5W/6 and
 # south at W/4 and 3W/4, with VDD and VSS side by side (the power grid stage prints them).
 [power]
-sources.VDD = [["TopMetal2", 739.04, 2942.77], ["TopMetal2", 2217.12, 2942.77], ["TopMetal2", 3695.20, 2942.77],
-               ["TopMetal2", 1108.56, 56.83], ["TopMetal2", 3325.68, 56.83]]
-sources.VSS = [["TopMetal2", 739.04, 2899.13], ["TopMetal2", 2217.12, 2899.13], ["TopMetal2", 3695.20, 2899.13],
-               ["TopMetal2", 1108.56, 13.19], ["TopMetal2", 3325.68, 13.19]]
+sources.VDD = [["TopMetal2", 761.60, 3033.49], ["TopMetal2", 2284.80, 3033.49], ["TopMetal2", 3808.00, 3033.49],
+               ["TopMetal2", 1142.40, 56.83], ["TopMetal2", 3427.20, 56.83]]
+sources.VSS = [["TopMetal2", 761.60, 2989.85], ["TopMetal2", 2284.80, 2989.85], ["TopMetal2", 3808.00, 2989.85],
+               ["TopMetal2", 1142.40, 13.19], ["TopMetal2", 3427.20, 13.19]]

@@ -110,4 +110,100 @@ Every figure of the first pass stood (setup +0.158 ns, hold +0.058 ns, worst clo
 The partition's LEF came out the same as in the first pass, and its three Liberty views differ, so the
 top's flow started again from its floorplan. Placement, tree and routing gave the first pass's figures
 again (-0.09 ns, -0.13 ns, +0.14 ns at global route with one slew violation left, antenna rounds 19 and
-0), and the route stage ended at 21:55. The top's ECO was running when this record was written.
+0), and the route stage ended at 21:55.
+
+The top's ECO and finish
+------------------------
+
+The top's ECO ended at 22:37 and its finish stage at 22:38, and the GDS stream was stopped by the end of
+that session. The next session moved the clone to 6c138e5 (documents and run records only since 69a5bff)
+and ran ``make signoff`` again: make found the partition and the top's ECO and finish up to date and
+streamed the top's GDS (27 s).
+
+=============================  =====================================================================
+Stage                          Result (flow's figures, slow corner)
+=============================  =====================================================================
+Before the ECO (extraction)    setup +0.06 ns, hold -0.04 ns
+ECO                            first pass: 109 slew and 4 fanout violations, 74 cells resized and 40
+                               buffers; 1 cell resized for setup; 61 hold buffers; second pass: 23
+                               resized and 33 buffers for 50 slew violations, 6 hold buffers
+Antenna rounds                 75 nets, then 5, 3 and 0. Round 3 placed diodes beside the gates
+                               only, and its filler placement again placed none; the count caught it
+                               and the refill placed 169,130 fillers (169,127 at first)
+After the ECO (extraction)     setup +0.09 ns, hold +0.06 ns; 3 pins over the 1 ns slew limit in the
+                               flow's report (worst 1.24 ns)
+=============================  =====================================================================
+
+Flat timing across the hierarchy
+--------------------------------
+
+``scripts/flat_timing.tcl`` with the commands of ``make measurements``, on sign-off's netlists of both
+levels and their extraction (each partition instance gets the partition's own SPEF), took 31 minutes for
+the six runs (02:30 to 03:01). Every loaded driver had parasitics, and every run passed::
+
+    mode   corner  setup_wns_ns  hold_wns_ns
+    func   slow          0.010        0.138
+    shift  slow         18.506        0.138
+    mbist  slow          0.010        0.138
+    func   fast          2.201        0.024
+    shift  fast         19.278        0.024
+    mbist  fast          2.201        0.024
+
+The worst setup path at slow is the partition's own, ``u_eng1/u_core/u_sequencer/rot_k[0]`` to lane 1's
+``b_in[9]`` (+0.158 ns in the partition's sign-off alone, 0.148 ns less when timed flat). The worst hold
+path at fast is inside ``u_eng2``, into a T bank's ``macro_din[51]`` register (+0.058 ns in the
+partition's sign-off). Across the partition edge the worst setup slack at slow is +0.332 ns
+(``scan_in[1]`` into ``u_eng0``) and the worst hold slack at fast +0.111 ns (``u_eng1`` output
+``north_ul_data[76]`` into the east merge buffer).
+
+Sign-off of the pair
+--------------------
+
+The Makefile runs the partition's sign-off beside the top's flow and the top's after it. With the top's
+flow already done, the partition's run was left in the background and the top's was started by hand
+beside it (``-j 8`` and ``-j 5``). Both ran DRC together, the machine (47 GB, no swap) ran out of memory,
+and the kernel ended the partition's sign-off and three of the top's DRC decks. The top's run was
+started again alone at ``-j 6``, with a 24 GB swap file, and the partition's again beside it; the
+partition's run was ended by the same cause twice more, at 11 GB, while the top's DRC held 30 to 40 GB.
+A top DRC alone at ``-j 6`` peaked near 45 GB. Sign-off runs of the two levels must not run DRC at the
+same time on this machine, which is the order the Makefile keeps.
+
+The top's run found two faults of the project's own, neither in the layout:
+
+* ``ir`` stopped with an error: the supply taps in ``signoff/flagtail.toml`` were those of the top's
+  outline before 1368fdc (4,434 um wide), and lay on no strap of the present one. They are now the taps
+  that the power grid stage prints (3cc534d). ``--only power,ir`` with those taps, before the partition's
+  run had finished, passed: 0.287% on VDD and 0.300% on VSS. It counted no power for the partitions
+  (55.71 mW), since sign-off takes a partition's power from that partition's own run, which was not there.
+* ``lvs`` found the partition not shown clean: the top's LVS takes the partition as clean only from the
+  partition's own sign-off record, which the ended runs had removed.
+
+The top's whole run (``signoff run signoff/flagtail.toml -j 6 --record``, from 00:40) gave, before its
+DRC had ended::
+
+    PASS  lock, size, design, placement, structure, equiv, antenna, grid, crossings, bench,
+          parasitics, macros, electrical (28 of 28), slack (63 of 63), corners, power, routing,
+          coverage, clocks (24 of 24), constrained, exceptions, sdc, gatesim (24 of 24), rtl
+    ERROR ir      power.sources: ['TopMetal2', 739.04, 2942.77] lies on no wire of VDD
+    ERROR lvs     inside/lll_engine: nothing shows that this macro is clean
+    OPEN  mutants 25 of 30 (bar 26), the five survivors on its pending row
+
+Setup is +0.276 ns at slow in func and mbist (``u_merge_west/read_pointer[4]`` to ``out_data[127]``)
+and +18.529 ns in shift; hold is +0.093 ns at fast (``u_merge_east/out_data[21]`` to a buffer word).
+The electrical check counts the ECO's diodes as capacitance and not as fanout, so the two nets that
+the flow's report shows over the fanout limit of 8 (22 and 11 loads, diodes among them) pass there.
+
+Clock trees
+-----------
+
+``scripts/clock_tree.tcl`` with the commands of ``make measurements``, on the partition's sign-off
+netlist and extraction::
+
+    corner   sinks  min_ns  mean_ns  max_ns  skew_ns
+    slow      5344   2.195    2.602   2.816    0.621   (func, shift and mbist alike)
+    typ       5344   1.391    1.656   1.828    0.437   (func, shift and mbist alike)
+
+The runs of the top, which read both levels flat, took more than 25 minutes each beside the sign-off
+runs and swapped; the first was stopped after 74 minutes, and the rest with it, to give the
+partition's sign-off the memory. The fast corner of the partition and every run of the top were not
+measured.

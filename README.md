@@ -12,11 +12,14 @@ SG13G2 for 133 MHz as a top level (`flagtail`) with four copies of one hardened 
 ![lll_engine partition after routing (release-4, second pass on the flow of c5eb655, outline 2,077.92 x 1,288.98 um; every sign-off check passes but the mutation draw): the SRAM column on the west edge under the Metal5 straps, cell area and routing to the east; picture by flow/image.tcl, reduced to 900 pixels and 64 colours with ImageMagick](doc/images/lll_engine_routed.png)
 
 The design is **not signed off**. No single run of one commit has yet taken both levels through
-`make signoff`. The partition's sign-off in release-4 (second pass, flow of c5eb655) passes 28 checks,
-DRC, LVS, slack, antenna, electrical, clocks and IR among them, and leaves only the mutation draw open
-(SIGNOFF OPEN). The top's newest whole sign-off run is route-5 (flow of cc8144a on route-6's partition;
-23 checks pass, DRC, LVS and IR among them), and its flow on release-4's partition views was running at
-this commit. Since then:
+`make signoff`. Release-4 (`runs/release_4.rst`) took both levels from the flow of c5eb655 (the clone at
+6c138e5 at its end) to GDS. The partition's sign-off passes 28 checks, DRC, LVS, slack, antenna,
+electrical, clocks and IR among them, and leaves only the mutation draw open (SIGNOFF OPEN). The top's
+whole sign-off run on that pair passes 24 checks, slack (every mode and corner), clocks, electrical,
+routing, antenna, equivalence, gate-level simulation, the RTL comparison and the bench among them; its
+IR check stopped on stale supply taps in the configuration (fixed in 3cc534d), its LVS took the partition
+as unproven because the partition's own record was missing at the time, and its DRC was still running at
+this commit. Flat timing of the pair meets setup and hold in every mode at slow and fast. Since then:
 
 * The engine's slowest logic was restructured without any change at a unit's ports in any cycle
   (61acbe7, `runs/place_14.rst`): the lanes keep each product in carry-save form, `eng_rsqrt` and
@@ -52,7 +55,9 @@ this commit. Since then:
   by a filler placement that placed none. The ECO now counts the fillers after each round and fills
   again where they fall short (c5eb655), and the second pass filled 91,381 gaps there. That pass's
   sign-off gave SIGNOFF OPEN: 28 checks pass, DRC among them, and only the mutation draw (25 of 30
-  against 26) stays open. The top's flow on the new views was running at this commit.
+  against 26) stays open. The top's ECO ran the same rounds (75, 5, 3 and 0 antenna nets, with one
+  refill), and its finished layout met setup and hold in every mode and corner of sign-off's slack
+  check, with flat timing of the pair at +0.010 ns setup (slow) and +0.024 ns hold (fast).
 * The top (route-6, on the clock-tree views of the partition's route-8) meets setup (+0.279 ns) and
   hold (+0.096 ns) in every mode and corner of sign-off's slack check, and passes the clock,
   electrical, routing, antenna and placement checks on a die of 13.92 mm2. DRC, LVS, IR and the
@@ -84,8 +89,8 @@ parasitics of both levels. The top's route-6 and the partition's route-8 (`runs/
 | Core clock, partition, placement | 7.518 ns (133 MHz), within 5% | place-14 (61acbe7, fitted wires): -0.05 ns, TNS -0.25 ns; after its tree (cts-13) +0.018 ns on register paths and -0.17 ns on scan enable, which the flow times at the functional period only before 5796432; place-13 (d3c88a0): -0.71 ns, route-9 before its ECO -1.05 ns | runs/place_14.rst, runs/route_9.rst | nearly met at placement and tree; not yet routed |
 | Core clock, partition, sign-off | setup and hold not negative | release-4 (ECO of ebf25a2, and again of c5eb655 with the same figures): setup +0.158 ns at slow in func and mbist (`rot_k[0]` to lane 1's `b_in[9]`), hold +0.058 ns at fast, met in every mode and corner; release-3's first partition +0.144 ns and +0.057 ns | `signoff run signoff/lll_engine.toml` in release-4 (`runs/release_4.rst`) | met |
 | Core clock, top, placement and tree | 7.518 ns | +0.06 ns after placement, +0.06 ns setup and +0.09 ns hold after the tree (route-4, and route-5 on the flow of cc8144a) | runs/top_route_4.rst, runs/route_7.rst | met |
-| Core clock, top, sign-off | setup and hold not negative | route-6 (copied merge select, route-8's clock-tree views): setup +0.279 ns, hold +0.096 ns, recovery in shift +30.95 ns, removal +1.169 ns, in every mode and corner; route-5: setup -1.257 ns (merge select), recovery -0.087 ns in shift | `signoff run signoff/flagtail.toml --only slack,...` on route-6 | met on route-6 (partition views from its clock tree) |
-| Flat timing across the hierarchy | setup and hold not negative | route-5 with route-6 inside, constraints of c8a8302, slow: setup -1.382 ns in func and mbist (route-5's merge select, top only; then lane 0's multiplier -0.910 ns, partition only), +18.312 ns in shift (-2.160 ns on the old reset bounds); hold +0.106 ns; fast corner met in every mode | `scripts/flat_timing.tcl` on sign-off's netlists and parasitics | missed at the slow corner (both misses are each level's own) |
+| Core clock, top, sign-off | setup and hold not negative | release-4 (routed on the release-4 partition's views): setup +0.276 ns at slow in func and mbist (`u_merge_west/read_pointer[4]` to `out_data[127]`), +18.529 ns in shift; hold +0.093 ns at fast; 63 of 63 items in every mode and corner; route-6: +0.279 ns and +0.096 ns | `signoff run signoff/flagtail.toml` in release-4 (`runs/release_4.rst`) | met |
+| Flat timing across the hierarchy | setup and hold not negative | release-4 pair (both levels' sign-off netlists and extraction): setup +0.010 ns at slow in func and mbist (the partition's own `rot_k[0]` to lane 1's `b_in[9]`), +18.506 ns in shift; hold +0.024 ns at fast (inside `u_eng2`) and +0.138 ns at slow; across the partition edge +0.332 ns setup and +0.111 ns hold | `scripts/flat_timing.tcl` with the commands of `make measurements` (`runs/release_4.rst`) | met in every mode at slow and fast |
 | Register clock | 15.036 ns, edge-aligned | more than +3.7 ns at the top's placement (ab9a49d) | runs/placement_2.rst | met at placement |
 | Throughput | one tone every 44 cycles | 41.9 cycles a tone after tone 256 | `signoff run signoff/flagtail.toml --only bench`, figure bench_cycles_per_tone | met |
 | 1,200-tone slot | within 66,500 cycles | 54,070 cycles | same run, figure bench_slot_cycles | met |
@@ -105,7 +110,7 @@ parasitics of both levels. The top's route-6 and the partition's route-8 (`runs/
 | Outline goals | partition at most 2.7 mm2, top at most 14 mm2 | partition 2.678 mm2 (2,077.92 x 1,288.98 um), top 13.92 mm2 (4,569.60 x 3,046.68 um) | sign-off's goals check on top route-6 | met |
 | Channel between partitions | at most 30 um | 29.76 um | `scripts/check_floorplan.tcl` | met |
 | Block outline | 1.5:1 | 4,569.60 x 3,046.68 um (1.49986:1) on route-8's partition, edge margins of 102.06 um for the power grid | `runs/top_route_6.rst` | met |
-| Clock insertion and skew, partition | 5.1 ns, 0.7 ns | cts-13 (place-14, window of aa84529, placement parasitics on fitted wires): slow 2.552 to 2.822 ns (0.27 ns); cts-11 (33efa51): slow 2.31 to 2.66 ns (skew 0.350 ns), fast 1.05 to 1.34 ns (0.294); route-6 with eco-1 (sign-off parasitics): slow 2.40 to 2.95 ns (0.55), the same in every mode | runs/route_9.rst; `scripts/clock_tree.tcl` | met |
+| Clock insertion and skew, partition | 5.1 ns, 0.7 ns | release-4 (sign-off's netlist and extraction): slow 2.195 to 2.816 ns (skew 0.621 ns), typical 1.391 to 1.828 ns (0.437 ns), the same in func, shift and mbist; cts-13 (place-14): slow 2.552 to 2.822 ns | `scripts/clock_tree.tcl` with the commands of `make measurements`; runs/route_9.rst | met |
 | Clock-pin slew | 150 ps at the typical corner | partition release-4: 0 of 5,336 pins over, worst 82.9 ps, port-register skew 0.196 ns at slow (route-7: 17 pins over, worst 413.6 ps); top route-6: 0 of 6,499 pins over, worst 73.4 ps, with the reset synchronizers placed among their registers (route-5: 2 pins at 169 ps) | both levels' sign-off runs, clocks | met (partition release-4, top route-6) |
 | Routing, partition | no global-route overflow, no DRC | release-4: no overflow, 0 violations after detailed routing and after the ECO, antenna rounds 31, 5, 0; second pass (c5eb655) sign-off's DRC (862 rules, density not checked), routing, LVS and antenna checks pass. The first pass failed DRC on 4,347 NW.b and 302 pSD.b errors in row gaps left without fillers | release-4 and its sign-off runs | met |
 | Static IR drop, partition | 2% per rail at 1.25 x virus power | release-4: 1.3 mV (0.108%) on VDD, 1.15 mV (0.096%) on VSS, power 113 mW on the virus run (ideal supplies on the 81 TopMetal1 pin shapes of each rail); route-7: 0.087% and 0.078% | partition sign-off run, ir | met at the partition |
@@ -113,7 +118,7 @@ parasitics of both levels. The top's route-6 and the partition's route-8 (`runs/
 | Static IR drop, stacked | 1.6% at virus power, 2% at 1.25 times | 8.99 mV (0.749%) on VDD at `u_eng3`, 5.38 mV (0.448%) on VSS at `u_eng2`; at 1.25 times 11.23 mV (0.936%) and 6.72 mV (0.560%) (top route-5 with partition route-7); the route-2 grid on the same layout: 121.5 mV and 139.3 mV at 1.25 times | `scripts/ir_stack.py`, `make ir-maps` | met |
 | Clock insertion and skew, flat top | 5.1 ns, 0.7 ns | route-4, clk: slow 3.17 to 4.19 ns (skew 1.02 ns), typical 2.02 to 2.69 (0.67), fast 1.39 to 1.89 (0.51); reg_clk: slow 2.52 to 4.06 (1.53), typical 0.99, fast 0.69; the same in every mode | `scripts/clock_tree.tcl` | insertion met, skew missed at slow (clk, reg_clk) and typical (reg_clk) |
 | Routing, top | no overflow, no DRC | route-5: global routing without overflow, 0 violations after detailed routing and after the ECO; sign-off's routing, antenna and LVS checks pass, and its DRC finds nothing with the grid of bbc5def (route-4: 2,006 items; partitions as black boxes, density not checked) | route-5 and its sign-off run | met |
-| TopMetal2 spacing (TM2.bR) | 5 um beside a line wider than 5 um over 50 um | closest 5.000 um | `scripts/check_tm2_spacing.py` on route-5's GDS | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line wider than 5 um over 50 um | closest 5.000 um (release-4 top; route-5 the same) | `scripts/check_tm2_spacing.py` on the top's final GDS | met |
 | Scan shift on the final netlists | every chain shifts | top 8 chains, 27,850 bits; partition 4 chains, 21,520 bits; 0 mismatches | `scripts/scan/run.sh` on sign-off's netlists of route-4 and of route-6 with eco-1 | met |
 | Antennas across the partition edge | ratio at most 220 with the stricter deck | route-3: 67 nets over (worst 1,460), 33 of them partition outputs behind ECO buffers; route-4: 55 nets over (worst 737), 19 of them at ECO buffers behind partition outputs, 32 inside the partition | `scripts/checks/strict_antenna.py` | partition route-7 with eco-5 alone: no item in 31 categories (23 minutes); top `topm` (route-5 with the ECO of fb35f49, on route-6's partition): 3 top nets and 47 inside route-6's partition (route-4: 20 and 32) |
 | Format-limit exits on Rayleigh channels | listed deviation | 1 in 100,000 tones | `python3 -m model.stats --tones 100000` | recorded |
@@ -134,37 +139,44 @@ scripts (`doc/measurements.rst`), the flow stages from synthesis to GDS with an 
 partition's abstract from its routed layout, wire parasitics fitted to sign-off's extraction with its
 corner scales, the hand-off views (`make handoff`) and their checks, the IR maps before and after the
 grid fixes from sign-off's own analysis (`make ir-maps`), the top's power grid (stacked drop 0.94%
-at 1.25 times virus power against 2%), and the outline goals of both levels. The top closes setup,
-hold, clock slew, port skew and electrical rules at sign-off on route-6. At their last whole sign-off
-runs both levels pass DRC, LVS, routing, antenna, IR, hold, the RTL comparison and gate-level
-simulation (partition route-7, top route-5). CI (`make test` on a clean clone with an empty home)
-passes on fd596ce (66 minutes at four cores, with the release run sharing the machine). Later commits change documents and run records only.
+at 1.25 times virus power against 2%), and the outline goals of both levels. On release-4 the top
+closes setup, hold, clock slew, port skew and electrical rules at sign-off, and flat timing of the pair
+meets setup and hold. The partition's release-4 sign-off passes DRC, LVS, routing, antenna, IR, hold,
+the RTL comparison and gate-level simulation; the top's last whole run with DRC, LVS and IR passing is
+route-5. CI (`make test` on a clean clone with an empty home) passes on c4fbe5c (72 minutes at four
+cores, beside the release run). CI of 6c138e5 had failed: the proof `sequencer_lane_pairs` passed its
+1,800 s limit under ABC's anytime schedule, which c4fbe5c turns off. Later commits change the top's
+supply taps in its sign-off configuration (CI's sign-off runs do not reach the IR check, and `signoff
+validate` reads the file as valid), documents and run records only.
 
 Open:
 
-- The partition's layout (release-4, second pass) passes every sign-off check but the mutation draw,
-  which keeps it at SIGNOFF OPEN. The top has not yet been routed and signed off on it.
+- The partition's layout (release-4) passes every sign-off check but the mutation draw, which keeps it
+  at SIGNOFF OPEN. The top's whole sign-off run on release-4 has IR and LVS in error (stale supply taps,
+  since fixed; the partition's record missing while it ran) and its DRC had not ended at this commit;
+  `runs/release_4.rst` gives each check.
 - Partition utilization: 53.9% in release-4 (1,059,926 um2 of cells and 372,722 um2 of macros on
   2,656,537 um2) against 52%, one point allowed. The clock tree's `sg13g2_buf_16` cells take about
   111,000 um2 and the repair buffers 97,000 um2.
 - The ECO's diode search takes its rows around the lower edge of the gate's instance, which is wrong
   for a pin of a macro or partition (`doc/implementation.rst`). No such pin has been over the ratio
   after a round yet.
-- The top's route-6 ran on the partition's clock-tree views, not on a routed partition, so the top
-  and the partition have not yet been signed off as one pair, and DRC, LVS and IR were not run on it.
 - The partition's Liberty views now match flat timing at its ports under sign-off's port drivers, but
   have no clock-slew index: with an ideal clock they read up to 0.08 ns optimistic on input setup.
-- Flat timing (route-5 with route-6): -1.382 ns in func and mbist, the old merge select; the copied
-  select has not been timed flat. Flat clock skew (route-4): 1.02 ns on clk and 1.53 ns on reg_clk
-  at slow against 0.7 ns; the reworked trees of both levels have not been measured flat.
-- The strict antenna check has not been run on a top that holds route-7 or route-8.
+- Flat clock insertion and skew of the top were not measured on release-4: the first run was stopped after
+  74 minutes, slowed by swapping beside the sign-off runs, so route-4's figures (skew 1.02 ns on clk and
+  1.53 ns on reg_clk at slow) are the newest at the top. The partition alone meets 0.7 ns (0.621 ns at
+  slow, 0.437 ns at typical).
+- The strict antenna check has not been run on release-4's top.
 - `make signoff` has not yet finished from a clean checkout. Release-4 is the run of 356dad3 resumed in
   the same clone on later commits, with make keeping the stages whose inputs had not changed. The
   partition alone takes about 2 hours 50 minutes from synthesis to the abstract, its ECO to the abstract
   about an hour, its sign-off about an hour, the top's flow about two hours and its sign-off one to
   three, so the whole run needs more than the six hours asked for. The Makefile runs the partition's
-  sign-off beside the top's flow and stamps each step's wall time. The strict antenna check now runs
-  among the own measurements (e03cebc), after release-4 had started.
+  sign-off beside the top's flow and stamps each step's wall time. The two levels' sign-off runs must
+  not run DRC at the same time: on this machine (47 GB) that ended runs for want of memory in release-4,
+  where a top DRC alone took about 45 GB. The strict antenna check now runs among the own measurements
+  (e03cebc), after release-4 had started.
 - Mutation draws: partition 25 of 30, top 25 of 30 with `lovasz_left.hex` (listed in
   `signoff/pending`); the partition's control draw is 14 of 20 and the top's 14 of 20, both at their bar. Sign-off's bench may not reach inside the design, so the
   fault-injection bench that catches the BIST survivors cannot count there.
@@ -175,8 +187,8 @@ Open:
   model keeps the first swap's rsqrt(N) (and likewise r22 after swaps at k = 3 and 2). The sequencer now
   saves that reciprocal as the swap starts and gives it back if the abort drops the swap (707cb48). The
   new vector file `swap_format.hex` (64 model tones, in the `corners` run) fails on the RTL before the
-  fix (37 of 64 tones) and passes with it, and 60,000 further random tones give no mismatch. The layout
-  of this RTL has not yet been signed off.
+  fix (37 of 64 tones) and passes with it, and 60,000 further random tones give no mismatch. Release-4's
+  partition holds this RTL, and its sign-off leaves only the mutation draw open.
 - The engine alone averages 169.9 cycles a tone at four lanes against 168; in the block the four
   engines reach 41.9 cycles a tone, which the testbench holds to 42.
 

@@ -872,7 +872,9 @@ A scratch session reproduced it only after ``repair_antennas``, a filler placeme
 route in that order. Each round therefore counts the fillers against the first placement, and below
 99% it reloads the placer's rows by a detailed placement with every cell locked and fills again; the
 stage stops if that also falls short. On release-4's second pass this refilled 91,381 gaps, and DRC
-passed (``runs/release_4.rst``).
+passed (``runs/release_4.rst``). The top's ECO in release-4 met the same fault in its third antenna
+round, again one that placed only diodes beside the gates: 0 fillers against 169,127, and the refill
+placed 169,130.
 
 Routing every net from fresh global routes moved the partition's clock arrivals: eco-4, after a
 repair of 691 buffers and 1,163 resized cells, launched its worst path at 3.50 ns and captured it at

@@ -515,6 +515,17 @@ column.
      - 0 (router); antenna rounds 31, 5 (diodes beside the gates), 0; sign-off antenna pass
      - 1,059,926
      - 53.9% (final)
+   * - `release-4 top <release_4.rst>`_
+     - c5eb655's flow in release-3's clone (at 6c138e5 for sign-off), on the release-4 partition's views
+     - flagtail
+     - floorplan to finish; sign-off 24 checks pass, IR and LVS in error (stale taps, partition record missing), DRC not ended at the record
+     - -0.09 (placement); -0.13 (tree); +0.14 (global route); +0.06 before the ECO; +0.09 after it; +0.276 (sign-off, func and mbist); +0.010 flat with the partitions
+     - -0.27 (tree); 0.00 (sign-off)
+     - -0.52 (placement); +0.08 (tree); -0.05 (global route); -0.04 before the ECO; +0.06 after it; +0.093 (sign-off, fast); +0.024 flat
+     - 0
+     - 0 (router, after the ECO); antenna rounds 19, 0 (route) and 75, 5, 3, 0 (ECO, one refill); sign-off routing and antenna pass
+     - not recorded (the sign-off run had not ended)
+     - die 13.92 mm2
    * - `top route-6 <top_route_6.rst>`_
      - 1368fdc with the merge select of 3990353, scratch, on route-8's clock-tree views
      - flagtail

@@ -178,6 +178,19 @@ The top's run found two faults of the project's own, neither in the layout:
 * ``lvs`` found the partition not shown clean: the top's LVS takes the partition as clean only from the
   partition's own sign-off record, which the ended runs had removed.
 
+The partition's third start (``-j 4``, 03:48 to 05:20, beside the top's DRC) ran through and gave the
+second pass's verdict again on the same database::
+
+    SIGNOFF OPEN lll_engine (not signed off): 28 passed; open: mutants; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+Setup +0.158 ns at slow, hold +0.058 ns at fast, DRC (3 of 3, density not checked), LVS, antenna,
+clocks (15 of 15, register skew 0.578 ns), IR 0.108% (1.30 mV), power 112.96 mW, gate-level simulation
+(24 of 24), coverage and the RTL comparison pass; the mutation draw is 25 of 30 again, with
+``bist_addr_q[2]`` of T bank 1 and the stress term of the R bank 1 read among the survivors. Its
+figures are in ``runs/signoff.csv`` (written by ``--record``). The top's ``--only lvs,power,ir,levels``
+with the new taps then started on that record at 05:20.
+
 The top's whole run (``signoff run signoff/flagtail.toml -j 6 --record``, from 00:40) gave, before its
 DRC had ended::
 

@@ -21,23 +21,23 @@ flagtail,synth_cells,15153
 flagtail,timed_endpoints,42632
 flagtail,wire_length_um,3.37388e+06
 lll_engine,bench_bist_cycles,5190
-lll_engine,bench_cycles,10304
+lll_engine,bench_cycles,10306
 lll_engine,bench_cycles_per_tone,41.9
 lll_engine,bench_slot_cycles,54070
 lll_engine,bench_virus_det_fraction,1
-lll_engine,bench_virus_from_ns,15851.7
+lll_engine,bench_virus_from_ns,15866.7
 lll_engine,bench_virus_rin_fraction,1
-lll_engine,bench_virus_to_ns,77431.6
-lll_engine,cell_area_um2,1.00861e+06
-lll_engine,core_area_um2,2.46876e+06
-lll_engine,die_area_um2,2.48983e+06
-lll_engine,excepted_endpoints,2176
-lll_engine,exceptions,10
-lll_engine,hold_slack_ns,0.050707
-lll_engine,max_delays_ns,5
+lll_engine,bench_virus_to_ns,77446.7
+lll_engine,cell_area_um2,1.06187e+06
+lll_engine,core_area_um2,2.65654e+06
+lll_engine,die_area_um2,2.6784e+06
+lll_engine,excepted_endpoints,12
+lll_engine,exceptions,12
+lll_engine,hold_slack_ns,0.057598
+lll_engine,max_delays_ns,2.5
 lll_engine,period_ns,7.518
-lll_engine,power_mw,109.121
-lll_engine,setup_slack_ns,-0.476573
-lll_engine,synth_cells,47292
-lll_engine,timed_endpoints,38005
-lll_engine,wire_length_um,4.38048e+06
+lll_engine,power_mw,112.964
+lll_engine,setup_slack_ns,0.157942
+lll_engine,synth_cells,51733
+lll_engine,timed_endpoints,39344
+lll_engine,wire_length_um,4.71004e+06

@@ -189,7 +189,17 @@ clocks (15 of 15, register skew 0.578 ns), IR 0.108% (1.30 mV), power 112.96 mW,
 (24 of 24), coverage and the RTL comparison pass; the mutation draw is 25 of 30 again, with
 ``bist_addr_q[2]`` of T bank 1 and the stress term of the R bank 1 read among the survivors. Its
 figures are in ``runs/signoff.csv`` (written by ``--record``). The top's ``--only lvs,power,ir,levels``
-with the new taps then started on that record at 05:20.
+with the new taps then started on that record at 05:20. Its power counts each partition at the 113 mW
+of its own run (508 mW in all), and its IR check passed: VDD 9.03 mV (0.75%) and VSS 6.62 mV (0.55%)
+against the top's 0.9% share. ``scripts/ir_stack.py`` on those voltage files and the partition's adds
+the two levels at each partition::
+
+    rail  instance  top_mV  top_% part_mV part_%  sum_mV  sum_%  result
+    VDD   u_eng3      9.03  0.752    1.30  0.108   10.33  0.860  pass
+    VSS   u_eng2      5.19  0.432    1.15  0.096    6.34  0.528  pass
+    PASS: every rail within 1.6% of 1.2 V at every partition
+
+Its LVS check was still running when this record was written.
 
 The top's whole run (``signoff run signoff/flagtail.toml -j 6 --record``, from 00:40) gave, before its
 DRC had ended::

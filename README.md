@@ -19,7 +19,9 @@ whole sign-off run on that pair passes 24 checks, slack (every mode and corner),
 routing, antenna, equivalence, gate-level simulation, the RTL comparison and the bench among them; its
 IR check stopped on stale supply taps in the configuration (fixed in 3cc534d), its LVS took the partition
 as unproven because the partition's own record was missing at the time, and its DRC was still running at
-this commit. Flat timing of the pair meets setup and hold in every mode at slow and fast. Since then:
+this commit. With the partition's record in place and the new taps, the top's IR passes (0.75% on VDD,
+stacked 0.86%); its LVS was still running at this commit. Flat timing of the pair meets setup and hold
+in every mode at slow and fast. Since then:
 
 * The engine's slowest logic was restructured without any change at a unit's ports in any cycle
   (61acbe7, `runs/place_14.rst`): the lanes keep each product in carry-save form, `eng_rsqrt` and
@@ -114,8 +116,8 @@ parasitics of both levels. The top's route-6 and the partition's route-8 (`runs/
 | Clock-pin slew | 150 ps at the typical corner | partition release-4: 0 of 5,336 pins over, worst 82.9 ps, port-register skew 0.196 ns at slow (route-7: 17 pins over, worst 413.6 ps); top route-6: 0 of 6,499 pins over, worst 73.4 ps, with the reset synchronizers placed among their registers (route-5: 2 pins at 169 ps) | both levels' sign-off runs, clocks | met (partition release-4, top route-6) |
 | Routing, partition | no global-route overflow, no DRC | release-4: no overflow, 0 violations after detailed routing and after the ECO, antenna rounds 31, 5, 0; second pass (c5eb655) sign-off's DRC (862 rules, density not checked), routing, LVS and antenna checks pass. The first pass failed DRC on 4,347 NW.b and 302 pSD.b errors in row gaps left without fillers | release-4 and its sign-off runs | met |
 | Static IR drop, partition | 2% per rail at 1.25 x virus power | release-4: 1.3 mV (0.108%) on VDD, 1.15 mV (0.096%) on VSS, power 113 mW on the virus run (ideal supplies on the 81 TopMetal1 pin shapes of each rail); route-7: 0.087% and 0.078% | partition sign-off run, ir | met at the partition |
-| Static IR drop, top | 0.9% per rail at virus power, fed at the five taps | route-5: 0.665% on VDD (7.98 mV), 0.506% on VSS (6.07 mV), power 493.9 mW (route-4: 0.63% and 0.47%; route-2: 19.4% and 11.2%) | top sign-off run on route-5, ir | met |
-| Static IR drop, stacked | 1.6% at virus power, 2% at 1.25 times | 8.99 mV (0.749%) on VDD at `u_eng3`, 5.38 mV (0.448%) on VSS at `u_eng2`; at 1.25 times 11.23 mV (0.936%) and 6.72 mV (0.560%) (top route-5 with partition route-7); the route-2 grid on the same layout: 121.5 mV and 139.3 mV at 1.25 times | `scripts/ir_stack.py`, `make ir-maps` | met |
+| Static IR drop, top | 0.9% per rail at virus power, fed at the five taps | release-4 (taps of 3cc534d, each partition at its own run's 113 mW, 508 mW in all): 0.75% on VDD (9.03 mV), 0.55% on VSS (6.62 mV); route-5: 0.665% and 0.506% | `signoff run signoff/flagtail.toml --only lvs,power,ir,levels` on release-4 (the taps in a copy of the configuration; `runs/release_4.rst`) | met |
+| Static IR drop, stacked | 1.6% at virus power, 2% at 1.25 times | release-4: 10.33 mV (0.860%) on VDD at `u_eng3`, 6.34 mV (0.528%) on VSS at `u_eng2` (route-5 with route-7: 0.749% and 0.448%) | `scripts/ir_stack.py` on the release-4 pair | met |
 | Clock insertion and skew, flat top | 5.1 ns, 0.7 ns | route-4, clk: slow 3.17 to 4.19 ns (skew 1.02 ns), typical 2.02 to 2.69 (0.67), fast 1.39 to 1.89 (0.51); reg_clk: slow 2.52 to 4.06 (1.53), typical 0.99, fast 0.69; the same in every mode | `scripts/clock_tree.tcl` | insertion met, skew missed at slow (clk, reg_clk) and typical (reg_clk) |
 | Routing, top | no overflow, no DRC | route-5: global routing without overflow, 0 violations after detailed routing and after the ECO; sign-off's routing, antenna and LVS checks pass, and its DRC finds nothing with the grid of bbc5def (route-4: 2,006 items; partitions as black boxes, density not checked) | route-5 and its sign-off run | met |
 | TopMetal2 spacing (TM2.bR) | 5 um beside a line wider than 5 um over 50 um | closest 5.000 um (release-4 top; route-5 the same) | `scripts/check_tm2_spacing.py` on the top's final GDS | met |

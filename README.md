@@ -155,8 +155,11 @@ Open:
 
 - The partition's layout (release-4) passes every sign-off check but the mutation draw, which keeps it
   at SIGNOFF OPEN. The top's whole sign-off run on release-4 has IR and LVS in error (stale supply taps,
-  since fixed; the partition's record missing while it ran) and its DRC had not ended at this commit;
-  `runs/release_4.rst` gives each check.
+  since fixed; the partition's record missing while it ran) and its DRC had not ended at this commit.
+  Run again with the partition's record and the new taps (`--only lvs,power,ir,levels`), IR passes and
+  LVS had not ended. A whole top run of one commit that passes all but the mutation draw is still to
+  come; `runs/release_4.rst` gives each check.
+- Hand-off views, IR maps and BIST on the final netlists have not been made from the release-4 pair.
 - Partition utilization: 53.9% in release-4 (1,059,926 um2 of cells and 372,722 um2 of macros on
   2,656,537 um2) against 52%, one point allowed. The clock tree's `sg13g2_buf_16` cells take about
   111,000 um2 and the repair buffers 97,000 um2.

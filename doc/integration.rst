@@ -74,7 +74,9 @@ Reset           Shortest assertion           Note
                                              counting beats, since after ``rst_n`` alone the block waits
                                              for the next ``rin_last``.
 ``reg_rst_n``   8 ``reg_clk`` cycles         Registers return to their reset values and the core runs on.
-both            the longer of the two        Power-on reset. Release ``reg_rst_n`` with or after ``rst_n``.
+both            the longer of the two        Power-on reset. Release ``reg_rst_n`` no earlier than one
+                                             ``clk`` cycle before ``rst_n``. Released six or more cycles
+                                             before, it gives ``rst_n`` alone, and in between either.
 ==============  ===========================  ===========================================================
 
 Power
@@ -166,8 +168,8 @@ Memory BIST     0               0             started by writing ``COMMAND.BIST_
 open and every reset synchronizer is bypassed. Eight chains run from ``scan_in`` to ``scan_out``, each
 joining two partition chains and part of the top's flops (27,850 bits in all on route-4). The BIST ports of
 the SRAMs and of the partitions are driven from the block's own BIST controller, so the chip sees none of
-them. BIST runs March C- on all 16 SRAMs at the core clock in about 5,200 cycles (5,190 in the bench of the
-route-5 sign-off) and leaves its result in ``STATUS`` and ``BIST_FAIL_MAP``.
+them. BIST runs March C- on all 16 SRAMs at the core clock, within the time that the interface gives
+(section Register map), and leaves its result in ``STATUS`` and ``BIST_FAIL_MAP``.
 
 Hand-off views
 --------------

@@ -42,15 +42,28 @@ What each reset does:
   ``det_valid`` are low. After ``rst_n`` alone the dispatcher resynchronizes to the tone framing: it keeps
   ``rin_ready`` high and drops every beat up to and including the next beat that carries ``rin_last``,
   counting them in ``DROPPED_BEATS`` and showing ``STATUS.RESYNC`` meanwhile. The detector must be reset
-  together with ``rst_n``.
+  together with ``rst_n``. A ``COMMAND`` write while the core is in reset is answered ``OKAY`` and carried
+  out once the core leaves reset (see Commands). After ``rst_n`` alone, ``rin_last`` must be low on beats 0
+  to 2 until the resynchronization has ended.
 * ``reg_rst_n`` alone returns every register to its reset value and ends any AXI transfer in progress
   without a response. While the register domain is in reset all five AXI ready and valid outputs are low.
   The core keeps running: a slot in progress keeps the delta and cap that it sampled at its first beat,
   and the next slot samples the reset values. The core's command toggles follow the register bank's
   without acting on them, so no command is issued by a reset.
-* Both together (``reg_rst_n`` released in the same ``clk`` cycle as ``rst_n`` or later) is the power-on
-  reset. The dispatcher then starts without resynchronizing: the first beat after reset is beat 0 of a
-  tone and of a slot.
+* Both together is the power-on reset. The dispatcher then starts without resynchronizing: the first beat
+  after reset is beat 0 of a tone and of a slot.
+
+The dispatcher takes the power-on decision from the ``clk``-domain synchronizer of ``reg_rst_n``: the
+reset is a power-on reset if that synchronizer was in reset in any of the last four ``clk`` cycles of the
+core reset. At the pins this gives:
+
+======================================================  ======================
+Release of ``reg_rst_n`` against that of ``rst_n``       Taken as
+======================================================  ======================
+Later, in the same ``clk`` cycle, or one cycle earlier  Power-on reset
+2 to 5 ``clk`` cycles earlier                           Either
+6 or more ``clk`` cycles earlier, or not asserted       ``rst_n`` alone
+======================================================  ======================
 
 Registers that the other domain reads (configuration, stress and command toggles in the register domain,
 status and counters in the core domain) are reset by a second reset of their own domain whose assertion
@@ -66,6 +79,7 @@ rin_valid      in     1      Beat valid
 rin_ready      out    1      Beat accepted when high together with ``rin_valid``
 rin_data       in     64     R word (layout below); beat ``j`` of a tone carries R word ``j``
 rin_last       in     1      Sampled on beat 3 only: this tone is the last tone of its slot
+                             (on every beat during a resynchronization)
 =============  =====  =====  ================================================================
 
 A tone is four beats. The block counts beats from 0 after reset and after each resynchronization, so the
@@ -156,22 +170,33 @@ Offset   Name            Access  Reset        Fields
 
 Unused bits read 0. ``COMMAND`` reads 0 and returns ``OKAY``. ``STATUS`` bits 0 to 3, ``BIST_FAIL_MAP``
 and the counters live in the core domain: ``rst_n`` clears them and ``reg_rst_n`` does not.
-``STATUS.IDLE`` is 1 when no tone is held anywhere in the block and BIST is not running.
+``STATUS.IDLE`` is 1 when no tone is held anywhere in the block and BIST is not running. A tone is held from
+its first accepted beat. During a resynchronization ``IDLE`` may read 0 for up to six core cycles after a
+dropped beat.
 
 Commands. Each command bit toggles a flop in the register domain, and the core acts once on each change.
-Two writes of one command bit in consecutive register cycles issue it twice.
+Two writes of one command bit in consecutive register cycles issue it twice. The core acts on a command
+at the end of the core cycle that begins at the register-clock edge after the write's handshake. A
+command that ``rst_n`` finds not yet acted on is carried out once when the core leaves reset, however
+often it was written meanwhile. A command acted on before ``rst_n`` is asserted is ended by the reset
+with the rest of the core. A register reset discards commands that wait in this way.
 
 * ``BIST_START`` starts memory BIST if the block is idle in the cycle in which the core acts on it, and no
   R beat is accepted in that cycle or the next. BIST then clears ``BIST_DONE``, ``BIST_FAIL``, ``BIST_REFUSED`` and
   ``BIST_FAIL_MAP``, sets ``BIST_BUSY``, holds ``rin_ready`` and ``det_valid`` low, runs, and ends with
-  ``BIST_DONE`` set and ``BIST_FAIL`` showing whether any macro failed. A start that finds a tone
-  anywhere in the block, or BIST already running, is refused: it sets ``BIST_REFUSED`` and changes
-  nothing else.
+  ``BIST_DONE`` set and ``BIST_FAIL`` showing whether any macro failed. ``BIST_DONE`` is set at most 5,200
+  core cycles after the handshake of the ``BIST_START`` write, or after ``rst_n`` rises for a write that
+  waited for the core to leave reset. A start that finds a tone held anywhere in the block, or BIST
+  already running, is refused: it sets ``BIST_REFUSED`` and changes nothing else. A ``BIST_START`` during
+  a resynchronization runs if no tone is held and no beat is accepted in those cycles, dropped beats
+  included. ``rin_ready`` is then low until BIST ends, and the resynchronization goes on after it.
 * ``CLEAR_COUNTS`` sets the five counters to 0. An event in the same cycle is lost.
 
-Register writes during a slot. ``DELTA`` and ``SWAP_CAP`` take effect with the next slot. ``FILL_TIMEOUT``
-takes effect in the next core cycle and restarts the idle count, so no timeout fires in that cycle. ``CTRL.STRESS`` takes effect in the next
-core cycle.
+Register writes during a slot. A write acts at the register-clock edge after its handshake, two core cycles
+later. A slot whose first beat is accepted at that edge or later samples the new ``DELTA`` and ``SWAP_CAP``.
+``FILL_TIMEOUT`` takes effect in the core cycle that begins at that edge and restarts the idle count, so no
+timeout fires in that cycle. The core registers ``CTRL.STRESS`` at the next core-clock edge, and
+``rin_ready`` and ``det_valid`` follow it from the edge after that.
 
 Stress mode
 -----------
@@ -193,7 +218,8 @@ Case                                            Outcome
 Load and drain of one bank                      Cannot meet: a bank is loaded again only after it has been drained
                                                 completely
 AXI read and write of one register, one cycle   The read returns the old value
-Register write during a slot                    ``DELTA`` and ``SWAP_CAP``: next slot. Others: next core cycle
+Register write during a slot                    Acts at the register-clock edge after its handshake (see
+                                                Register writes during a slot)
 ``BIST_START`` against R traffic                Refused if a tone is held or a beat is accepted in the cycle the
                                                 core acts or the next; otherwise the streams stop until BIST
                                                 is done
@@ -202,12 +228,16 @@ Register write during a slot                    ``DELTA`` and ``SWAP_CAP``: next
                                                 clearing it
 ``rst_n`` alone                                 See Clocks and resets; resynchronization on ``rin_last``
 ``reg_rst_n`` alone                             Registers to reset values, no command issued, core unaffected
-Both resets                                     Power-on state, no resynchronization
+Both resets                                     Power-on state, no resynchronization, if ``reg_rst_n`` is
+                                                released no earlier than one ``clk`` cycle before ``rst_n``
+                                                (see Clocks and resets)
+``COMMAND`` write during ``rst_n``              ``OKAY``; carried out once when the core leaves reset
 Missing ``rin_last``                            After ``FILL_TIMEOUT`` cycles with ``rin_ready`` high, ``rin_valid``
                                                 low and the dispatcher between tones, every open fill bank closes
                                                 and the last tone taken leaves with ``det_last``; the next beat
                                                 starts a new slot. A cycle with ``rin_ready`` low, or a beat,
-                                                restarts the count.
+                                                restarts the count. The count runs only while a fill bank is
+                                                open.
 ``rin_valid`` low in the middle of a tone       The dispatcher waits; the fill timeout does not run mid-tone
 ==============================================  =================================================================
 
@@ -269,11 +299,15 @@ scan_out            out    4      Partition chain outputs
 ==================  =====  =====  =================================================================
 
 Load link. The dispatcher sends the four beats of each tone in order, one per cycle at most. The engine
-writes them into its fill bank; the first beat into an empty bank opens it. The dispatcher closes the fill
-bank with ``ld_close`` when it holds 64 tones, at the end of a slot, and on a fill timeout. A close of an
-empty bank is ignored. The engine has two banks, so the dispatcher starts with two bank credits for each
-engine, takes one when it opens a bank and gets one back with each ``ld_bank_free``. There is no ready on the
-load link.
+writes them into its fill bank; the first beat into an empty bank opens it. After reset each engine fills
+R bank 0 first, and the banks then alternate. R word ``j`` of tone ``t`` of a bank is stored unchanged in
+word ``4t+j``. The dispatcher closes the fill bank with ``ld_close`` at the end of a slot and on a fill
+timeout. A fill bank that reaches 64 tones closes with the next accepted beat, in a cycle with
+``rin_ready`` low, at the slot's end or on a fill timeout. A close of an empty bank is ignored. The engine
+has two banks, so the dispatcher starts with two bank credits for each engine, takes one when it opens a
+bank and gets one back with each ``ld_bank_free``. There is no ready on the load link. The partition
+leaves reset at the second ``clk`` edge after its ``rst_n`` rises, and nothing is sent on its links before
+the third.
 
 Unload link. The engine drains its finished banks in order, one tone after another, four beats a tone.
 It starts with eight beat credits, spends one for each ``ul_valid`` and gets one back with each ``ul_credit``.
@@ -283,3 +317,5 @@ BIST link. The controller broadcasts one operation per cycle to the four macros 
 written, and expected on a compare, is ``bist_pattern[1]`` XOR (``bist_pattern[0]`` AND (bit index + address)
 odd). A compare mismatch sets the macro's fail flag, which stays set until ``bist_clear``. The engine holds
 both memory enables of a macro low in the cycle before and the cycle after every change of ``bist_en``.
+An operation presented in the cycle in which ``bist_en`` rises, or in the last cycle before it falls, is
+not performed.

@@ -41,6 +41,12 @@ module flagtail_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES  = 8;
 
+  // Core reset for the COMMAND cases, long enough for a write 16 cycles before its release
+  localparam int COMMAND_RESET_CYCLES = 24;
+
+  // Longest time from a BIST_START handshake to BIST_DONE, or from the release of rst_n for a start that waited
+  localparam int BIST_CYCLES = 5200;
+
   localparam int  MAX_TONES      = 8192;
   localparam int  SLOT_TONES     = 1200;
   localparam int  SLOT_LIMIT     = 66500;
@@ -861,7 +867,9 @@ module flagtail_tb;
       requested.reg_rst_n = 1'b1;
     endtask
 
-    // Both together: the upstream unit restarts, and reg_rst_n may be released up to a few clk cycles later
+    // Both together: the upstream unit restarts, and reg_rst_n is released reg_delay clk cycles after rst_n.
+    // A negative delay releases reg_rst_n first. Six or more cycles early it no longer counts as a power-on
+    // reset, and two to five cycles early may go either way, so no run uses that band.
     static task reset_both(input int reg_delay = 0, input bit phase = 0);
       if (phase) @(negedge reg_clk);
       else @(posedge reg_clk);
@@ -869,16 +877,21 @@ module flagtail_tb;
       requested.rst_n = 1'b0;
       requested.reg_rst_n = 1'b0;
       flush_request = 1;
-      core_reset_event(0);
+      core_reset_event(reg_delay <= -6);
       reg_reset_event();
       repeat (CORE_RESET_CYCLES) @(posedge clk);
       #(SKEW_NS);
-      requested.rst_n = 1'b1;
-      if (reg_delay > 0) begin
-        repeat (reg_delay) @(posedge clk);
+      if (reg_delay < 0) begin
+        requested.reg_rst_n = 1'b1;
+        repeat (-reg_delay) @(posedge clk);
         #(SKEW_NS);
+        requested.rst_n = 1'b1;
+      end else begin
+        requested.rst_n = 1'b1;
+        repeat (reg_delay) @(posedge clk);
+        if (reg_delay > 0) #(SKEW_NS);
+        requested.reg_rst_n = 1'b1;
       end
-      requested.reg_rst_n = 1'b1;
     endtask
 
     // Power-on reset holds both resets for exactly the minimum length from time 0
@@ -1566,6 +1579,73 @@ module flagtail_tb;
       check_register(ADDR_STATUS, STATUS_RESET, "STATUS");
     endtask
 
+    // Commands during a core reset
+    static task bist_runs_once(input longint origin);
+      logic [31:0] status;
+      wait_status(STATUS_BIST_BUSY, 1, 400, status);
+      if (status[STATUS_BIST_BUSY] !== 1'b1) return;
+      if (status[STATUS_BIST_DONE] !== 1'b0 || status[STATUS_BIST_REFUSED] !== 1'b0) begin
+        fail($sformatf("STATUS %h while BIST runs, expected BIST_DONE and BIST_REFUSED clear", status));
+        return;
+      end
+      while (cycle < origin + BIST_CYCLES) next_cycle();
+      read_status(status);
+      if (status[3:0] !== 4'b0010) begin
+        fail($sformatf("STATUS %h %0d cycles after the handshake or the release of rst_n, expected BIST_DONE alone",
+                       status, BIST_CYCLES));
+        return;
+      end
+      wait_cycles(64);
+      read_status(status);
+      if (status[3:0] !== 4'b0010)
+        fail($sformatf("STATUS %h 64 cycles after BIST_DONE, expected BIST_DONE alone (a second start)", status));
+    endtask
+
+    // rst_n alone, with COMMAND writes taken at the given clk offsets from its release. Each write is placed
+    // from the latency that an idle slave showed and its handshake is checked against the plan, because a
+    // change in the slave would otherwise move a case without notice. origin returns the release, or the
+    // last handshake if that is later.
+    static task command_in_reset(input logic [31:0] bits, input int offsets[$], input int latency,
+                                 output longint origin);
+      longint    asserted;
+      longint    planned;
+      int        epoch;
+      bit        ok;
+      response_t response;
+      if (offsets[0] % 2 != 0) @(negedge reg_clk);
+      else @(posedge reg_clk);
+      #(SKEW_NS);
+      requested.rst_n = 1'b0;
+      core_reset_event(1);
+      asserted = cycle;
+      epoch = axi_epoch;
+      fork
+        begin
+          repeat (COMMAND_RESET_CYCLES) @(posedge clk);
+          #(SKEW_NS);
+          requested.rst_n = 1'b1;
+        end
+        begin
+          foreach (offsets[k]) begin
+            planned = asserted + COMMAND_RESET_CYCLES + offsets[k];
+            while (cycle < planned - latency) next_cycle();
+            axi_issue_write(ADDR_COMMAND, bits, 4'hF, 0);
+            if (write_take_cycle != planned)
+              fail($sformatf("COMMAND write taken %0d cycles from the release of rst_n, planned %0d",
+                             write_take_cycle - asserted - COMMAND_RESET_CYCLES, offsets[k]));
+          end
+        end
+      join
+      origin = asserted + COMMAND_RESET_CYCLES;
+      if (write_take_cycle > origin) origin = write_take_cycle;
+
+      foreach (offsets[k]) begin
+        axi_write_response(epoch, response, ok);
+        if (!ok || response.resp !== RESP_OKAY)
+          fail($sformatf("COMMAND write during rst_n answered %0d, expected OKAY", response.resp));
+      end
+    endtask
+
     // Run: resets
     static task run_resets();
       vectors_t    rayleigh;
@@ -1577,12 +1657,16 @@ module flagtail_tb;
       int          epoch;
       bit          seen;
       longint      start;
+      longint      taken;
+      longint      asserted;
+      int          latency;
+      int          offsets[$];
       response_t   response;
       bit          ok;
       rayleigh = vectors["rayleigh.hex"];
       cap1 = vectors["cap1.hex"];
       if (errors > 0) return;
-      watchdog_cycles = 40000;
+      watchdog_cycles = 200000;
 
       // Power-on reset with an access on both ports in the first cycle after it
       step = "power-on";
@@ -1708,6 +1792,7 @@ module flagtail_tb;
         fork
           reset_both(variant, 1'(variant == 1));
           begin
+            wait_cycles(4);
             while (flush_request) next_cycle();
             queue_slot(rayleigh, 500 + 10 * variant, 10);
             @(posedge reg_clk);
@@ -1728,6 +1813,110 @@ module flagtail_tb;
         check_idle();
       end
 
+      // reg_rst_n released one cycle before rst_n is still a power-on reset, and six cycles before is rst_n alone
+      for (int variant = 0; variant < 4; variant++) begin
+        int lead;
+        lead = (variant < 2) ? 1 : 6;
+        step = $sformatf("both resets, reg_rst_n %0d cycles earlier", lead);
+        queue_slot(rayleigh, 640 + 40 * variant, 30);
+        det_mode = READY_RANDOM;
+        wait_beats(beats_in + 4 * $urandom_range(8, 2) + $urandom_range(3), 2000);
+        fork
+          reset_both(-lead, 1'(variant % 2));
+          begin
+            // Let the reset raise its flush first, or the flush would also take this slot
+            wait_cycles(4);
+            while (flush_request) next_cycle();
+            queue_slot(rayleigh, 800 + 10 * variant, 10);
+          end
+        join
+        seen = 0;
+        for (int k = 0; k < 4; k++) begin
+          read_status(status);
+          seen |= status[STATUS_RESYNC];
+        end
+        if (lead == 1 && seen)
+          fail("STATUS.RESYNC set after a power-on reset");
+        if (lead == 6 && !seen)
+          fail("STATUS.RESYNC never seen after a reset that counts as rst_n alone");
+        queue_slot(rayleigh, 850 + 10 * variant, 6);
+        wait_drained(8000);
+        det_mode = READY_HIGH;
+        check_counters();
+        check_idle();
+      end
+
+      // Slave latency for the COMMAND writes below
+      step = "COMMAND write on an idle slave";
+      @(posedge reg_clk);
+      #(SKEW_NS);
+      start = cycle;
+      epoch = axi_epoch;
+      axi_issue_write(ADDR_COMMAND, 32'h0, 4'hF, 0);
+      latency = int'(write_take_cycle - start);
+      axi_write_response(epoch, response, ok);
+      if (!ok || response.resp !== RESP_OKAY)
+        fail("COMMAND write of 0 not answered OKAY");
+
+      // BIST_START taken at every offset from 16 clk cycles before to 2 after the release of rst_n alone
+      for (int offset = -16; offset <= 2; offset++) begin
+        step = $sformatf("BIST_START taken %0d cycles from the release of rst_n alone", offset);
+        offsets = '{offset};
+        command_in_reset(COMMAND_BIST_START, offsets, latency, start);
+        bist_runs_once(start);
+      end
+
+      // Two BIST_STARTs in one reset still give one run
+      for (int variant = 0; variant < 2; variant++) begin
+        if (variant == 0) offsets = '{-16, -8};
+        else offsets = '{-9, -1};
+        step = $sformatf("BIST_START taken %0d and %0d cycles from the release of rst_n alone", offsets[0],
+                         offsets[1]);
+        command_in_reset(COMMAND_BIST_START, offsets, latency, start);
+        bist_runs_once(start);
+      end
+
+      // A register reset drops a BIST_START that waits in rst_n alone
+      step = "reg_rst_n while a BIST_START waits in rst_n alone";
+      @(posedge reg_clk);
+      #(SKEW_NS);
+      requested.rst_n = 1'b0;
+      core_reset_event(1);
+      epoch = axi_epoch;
+      axi_issue_write(ADDR_COMMAND, COMMAND_BIST_START, 4'hF, 0);
+      axi_write_response(epoch, response, ok);
+      if (!ok || response.resp !== RESP_OKAY)
+        fail("BIST_START write during rst_n not answered OKAY");
+      reset_registers_alone();
+
+      // reg_rst_n ends eight cycles ahead of rst_n, which the dispatcher takes as rst_n alone
+      wait_cycles(8);
+      requested.rst_n = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        read_status(status);
+        if (status[3:0] !== 4'b0)
+          fail($sformatf("STATUS %h after rst_n: a BIST_START discarded by reg_rst_n was carried out", status));
+        wait_cycles(6);
+      end
+
+      // CLEAR_COUNTS during the reset acts on counters that are already 0, so only its answer and the traffic
+      // after it are checked
+      step = "CLEAR_COUNTS during rst_n alone";
+      offsets = '{-8};
+      command_in_reset(COMMAND_CLEAR_COUNTS, offsets, latency, start);
+
+      // Traffic is held back until the waiting clear has surely been carried out, because an event in the
+      // cycle of a clear is lost
+      wait_cycles(40);
+      read_status(status);
+      if (status[3:0] !== 4'b0)
+        fail($sformatf("STATUS %h after CLEAR_COUNTS during rst_n, expected the BIST flags clear", status));
+      queue_slot(rayleigh, 900, 4);
+      queue_slot(rayleigh, 910, 12);
+      wait_drained(5000);
+      check_counters();
+      check_idle();
+
       // Each cycle of a command crossing from the register clock to the core clock
       for (int late = 0; late < 4; late++) begin
         step = $sformatf("reg_rst_n %0d cycles after BIST_START is taken", late);
@@ -1747,19 +1936,29 @@ module flagtail_tb;
         step = $sformatf("rst_n %0d cycles after BIST_START is taken", late);
         epoch = axi_epoch;
         axi_issue_write(ADDR_COMMAND, COMMAND_BIST_START, 4'hF, 0);
+        taken = write_take_cycle;
         repeat (late) next_cycle();
         requested.rst_n = 1'b0;
+        asserted = cycle;
         core_reset_event(1);
         repeat (CORE_RESET_CYCLES) @(posedge clk);
         #(SKEW_NS);
         requested.rst_n = 1'b1;
         axi_write_response(epoch, response, ok);
         if (!ok || response.resp !== RESP_OKAY) fail("BIST_START write lost its response across rst_n alone");
-        for (int k = 0; k < 4; k++) begin
-          read_status(status);
-          if (status[3:0] !== 4'b0)
-            fail($sformatf("STATUS %h after rst_n alone: BIST started with no command", status));
-          wait_cycles(6);
+
+        // The core acts on the command at the clk edge that ends the core cycle after the next register edge,
+        // three clk cycles after the handshake. A reset asserted before that edge finds it waiting.
+        if (asserted < taken + 3) begin
+          bist_runs_once(asserted + CORE_RESET_CYCLES);
+        end else begin
+          for (int k = 0; k < 4; k++) begin
+            read_status(status);
+            if (status[3:0] !== 4'b0)
+              fail($sformatf("STATUS %h after rst_n alone: a BIST_START acted on before the reset ran again",
+                             status));
+            wait_cycles(6);
+          end
         end
         reset_both();
       end

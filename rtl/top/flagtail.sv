@@ -61,7 +61,7 @@ module flagtail (
 
   // Reset synchronizers
   // reg_rst_n is also synchronized to clk, with the same two stages as rst_n, so that the dispatcher can
-  // tell a core reset alone from a power-on reset to the cycle.
+  // tell a core reset alone from a power-on reset.
   logic core_rst_n;
   logic core_srst_n;
   logic reg_rst_sync_n;
@@ -158,6 +158,7 @@ module flagtail (
 
   top_command u_command (
     .clk          (clk),
+    .rst_n        (core_rst_n),
     .srst_n       (core_srst_n),
     .reg_srst_n   (reg_srst_n),
     .toggle       (command_toggle),

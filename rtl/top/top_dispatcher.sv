@@ -64,15 +64,16 @@ module top_dispatcher (
   assign beat_taken = valid_q && ready_seen_q;
 
   // Start after reset
-  // The register reset is sampled in the last cycle of the core reset, so a register reset released in the
-  // same cycle as rst_n still counts as a power-on reset.
-  logic       reg_in_reset_q;
+  // The two reset synchronizers of a power-on reset can release up to two cycles apart (wire skew and
+  // metastability), so a register reset seen in any of the last four cycles of the core reset makes it a
+  // power-on reset.
+  logic [3:0] reg_reset_history;
   logic       started;
   logic [3:0] wake_count;
   logic       awake;
 
   always_ff @(posedge clk) begin
-    reg_in_reset_q <= !reg_domain_rst_n;
+    reg_reset_history <= {reg_reset_history[2:0], !reg_domain_rst_n};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -174,7 +175,7 @@ module top_dispatcher (
 
     // Resynchronization
     if (!started) begin
-      resync_next = !reg_in_reset_q;
+      resync_next = (reg_reset_history == 4'd0);
     end else if (resync_q) begin
       if (beat) begin
         drop_event = 1'b1;

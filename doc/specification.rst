@@ -13,9 +13,14 @@ Data flow
 A tone is 16 components of 16 bits: the four real diagonal entries of R and its six complex entries above
 the diagonal. It arrives as four 64-bit beats. Within a slot the dispatcher sends tone ``i`` to engine
 ``i mod 4``, counting from 0 at the first tone of each slot. Each engine writes its tones into the fill bank
-of its R ping-pong pair, tone ``t`` of a bank at words ``4t`` to ``4t+3``. A fill bank closes when it holds
-64 tones, at the slot's last tone (``rin_last``), or on a fill timeout. The end of a slot closes the fill
-bank of every engine, so a bank never holds tones of two slots.
+of its R ping-pong pair, tone ``t`` of a bank at words ``4t`` to ``4t+3``. A fill bank closes at the slot's
+last tone (``rin_last``) or on a fill timeout. The end of a slot closes the fill bank of every engine, so a
+bank never holds tones of two slots. A fill bank that reaches 64 tones closes with the next accepted beat,
+in a cycle with ``rin_ready`` low, at the slot's end or on a fill timeout. We keep it open until then so
+that a fill timeout can still mark the slot's last tone. For example, take a slot of 256 tones at full rate
+without ``rin_last`` and no input after it. With ``FILL_TIMEOUT`` at 0, tones 0 to 2 leave, and tone 3 and
+every later tone wait for the next beat. With ``FILL_TIMEOUT`` at 1,000 they leave after the 1,000 idle
+cycles, with ``det_last`` on tone 255.
 
 An engine reduces the tones of a closed bank one after another. It reads a tone's four R words into its
 register file, reduces it, writes the reduced R back in place and writes T into the T bank of the same
@@ -208,10 +213,11 @@ After a swap at ``k > 2`` the next step works on the pair ``(k-2, k-1)``, whose 
 does not touch, so its size reduction overlaps the rotation. Its Lovasz test needs only the new stored
 diagonal, which comes first out of the rotation.
 
-Each engine must average at most 168 cycles a tone over i.i.d. Rayleigh channels at the reset delta and
-cap with four lanes, and 210 with three. Four engines then carry one tone every 42 cycles, inside the 44 of
-the requirements, with room for the first fill and the last short banks of a slot. A 1,200-tone slot must
-leave the block within 66,500 cycles, fill and drain included.
+The engine's budget is an average over i.i.d. Rayleigh channels at the reset delta and cap, in cycles a
+tone: 168 with four to six lanes, and 210 with three. At 168 four engines would carry one tone every 42
+cycles, which leaves room inside the 44 of the requirements for the first fill and the last short banks of
+a slot. The block must average at most 44 cycles a tone on such channels, and a 1,200-tone slot must leave
+it within 66,500 cycles, fill and drain included.
 
 Engine structure
 ----------------
@@ -278,8 +284,9 @@ Test access port   ``top_tap``         Spine. Test mode, scan enable, reset bypa
 =================  ==================  ==============================================================
 
 Memory BIST runs March C- (ten operations a word) with a solid and a checkerboard background on all 16
-macros at once, about 5,200 cycles. The controller broadcasts each operation and every collar compares its
-own read data. There is no JTAG controller; the test access port is the scan test controller.
+macros at once. The controller broadcasts each operation and every collar compares its own read data.
+The interface gives the longest time from the ``BIST_START`` write to ``BIST_DONE`` (section Register
+map). There is no JTAG controller; the test access port is the scan test controller.
 
 Clocks, resets and modes
 ------------------------

@@ -162,8 +162,10 @@ cycles                all       Cycles of the run
 ====================  ========  ===================================================================================
 
 The limit of 42 cycles a tone is the specification's 168 cycles a tone for each engine over four engines,
-which is tighter than the 44 of the requirements. The measured figure (41.90) is close to it, so any change
-that slows the engines on Rayleigh tones shows here first.
+which is tighter than the 44 of the requirements. ``rayleigh.hex`` gives 41.90 and passes, but it is a
+favourable sample: over 128,640 tones of other seeds the block averages 42.10 (README, Throughput run), so
+the 42 is missed on a large sample and a bench on another sample can fail on it. Any change that slows the
+engines on Rayleigh tones shows here first.
 
 The bank access fractions of the power workload are inside the design, where a bench may not look, so the
 virus run does not measure them. They come from the switching activity of the virus window.

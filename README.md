@@ -94,11 +94,11 @@ parasitics of both levels. The top's route-6 and the partition's route-8 (`runs/
 | Core clock, top, sign-off | setup and hold not negative | release-4 (routed on the release-4 partition's views): setup +0.276 ns at slow in func and mbist (`u_merge_west/read_pointer[4]` to `out_data[127]`), +18.529 ns in shift; hold +0.093 ns at fast; 63 of 63 items in every mode and corner; route-6: +0.279 ns and +0.096 ns | `signoff run signoff/flagtail.toml` in release-4 (`runs/release_4.rst`) | met |
 | Flat timing across the hierarchy | setup and hold not negative | release-4 pair (both levels' sign-off netlists and extraction): setup +0.010 ns at slow in func and mbist (the partition's own `rot_k[0]` to lane 1's `b_in[9]`), +18.506 ns in shift; hold +0.024 ns at fast (inside `u_eng2`) and +0.138 ns at slow; across the partition edge +0.332 ns setup and +0.111 ns hold | `scripts/flat_timing.tcl` with the commands of `make measurements` (`runs/release_4.rst`) | met in every mode at slow and fast |
 | Register clock | 15.036 ns, edge-aligned | more than +3.7 ns at the top's placement (ab9a49d) | runs/placement_2.rst | met at placement |
-| Throughput | one tone every 44 cycles | 41.9 cycles a tone after tone 256 | `signoff run signoff/flagtail.toml --only bench`, figure bench_cycles_per_tone | met |
-| 1,200-tone slot | within 66,500 cycles | 54,070 cycles | same run, figure bench_slot_cycles | met |
+| Throughput | one tone every 44 cycles | 42.10 cycles a tone after tone 256, over 128,640 tones in 60 samples (41.26 to 43.14 a sample); 41.90 on the 1,344 counted tones of `rayleigh.hex` | testbench `+test=rayleigh` on seeds 1 to 60 (Throughput run below) | met; 42 (168 over four engines) missed |
+| 1,200-tone slot | within 66,500 cycles | 54,070 cycles on `rayleigh.hex`, 52,995 to 55,845 in the 60 samples | `signoff run signoff/flagtail.toml --only bench`, figure bench_slot_cycles; Throughput run below | met |
 | Three-lane throughput | at most 55 cycles a tone | 45.27 | `python3 scripts/checks/three_lanes.py` | met |
 | Swap-rotate loop | at most 30 cycles | 27 at 4 lanes, 29 at 3 | `tests/engine/run_core.sh -l 4`, `-l 3` | met |
-| Engine budget | 168 cycles a tone at 4 lanes, 210 at 3 | 169.9 and 183.3 on one engine alone; 167.6 (41.9 x 4) with four engines in the testbench | `tests/engine/run_core.sh` on `rayleigh.hex`; bench | 4 lanes alone missed by 1.9 cycles, met in the block |
+| Engine budget | 168 cycles a tone at 4 to 6 lanes, 210 at 3 | 169.9 and 183.3 on one engine alone; 168.4 (42.10 x 4) with four engines in the testbench | `tests/engine/run_core.sh` on `rayleigh.hex`; Throughput run below | 4 lanes missed by 1.9 cycles alone and by 0.4 in the block |
 | Bit-exact against the reference model | every tone | every vector file at 4 and 3 lanes, all 12 testbench runs pass (RTL of 61acbe7, with output identical to that of the frozen RTL) | `tests/engine/run_core.sh`, bench check | met on the RTL |
 | Gate-level simulation | bench passes on the netlists | 24 of 24 runs pass on each level's synthesized and final netlists, from random starts and from all ones | both levels' sign-off runs, gatesim | met |
 | Netlist against RTL | proved equal | both levels: final netlist equal to the synthesized one (equiv) and to the RTL (rtl; at the top 4 of 20,364 compare points rest on 20,000 random cycles) | both levels' sign-off runs, equiv and rtl | met |
@@ -124,6 +124,32 @@ parasitics of both levels. The top's route-6 and the partition's route-8 (`runs/
 | Scan shift on the final netlists | every chain shifts | top 8 chains, 27,850 bits; partition 4 chains, 21,520 bits; 0 mismatches | `scripts/scan/run.sh` on sign-off's netlists of route-4 and of route-6 with eco-1 | met |
 | Antennas across the partition edge | ratio at most 220 with the stricter deck | route-3: 67 nets over (worst 1,460), 33 of them partition outputs behind ECO buffers; route-4: 55 nets over (worst 737), 19 of them at ECO buffers behind partition outputs, 32 inside the partition | `scripts/checks/strict_antenna.py` | partition route-7 with eco-5 alone: no item in 31 categories (23 minutes); top `topm` (route-5 with the ECO of fb35f49, on route-6's partition): 3 top nets and 47 inside route-6's partition (route-4: 20 and 32) |
 | Format-limit exits on Rayleigh channels | listed deviation | 1 in 100,000 tones | `python3 -m model.stats --tones 100000` | recorded |
+
+### Throughput run
+
+The throughput figure is the mean of 60 runs of the testbench's `rayleigh` test on the RTL of 707cb48,
+each on 2,400 i.i.d. Rayleigh tones at the reset delta and cap, written by the project's generator with
+the seeds 1 to 60. The test sends them as two 1,200-tone slots back to back at full rate, with the
+detector always ready, and counts the 2,144 tones after tone 256. Every run counts the same number of
+tones, so the figure is the mean of their `FIGURE cycles_per_tone` lines. A run whose figure is over 42
+ends in `BENCH FAIL` on that limit alone. From the repository root, with `out` a scratch folder outside
+the checkout:
+
+```sh
+out=/tmp/flagtail_throughput
+mkdir -p $out
+models=$(python3 -c "import sys; sys.path.insert(0, 'scripts/checks'); import checklib; print(' '.join(checklib.sram_models()))")
+files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -CFLAGS -O1 \
+  --top-module flagtail_tb -Mdir $out/obj -o bench $models $files tb/flagtail_tb.sv
+for seed in $(seq 1 60); do
+  mkdir -p $out/seed_$seed/tests/cases
+  python3 -c "import sys; from model.channels import rayleigh_set; from model.gen_vectors import CaseFile, file_text; from model.lll_model import DELTA_RESET, CAP_RESET; open(sys.argv[2], 'w').write(file_text(CaseFile('rayleigh.hex', DELTA_RESET, CAP_RESET, '', rayleigh_set(2400, int(sys.argv[1])))))" $seed $out/seed_$seed/tests/cases/rayleigh.hex
+  (cd $out/seed_$seed && $out/obj/bench +test=rayleigh > run.log)
+done
+grep -h "FIGURE cycles_per_tone" $out/seed_*/run.log | awk '{sum += $3} END {printf "%.2f over %d runs\n", sum / NR, NR}'
+```
 
 ## What is closed and what is open
 
@@ -194,8 +220,11 @@ Open:
   new vector file `swap_format.hex` (64 model tones, in the `corners` run) fails on the RTL before the
   fix (37 of 64 tones) and passes with it, and 60,000 further random tones give no mismatch. Release-4's
   partition holds this RTL, and its sign-off leaves only the mutation draw open.
-- The engine alone averages 169.9 cycles a tone at four lanes against 168; in the block the four
-  engines reach 41.9 cycles a tone, which the testbench holds to 42.
+- The engine misses its budget of 168 cycles a tone at four lanes. Alone it averages 169.9, and in the
+  block the four engines take 42.10 cycles a tone over 128,640 tones, against the 42 that four engines at
+  168 would give. The testbench holds the block to 42 and passes on `rayleigh.hex` (41.90), a favourable
+  sample, while 35 of the 60 samples of the Throughput run are over 42. The requirements' 44 cycles a
+  tone and the 66,500-cycle slot are met.
 
 Deviation from the requirements: a tone whose size reduction would need a T entry outside 8 bits leaves
 with the format status bit set, meeting neither condition, as the specification's Arithmetic section

@@ -52,6 +52,9 @@ $(BUILD)/$(1)/gds.inputs: $(BUILD)/$(1)/final.odb flow/stream.py flow/config.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_inputs,$(level))))
 
+# The partition's tree repair procs are sourced by its settings and used only at the tree stage
+$(BUILD)/lll_engine/cts.inputs: flow/clock_balance.tcl
+
 $(BUILD)/lll_engine/abstract.inputs: $(BUILD)/lll_engine/final.odb flow/abstract.tcl $(FLOW_COMMON) flow/lll_engine.tcl $(wildcard constraints/lll_engine_*.sdc) $(BUILD)/lll_engine/final.v $(BUILD)/lll_engine/final.spef \
   scripts/view_timing.tcl scripts/fit_liberty.py scripts/checks/check_views.py
 

@@ -32,10 +32,13 @@ the earliest, mean and latest insertion. The skew is the latest minus the earlie
 level, and a flat top also gets the spread inside each partition. The run fails when the latest insertion is over
 the specification's 5.1 ns, the skew is over its 0.7 ns, or a register clock pin has no clock.
 
-The same run reports the worst slew at any pin of the clock tree (buffers, inverters, clock gates and
-sinks). If the SDC sets a clock-path transition limit (``set_max_transition -clock_path``), every tree
-pin is held to it. The mode constraints set none at present, so the slew is reported and not judged here.
-Sign-off holds clock-pin slew at the typical corner to 150 ps in its own check.
+The same run holds every pin of the clock tree (buffers, inverters, clock gates, muxes and sinks) to the
+clock-path transition limit that the flow builds the tree to, 0.200 ns in the level's flow SDC
+(``set_max_transition -clock_path``). The mode constraints do not repeat that limit, so the script reads
+it from the flow SDC (``SLEW_SDC`` names another file) and applies it in every mode and corner, together
+with any tighter limit of the mode's own SDC. A flow SDC without the limit stops the run. It prints the
+worst tree and sink slew and the ten worst pins over the limit. Sign-off holds clock-pin slew at the
+typical corner to 150 ps in its own check.
 
 A run takes a placed or routed database in OpenROAD, or netlists in OpenSTA. Environment variables select
 the inputs:
@@ -51,6 +54,7 @@ PARASITICS         a SPEF, ``estimate`` (from placement, ODB only) or ``none``
 PARTITION_NETLIST  the partition's netlist, for a flat top
 PARTITION_SPEF     the partition's SPEF, read under each ``lll_engine`` instance
 SDC, TOP           a different SDC or top module, for the test inputs
+SLEW_SDC           the file that gives the clock-path transition limit (default the flow SDC)
 ================== ===========================================================================
 
 A loaded net without parasitics stops a run that reads a SPEF. A database is read in OpenROAD and
@@ -164,8 +168,10 @@ Input                           Check                      Result
                                                            ``--width 5``
 ``clock_chain.py`` with         insertion and skew         FAIL for 80 buffers (insertion and skew) and
 ``clock_chain.sdc``                                        for 12 (skew only), PASS for 2
-``clock_chain.py`` with         tree slew                  FAIL against a 5 ps clock-path limit
-``clock_chain_slew.sdc``
+``clock_chain.py`` with         tree slew                  FAIL against a 5 ps clock-path limit (12
+``clock_chain_slew.sdc``                                   buffers: 24 pins over). With the flow SDC's
+                                                           0.200 ns the same pins pass. A ``SLEW_SDC``
+                                                           without a clock-path limit stops the run
 ``flat_pair.py`` with           flat timing                FAIL (setup) for 120 buffers inside the
 ``flat_pair.sdc``                                          partition, PASS for 10
 ``ir_over/``                    stacked IR drop            FAIL on VDD at ``u_eng0``: 11.5 mV at the top

@@ -10,6 +10,101 @@ read_constraints $flow_sdc
 set_dont_use $dont_use
 estimate_parasitics -placement
 
+# Clock-path slew
+# The tree builder sizes its buffers to the loads it sees, but its H-tree segments of
+# cts_buffer_distance, the wires from the SRAM column's branch points and the gated trees' roots,
+# which sit in the middle of their sinks, leave loads well over the SDC's 0.200 ns at slow. Each clock net with a load over the target gets a stronger driver: a buffer grows one size,
+# and a net that the largest buffer cannot drive, or that a clock gate drives, gets a repeater halfway
+# to each group of slow loads (grouped by the quadrant they lie in, seen from the driver). The target
+# leaves room for routed parasitics.
+set clock_slew_target 0.170
+set clock_slew_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc clock_slew_misses {target} {
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {[$net getSigType] ne "CLOCK" && ![string match *lgcp* [[[$driver getInst] getMaster] getName]]} continue
+    set worst 0.0
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getInst] eq [$driver getInst]} continue
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $target} {
+        lappend slow $iterm
+      }
+    }
+    if {$worst > $target} {
+      lappend misses [list $net $driver $worst $slow]
+    }
+  }
+  return $misses
+}
+
+proc repair_clock_slew {target {passes 6}} {
+  set block [ord::get_db_block]
+  set sizes $::clock_slew_sizes
+  set largest [lindex $sizes end]
+  set inserted 0
+  set resized 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -placement
+    set misses [clock_slew_misses $target]
+    puts [format "Clock slew pass %d: %d nets over %.3f ns" $pass [llength $misses] $target]
+    if {![llength $misses]} break
+    foreach miss $misses {
+      lassign $miss net driver slew slow
+      set inst [$driver getInst]
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$index >= 0 && $index < [llength $sizes] - 1} {
+        replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
+        incr resized
+        continue
+      }
+
+      # Repeaters halfway to each quadrant's slow loads
+      # A clock gate gets the smallest size, whose input it can drive.
+      set repeater $largest
+      if {$index < 0} {
+        set repeater [lindex $sizes 0]
+      }
+      lassign [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] x0 y0
+      array unset groups
+      foreach iterm $slow {
+        lassign [lmap value [[$iterm getInst] getLocation] {ord::dbu_to_microns $value}] x y
+        lappend groups([expr {$x >= $x0}][expr {$y >= $y0}]) [list $iterm $x $y]
+      }
+      foreach key [array names groups] {
+        set loads {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $groups($key) {
+          lassign $entry iterm x y
+          lappend loads [get_pins [$iterm getName]]
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $loads]
+        set location [list [expr {($x0 + $sum_x / $count) / 2}] [expr {($y0 + $sum_y / $count) / 2}]]
+        set buffer [insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell $repeater \
+          -buffer_name clock_slew -net_name clock_slew -location $location]
+        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+        incr inserted
+      }
+    }
+  }
+  detailed_placement {*}$::legalize_args
+  estimate_parasitics -placement
+  set left [clock_slew_misses $target]
+  puts "Clock slew repair: $inserted repeaters, $resized buffers resized, [llength $left] nets still over"
+  foreach miss [lrange [lsort -real -decreasing -index 2 $left] 0 9] {
+    lassign $miss net driver slew
+    puts [format "  %.3f ns on %s, driven by %s (%s)" $slew [$net getName] [[$driver getInst] getName] \
+      [[[$driver getInst] getMaster] getName]]
+  }
+}
 # Clock tree
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks. The tree gets
 # no non-default rule, since repair after the tree can stop on one (ODB-0445).
@@ -30,9 +125,11 @@ clock_tree_synthesis \
   -apply_ndr none \
   {*}$cts_args
 set_propagated_clock [all_clocks]
+repair_clock_slew $clock_slew_target
 if {[llength [info procs after_clock_tree]]} {
   after_clock_tree
 }
+repair_clock_slew $clock_slew_target
 detailed_placement {*}$legalize_args
 
 # Port budgets on the built tree

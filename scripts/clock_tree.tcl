@@ -253,8 +253,39 @@ if {$flat} {
   }
 }
 
-# Clock-path transition limits of the SDC
-# They are read back from write_sdc, which gives every form of set_max_transition in one syntax.
+# Clock-path transition limits
+# The flow builds each tree to the clock-path limit of the level's flow SDC, which the mode constraints
+# do not repeat, so that limit is read from the flow SDC and holds in every mode. A limit in the mode's
+# own SDC is read back from write_sdc, which gives every form of set_max_transition in one syntax.
+set limit_sdc constraints/${level}_flow.sdc
+if {[info exists ::env(SLEW_SDC)]} {
+  set limit_sdc $::env(SLEW_SDC)
+}
+set stream [open $limit_sdc]
+set flow_text [read $stream]
+close $stream
+set all_names {}
+foreach clock [all_clocks] {
+  lappend all_names [get_property $clock name]
+}
+foreach line [split $flow_text \n] {
+  set line [string trim $line]
+  if {![string match "set_max_transition*-clock_path*" $line]} {
+    continue
+  }
+  if {![regexp {^set_max_transition\s+([0-9.]+)\s+-clock_path\s+\[all_clocks\]$} $line -> value]} {
+    error "$limit_sdc: cannot read the clock-path limit '$line'"
+  }
+  foreach name $all_names {
+    if {![info exists slew_limit($name)] || $value < $slew_limit($name)} {
+      set slew_limit($name) $value
+    }
+  }
+}
+if {![array size slew_limit]} {
+  error "$limit_sdc sets no clock-path transition limit"
+}
+
 set dump [file tempfile dump_name .sdc]
 close $dump
 write_sdc $dump_name
@@ -307,17 +338,17 @@ foreach pin $sinks {
 puts ""
 puts [format "Tree slew: worst %.3f ns at %s, over %d pins" $worst_slew $worst_pin [llength $tree_pins]]
 puts [format "Sink slew: worst %.3f ns at %s" $worst_sink_slew $worst_sink]
-if {![array size slew_limit]} {
-  puts "The SDC sets no clock-path transition limit."
-}
 foreach name [lsort [array names slew_limit]] {
   if {[info exists slew_misses($name)]} {
     set misses [lsort -real -decreasing -index 0 $slew_misses($name)]
     lassign [lindex $misses 0] slew pin
-    puts [format "%s: %d pins over the SDC's %s ns, worst %.3f ns at %s" $name [llength $misses] $slew_limit($name) $slew $pin]
+    puts [format "%s: %d pins over the clock-path limit of %s ns, worst %.3f ns at %s" $name [llength $misses] $slew_limit($name) $slew $pin]
+    foreach miss [lrange $misses 0 9] {
+      puts [format "  %.3f ns  %s" {*}$miss]
+    }
     lappend failures "$name tree slew over $slew_limit($name) ns at [llength $misses] pins"
   } else {
-    puts "$name: every tree pin within the SDC's $slew_limit($name) ns"
+    puts "$name: every tree pin within the clock-path limit of $slew_limit($name) ns"
   }
 }
 
@@ -328,4 +359,4 @@ if {[llength $failures]} {
   }
   exit 1
 }
-puts "PASS: $top $mode $corner insertion within $insertion_limit ns and skew within $skew_limit ns"
+puts "PASS: $top $mode $corner insertion within $insertion_limit ns, skew within $skew_limit ns and tree slew within the clock-path limit"

@@ -807,7 +807,15 @@ then hold at the fast corner with a 50 ps margin, then setup again by sizing alo
 buffers on shared nets can slow long paths. It uses ``sg13g2_buf_8`` and ``sg13g2_buf_16``, leaf
 clusters of 40 um and buffers 60 um apart; with ``sg13g2_buf_4``, 60 um clusters and 100 um the clock
 pins saw 280 ps at the typical corner (cts-3), and on route-5 they see 94 ps (sign-off's bar 150 ps).
-The tree builder does not take the SDC's 200 ps clock-path limit into account.
+The tree builder does not take the SDC's 200 ps clock-path limit into account, so the stage repairs
+the tree to 170 ps at the slow corner on placement parasitics, once after the tree and once after the
+level's own tree repairs, leaving 30 ps for routing. The clock pin gets a ``sg13g2_buf_16`` beside it,
+since the tree's root stands in the middle of its sinks and the port's own driver (``sg13g2_buf_4`` in
+the SDC) saw 278 ps at the root buffer over that wire. A buffer of the tree whose load is over the target
+grows one size, and where the largest buffer or a clock gate drives the net, a repeater goes halfway to
+each quadrant's slow loads. On the partition this took 46 nets over 170 ps to none with 94 repeaters,
+and the tree stage's worst tree pin reads 158 ps at slow on placement parasitics.
+``scripts/clock_tree.tcl`` judges the final layout at every corner against 200 ps.
 
 The route stage routes globally with capacity held back on each layer (65% on Metal2, which carries
 the pin access, 50% on Metal3 and 15% above) and stops on overflow. It then repairs on global-route

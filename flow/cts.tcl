@@ -13,10 +13,11 @@ estimate_parasitics -placement
 # Clock-path slew
 # The tree builder sizes its buffers to the loads it sees, but its H-tree segments of
 # cts_buffer_distance, the wires from the SRAM column's branch points and the gated trees' roots,
-# which sit in the middle of their sinks, leave loads well over the SDC's 0.200 ns at slow. Each clock net with a load over the target gets a stronger driver: a buffer grows one size,
-# and a net that the largest buffer cannot drive, or that a clock gate drives, gets a repeater halfway
-# to each group of slow loads (grouped by the quadrant they lie in, seen from the driver). The target
-# leaves room for routed parasitics.
+# which sit in the middle of their sinks, leave loads well over the SDC's 0.200 ns at slow. Each clock
+# net with a load over the target gets a stronger driver: a buffer grows one size, and a net that the
+# largest buffer cannot drive, or that a clock gate drives, gets a repeater halfway to each group of
+# slow loads (grouped by the quadrant they lie in, seen from the driver). The target leaves room for
+# routed parasitics.
 set clock_slew_target 0.170
 set clock_slew_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -25,11 +26,12 @@ proc clock_slew_misses {target} {
   foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    if {[$net getSigType] ne "CLOCK" && ![string match *lgcp* [[[$driver getInst] getMaster] getName]]} continue
+    set driver_inst [$driver getInst]
+    if {[$net getSigType] ne "CLOCK" && ![string match *lgcp* [[$driver_inst getMaster] getName]]} continue
     set worst 0.0
     set slow {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [$iterm getInst] eq [$driver getInst]} continue
+      if {[$iterm isOutputSignal] || [$iterm getInst] eq $driver_inst} continue
       set slew [get_property [get_pins [$iterm getName]] slew_max]
       set worst [expr {max($worst, $slew)}]
       if {$slew > $target} {
@@ -37,26 +39,49 @@ proc clock_slew_misses {target} {
       }
     }
     if {$worst > $target} {
-      lappend misses [list $net $driver $worst $slow]
+      lappend misses [list $net $driver_inst $worst $slow]
     }
   }
   return $misses
 }
 
-proc repair_clock_slew {target {passes 6}} {
-  set block [ord::get_db_block]
+proc repair_clock_slew {target {passes 3}} {
   set sizes $::clock_slew_sizes
   set largest [lindex $sizes end]
   set inserted 0
   set resized 0
+
+  # Clock ports
+  # The tree's root stands in the middle of its sinks, and the wire from the pin gets a driver at the pin.
+  estimate_parasitics -placement
+  foreach source [get_property [all_clocks] sources] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+    set loads {}
+    set worst 0.0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set pin [get_pins [$iterm getName]]
+      lappend loads $pin
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $target} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set buffer [insert_buffer -net [get_nets [[$bterm getNet] getName]] -load_pins $loads \
+      -buffer_cell $largest -buffer_name clock_slew -net_name clock_slew -location $location]
+    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+    incr inserted
+  }
+  detailed_placement {*}$::legalize_args
+
   for {set pass 0} {$pass < $passes} {incr pass} {
     estimate_parasitics -placement
     set misses [clock_slew_misses $target]
     puts [format "Clock slew pass %d: %d nets over %.3f ns" $pass [llength $misses] $target]
     if {![llength $misses]} break
     foreach miss $misses {
-      lassign $miss net driver slew slow
-      set inst [$driver getInst]
+      lassign $miss net inst slew slow
       set index [lsearch -exact $sizes [[$inst getMaster] getName]]
       if {$index >= 0 && $index < [llength $sizes] - 1} {
         replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
@@ -88,23 +113,28 @@ proc repair_clock_slew {target {passes 6}} {
         }
         set count [llength $loads]
         set location [list [expr {($x0 + $sum_x / $count) / 2}] [expr {($y0 + $sum_y / $count) / 2}]]
-        set buffer [insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell $repeater \
+        # A net with one load can stop the resizer on stale parasitics (EST-0104), so it gets a second try.
+        set command [list insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell $repeater \
           -buffer_name clock_slew -net_name clock_slew -location $location]
+        if {[catch $command buffer]} {
+          estimate_parasitics -placement
+          set buffer [eval $command]
+        }
         [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
         incr inserted
       }
     }
+    detailed_placement {*}$::legalize_args
   }
-  detailed_placement {*}$::legalize_args
   estimate_parasitics -placement
   set left [clock_slew_misses $target]
   puts "Clock slew repair: $inserted repeaters, $resized buffers resized, [llength $left] nets still over"
   foreach miss [lrange [lsort -real -decreasing -index 2 $left] 0 9] {
-    lassign $miss net driver slew
-    puts [format "  %.3f ns on %s, driven by %s (%s)" $slew [$net getName] [[$driver getInst] getName] \
-      [[[$driver getInst] getMaster] getName]]
+    lassign $miss net inst slew
+    puts [format "  %.3f ns on %s, driven by %s (%s)" $slew [$net getName] [$inst getName] [[$inst getMaster] getName]]
   }
 }
+
 # Clock tree
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks. The tree gets
 # no non-default rule, since repair after the tree can stop on one (ODB-0445).

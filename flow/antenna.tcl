@@ -69,60 +69,65 @@ proc place_diodes_beside {pins {reach 20.0} {row_reach 4}} {
     set box [[$inst findITerm $pin_name] getBBox]
     set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set inst_box [$inst getBBox]
-    set height [$master getHeight]
-    # Rows within row_reach of the gate's row, and the cells that stand in them near the gate
-    set rows {}
-    foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      if {abs([$row_box yMin] - [$inst_box yMin]) <= $row_reach * $height} {
-        lappend rows $row
+    # A gate in a full stretch of rows (beside the SRAM column on release-5's partition) is searched
+    # again in a window three times as large.
+    foreach scale {1 3} {
+      set inst_box [$inst getBBox]
+      set height [$master getHeight]
+      # Rows within row_reach of the gate's row, and the cells that stand in them near the gate
+      set rows {}
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {abs([$row_box yMin] - [$inst_box yMin]) <= $scale * $row_reach * $height} {
+          lappend rows $row
+        }
       }
-    }
-    set window_x0 [expr {$gate_x - $reach - $width}]
-    set window_x1 [expr {$gate_x + $reach + $width}]
-    set taken [dict create]
-    foreach other [$block getInsts] {
-      if {[$other getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} continue
-      set other_box [$other getBBox]
-      if {[$other_box xMax] <= $window_x0 || [$other_box xMin] >= $window_x1} continue
+      set window_x0 [expr {$gate_x - $scale * $reach - $width}]
+      set window_x1 [expr {$gate_x + $scale * $reach + $width}]
+      set taken [dict create]
+      foreach other [$block getInsts] {
+        if {[$other getPlacementStatus] ni {PLACED LOCKED FIRM COVER}} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMax] <= $window_x0 || [$other_box xMin] >= $window_x1} continue
+        foreach row $rows {
+          set row_box [$row getBBox]
+          if {[$other_box yMax] > [$row_box yMin] && [$other_box yMin] < [$row_box yMax]} {
+            dict lappend taken [$row_box yMin] [list [$other_box xMin] [$other_box xMax]]
+          }
+        }
+      }
+      set best ""
       foreach row $rows {
         set row_box [$row getBBox]
-        if {[$other_box yMax] > [$row_box yMin] && [$other_box yMin] < [$row_box yMax]} {
-          dict lappend taken [$row_box yMin] [list [$other_box xMin] [$other_box xMax]]
-        }
-      }
-    }
-    set best ""
-    foreach row $rows {
-      set row_box [$row getBBox]
-      set row_y [$row_box yMin]
-      set site [[$row getSite] getWidth]
-      set intervals [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
-      set first [expr {[$row_box xMin] + max(0, ($window_x0 - [$row_box xMin]) / $site) * $site}]
-      for {set x $first} {$x + $width <= min($window_x1, [$row_box xMax])} {incr x $site} {
-        # A diode straight above or below the pin joins it by a Metal2 run (the vertical layer);
-        # one beside it in the row would be joined on Metal3, above the violating wire.
-        set cost [expr {4 * abs($x + $width / 2 - $gate_x) + abs($row_y + $height / 2 - $gate_y)}]
-        if {$best ne "" && $cost >= [lindex $best 0]} continue
-        set free 1
-        foreach interval $intervals {
-          if {$x < [lindex $interval 1] && $x + $width > [lindex $interval 0]} {
-            set free 0
-            break
+        set row_y [$row_box yMin]
+        set site [[$row getSite] getWidth]
+        set intervals [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+        set first [expr {[$row_box xMin] + max(0, ($window_x0 - [$row_box xMin]) / $site) * $site}]
+        for {set x $first} {$x + $width <= min($window_x1, [$row_box xMax])} {incr x $site} {
+          # A diode straight above or below the pin joins it by a Metal2 run (the vertical layer);
+          # one beside it in the row would be joined on Metal3, above the violating wire.
+          set cost [expr {4 * abs($x + $width / 2 - $gate_x) + abs($row_y + $height / 2 - $gate_y)}]
+          if {$best ne "" && $cost >= [lindex $best 0]} continue
+          set free 1
+          foreach interval $intervals {
+            if {$x < [lindex $interval 1] && $x + $width > [lindex $interval 0]} {
+              set free 0
+              break
+            }
+          }
+          foreach blocked $blockages {
+            lassign $blocked x0 y0 x1 y1
+            if {$x < $x1 && $x + $width > $x0 && $row_y < $y1 && $row_y + $height > $y0} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            set best [list $cost $x $row_y [$row getOrient]]
           }
         }
-        foreach blocked $blockages {
-          lassign $blocked x0 y0 x1 y1
-          if {$x < $x1 && $x + $width > $x0 && $row_y < $y1 && $row_y + $height > $y0} {
-            set free 0
-            break
-          }
-        }
-        if {$free} {
-          set best [list $cost $x $row_y [$row getOrient]]
-        }
       }
+      if {$best ne ""} break
     }
     if {$best eq ""} {
       puts "No free sites within reach of $inst_name/$pin_name"

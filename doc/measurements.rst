@@ -207,37 +207,5 @@ A SPEF that leaves out the clock nets (as ``estimate_parasitics -spef_file`` wri
 Results
 -------
 
-No level has been routed with the current scripts yet, so only the partition's clock tree and the top's
-TopMetal2 could be measured, both before routing. The figures below are estimates from placement
-parasitics and say nothing about sign-off.
-
-The partition was measured on the flow's clock tree stage (``cts.odb``, after its setup and hold repair)
-with parasitics estimated from placement (``PARASITICS=estimate``). All three modes give the same
-figures, since the mode constraints change no clock path.
-
-========  ============  ===========  ===========  ==========  =============  =============
-Corner    Sinks         Earliest     Mean         Latest      Skew           Worst slew
-                        (ns)         (ns)         (ns)        (ns)           tree / sink
-========  ============  ===========  ===========  ==========  =============  =============
-slow      5,301         2.330        2.621        2.869       0.538          375 / 374 ps
-typ       5,301         1.561        1.725        1.930       0.369          349 / 348 ps
-fast      5,301         1.123        1.227        1.413       0.290          336 / 336 ps
-========  ============  ===========  ===========  ==========  =============  =============
-
-The same stage's ``report_clock_skew`` reads 1.91 ns and ``report_clock_latency`` 0.89 to 2.93 ns,
-because that session holds both corners and pairs a fast arrival with a slow one. Each of our runs
-passes its own bars, but two figures need work before routing:
-
-* The latest insertion at the slow corner is 0.67 ns over the 2.2 ns that the specification gives the
-  inside of a partition, which leaves the top 2.23 ns of the 5.1 ns.
-* The worst slew at a flop's clock pin is 348 ps at the typical corner (in multiplier lane 2), against
-  the 150 ps that sign-off allows. The worst tree pin is the input of the leaf buffer
-  ``clkbuf_leaf_434_clk_regs`` with 349 ps.
-
-The top's TopMetal2 was checked on a DEF written from the placed top of the run place-3 (the grid has not
-changed since). It has 73 merged TopMetal2 shapes, of which 4 are wider than 5 um: the edge straps of both
-rails, 8 um wide except the south VDD strap at 5.22 um. The closest run beside them is 5.000 um, between
-the two south edge straps, which meets TM2.bR exactly.
-
-Not run yet: the top's clock tree, flat timing and the stacked IR drop, which need routed databases of
-both levels and sign-off's parasitics and IR results.
+The README's table gives the newest figure of each measurement with the run that made it, and each
+run's record in ``runs/`` gives the rest.

@@ -114,7 +114,7 @@ reason = "where a scan chain changes clock, a lockup latch holds the launching f
 # Today's x, on the middle of each rail's 8 um edge strap, VDD outside at both edges (the grid
 # script prints them). No tap has a pad, as on route-2.
 [power]
-sources.VDD = [["TopMetal2", 739.04, 2943.18], ["TopMetal2", 2217.12, 2943.18], ["TopMetal2", 3695.20, 2943.18],
-               ["TopMetal2", 1108.56, 4.78], ["TopMetal2", 3325.68, 4.78]]
-sources.VSS = [["TopMetal2", 739.04, 2930.18], ["TopMetal2", 2217.12, 2930.18], ["TopMetal2", 3695.20, 2930.18],
-               ["TopMetal2", 1108.56, 17.78], ["TopMetal2", 3325.68, 17.78]]
+sources.VDD = [["TopMetal2", 761.60, 3033.90], ["TopMetal2", 2284.80, 3033.90], ["TopMetal2", 3808.00, 3033.90],
+               ["TopMetal2", 1142.40, 4.78], ["TopMetal2", 3427.20, 4.78]]
+sources.VSS = [["TopMetal2", 761.60, 3020.90], ["TopMetal2", 2284.80, 3020.90], ["TopMetal2", 3808.00, 3020.90],
+               ["TopMetal2", 1142.40, 17.78], ["TopMetal2", 3427.20, 17.78]]

@@ -54,7 +54,11 @@ proc repair_clock_slew {target {passes 3}} {
   # Clock ports
   # The tree's root stands in the middle of its sinks, and the wire from the pin gets a driver at the pin.
   estimate_parasitics -placement
-  foreach source [get_property [all_clocks] sources] {
+  set sources {}
+  foreach clock [all_clocks] {
+    lappend sources {*}[get_property $clock sources]
+  }
+  foreach source $sources {
     set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
     set loads {}

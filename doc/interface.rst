@@ -181,8 +181,8 @@ command that ``rst_n`` finds not yet acted on is carried out once when the core 
 often it was written meanwhile. A command acted on before ``rst_n`` is asserted is ended by the reset
 with the rest of the core. A register reset discards commands that wait in this way.
 
-* ``BIST_START`` starts memory BIST if the block is idle in the cycle in which the core acts on it, and no
-  R beat is accepted in that cycle or the next. BIST then clears ``BIST_DONE``, ``BIST_FAIL``, ``BIST_REFUSED`` and
+* ``BIST_START`` starts memory BIST if the block is idle when the core acts on it and no R beat is
+  accepted at the next two clk edges. BIST then clears ``BIST_DONE``, ``BIST_FAIL``, ``BIST_REFUSED`` and
   ``BIST_FAIL_MAP``, sets ``BIST_BUSY``, holds ``rin_ready`` and ``det_valid`` low, runs, and ends with
   ``BIST_DONE`` set and ``BIST_FAIL`` showing whether any macro failed. ``BIST_DONE`` is set at most 5,200
   core cycles after the handshake of the ``BIST_START`` write, or after ``rst_n`` rises for a write that
@@ -220,9 +220,9 @@ Load and drain of one bank                      Cannot meet: a bank is loaded ag
 AXI read and write of one register, one cycle   The read returns the old value
 Register write during a slot                    Acts at the register-clock edge after its handshake (see
                                                 Register writes during a slot)
-``BIST_START`` against R traffic                Refused if a tone is held or a beat is accepted in the cycle the
-                                                core acts or the next; otherwise the streams stop until BIST
-                                                is done
+``BIST_START`` against R traffic                Refused if a tone is held when the core acts or a beat is
+                                                accepted at the next two clk edges; otherwise the streams stop
+                                                until BIST is done
 ``BIST_START`` while BIST runs                  Refused
 ``STRESS`` changed during traffic               Tones in flight are not meaningful; ``rst_n`` is needed after
                                                 clearing it

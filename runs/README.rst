@@ -526,6 +526,28 @@ column.
      - 0 (router, after the ECO); antenna rounds 19, 0 (route) and 75, 5, 3, 0 (ECO, one refill); sign-off routing and antenna pass
      - not recorded (the sign-off run had not ended)
      - die 13.92 mm2
+   * - `release-5 <release_5.rst>`_
+     - flow of 88c2c3c with the diode search of 41a25c2, RTL of 91e5b3d; every stage from synthesis
+     - lll_engine
+     - synthesis to sign-off: SIGNOFF OPEN, mutants only; clock-path slew 0.265 ns at slow (2 pins over 0.200)
+     - -0.32 (tree); +0.025 (global route, second round); -0.02 before the ECO; -0.00 after it; +0.122 (sign-off, func and mbist)
+     - -0.45; 0.00; -0.10; 0.00; 0.00 (sign-off)
+     - -0.01 (tree); -0.10 before the ECO; +0.04 after it; +0.069 (sign-off, fast)
+     - 0
+     - 0 (router); antenna rounds 46, 6, 4 (route) and 31, 4, 3, 1, 0 (ECO); sign-off DRC, LVS and antenna pass
+     - 1,062,919
+     - 54.0% (final)
+   * - `release-5 top <release_5.rst>`_
+     - flow of ba2ad31 on the release-5 partition's views
+     - flagtail
+     - floorplan to sign-off: SIGNOFF OPEN, mutants and levels only; clock-path slew 0.733 ns on one trunk net
+     - -0.29 (tree); +0.05 (global route); -0.00 before the ECO; +0.03 after it; +0.134 (sign-off, func and mbist)
+     - -0.29; 0.00; 0.00; 0.00 (sign-off)
+     - +0.08 (tree); -0.15 (global route); -0.03 before the ECO; +0.07 after it; +0.105 (sign-off)
+     - 0
+     - 0 (router); antenna rounds 26, 1, 0 (route) and 85, 5, 1, 0 (ECO); sign-off DRC, LVS and antenna pass
+     - 745,978 (sign-off, top cells)
+     - die 13.92 mm2
    * - `top route-6 <top_route_6.rst>`_
      - 1368fdc with the merge select of 3990353, scratch, on route-8's clock-tree views
      - flagtail

@@ -1,25 +1,25 @@
 name,figure,value
 flagtail,bench_bist_cycles,5190
-flagtail,bench_cycles,10304
+flagtail,bench_cycles,10306
 flagtail,bench_cycles_per_tone,41.9
 flagtail,bench_slot_cycles,54070
 flagtail,bench_virus_det_fraction,1
-flagtail,bench_virus_from_ns,15851.7
+flagtail,bench_virus_from_ns,15866.7
 flagtail,bench_virus_rin_fraction,1
-flagtail,bench_virus_to_ns,77431.6
-flagtail,cell_area_um2,760237
-flagtail,core_area_um2,1.30456e+07
-flagtail,die_area_um2,1.31074e+07
-flagtail,excepted_endpoints,880
-flagtail,exceptions,9
-flagtail,hold_slack_ns,0.092252
+flagtail,bench_virus_to_ns,77446.7
+flagtail,cell_area_um2,745978
+flagtail,core_area_um2,1.38584e+07
+flagtail,die_area_um2,1.39221e+07
+flagtail,excepted_endpoints,40
+flagtail,exceptions,11
+flagtail,hold_slack_ns,0.104772
 flagtail,max_delays_ns,5
 flagtail,period_ns,7.518
-flagtail,power_mw,493.911
-flagtail,setup_slack_ns,-1.25698
-flagtail,synth_cells,15153
-flagtail,timed_endpoints,42632
-flagtail,wire_length_um,3.37388e+06
+flagtail,power_mw,517.328
+flagtail,setup_slack_ns,0.133569
+flagtail,synth_cells,13821
+flagtail,timed_endpoints,43063
+flagtail,wire_length_um,3.02261e+06
 lll_engine,bench_bist_cycles,5190
 lll_engine,bench_cycles,10306
 lll_engine,bench_cycles_per_tone,41.9
@@ -28,16 +28,16 @@ lll_engine,bench_virus_det_fraction,1
 lll_engine,bench_virus_from_ns,15866.7
 lll_engine,bench_virus_rin_fraction,1
 lll_engine,bench_virus_to_ns,77446.7
-lll_engine,cell_area_um2,1.06187e+06
+lll_engine,cell_area_um2,1.06292e+06
 lll_engine,core_area_um2,2.65654e+06
 lll_engine,die_area_um2,2.6784e+06
 lll_engine,excepted_endpoints,12
 lll_engine,exceptions,12
-lll_engine,hold_slack_ns,0.057598
+lll_engine,hold_slack_ns,0.068912
 lll_engine,max_delays_ns,2.5
 lll_engine,period_ns,7.518
-lll_engine,power_mw,112.964
-lll_engine,setup_slack_ns,0.157942
+lll_engine,power_mw,115.189
+lll_engine,setup_slack_ns,0.121951
 lll_engine,synth_cells,51733
 lll_engine,timed_endpoints,39344
-lll_engine,wire_length_um,4.71004e+06
+lll_engine,wire_length_um,4.71114e+06

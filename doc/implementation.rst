@@ -849,6 +849,19 @@ stopped on DRT-1010 at SRAM and port pins, with those nets unrouted too the rout
 route-6 it took setup from -2.04 to -0.66 ns and hold from -0.24 to 0.00 ns. It writes its database
 before the final extraction, which drops the router's patches.
 
+Before that repair, the ECO judges the clock nets on the route stage's extraction. Placement
+parasitics draw a net straight across the macros, but Metal2 to Metal4 are blocked over them, so a
+clock net whose ends lie on either side of a macro is routed round it: on release-5 the partition's
+leaf nets into the band-crossing buffers ``clock_band_17`` and ``clock_band_18`` ran about 965 um
+round the SRAM column (0.265 ns at sign-off's slow corner), and the top's ``reg_clk`` trunk from the
+north strip to the spine ran 3,236 um round ``u_eng0`` (0.733 ns). Each clock net with a load over
+185 ps at slow gets ``sg13g2_buf_16`` repeaters evenly spaced along the path of its global-route
+guides, at most 700 um apart, each moved just clear of the nearest macro halo, so that a repeater
+in the channel between two partitions stays in the channel. The flow's extraction read the same
+slews as sign-off's on release-5, and the 15 ps below the 200 ps limit are for the nets that the ECO
+routes again. On release-6 this put 3 repeaters in the partition and 4 at the top
+(``runs/release_6.rst``).
+
 Three fixes came out of release-3's partition sign-off (``runs/release_3.rst``). The tree's balancing
 buffers named their output nets after themselves, and OpenSTA reads a SPEF node ``net:index`` as a pin of
 the instance of that name, so 610 clock drivers had no parasitics in the ECO and in the abstract's fit.

@@ -617,17 +617,21 @@ clock buffers that drive the register file's flops.
 What the grid fixes bought
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-===================================  ==========================  ================  ================
-Top grid                             Layout and run              VDD               VSS
-===================================  ==========================  ================  ================
-Route-2: east-west mesh only         route-2, its sign-off       232 mV (19.4%)    134 mV (11.2%)
-Route-2, drawn again                 route-5, ``make ir-maps``   104.0 mV (8.67%)  114.9 mV (9.57%)
-North-south straps (a51f001)         route-4, its sign-off       7.50 mV (0.63%)   5.61 mV (0.47%)
-Same, DRC clearances (bbc5def)       route-5, its sign-off       7.98 mV (0.665%)  6.07 mV (0.506%)
-===================================  ==========================  ================  ================
+===================================  ===========================  =================  ================
+Top grid                             Layout and run               VDD                VSS
+===================================  ===========================  =================  ================
+Route-2: east-west mesh only         route-2, its sign-off        232 mV (19.4%)     134 mV (11.2%)
+Route-2, drawn again                 route-5, ``make ir-maps``    104.0 mV (8.67%)   114.9 mV (9.57%)
+North-south straps (a51f001)         route-4, its sign-off        7.50 mV (0.63%)    5.61 mV (0.47%)
+Same, DRC clearances (bbc5def)       route-5, its sign-off        7.98 mV (0.665%)   6.07 mV (0.506%)
+Route-2, drawn again                 release-6, ``make ir-maps``  170.9 mV (14.24%)  123.4 mV (10.28%)
+Present grid                         release-6, its sign-off      9.26 mV (0.772%)   7.76 mV (0.647%)
+===================================  ===========================  =================  ================
 
-The second and last rows share one layout and one netlist (495 mW and 494 mW of virus power, the
-difference being the partition's own run, now route-7's 109.1 mW). The first fix takes the worst drop
+The second and fourth rows share one layout and one netlist (495 mW and 494 mW of virus power, the
+difference being the partition's own run, then route-7's 109.1 mW), as do the last two (517.6 mW,
+with release-6's partition at 115.2 mW); on release-6 the fixes take the worst drop from 170.9 to
+9.26 mV on VDD and from 123.4 to 7.76 mV on VSS. On route-5 the first fix takes the worst drop
 from 104.0 to 7.98 mV on VDD and from 114.9 to 6.07 mV on VSS, about 13 and 19 times less. At the
 partitions' nodes it brings VDD from 86.2 mV (north row) and 96.1 mV (south row) to 5.5 to 8.0 mV,
 and VSS from 93.4 and 110.5 mV to 2.8 to 4.4 mV. On the old grid the partition current can reach its
@@ -651,19 +655,19 @@ the partitions' power spread evenly (24.7%), is replaced by these maps.
 
 .. figure:: images/flagtail_ir_vdd_before.png
 
-   Top VDD on the route-2 grid, drawn again on route-5's layout (sign-off ``ir``, ``make ir-maps``)
+   Top VDD on the route-2 grid, drawn again on release-6's layout (sign-off ``ir``, ``make ir-maps``)
 
 .. figure:: images/flagtail_ir_vdd.png
 
-   Top VDD on the present grid (route-5 sign-off)
+   Top VDD on the present grid (release-6 sign-off)
 
 .. figure:: images/flagtail_ir_vss_before.png
 
-   Top VSS on the route-2 grid, drawn again on route-5's layout
+   Top VSS on the route-2 grid, drawn again on release-6's layout
 
 .. figure:: images/flagtail_ir_vss.png
 
-   Top VSS on the present grid (route-5 sign-off)
+   Top VSS on the present grid (release-6 sign-off)
 
 The partition's grid has not changed since its first run (``flow/lll_engine_pdn.tcl`` and its
 settings are as first committed), so it has no before map. On route-7 with eco-5 both worst points
@@ -674,15 +678,20 @@ reads 0.94 mV (0.078%) at ``clkbuf_7_104_0_clk_regs`` (883.9, 1002.1), a clock-t
 corner of the north multiplier array that feeds leaf buffers of lane 0's multiplier flops. Both are
 an eighth of the partition's 0.7% share, because a TopMetal1 pair runs over the cells every 75.6 um
 and the partition's analysis takes its pins as ideal supplies. What the TopMetal1 and TopMetal2
-carry above them is counted in the top's solution.
+carry above them is counted in the top's solution. On release-6 VDD reads 1.44 mV (0.120%) at
+the clock repeater ``clock_route37687`` (799.4, 551.4) east of the SRAM column, and VSS 1.16 mV
+(0.097%) at a hold buffer beside the second R bank (525.3, 782.7); the maps below are release-6's.
+On release-6's top the route-2 grid reads 170.9 mV on VDD, against 104.0 mV on route-5's layout;
+the two layouts differ in placement and in the taps, which ce6714f moved to the present outline,
+and we have not run them apart.
 
 .. figure:: images/lll_engine_ir_vdd.png
 
-   Partition VDD (route-7 with eco-5, partition sign-off)
+   Partition VDD (release-6, partition sign-off)
 
 .. figure:: images/lll_engine_ir_vss.png
 
-   Partition VSS (route-7 with eco-5, partition sign-off)
+   Partition VSS (release-6, partition sign-off)
 
 Stacked drop at 1.25 times virus power
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -548,6 +548,28 @@ column.
      - 0 (router); antenna rounds 26, 1, 0 (route) and 85, 5, 1, 0 (ECO); sign-off DRC, LVS and antenna pass
      - 745,978 (sign-off, top cells)
      - die 13.92 mm2
+   * - `release-6 <release_6.rst>`_
+     - 7328551, scratch clone; stages to routing kept from release-5 (same inputs)
+     - lll_engine
+     - ECO (routed clock repair, 3 repeaters) to sign-off: SIGNOFF OPEN, mutants only; clock-path slew 0.177 ns at slow
+     - -0.02 before the ECO; +0.05 after it; +0.191 (sign-off, func and mbist)
+     - -0.10; 0.00; 0.00 (sign-off)
+     - -0.10 before the ECO; +0.04 after it; +0.068 (sign-off, fast)
+     - 0
+     - 0 (router); antenna rounds 36, 4, 3, 1, 0 (ECO); sign-off DRC, LVS and antenna pass
+     - 1,063,229
+     - 54.05% (final)
+   * - `release-6 top <release_6.rst>`_
+     - 7328551, scratch clone, on the release-6 partition's views
+     - flagtail
+     - floorplan to sign-off: SIGNOFF OPEN, mutants and levels only; clock-path slew 0.186 ns at slow (flat); flat clk skew 1.133 ns
+     - -0.31 (tree); +0.06 (global route); -0.13 before the ECO; +0.10 after it; +0.227 (sign-off, func and mbist); +0.053 flat
+     - -0.31; 0.00; -0.22; 0.00; 0.00 (sign-off)
+     - +0.06 (tree); -0.12 (global route); -0.04 before the ECO; +0.04 after it; +0.087 (sign-off); +0.040 flat
+     - 0
+     - 0 (router); antenna rounds 22, 2, 0 (route) and 69, 4, 1, 0 (ECO); sign-off DRC, LVS and antenna pass
+     - 743,792 (sign-off, top cells)
+     - die 13.92 mm2
    * - `top route-6 <top_route_6.rst>`_
      - 1368fdc with the merge select of 3990353, scratch, on route-8's clock-tree views
      - flagtail

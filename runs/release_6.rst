@@ -77,3 +77,33 @@ LVS, routing, antenna, electrical, clocks (sink slew 55.3 ps at typical, port sk
 gate-level simulation and the RTL comparison pass; IR 0.772% on VDD (9.26 mV) and 0.647% on VSS
 against 0.9%; power 517.6 mW on the virus run; 29,541 placed cells. Mutants 25 of 30, control
 14 of 20.
+
+Own measurements
+----------------
+
+The commands of ``make measurements`` and ``make scan-sim-<level>``, run six at a time, on both levels'
+sign-off netlists and parasitics.
+
+Clock tree (``scripts/clock_tree.tcl``; func, shift and mbist give the same figures):
+
+=========  =======  ===========================  ==========  ===================================================
+Level      Corner   Insertion (ns)               Skew (ns)   Worst tree pin (limit 0.200 ns)
+=========  =======  ===========================  ==========  ===================================================
+partition  slow     2.527 to 3.013               0.486       0.177 ns at ``clkbuf_0_u_boundary/_114__copy20/A``
+partition  typ      1.627 to 1.940               0.313       0.143 ns at ``clock_slew36338/A``
+partition  fast     1.125 to 1.333               0.208       0.125 ns at ``clock_slew36338/A``
+top, clk   slow     3.174 to 4.307               1.133 FAIL  0.186 ns at ``clkbuf_0_u_collector/u_merge_east/_2260__copy2/A``
+top, clk   typ      2.022 to 2.735               0.713 FAIL  0.143 ns at ``u_eng0/clock_slew36338/A``
+top, clk   fast     1.397 to 1.880               0.483       0.125 ns at ``u_eng0/clock_slew36338/A``
+=========  =======  ===========================  ==========  ===================================================
+
+The top is read flat with the four partitions inside (64,586 tree pins); ``reg_clk`` spreads 0.588,
+0.380 and 0.255 ns. No tree pin of either level is over 0.200 ns in any mode or corner, where
+release-5 had 0.265 ns in each partition and 0.733 ns on the top's trunk net. The top's runs fail on
+the clk skew alone.
+
+Flat timing (``scripts/flat_timing.tcl``): setup +0.053 ns at slow and +2.333 ns at fast, hold
++0.147 ns at slow and +0.040 ns at fast, in func and mbist; shift met at both corners. Stacked IR
+(``scripts/ir_stack.py``): 10.64 mV (0.887%) on VDD at ``u_eng3`` and 6.45 mV (0.538%) on VSS at
+``u_eng2``, against 1.6%. TopMetal2: closest run 5.000 um, TM2.bR holds. Scan shift: partition 4
+chains, 21,600 bits; top 8 chains, 27,977 bits; 0 mismatches.

@@ -7,9 +7,9 @@ reduced R and the unimodular T (8-bit components) to the detector on a 128-bit s
 SG13G2 for 133 MHz as a top level (`flagtail`) with four copies of one hardened engine partition
 (`lll_engine`), each holding four 256x64 SRAMs. Configuration and memory BIST go over AXI4-Lite.
 
-![flagtail after routing (top route-4, scratch run of the flow of a51f001 on the route-6 partitions with eco-1): four engine partitions under the north-south TopMetal2 straps of the power grid, the edge straps along the north and south edges and the spine straps between the rows; picture by flow/image.tcl](doc/images/flagtail_routed.png)
+![flagtail after routing (release-6, 7328551, outline 4,569.60 x 3,046.68 um): four engine partitions under the north-south TopMetal2 straps of the power grid, the edge straps along the north and south edges and the spine between the rows; picture by flow/image.tcl, reduced to 900 pixels and 64 colours with ImageMagick](doc/images/flagtail_routed.png)
 
-![lll_engine partition after routing (release-4, second pass on the flow of c5eb655, outline 2,077.92 x 1,288.98 um; every sign-off check passes but the mutation draw): the SRAM column on the west edge under the Metal5 straps, cell area and routing to the east; picture by flow/image.tcl, reduced to 900 pixels and 64 colours with ImageMagick](doc/images/lll_engine_routed.png)
+![lll_engine partition after routing (release-6, 7328551, outline 2,077.92 x 1,288.98 um; every sign-off check passes but the mutation draw): the SRAM column on the west edge under the Metal5 straps, cell area and routing to the east; picture by flow/image.tcl, reduced to 900 pixels and 64 colours with ImageMagick](doc/images/lll_engine_routed.png)
 
 The design is **not signed off**. Release-6 (`runs/release_6.rst`) took both levels through layout
 and `signoff run --record` from one commit, 7328551: the partition from its ECO on the routed

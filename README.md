@@ -55,7 +55,7 @@ again on release-6. The runs are listed in `runs/README.rst`.
 | Coverage | 90% of lines and branches | 99.4% and 98.0% (top), 99.5% and 98.1% (partition), release-6 sign-off runs | sign-off's coverage check | met |
 | Mutants, top | 26 of 30, 14 of 20 in control | 25 of 30 and 14 of 20 on 356dad3 with `lovasz_left.hex` (24 of 30 before it); one sequencer survivor (`!corner_b_ready` in the mu slot) has only a bounded check | sign-off's mutants check, `--only lock,design,bench,coverage,mutants`, on 356dad3 with the new vector file | general draw missed by one, listed |
 | Mutants, partition | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 with one set aside (release-4 and CI of 1d07128; 22 of 30 on d3c88a0); the BIST survivors fail the fault-injection bench and four sequencer survivors are answered by proofs, both outside sign-off's bench | partition sign-off in release-4; `make bist-faults`, `make formal` | general draw missed, listed; control met |
-| Memory BIST with planted faults | every macro, faults found in the right macro | 13 runs pass on the RTL and on the synthesized netlists; the short set (3 runs) passes on the final netlists (partition route-7, top route-5) with layout delays at the slow and fast corners | `tests/bist/run.sh`, `make bist-faults`, `make bist-final` | met on those netlists |
+| Memory BIST with planted faults | every macro, faults found in the right macro | 13 runs pass on the RTL and on the synthesized netlists; the short set passes on release-6's final netlists of both levels with layout delays at the slow and fast corners (fault-free BIST ends 5,171 cycles after the start, 5,172 with four engines) | `tests/bist/run.sh`, `make bist-faults`, `make bist-final` | met |
 | Partition size | 17,000 cells planned, size check 51,000 | 47,296 cells in the synthesized netlist (40d7b66) | sign-off size check | size check met, 2.8 times the plan |
 | Top size | 11,000 cells planned, size check 33,000 | 15,153 cells in the synthesized netlist; 28,105 placed cells after routing (6,471 of them tie cells) | top sign-off run on route-2 | size check met |
 | Partition utilization | 52% | release-6 final: 54.05% (1,063,229 um2 of cells, 372,722 um2 of macros, 2,656,537 um2 core); place-14: 47.7% at placement, 53.9% after the tree | partition sign-off on release-6, runs/place_14.rst | missed by two points |
@@ -118,8 +118,9 @@ synthesis to GDS with an ECO stage that also repairs clock nets routed round mac
 abstract, fitted wire parasitics, the hand-off views and IR maps (`make handoff`, `make ir-maps`), the
 top's power grid, and the outline goals. On release-6 every sign-off check but the mutation draw
 passes at both levels, and flat timing, clock-path slew, stacked IR, the TopMetal2 rule and scan
-shift are met. CI (`make test` on a clean clone with an empty home) passed on 0be3d4f (51 minutes at
-four cores); later commits change flow stages that CI does not run, documents and run records.
+shift are met, and the memory BIST bench passes on its final netlists. CI (`make test` on a clean
+clone with an empty home) passed on 153e4be (44 minutes at four cores); later commits change
+documents, pictures, run records and `signoff/pending` only.
 
 Open:
 
@@ -154,8 +155,6 @@ Open:
   (`doc/own_checks.rst`).
 - The partition's Liberty views read output slacks up to 48 ps more optimistic than flat timing on
   release-6 (`make handoff-checks`, tolerance 50 ps; `signoff/pending`, handoff_views).
-- Memory BIST on the final netlists with layout delays (`make bist-final`) passed on route-7 and
-  route-5; its run on release-6's netlists had not ended at this commit.
 
 Deviation from the requirements: a tone whose size reduction would need a T entry outside 8 bits leaves
 with the format status bit set, meeting neither condition, as the specification's Arithmetic section

@@ -19,7 +19,9 @@ stage's inputs, and among the partition's inputs only ``flow/eco.tcl`` and ``flo
 changed since. The tree stage had been made with ``flow/cts.tcl`` of 88c2c3c, and ba2ad31 changed only
 how the clock sources are gathered when there are several clocks; the partition has one, so its tree
 database was kept by hand (dated after its new input signature) and the partition ran from its ECO.
-CTS_CHECK_LINE The partition's views changed, so the top ran every stage from its floorplan on this
+The tree stage run again on 7328551 from the same placement, with eight threads, wrote a
+database byte for byte equal to the one kept (MD5 eb5b858a...), so the kept stages are those that
+7328551 makes. The partition's views changed, so the top ran every stage from its floorplan on this
 commit. Sign-off ran with ``--record``, the partition with
 ``-j 5`` beside the top's flow, the top with ``-j 8`` alone. The clone has no locked-limits folder
 beside it, so sign-off's ``lock`` check was not applicable there; ``signoff run --only lock`` on the

@@ -13,8 +13,8 @@ SG13G2 for 133 MHz as a top level (`flagtail`) with four copies of one hardened 
 
 The design is **not signed off**. Release-6 (`runs/release_6.rst`) took both levels through layout
 and `signoff run --record` from one commit, 7328551: the partition from its ECO on the routed
-database of release-5 (whose earlier stages had the same inputs), the top from its floorplan on the
-partition's new views. At both levels every sign-off check passes except the mutation draw (25 of 30
+database of release-5 (its tree stage, run again on 7328551, gives the same database byte for byte),
+the top from its floorplan on the partition's new views. At both levels every sign-off check passes except the mutation draw (25 of 30
 caught against 26), so both verdicts are SIGNOFF OPEN; the top's `levels` check is open only because
 it carries the partition's verdict. Partition: setup +0.191 ns, hold +0.068 ns, IR 0.120%, DRC and LVS
 clean. Top: setup +0.227 ns, hold +0.087 ns, IR 0.772%, DRC and LVS clean. The own measurements on

@@ -112,13 +112,13 @@ The review findings are numbered as in the design review.
      - Memory BIST, finding 14
    * - ``corners``
      - ``zero_column``, ``format_limit``, ``lovasz_round``, ``corner``, ``cap_format``, ``corner_delta0``,
-       ``corner_delta255``, the first eight ``virus`` tones, ``norm_carry``, ``seed_table``, ``swap_format`` and
-       ``lovasz_left`` as back-to-back slots with random backpressure.
+       ``corner_delta255``, the first eight ``virus`` tones, ``norm_carry``, ``seed_table``, ``swap_format``,
+       ``lovasz_left`` and ``dropped_swap`` as back-to-back slots with random backpressure.
        Every file is then sent again behind one, two and three leading tones, so each tone is reduced once by
        every engine (tone ``i`` of a slot goes to engine ``i mod 4``). Both status bits must occur, and the
        counters must match.
      - Findings 7, 11, 12, R2 and R3, carry of the norm adder, seed-square table, reciprocals after a
-       format exit, carry of the left side D * d^2
+       format exit, carry of the left side D * d^2, reciprocal after a dropped swap
    * - ``timeout``
      - A slot without ``rin_last`` closes at the reset ``FILL_TIMEOUT`` and the next slot takes new values. A
        ``FILL_TIMEOUT`` written in an idle gap restarts the count. A gap of 90 cycles between tones and one of
@@ -511,6 +511,33 @@ machine at a load of 10 to 15 on 15 cores, and the mutation check's own runs wit
 (``corners`` 7.6 s). ``corners`` now takes 96,468 cycles, 94,456 before, against its watchdog of 100,000.
 Run back to back on the same machine, ``corners`` took 22.4 s and 20.1 s with the bench of 356dad3 and
 20.6 s and 19.8 s with the new one, so the 2% more cycles are lost in the spread of the load.
+
+Reciprocal after a dropped swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A swap whose rotation leaves the 16-bit range is not made (specification, Swap and Givens rotation), so the
+reciprocal held for ``r(k,k)`` stays what it was before it (specification, Reciprocal of a diagonal entry).
+Where the last swap to change ``r(k,k)`` was a swap at k + 1, that is the ``rsqrt(N)`` of that swap, and not
+``recip`` of the stored entry. The engine starts the reciprocal of the rotation's new ``r(k,k)`` before it
+knows that the rotation overflows, so it has to give the held one back when the swap is dropped, at k = 2 and
+at k = 3. No earlier vector file holds such a swap, by a scratch run of the model's loop over every file (not
+kept): ``format_limit`` has rotations that overflow, but none at k = 2 or 3 with such a reciprocal held, and
+``swap_format`` ends in the update after a swap that was made. A copy of the RTL that gives the reciprocal
+back only for a swap at k = 4 (line ``recip_restore`` of ``eng_sequencer`` with ``rot_k == 3'd4``, in every
+engine) passed all twelve runs of the bench before this file.
+
+``dropped_swap.hex`` now holds 32 tones at the reset D and cap, 16 ending in such a swap at k = 2 and 16 at
+k = 3. The generator runs the loop of the model, and keeps a tone only where the final pass gives another R or T
+when the reciprocal of the new ``r(k,k)`` that the dropped rotation computed stands in for the held one. The
+tones have ``r(k-1,k-1)`` and ``r(k,k)`` of 24,000 LSB and more and a small ``r(k+1,k+1)``, so a swap at k + 1
+comes first and the swap at k lifts a rotated entry of column k + 1 out of range. On the copy above,
+``corners`` fails at vector 776, the first tone of the file, in the plain slot, and goes on to its error
+limit; the other eleven runs pass. The engine bench (``tests/engine/run_core.sh``) on that copy matches none
+of the 32 tones, and on the RTL all 32. How often the engine starts that reciprocal before the overflow is
+known depends on its schedule, which the specification does not give. Of 121 tones at k = 3 from an earlier
+search (not kept) the copy differed in 119. The generator keeps tones by the model's condition alone, and the
+copy differs in all 32 of the file. ``corners`` now takes 101,862 cycles (96,468 before), against its watchdog
+of 120,000.
 
 Survivors
 ~~~~~~~~~

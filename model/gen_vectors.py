@@ -27,6 +27,8 @@ from model.lll_model import (
     r_from_entries,
     recip,
     reduce_tone,
+    rnd14,
+    round_shift,
     rsqrt,
     size_reduce,
     swap_rotate,
@@ -227,6 +229,22 @@ def swap_before_format_exit(result):
     return None
 
 
+def final_pass_differs(r, t, held, column, reciprocal):
+    """True if the final pass over every pair gives another R or T when the reciprocal held for
+    r(column, column) is replaced by the given one."""
+    outputs = []
+    for value in (held[column], reciprocal):
+        final_r = copy_matrix(r)
+        final_t = copy_matrix(t)
+        final_held = dict(held)
+        final_held[column] = value
+        for j in range(2, 5):
+            for i in range(j - 1, 0, -1):
+                size_reduce(final_r, final_t, i, j, final_held[i])
+        outputs.append((final_r, final_t))
+    return outputs[0] != outputs[1]
+
+
 def held_reciprocal_decides(r_in, delta, cap, column):
     """True if, after a format exit, the final pass gives another R or T when the reciprocal of
     r(column, column) is recip of the stored entry instead of the one held."""
@@ -252,18 +270,7 @@ def held_reciprocal_decides(r_in, delta, cap, column):
         k = max(k - 1, 2)
     if k > 4:
         return False
-
-    outputs = []
-    for reciprocal in (held[column], recip(r[column - 1][column - 1][0])):
-        final_r = copy_matrix(r)
-        final_t = copy_matrix(t)
-        final_held = dict(held)
-        final_held[column] = reciprocal
-        for j in range(2, 5):
-            for i in range(j - 1, 0, -1):
-                size_reduce(final_r, final_t, i, j, final_held[i])
-        outputs.append((final_r, final_t))
-    return outputs[0] != outputs[1]
+    return final_pass_differs(r, t, held, column, recip(r[column - 1][column - 1][0]))
 
 
 def swap_format_file():
@@ -281,6 +288,89 @@ def swap_format_file():
         "Small tones whose loop ends with the format status in the update right after a swap, 48 at k = 4 "
         "and 16 at k = 3. The final pass then reduces against the new r(k-1,k-1) with the swap's rsqrt(N), and "
         "in every tone R or T would come out otherwise with the reciprocal of the rounded root.",
+        tones,
+    )
+
+
+# Reciprocals after a dropped swap
+
+def rotated_diagonal(r, k):
+    """The new r(k,k) that the rotation of a swap at k computes, rnd14(g r(k-1,k-1)), before the
+    rotation's range check."""
+    top, bottom = k - 2, k - 1
+    a_re, a_im = r[top][bottom]
+    b = r[bottom][bottom][0]
+    y, h, _ = rsqrt(a_re * a_re + a_im * a_im + b * b)
+    return rnd14(round_shift(b * y, 16 - h) * r[top][top][0])
+
+
+def dropped_swap_exit(r_in, delta, cap):
+    """k of a swap at k = 2 or 3 whose rotation left the R format while the reciprocal held for r(k,k)
+    was the rsqrt(N) of an earlier swap at k + 1, if the final pass then gives another R or T with the
+    reciprocal of the rotation's new r(k,k) in place of the held one; None otherwise."""
+    r = copy_matrix(r_in)
+    t = identity_t()
+    held = {i: recip(r[i - 1][i - 1][0]) for i in range(1, 4)}
+    from_norm = set()
+    swaps, k = 0, 2
+    while k <= 4:
+        if size_reduce(r, t, k - 1, k, held[k - 1]).startswith("overflow"):
+            return None
+        if lovasz_passes(r, k, delta):
+            k += 1
+            continue
+        if swaps == cap:
+            return None
+        lower = rotated_diagonal(r, k) if k <= 3 else None
+        norm_reciprocal = swap_rotate(r, t, k)
+        if norm_reciprocal is None:
+            if k <= 3 and k in from_norm and final_pass_differs(r, t, held, k, recip(lower)):
+                return k
+            return None
+        held[k - 1] = norm_reciprocal
+        from_norm.add(k - 1)
+        if k <= 3:
+            held[k] = recip(r[k - 1][k - 1][0])
+            from_norm.discard(k)
+        swaps += 1
+        k = max(k - 1, 2)
+    return None
+
+
+def dropped_swap_tone(rng, k):
+    """A tone with r(k-1,k-1) and r(k,k) of 24,000 LSB and more, r(k-1,k) and r(k,k+1) up to half the
+    diagonal entry of their row and a small r(k+1,k+1). The swap at k+1 gives r(k,k) its rsqrt(N), the
+    test at k then often fails, and the swap at k lifts a rotated entry of column k+1 out of 16 bits."""
+    def entry(magnitude):
+        return tuple(int(value) for value in rng.integers(-magnitude, magnitude + 1, 2))
+
+    diagonal = [int(rng.uniform(20000, 32767)) for _ in range(4)]
+    diagonal[k - 2] = int(rng.uniform(24000, 32767))
+    diagonal[k - 1] = int(rng.uniform(24000, 32767))
+    diagonal[k] = int(10 ** rng.uniform(1, 3))
+    off_diagonal = {(i, j): entry(8000) for j in range(2, 5) for i in range(1, j)}
+    off_diagonal[(k - 1, k)] = entry(diagonal[k - 2] // 2)
+    off_diagonal[(k, k + 1)] = entry(diagonal[k - 1] // 2)
+    off_diagonal[(k - 1, k + 1)] = entry(int(10 ** rng.uniform(2, 4.2)))
+    return r_from_entries(diagonal, off_diagonal)
+
+
+def dropped_swap_file():
+    rng = np.random.default_rng(SEED_RAYLEIGH + 80)
+    tones = []
+    for k in (2, 3):
+        found = 0
+        while found < 16:
+            tone = dropped_swap_tone(rng, k)
+            if dropped_swap_exit(tone, DELTA_RESET, CAP_RESET) == k:
+                tones.append(tone)
+                found += 1
+    return CaseFile(
+        "dropped_swap.hex", DELTA_RESET, CAP_RESET,
+        "Tones whose loop ends with the format status in the rotation of a swap at k = 2 (16 tones) or k = 3 "
+        "(16), while the reciprocal held for r(k,k) is the rsqrt(N) of an earlier swap at k + 1. The final "
+        "pass reduces against that rsqrt(N), and in every tone R or T would come out otherwise with the "
+        "reciprocal of the new r(k,k) that the dropped rotation computed.",
         tones,
     )
 
@@ -803,6 +893,7 @@ def all_files():
         format_limit_file(),
         cap_format_file(),
         swap_format_file(),
+        dropped_swap_file(),
         lovasz_round_file(),
         norm_carry_file(),
         left_carry_file(),

@@ -2063,19 +2063,19 @@ module flagtail_tb;
 
     // Run: corners
     static task run_corners();
-      vectors_t files[12];
-      string    names[12];
+      vectors_t files[13];
+      string    names[13];
       int       cap_seen;
       int       format_seen;
       names = '{"zero_column.hex", "format_limit.hex", "lovasz_round.hex", "corner.hex", "cap_format.hex",
                 "corner_delta0.hex", "corner_delta255.hex", "virus.hex", "norm_carry.hex", "seed_table.hex",
-                "swap_format.hex", "lovasz_left.hex"};
+                "swap_format.hex", "lovasz_left.hex", "dropped_swap.hex"};
       foreach (names[f]) files[f] = vectors[names[f]];
 
       // Eight power-workload tones, checked as ordinary traffic: 63 swaps at k = 2 each
       files[7].count = files[7].count < VIRUS_SLICE ? files[7].count : VIRUS_SLICE;
       if (errors > 0) return;
-      watchdog_cycles = 100000;
+      watchdog_cycles = 120000;
       power_on();
 
       det_mode = READY_RANDOM;
@@ -2416,7 +2416,8 @@ module flagtail_tb;
       "resets":       needed = '{"rayleigh.hex", "cap1.hex"};
       "corners":      needed = '{"zero_column.hex", "format_limit.hex", "lovasz_round.hex", "corner.hex",
                               "cap_format.hex", "corner_delta0.hex", "corner_delta255.hex", "virus.hex",
-                              "norm_carry.hex", "seed_table.hex", "swap_format.hex", "lovasz_left.hex"};
+                              "norm_carry.hex", "seed_table.hex", "swap_format.hex", "lovasz_left.hex",
+                              "dropped_swap.hex"};
       "timeout":      needed = '{"rayleigh.hex", "cap0.hex", "cap1.hex"};
       "framing":      needed = '{"cap0.hex"};
       "status":       needed = '{"rayleigh.hex", "format_limit.hex", "cap0.hex", "cap_format.hex"};

@@ -49,12 +49,12 @@ again on release-6. The runs are listed in `runs/README.rst`.
 | Three-lane throughput | at most 55 cycles a tone | 45.27 | `python3 scripts/checks/three_lanes.py` | met |
 | Swap-rotate loop | at most 30 cycles | 27 at 4 lanes, 29 at 3 | `tests/engine/run_core.sh -l 4`, `-l 3` | met |
 | Engine budget | 168 cycles a tone at 4 to 6 lanes, 210 at 3 | 169.9 and 183.3 on one engine alone; 168.4 (42.10 x 4) with four engines in the testbench | `tests/engine/run_core.sh` on `rayleigh.hex`; Throughput run below | 4 lanes missed by 1.9 cycles alone and by 0.4 in the block |
-| Bit-exact against the reference model | every tone | every vector file at 4 and 3 lanes, all 12 testbench runs pass (RTL of 61acbe7, with output identical to that of the frozen RTL) | `tests/engine/run_core.sh`, bench check | met on the RTL |
+| Bit-exact against the reference model | every tone | every vector file at 4 and 3 lanes, all 12 testbench runs pass (RTL of 61acbe7, with output identical to that of the frozen RTL); `dropped_swap.hex` (reciprocal given back after a dropped swap) passes at 4 and 3 lanes and in `corners` on f05f2b0 | `tests/engine/run_core.sh`, bench check | met on the RTL |
 | Gate-level simulation | bench passes on the netlists | 24 of 24 runs pass on each level's synthesized and final netlists, from random starts and from all ones (release-6) | both levels' sign-off runs, gatesim | met |
 | Netlist against RTL | proved equal | both levels of release-6: final netlist equal to the synthesized one (equiv) and to the RTL (rtl; at the top 4 of 20,679 compare points rest on 20,000 random cycles) | both levels' sign-off runs, equiv and rtl | met |
 | Coverage | 90% of lines and branches | 99.4% and 98.0% (top), 99.5% and 98.1% (partition), release-6 sign-off runs | sign-off's coverage check | met |
-| Mutants, top | 26 of 30, 14 of 20 in control | 25 of 30 and 14 of 20 on 356dad3 with `lovasz_left.hex` (24 of 30 before it); one sequencer survivor (`!corner_b_ready` in the mu slot) has only a bounded check | sign-off's mutants check, `--only lock,design,bench,coverage,mutants`, on 356dad3 with the new vector file | general draw missed by one, listed |
-| Mutants, partition | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 with one set aside (release-4 and CI of 1d07128; 22 of 30 on d3c88a0); the BIST survivors fail the fault-injection bench and four sequencer survivors are answered by proofs, both outside sign-off's bench | partition sign-off in release-4; `make bist-faults`, `make formal` | general draw missed, listed; control met |
+| Mutants, top | 26 of 30, 14 of 20 in control | 25 of 30 and 14 of 20 on 356dad3 with `lovasz_left.hex` (24 of 30 before it), the same draw and survivors on f05f2b0 with `dropped_swap.hex`; one sequencer survivor (`!corner_b_ready` in the mu slot) has only a bounded check | sign-off's mutants check, `--only lock,design,bench,coverage,mutants`, on 356dad3 with the new vector file | general draw missed by one, listed |
+| Mutants, partition | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 with one set aside (release-4 and CI of 1d07128, again on f05f2b0; 22 of 30 on d3c88a0); the BIST survivors fail the fault-injection bench and four sequencer survivors are answered by proofs, both outside sign-off's bench | partition sign-off in release-4; `make bist-faults`, `make formal` | general draw missed, listed; control met |
 | Memory BIST with planted faults | every macro, faults found in the right macro | 13 runs pass on the RTL and on the synthesized netlists; the short set passes on release-6's final netlists of both levels with layout delays at the slow and fast corners (fault-free BIST ends 5,171 cycles after the start, 5,172 with four engines) | `tests/bist/run.sh`, `make bist-faults`, `make bist-final` | met |
 | Partition size | 17,000 cells planned, size check 51,000 | 47,296 cells in the synthesized netlist (40d7b66) | sign-off size check | size check met, 2.8 times the plan |
 | Top size | 11,000 cells planned, size check 33,000 | 15,153 cells in the synthesized netlist; 28,105 placed cells after routing (6,471 of them tie cells) | top sign-off run on route-2 | size check met |

@@ -119,8 +119,8 @@ abstract, fitted wire parasitics, the hand-off views and IR maps (`make handoff`
 top's power grid, and the outline goals. On release-6 every sign-off check but the mutation draw
 passes at both levels, and flat timing, clock-path slew, stacked IR, the TopMetal2 rule and scan
 shift are met, and the memory BIST bench passes on its final netlists. CI (`make test` on a clean
-clone with an empty home) passed on 153e4be (44 minutes at four cores); later commits change
-documents, pictures, run records and `signoff/pending` only.
+clone with an empty home) passed on f05f2b0 (52 minutes at four cores); later commits change
+documents only.
 
 Open:
 
